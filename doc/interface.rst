@@ -1,0 +1,389 @@
+Interface
+=========
+
+Bandama-ARB is the transmit arbiter and flit packer of one four-port CXL
+switch tile. This page specifies what is seen at the ports of the port
+partition ``arb_port``, of the tile ``arb_tile`` and of the logical-PHY macro
+``lphy_quad``, and at the registers. You can verify the design from this page
+and from the pack rules in the specification.
+
+All signals are active high unless the name ends in ``_n``. A bus is numbered
+from bit 0, and byte ``i`` of a bus is bits ``8i+7`` to ``8i``. Every
+``core_clk`` input of a partition is sampled at the rising edge, and every
+output is driven from a register unless the table says otherwise.
+
+Channels and classes
+--------------------
+
+Each port has three channels with three message classes each. A class index
+``4*channel + class`` names one of the nine classes on the ``*_class[3:0]``
+buses below. Indices 3, 7 and 11 to 15 are not used, and 15 means "none" in
+the credit-return field.
+
+======= ===== =============== =============== ===============
+channel tag   class 0         class 1         class 2
+======= ===== =============== =============== ===============
+.io     0     posted          non-posted      completion
+.cache  1     request         response        data
+.mem    2     request         request w/ data back-invalidate response
+======= ===== =============== =============== ===============
+
+Message format
+--------------
+
+A message is one header image followed by zero to four data images. An image
+is 16 bytes. The crossbar sends a message as ``ceil(N/2)`` consecutive beats
+of one channel, where ``N`` is the image count. Image ``2k`` is in
+``xb_data[127:0]`` and image ``2k+1`` in ``xb_data[255:128]`` of beat ``k``.
+The upper half of the last beat of a message with an odd image count is
+ignored. Beats of two messages never interleave.
+
+The first beat carries the descriptor ``xb_desc`` and has ``xb_sop`` set.
+
+======== ====== ===========================================================
+bits     field  meaning
+======== ====== ===========================================================
+2:0      images image count N, 1 to 5
+4:3      class  class within the channel, 0 to 2
+5        short  the header image fits the 14-byte form (bytes 14 and 15 are
+                zero)
+45:6     tag    the crossbar's own routing tag; the partition ignores it
+======== ====== ===========================================================
+
+Byte 0 of every header image is ``{2'b00, short, class, images}``, the same
+fields as the descriptor, so that a receiver can tell a header image from an
+empty slot (all zero) and knows how many data images follow. The partition
+does not check or change image contents.
+
+Flit format
+-----------
+
+A flit is eight beats of 32 bytes on ``tx_data``. Beat ``k`` carries slot
+``2k`` in bits 127:0 and slot ``2k+1`` in bits 255:128. ``tx_sof`` is set on
+beat 0.
+
+========== =============================================================
+bytes      content
+========== =============================================================
+0 to 1     flit header
+2 to 15    slot 0: bytes 0 to 13 of a short header image, or zero
+16 to 239  slots 1 to 14, each an image or zero
+240 to 241 credit-return field
+242 to 249 CRC-64, bits 7:0 of the CRC in byte 242
+250 to 255 zero from the partition; the macro fills them with FEC
+========== =============================================================
+
+Flit header:
+
+===== ============ ========================================================
+bits  field        meaning
+===== ============ ========================================================
+1:0   kind         1: .io flit, 2: cache/mem flit (0 and 3 are the macro's)
+4:2   continued    number of leading general slots (from slot 1) that carry
+                   data images of a message started in an earlier flit of
+                   the same kind, 0 to 4
+15:5  reserved     zero
+===== ============ ========================================================
+
+Credit-return field: bits 3:0 are the class index (15 when the field carries
+no credits) and bits 15:4 the number of credits returned for that class.
+
+The CRC is CRC-64 with the polynomial 0x42F0E1EBA9EA3693 (ECMA-182), an
+initial value of all ones, no reflection and no final inversion. It covers
+flit bytes 0 to 241 as one bit stream, byte 0 first and bit 0 of each byte
+first. For each bit ``b``: ``f = crc[63] ^ b``, ``crc = crc << 1``, and if
+``f`` then ``crc ^= poly``.
+
+Pack rules
+----------
+
+These rules decide which image goes into each slot. The reference model in
+model/ implements them exactly, and the testbench holds the design to that
+model's output.
+
+1. A flit starts only at a flit boundary with ``tx_ready`` high,
+   ``lp_link_up`` high and ``cfg_enable`` set. A started flit always goes out
+   as eight consecutive beats.
+2. The flit kind is chosen at the boundary. A kind is wanted when it has an
+   open message (one whose data images continue from an earlier flit) or a
+   window entry whose class holds a link-partner credit. A cache/mem flit is
+   also wanted when a credit return is due (rule 9). When both kinds are
+   wanted, .io has priority while fewer than ``cfg_io_weight`` .io flits have
+   been sent since the last cache/mem flit, else cache/mem has priority.
+3. Both slots of a beat are decided in one cycle against the link-partner
+   credits held at that cycle's start. Two new messages of one class in one
+   beat need two credits.
+4. An open message of the flit's kind takes the next slots until its last
+   image is sent. Slot 0 cannot carry a data image, so a flit that starts
+   with an open message leaves slot 0 empty and continues at slot 1, and its
+   header's ``continued`` field counts those slots.
+5. A slot that no open message takes starts a new message: the oldest window
+   entry, in round-robin order over the classes of the flit's channels, whose
+   class holds a credit. Slot 0 takes only a short header. A new message
+   consumes one credit of its class.
+6. A beat never takes two images from one half (low or high) of one queue.
+   A candidate that would break this is passed over for the next one in the
+   order of rule 5, and the slot stays empty if none is left.
+7. Data images follow their header in the next slots, with no other message
+   between, and continue into the next flit of the same kind (slot 1
+   onwards) when the flit ends first.
+8. An .io flit carries only .io messages, and a cache/mem flit only .cache
+   and .mem messages.
+9. A credit return is due when a class's accumulated receive credits have
+   waited ``cfg_crd_timeout`` cycles or have reached ``cfg_crd_threshold``.
+   The port then starts a cache/mem flit even when no message is waiting,
+   and messages may join it. Every flit's credit-return field carries the
+   whole accumulated count of one class, chosen round robin over the classes
+   that hold any, sampled when beat 7 is assembled.
+10. On the falling edge of ``lp_link_up`` the remainder of a partly sent
+    message is discarded, its storage freed and its crossbar credits
+    returned, so that the first message on a new link starts with its
+    header. The link-partner credit counters clear on that edge.
+
+Crossbar credits
+----------------
+
+The crossbar holds, for each channel, 32 header credits and 128 image
+credits after reset, and again after every core reset. A message of ``N``
+images costs one header credit and ``N`` rounded up to an even number of
+image credits, so that each half of the queue can always take its images
+(see the design review). Each class has a reserve of one header credit and
+six image credits: the crossbar may send a message of class ``c`` only if,
+with ``h_j`` and ``d_j`` the header and image credits outstanding for class
+``j`` after the send, ``sum_j max(h_j, 1) <= 32`` and ``sum_j max(d_j, 6) <=
+128`` over the three classes of the channel. A class that waits for
+link-partner credits can therefore never stop another class of its channel.
+
+The partition returns both credits of a message, tagged with its channel and
+class, once the message's last image has been read from the queue, or when
+rule 10 discards it. Up to two returns come in one cycle, on lanes 0 and 1.
+The crossbar drops all its outstanding credits while ``xb_ready`` is low.
+
+Link-partner credits
+--------------------
+
+The partition keeps an 8-bit credit counter for each of the nine classes.
+``lp_crd_valid`` adds ``lp_crd_count`` credits to class ``lp_crd_class``. A
+message consumes one credit of its class when its header is placed. The
+link partner never grants more than 255 outstanding credits of a class.
+
+Receive credits
+---------------
+
+``xb_rxcrd_valid`` adds ``xb_rxcrd_count`` credits to the accumulator of
+class ``xb_rxcrd_class``. Accumulators are 12 bits wide, and the receive side
+never holds more than 4095 credits of one class for return.
+
+Port arb_port
+-------------
+
+=================== === ===== ==============================================
+port                dir width meaning
+=================== === ===== ==============================================
+core_clk            in  1     core clock
+core_rst_n          in  1     core reset, asserted asynchronously, released
+                              synchronously by the tile
+scan_en             in  1     scan shift enable
+scan_in             in  8     scan chain inputs
+scan_out            out 8     scan chain outputs
+xb_valid            in  1     crossbar beat valid
+xb_ready            out 1     beat accepted when both are high; low during
+                              core reset (forced low directly by it)
+xb_chan             in  2     channel tag of the beat
+xb_sop              in  1     first beat of a message
+xb_desc             in  46    descriptor, valid with ``xb_sop``
+xb_data             in  256   two images
+xb_crd_valid        out 2     credit return on lane 0 and lane 1
+xb_crd_chan         out 4     channel of each lane, lane 0 in bits 1:0
+xb_crd_class        out 4     class of each lane, lane 0 in bits 1:0
+xb_crd_images       out 6     image credits returned by each lane (2, 4 or
+                              6), lane 0 in bits 2:0; one header credit too
+xb_rxcrd_valid      in  1     receive credits to return
+xb_rxcrd_class      in  4     their class index
+xb_rxcrd_count      in  4     their number, 1 to 15
+tx_valid            out 1     flit beat valid; low during core reset (forced
+                              low directly by it)
+tx_sof              out 1     beat 0 of a flit
+tx_data             out 256   flit beat
+tx_ready            in  1     room for one more whole flit; sampled only at
+                              a flit boundary
+lp_link_up          in  1     link state, already in ``core_clk``
+lp_crd_valid        in  1     link-partner credit grant
+lp_crd_class        in  4     its class index
+lp_crd_count        in  4     its number, 1 to 15
+cfg_enable          in  1     port may start flits
+cfg_io_weight       in  4     .io flits between cache/mem flits
+cfg_crd_timeout     in  8     cycles a receive credit may wait
+cfg_crd_threshold   in  8     receive credits that make a return due at once
+sts_flit            out 1     pulse: a flit started
+sts_filled          out 2     slots 0 to 14 filled in this beat
+sts_empty           out 2     slots 0 to 14 empty in this beat
+sts_stall           out 1     a queue holds a message but no flit could
+                              start at this boundary
+=================== === ===== ==============================================
+
+Tile arb_tile
+-------------
+
+``p`` is the port, 0 to 3. Every ``xbp_*`` port has the meaning and width of
+the partition's ``xb_*`` port of the same name.
+
+=================== === ===== ==============================================
+port                dir width meaning
+=================== === ===== ==============================================
+core_clk            in  1     core clock, 941.176 ps
+core_rst_n          in  1     core reset
+fab_clk             in  1     fabric clock, 2.5 ns
+fab_rst_n           in  1     fabric reset
+lane_clk            in  1     lane clock of the macro, 1.0 ns
+lane_rst_n          in  1     lane reset
+xbp_*               --  --    crossbar side of port p
+ahb_hsel            in  1     AHB-Lite slave select
+ahb_haddr           in  12    byte address
+ahb_htrans          in  2     transfer type
+ahb_hwrite          in  1     write
+ahb_hsize           in  3     transfer size; only 3'b010 (word) is served
+ahb_hwdata          in  32    write data
+ahb_hready          in  1     previous transfer done
+ahb_hreadyout       out 1     low during fabric reset (forced low directly)
+ahb_hresp           out 1     ERROR response
+ahb_hrdata          out 32    read data
+lane_data           out 1024  lane words of the macro, port p in bits
+                              ``256p+255`` to ``256p``, on ``lane_clk``
+scan_en             in  1     scan shift enable
+scan_in             in  10    chains 0 to 7 run through u_port0 to
+                              u_port3, chain 8 holds the top's core_clk
+                              registers and chain 9 its fab_clk registers
+scan_out            out 10    scan chain outputs
+=================== === ===== ==============================================
+
+Macro lphy_quad
+---------------
+
+============== === ===== ======== ==========================================
+pin            dir width clock    meaning
+============== === ===== ======== ==========================================
+clk            in  1     --       core_clk
+lane_clk       in  1     --       lane clock
+lane_rst_n     in  1     --       lane reset, asynchronous
+port_en        in  4     clk      port p may bring its link up
+txp_valid      in  1     clk      flit beat valid, for p 0 to 3
+txp_sof        in  1     clk      beat 0 of a flit
+txp_data       in  256   clk      flit beat
+txp_ready      out 1     clk      room for one more whole flit
+lpp_crd_valid  out 1     clk      link-partner credit grant
+lpp_crd_class  out 4     clk      its class index
+lpp_crd_count  out 4     clk      its number
+link_up        out 4     lane_clk link state of each port
+lane_data      out 1024  lane_clk lane words
+============== === ===== ======== ==========================================
+
+Data sheet figures, all referred to the ``clk`` pin: inputs need 110 ps of
+setup and 25 ps of hold, outputs are valid 230 ps after the pin, and the
+macro's own clock insertion behind the pin is 160 ps. The macro holds
+``link_up`` low for at least 64 ``lane_clk`` cycles after ``port_en`` falls or
+``lane_rst_n`` is asserted, and raises it no sooner than 32 ``lane_clk``
+cycles after ``port_en`` rises. It drops any partial flit when the link goes
+down, and flits that it receives while the link is down.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses on ``ahb_haddr``. Only word
+transfers are served. An access to an address not listed, a transfer of
+another size, and any access while the core domain is in reset end with an
+ERROR response, and such a write changes nothing. Every register is in the
+``core_clk`` domain and is reached through the register bridge, so every
+access inserts wait states.
+
+============ ====== ===== ===============================================
+address      name   kind  content
+============ ====== ===== ===============================================
+0x000        ID     RO    0x4241_5242
+0x004        STATUS RO    bits 3:0 ``lp_link_up`` of ports 0 to 3
+0x008        SCRATCH RW   any value, reset 0
+0x100+0x40p  CTRL   RW    bit 0 enable (reset 1), bits 7:4 io_weight
+                          (reset 2), bits 15:8 crd_timeout (reset 32),
+                          bits 23:16 crd_threshold (reset 64)
+0x104+0x40p  FLITS  RC    flits started
+0x108+0x40p  FILLED RC    slots 0 to 14 filled
+0x10C+0x40p  EMPTY  RC    slots 0 to 14 left empty
+0x110+0x40p  STALL  RC    boundaries with a message waiting and no start
+============ ====== ===== ===============================================
+
+RC counters are 32 bits and wrap. A write of any value clears one. When a
+clear and an increment meet in one cycle, the clear wins and that cycle's
+increment is lost.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. No port accepts a transfer while the logic behind it is in
+reset. Every reset must be held low for at least 40 ns, which covers 42
+``core_clk``, 16 ``fab_clk`` and 40 ``lane_clk`` cycles.
+
+=========== ================================ ===============================
+reset       clears                           seen by the other domains
+=========== ================================ ===============================
+core_rst_n  partitions, stations, lphy_if,    AHB accesses end with ERROR;
+            tile_regs, core side of the      the macro's port enables fall,
+            register bridge                  so every link goes down
+fab_rst_n   AHB slave, fabric side of the    an open register access is
+            register bridge                  abandoned; core registers keep
+                                             their values
+lane_rst_n  the macro's lane side            every link goes down; queued
+                                             messages wait for link-up
+=========== ================================ ===============================
+
+After a core reset the port enables stay low until the partitions have left
+reset, and the link-partner credits start from zero at the next link-up.
+
+Pipeline timing
+---------------
+
+Edges are rising edges of ``core_clk``. The reference model is exact to the
+edge in the rules below, so the design must be too.
+
+1. A beat is accepted at an edge when ``xb_valid`` and ``xb_ready`` are
+   both high, and its images are written to the queue's data SRAMs at the
+   next edge. ``A`` is the edge at which the last beat of a message is
+   accepted. The message's descriptor record is written to the descriptor
+   SRAM at edge ``A+1``, and the message joins its class list at the same
+   edge.
+2. The look-ahead window of a channel holds up to ``LOOKAHEAD`` entries,
+   each a copy of one queued message's descriptor record. Each queue makes
+   at most one descriptor read per cycle. The read sampled at edge ``r`` is
+   chosen from the window and the lists as they stand after edge ``r-1``: a
+   class with a queued message and no window entry first, round robin over
+   such classes, else, while the window holds fewer than ``LOOKAHEAD``
+   entries, a class with a queued message that is not yet in the window,
+   round robin again. A class holds at most ``LOOKAHEAD-2`` entries, so
+   that every class with a queued message always finds a place for its
+   oldest message, and entries of one class are always that class's oldest
+   messages, in order. ``LOOKAHEAD`` is 3 to 6; the round-robin pointer of
+   the reads moves to the class after the one read.
+3. The entry read at edge ``r`` is in the window after edge ``r+1``, so the
+   first decision that can use it is the one registered at edge ``r+2``.
+4. The slot decision for one beat is registered at edge ``t``. It uses the
+   window and the link-partner credits as they stand after edge ``t-1``.
+   Entries that it takes leave the window at edge ``t``, so their places can
+   be read again at edge ``t+1`` at the earliest.
+5. The images chosen at edge ``t`` are read from the data SRAMs at edge
+   ``t+1``, muxed into the beat at edge ``t+2`` and registered on
+   ``tx_data`` with the header, credit field and CRC at edge ``t+3``. The
+   spine station registers them at ``t+4`` and the macro captures them at
+   ``t+5``.
+6. The decision of beat 0 of a flit can follow the decision of beat 7 of the
+   previous flit at the next edge. ``tx_ready`` is sampled in the cycle of
+   the decision of beat 0.
+
+The idle latency of a message is the number of edges from edge ``A+2`` (the
+read of its descriptor, edge 0) to the edge at which the macro captures the
+beat that holds its header. For a message that reaches an idle port (no flit
+in progress, ``tx_ready`` high, a credit of its class held) the design gives
+7 and the bound is 8. The busy latency is the same count for a message that
+arrives while a flit of the other kind is in progress. Its worst case is 15,
+for a message whose read falls just after the decision of beat 0 of that
+flit, and it grows by 8 for each further flit that the .io weight gives to
+the other kind.
