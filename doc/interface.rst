@@ -109,18 +109,26 @@ model's output.
    window entry whose class holds a link-partner credit. A cache/mem flit is
    also wanted when a credit return is due (rule 9). When both kinds are
    wanted, .io has priority while fewer than ``cfg_io_weight`` .io flits have
-   been sent since the last cache/mem flit, else cache/mem has priority.
+   been sent since the last cache/mem flit, else cache/mem has priority. The
+   count is 0 after reset and stops at 15.
 3. Both slots of a beat are decided in one cycle against the link-partner
    credits held at that cycle's start. Two new messages of one class in one
    beat need two credits.
 4. An open message of the flit's kind takes the next slots until its last
    image is sent. Slot 0 cannot carry a data image, so a flit that starts
    with an open message leaves slot 0 empty and continues at slot 1, and its
-   header's ``continued`` field counts those slots.
+   header's ``continued`` field is the number of images that the open
+   message still has.
 5. A slot that no open message takes starts a new message: the oldest window
    entry, in round-robin order over the classes of the flit's channels, whose
    class holds a credit. Slot 0 takes only a short header. A new message
-   consumes one credit of its class.
+   consumes one credit of its class. Each flit kind has one round-robin
+   pointer over its class indices in ascending order (0, 1, 2 for .io and 4,
+   5, 6, 8, 9, 10 for cache/mem). After each new message the pointer moves
+   to the class after it, so the second slot of a beat searches from the
+   class after the first slot's message, and that class comes last. A class
+   that is passed over (no credit, a full header for slot 0, or rule 6) does
+   not move the pointer.
 6. A beat never takes two images from one half (low or high) of one queue.
    A candidate that would break this is passed over for the next one in the
    order of rule 5, and the slot stays empty if none is left.
@@ -133,8 +141,12 @@ model's output.
    waited ``cfg_crd_timeout`` cycles or have reached ``cfg_crd_threshold``.
    The port then starts a cache/mem flit even when no message is waiting,
    and messages may join it. Every flit's credit-return field carries the
-   whole accumulated count of one class, chosen round robin over the classes
-   that hold any, sampled when beat 7 is assembled.
+   whole accumulated count of one class, chosen round robin over the class
+   indices in ascending order among those that hold any. It is taken at the
+   decision of beat 7 from the accumulators as they stand before that edge,
+   and the class returned is cleared at that edge. A receive credit adds to
+   its accumulator at the edge that samples it, and the age of a class
+   counts edges from the credit that found its accumulator empty.
 10. On the falling edge of ``lp_link_up`` the remainder of a partly sent
     message is discarded, its storage freed and its crossbar credits
     returned, so that the first message on a new link starts with its
@@ -156,7 +168,10 @@ link-partner credits can therefore never stop another class of its channel.
 
 The partition returns both credits of a message, tagged with its channel and
 class, once the message's last image has been read from the queue, or when
-rule 10 discards it. Up to two returns come in one cycle, on lanes 0 and 1.
+rule 10 discards it. Up to two returns come in one cycle, on lanes 0 and 1;
+when two messages end in one beat, lane 0 carries the one in the lower slot.
+A message's storage is free again at the edge after the decision of its last
+image.
 The crossbar drops all its outstanding credits while ``xb_ready`` is low.
 
 Link-partner credits
@@ -218,8 +233,8 @@ cfg_crd_threshold   in  8     receive credits that make a return due at once
 sts_flit            out 1     pulse: a flit started
 sts_filled          out 2     slots 0 to 14 filled in this beat
 sts_empty           out 2     slots 0 to 14 empty in this beat
-sts_stall           out 1     a queue holds a message but no flit could
-                              start at this boundary
+sts_stall           out 1     no flit is in progress, none starts, and a
+                              queue holds a message
 =================== === ===== ==============================================
 
 Tile arb_tile
@@ -353,16 +368,21 @@ edge in the rules below, so the design must be too.
    edge.
 2. The look-ahead window of a channel holds up to ``LOOKAHEAD`` entries,
    each a copy of one queued message's descriptor record. Each queue makes
-   at most one descriptor read per cycle. The read sampled at edge ``r`` is
+   at most one descriptor read per cycle. The next-half bit of every queue
+   is 0 (low half) after reset, and image ``i`` of a message goes to half
+   ``(next_half + i) mod 2``. The read sampled at edge ``r`` is
    chosen from the window and the lists as they stand after edge ``r-1``: a
    class with a queued message and no window entry first, round robin over
    such classes, else, while the window holds fewer than ``LOOKAHEAD``
    entries, a class with a queued message that is not yet in the window,
-   round robin again. A class holds at most ``LOOKAHEAD-2`` entries, so
-   that every class with a queued message always finds a place for its
-   oldest message, and entries of one class are always that class's oldest
-   messages, in order. ``LOOKAHEAD`` is 3 to 6; the round-robin pointer of
-   the reads moves to the class after the one read.
+   round robin again. The second kind of read is made only while the
+   window keeps one free place for every class of the channel that holds no
+   entry, so that every class with a queued message always finds a place
+   for its oldest message. Entries of one class are always that class's
+   oldest messages, in order. ``LOOKAHEAD`` is 3 to 6. One round-robin
+   pointer serves both kinds of read and moves to the class after the one
+   read. A read takes its window place at its own edge ``r``, so the read
+   at ``r+1`` counts it.
 3. The entry read at edge ``r`` is in the window after edge ``r+1``, so the
    first decision that can use it is the one registered at edge ``r+2``.
 4. The slot decision for one beat is registered at edge ``t``. It uses the
@@ -383,7 +403,10 @@ read of its descriptor, edge 0) to the edge at which the macro captures the
 beat that holds its header. For a message that reaches an idle port (no flit
 in progress, ``tx_ready`` high, a credit of its class held) the design gives
 7 and the bound is 8. The busy latency is the same count for a message that
-arrives while a flit of the other kind is in progress. Its worst case is 15,
-for a message whose read falls just after the decision of beat 0 of that
-flit, and it grows by 8 for each further flit that the .io weight gives to
-the other kind.
+arrives while a flit of the other kind is in progress. With ``tx_ready``
+high, a cache/mem message among .io traffic waits at most 14 edges at an
+.io weight of 0 and ``15 + 8*(w-1)`` at a weight ``w`` of 1 or more,
+because the first boundary it can use may follow a cache/mem flit, where .io
+has priority for ``w`` flits. A queue that holds only header-only messages
+of one class sends at most two headers every three beats, because a taken
+window entry is replaced three edges later at the earliest.
