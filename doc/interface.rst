@@ -5,7 +5,7 @@ Bandama-ARB is the transmit arbiter and flit packer of one four-port CXL
 switch tile. This page specifies what is seen at the ports of the port
 partition ``arb_port``, of the tile ``arb_tile`` and of the logical-PHY macro
 ``lphy_quad``, and at the registers. You can verify the design from this page
-and from the pack rules in the specification.
+alone.
 
 All signals are active high unless the name ends in ``_n``. A bus is numbered
 from bit 0, and byte ``i`` of a bus is bits ``8i+7`` to ``8i``. Every
@@ -39,6 +39,11 @@ The upper half of the last beat of a message with an odd image count is
 ignored. Beats of two messages never interleave.
 
 The first beat carries the descriptor ``xb_desc`` and has ``xb_sop`` set.
+An image count of 0, 6 or 7, class 3 and channel tag 3 are never sent. The
+crossbar guarantees this, and the partition's behaviour for them is not
+defined. The partition keeps order only within a class. Any order between
+classes, such as posted requests against completions on .io, is the
+crossbar's to keep.
 
 ======== ====== ===========================================================
 bits     field  meaning
@@ -172,7 +177,10 @@ rule 10 discards it. Up to two returns come in one cycle, on lanes 0 and 1;
 when two messages end in one beat, lane 0 carries the one in the lower slot.
 A message's storage is free again at the edge after the decision of its last
 image.
-The crossbar drops all its outstanding credits while ``xb_ready`` is low.
+``xb_ready`` is high at every edge outside core reset, so the crossbar
+credits alone pace the crossbar. The crossbar drops all its outstanding
+credits while ``xb_ready`` is low. A return appears on ``xb_crd_*`` for one
+cycle, at most four edges after the edge that frees the message.
 
 Link-partner credits
 --------------------
@@ -180,14 +188,21 @@ Link-partner credits
 The partition keeps an 8-bit credit counter for each of the nine classes.
 ``lp_crd_valid`` adds ``lp_crd_count`` credits to class ``lp_crd_class``. A
 message consumes one credit of its class when its header is placed. The
-link partner never grants more than 255 outstanding credits of a class.
+link partner never grants more than 255 outstanding credits of a class,
+and the macro grants credits only while the link of the port is up.
+Messages placed in a flit that the macro drops at a link-down are lost.
+Their storage and crossbar credits are freed as for a sent message.
 
 Receive credits
 ---------------
 
 ``xb_rxcrd_valid`` adds ``xb_rxcrd_count`` credits to the accumulator of
 class ``xb_rxcrd_class``. Accumulators are 12 bits wide, and the receive side
-never holds more than 4095 credits of one class for return.
+never holds more than 4095 credits of one class for return. A count of 0
+is never sent. With ``cfg_crd_timeout`` and ``cfg_crd_threshold`` not 0 and
+``tx_ready`` high, a credit leaves in a credit-return field within
+``cfg_crd_timeout`` plus 24 edges of the edge that samples it, because at
+most one flit of each kind can stand between the due return and its flit.
 
 Port arb_port
 -------------
@@ -252,7 +267,7 @@ fab_clk             in  1     fabric clock, 2.5 ns
 fab_rst_n           in  1     fabric reset
 lane_clk            in  1     lane clock of the macro, 1.0 ns
 lane_rst_n          in  1     lane reset
-xbp_*               --  --    crossbar side of port p
+xbp_*               io  --    crossbar side of port p
 ahb_hsel            in  1     AHB-Lite slave select
 ahb_haddr           in  12    byte address
 ahb_htrans          in  2     transfer type
@@ -295,7 +310,10 @@ lane_data      out 1024  lane_clk lane words
 
 Data sheet figures, all referred to the ``clk`` pin: inputs need 110 ps of
 setup and 25 ps of hold, outputs are valid 230 ps after the pin, and the
-macro's own clock insertion behind the pin is 160 ps. The macro holds
+macro's own clock insertion behind the pin is 160 ps. The figures hold at
+every corner, and the outputs do not change earlier than 230 ps after the
+pin either. ``link_up`` and ``lane_data`` follow the same figures referred
+to the ``lane_clk`` pin. The macro holds
 ``link_up`` low for at least 64 ``lane_clk`` cycles after ``port_en`` falls or
 ``lane_rst_n`` is asserted, and raises it no sooner than 32 ``lane_clk``
 cycles after ``port_en`` rises. It drops any partial flit when the link goes
@@ -311,24 +329,26 @@ ERROR response, and such a write changes nothing. Every register is in the
 ``core_clk`` domain and is reached through the register bridge, so every
 access inserts wait states.
 
-============ ====== ===== ===============================================
-address      name   kind  content
-============ ====== ===== ===============================================
-0x000        ID     RO    0x4241_5242
-0x004        STATUS RO    bits 3:0 ``lp_link_up`` of ports 0 to 3
-0x008        SCRATCH RW   any value, reset 0
-0x100+0x40p  CTRL   RW    bit 0 enable (reset 1), bits 7:4 io_weight
-                          (reset 2), bits 15:8 crd_timeout (reset 32),
-                          bits 23:16 crd_threshold (reset 64)
-0x104+0x40p  FLITS  RC    flits started
-0x108+0x40p  FILLED RC    slots 0 to 14 filled
-0x10C+0x40p  EMPTY  RC    slots 0 to 14 left empty
-0x110+0x40p  STALL  RC    boundaries with a message waiting and no start
-============ ====== ===== ===============================================
+============ ======= ===== ===============================================
+address      name    kind  content
+============ ======= ===== ===============================================
+0x000        ID      RO    0x4241_5242
+0x004        STATUS  RO    bits 3:0 ``lp_link_up`` of ports 0 to 3
+0x008        SCRATCH RW    any value, reset 0
+0x100+0x40p  CTRL    RW    bit 0 enable (reset 1), bits 7:4 io_weight
+                           (reset 2), bits 15:8 crd_timeout (reset 32),
+                           bits 23:16 crd_threshold (reset 64)
+0x104+0x40p  FLITS   WC    flits started
+0x108+0x40p  FILLED  WC    slots 0 to 14 filled
+0x10C+0x40p  EMPTY   WC    slots 0 to 14 left empty
+0x110+0x40p  STALL   WC    edges counted by ``sts_stall``
+============ ======= ===== ===============================================
 
-RC counters are 32 bits and wrap. A write of any value clears one. When a
-clear and an increment meet in one cycle, the clear wins and that cycle's
-increment is lost.
+WC counters are 32 bits, read-only and wrap, and a write of any value
+clears one. Reads do not clear them. When a clear and an increment meet in
+one cycle, the clear wins and that cycle's increment is lost. A write to ID
+or STATUS is accepted with an OKAY response and changes nothing. Reserved
+bits of CTRL read 0. An unaligned address counts as not listed.
 
 Resets
 ------
@@ -338,18 +358,18 @@ its own domain. No port accepts a transfer while the logic behind it is in
 reset. Every reset must be held low for at least 40 ns, which covers 42
 ``core_clk``, 16 ``fab_clk`` and 40 ``lane_clk`` cycles.
 
-=========== ================================ ===============================
-reset       clears                           seen by the other domains
-=========== ================================ ===============================
-core_rst_n  partitions, stations, lphy_if,    AHB accesses end with ERROR;
-            tile_regs, core side of the      the macro's port enables fall,
-            register bridge                  so every link goes down
-fab_rst_n   AHB slave, fabric side of the    an open register access is
-            register bridge                  abandoned; core registers keep
-                                             their values
-lane_rst_n  the macro's lane side            every link goes down; queued
-                                             messages wait for link-up
-=========== ================================ ===============================
+=========== ================================= ================================
+reset       clears                            seen by the other domains
+=========== ================================= ================================
+core_rst_n  partitions, stations, lphy_if,    AHB accesses end with ERROR, and
+            tile_regs, core side of the       the macro's port enables fall,
+            register bridge                   so every link goes down
+fab_rst_n   AHB slave, fabric side of the     an open register access is
+            register bridge                   abandoned, and core registers
+                                              keep their values
+lane_rst_n  the macro's lane side             every link goes down, and queued
+                                              messages wait for link-up
+=========== ================================= ================================
 
 After a core reset the port enables stay low until the partitions have left
 reset, and the link-partner credits start from zero at the next link-up.
