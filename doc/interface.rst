@@ -149,9 +149,10 @@ model's output.
    whole accumulated count of one class, chosen round robin over the class
    indices in ascending order among those that hold any. It is taken at the
    decision of beat 7 from the accumulators as they stand before that edge,
-   and the class returned is cleared at that edge. A receive credit adds to
-   its accumulator at the edge that samples it, and the age of a class
-   counts edges from the credit that found its accumulator empty.
+   and the class returned is cleared at that edge. A receive credit is
+   registered at the edge that samples it and adds to its accumulator at
+   the next edge, and the age of a class counts edges from the credit that
+   found its accumulator empty.
 10. On the falling edge of ``lp_link_up`` the remainder of a partly sent
     message is discarded, its storage freed and its crossbar credits
     returned, so that the first message on a new link starts with its

@@ -222,6 +222,7 @@ module arb_port #(
     .head1_select  (head1_select),
     .entry_record  (entry_record),
     .take          (take),
+    .field_take    (field_take),
     .beat_valid    (beat_valid),
     .beat_index    (beat_index),
     .beat_kind     (beat_kind),

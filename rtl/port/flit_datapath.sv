@@ -18,7 +18,7 @@ module flit_datapath (
   output logic [2:0][1:0][5:0]        image_read_cell,
   input  logic [2:0][1:0][127:0]      image_out,
 
-  output logic                        field_take,
+  input  logic                        field_take,
   input  logic [15:0]                 field,
 
   output logic                        tx_valid,
@@ -47,6 +47,7 @@ module flit_datapath (
   logic               beat_loaded;
   logic               beat_first;
   logic               beat_last;
+  logic [15:0]        field_hold;
   logic               tx_clk;
   logic               tx_loaded;
   logic [63:0]        crc_state;
@@ -103,11 +104,16 @@ module flit_datapath (
       beat_next[127:0] = {a_image[111:0], 11'd0, read_continued, read_kind ? 2'd2 : 2'd1};
     end
     if (read_beat == 3'd7) begin
-      beat_next[255:128] = {112'd0, field};
+      beat_next[255:128] = {112'd0, field_hold};
     end
   end
 
-  assign field_take = read_valid && read_beat == 3'd7;
+  // Hold the credit field from the decision of beat 7 until the beat is assembled
+  always_ff @(posedge clk) begin
+    if (field_take) begin
+      field_hold <= field;
+    end
+  end
 
   clock_gate u_beat_gate (
     .clk         (clk),

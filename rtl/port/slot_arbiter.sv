@@ -29,6 +29,7 @@ module slot_arbiter #(
   input  logic [2:0][LOOKAHEAD-1:0][33:0]        entry_record,
   output logic [2:0][2:0][1:0]                   take,
 
+  output logic                                   field_take,
   output logic                                   beat_valid,
   output logic [2:0]                             beat_index,
   output logic                                   beat_kind,
@@ -253,6 +254,9 @@ module slot_arbiter #(
   assign start_cm = cm_wanted && (!io_wanted || !io_first);
   assign kind_now = boundary ? start_cm : kind;
   assign decide = start || !boundary;
+
+  // Take the credit field at the decision of beat 7, so the return is no longer due at the next boundary
+  assign field_take = beat == 3'd7;
 
   // Take the decision of the chosen kind
   always_comb begin
