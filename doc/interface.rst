@@ -429,5 +429,7 @@ high, a cache/mem message among .io traffic waits at most 14 edges at an
 .io weight of 0 and ``15 + 8*(w-1)`` at a weight ``w`` of 1 or more,
 because the first boundary it can use may follow a cache/mem flit, where .io
 has priority for ``w`` flits. A queue that holds only header-only messages
-of one class sends at most two headers every three beats, because a taken
-window entry is replaced three edges later at the earliest.
+of one class sends at most one header per beat, because it makes one
+descriptor read per cycle. A class alone holds ``LOOKAHEAD-2`` entries, and
+a taken entry is replaced three edges later at the earliest, so one header
+per beat needs ``LOOKAHEAD`` of 5 or more.

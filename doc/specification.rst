@@ -328,10 +328,13 @@ in the interface specification, section Pipeline timing, rules 2 to 4.
 A place taken by the decision at edge ``t`` is read again at ``t+1`` at the
 earliest and can be used again at ``t+3``. To start a new message on every
 decision, a channel therefore needs three entries, one for each of the
-decisions at ``t``, ``t+1`` and ``t+2``. ``LOOKAHEAD`` of 4 keeps that rate
-while the oldest message of one class waits for a credit. The workload run's
-slot-fill figure shows the effect of the parameter, and the cell count of the
-first synthesis decides whether 4 stays. Any value from 3 to 6 must work.
+decisions at ``t``, ``t+1`` and ``t+2``. A class alone holds
+``LOOKAHEAD-2`` entries, so ``LOOKAHEAD`` of 5 keeps that rate for one class
+on its own. The workload run's slot-fill figure shows the effect of the
+parameter. The first synthesis of the partition counted 22,352 cells at 4,
+22,995 at 5 and 23,627 at 6, against the planned 23,000, so ``LOOKAHEAD`` is
+5 (run record Synthesis size against LOOKAHEAD). Any value from 3 to 6 must
+work.
 
 Every class with a queued message must always find a place for its oldest
 message, or a window full of credit-blocked classes can hide the class that

@@ -6,7 +6,7 @@ from dataclasses import dataclass, field
 
 from crc64 import crc64
 
-LOOKAHEAD = 4
+LOOKAHEAD = 5
 
 CHANNEL_NAMES = (".io", ".cache", ".mem")
 CLASS_INDICES = (0, 1, 2, 4, 5, 6, 8, 9, 10)

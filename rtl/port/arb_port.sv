@@ -1,7 +1,7 @@
 // Port partition
 
 module arb_port #(
-  parameter int LOOKAHEAD = 4
+  parameter int LOOKAHEAD = 5
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

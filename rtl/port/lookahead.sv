@@ -1,7 +1,7 @@
 // Descriptor look-ahead of the three channels
 
 module lookahead #(
-  parameter int LOOKAHEAD = 4
+  parameter int LOOKAHEAD = 5
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,

@@ -1,7 +1,7 @@
 // Flit kind and slot arbiter
 
 module slot_arbiter #(
-  parameter int LOOKAHEAD = 4
+  parameter int LOOKAHEAD = 5
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,

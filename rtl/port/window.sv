@@ -1,7 +1,7 @@
 // Look-ahead window of one channel
 
 module window #(
-  parameter int LOOKAHEAD = 4
+  parameter int LOOKAHEAD = 5
 ) (
   input  logic                             clk,
   input  logic                             rst_n,

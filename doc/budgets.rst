@@ -1,0 +1,124 @@
+Port budgets of arb_port
+========================
+
+The port partition ``arb_port`` meets two neighbours in the tile. Its
+``xb_*`` pins on the north edge face the crossbar ports of the top, and its
+``tx_*``, ``lp_*``, ``cfg_*`` and ``sts_*`` pins on the spine edge face the
+spine station and the tile registers. This page derives the input and output
+delays that the partition's constraints (``constraints/arb_port.func.sdc``)
+give those pins, so that you can check them against the top whenever the top's
+figures or its floorplan change.
+
+Every delay counts from the mean clock arrival at the partition's registers,
+which the constraints take from ``at_mean_arrival``. The top's own budgets
+count from the same point, because the partition's clock pin is driven early
+by the partition's insertion and its registers line up with the spine's
+(the architecture, section Clocks and resets). Cell delays are read from the
+ASAP7 RVT Liberty at SS (0.63 V, 100 C) for the late figures and at FF for the
+early ones. Wires use the platform's layer values (M4 and M5 about 0.02 kohm
+and 0.18 fF per um, M6 0.012 kohm and 0.176 fF per um).
+
+Budgets
+-------
+
+================================== ====== ======== ======== ======== ========
+pins                               dir    min (ps) max (ps) load     driver
+================================== ====== ======== ======== ======== ========
+``xb_valid xb_chan xb_sop``        in     20       465               BUFx4
+``xb_desc xb_data xb_rxcrd_*``     in     20       465               BUFx4
+``xb_ready xb_crd_*``              out    0        460      2 fF
+``tx_ready lp_* cfg_* core_rst_n`` in     25       210               BUFx4
+``tx_valid tx_sof tx_data sts_*``  out    -45      150      22 fF
+``scan_in``                        in     25       210               BUFx4
+``scan_out``                       out    -45      150      2 fF
+================================== ====== ======== ======== ======== ========
+
+In shift mode the functional pins keep these figures against the 10 ns
+clock, and ``scan_in`` and ``scan_out`` get 2,000 ps each way, a fifth of the
+period, because the chains run from partition to partition across the top.
+An output delay below zero asks the partition to hold its output that long
+after the edge.
+
+Crossbar side
+-------------
+
+The top's crossbar ports take a 420 ps input delay and a 400 ps output delay
+(the architecture, section Timing budgets). Between such a port and the
+partition pin straight below it the top adds one port buffer (BUFx4) and
+about 6 um of wire across the north strip, so the partition's budgets grow by
+what those two take.
+
+============================================ ======== ========
+step, crossbar into the partition            late     early
+============================================ ======== ========
+top input delay at ``xbN_*``                 420      0
+port buffer, BUFx4 into 2 fF                 43       21
+north strip wire, 6 um                       1        0
+partition input delay (rounded)              465      20
+============================================ ======== ========
+
+============================================ ======== ========
+step, partition out to the crossbar          late     early
+============================================ ======== ========
+top output delay at ``xbN_*``                400      0
+north strip wire, 6 um                       1        0
+port buffer, BUFx4 into the top's 10 fF      56       21
+partition output delay (rounded)             460      0
+============================================ ======== ========
+
+The early output figure is left at 0 ps. The buffer's early delay would allow
+a hold budget of about 20 ps below zero, and you keep that as margin. The
+2 fF load stands for the port buffer's input and the strip wire.
+
+Spine side
+----------
+
+The spine pins meet the spine station registers, or the tile registers for
+``cfg_*`` and ``sts_*``, between 5 um (``u_port1`` and ``u_port2``) and about
+120 um away (``u_port0`` and ``u_port3``, whose buses cross the inner
+partition on M6 unbuffered and are buffered again in the spine). The budgets
+follow the far copy, so that one netlist serves all four. The allowance for
+clock skew is the 30 ps within which sign-off holds the registers on port
+paths to the mean arrival at ASAP7.
+
+============================================ ======== ========
+step, spine into the partition               late     early
+============================================ ======== ========
+station register, clock to QN                80       36
+station driver, BUFx4 into 22 fF             78       20
+M6 wire, 120 um (0.5 R C)                    15       0
+skew between station and partition          30       -30
+partition input delay (rounded)              210      25
+============================================ ======== ========
+
+============================================ ======== ========
+step, partition out to the spine             late     early
+============================================ ======== ========
+M6 wire, 120 um (0.5 R C)                    15       0
+spine buffer, BUFx4                          40       0
+station register setup (late), hold (early)  22       -13
+skew between station and partition          30       -30
+top's need                                   107      -43
+partition output delay                       150      -45
+============================================ ======== ========
+
+The output budget leaves 43 ps more than the top needs, for detours round the
+spine buffers. The partition's own output driver sees the 22 fF of the
+120 um wire through ``set_load``, so its delay into that wire is counted in the
+partition. Every spine output is a register output, so the partition keeps
+more than 600 ps of the cycle for a path that needs less than 200 ps.
+
+``core_rst_n`` comes from the tile's reset synchronizer in the spine and
+takes the spine budget. It also forces ``xb_ready`` and ``tx_valid`` low
+through logic alone, so its paths to those two outputs must fit
+941 - 28 - 210 - 460 = 243 ps (to ``xb_ready`` on the far edge) and
+941 - 28 - 210 - 150 = 553 ps (to ``tx_valid``).
+
+Checks
+------
+
+Sign-off holds the constraints to these budgets through the ``[[timing.port]]``
+entries of ``signoff/arb_port.toml``, and the flat timing of the tile with
+both levels' parasitics shows whether the top keeps to its side. If the top
+moves a station, or the north strip grows, rework the tables above and change
+the constraints and the sign-off entries together.
