@@ -62,12 +62,12 @@ step, partition out to the crossbar          late     early
 ============================================ ======== ========
 top output delay at ``xbN_*``                400      0
 north strip wire, 6 um                       1        0
-port buffer, BUFx4 into the top's 10 fF      56       21
+port buffer, BUFx4 into the top's 10 fF      57       28
 partition output delay (rounded)             460      0
 ============================================ ======== ========
 
 The early output figure is left at 0 ps. The buffer's early delay would allow
-a hold budget of about 20 ps below zero, and you keep that as margin. The
+a hold budget of about 28 ps below zero, and you keep that as margin. The
 2 fF load stands for the port buffer's input and the strip wire.
 
 Spine side
@@ -87,7 +87,7 @@ step, spine into the partition               late     early
 station register, clock to QN                80       36
 station driver, BUFx4 into 22 fF             78       20
 M6 wire, 120 um (0.5 R C)                    15       0
-skew between station and partition          30       -30
+skew between station and partition           30       -30
 partition input delay (rounded)              210      25
 ============================================ ======== ========
 
@@ -97,7 +97,7 @@ step, partition out to the spine             late     early
 M6 wire, 120 um (0.5 R C)                    15       0
 spine buffer, BUFx4                          40       0
 station register setup (late), hold (early)  22       -13
-skew between station and partition          30       -30
+skew between station and partition           30       -30
 top's need                                   107      -43
 partition output delay                       150      -45
 ============================================ ======== ========

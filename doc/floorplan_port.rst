@@ -14,34 +14,42 @@ the ``tx_*`` pins. The flow scripts in ``flow/arb_port/`` build it, and
 Outline
 -------
 
-The partition is 118.368 um wide and 105.84 um high. Both are multiples of
+The partition is 121.824 um wide and 105.84 um high. Both are multiples of
 0.432 um, the common pitch of the placement sites, M3 and M5, so that the R0
 and MY copies in the tile see their pins on the same tracks as long as every
-origin is a multiple of 0.432 um too. The core is the whole partition, 392
-rows of 0.27 um, because the partition has no ring and its pins sit on the
-die edge.
+origin is a multiple of 0.432 um too. The die is 392 rows of 0.27 um high. The
+core leaves the first and the last row free and holds 390 rows, because a
+row on the die edge would put half of its rails, and of its cells' supply
+pins, outside the partition, where the top's wires run.
 
 The width comes from the utilization target, 54% of the core counted over
-cells, taps and SRAMs on the routed database. The height is held at 392 rows,
+cells, taps and SRAMs on the routed database. The height stays at 392 rows,
 because the depth of the PHY column fixes the tile's height.
 
 =================================================== ============
 figure                                              value
 =================================================== ============
 SRAM area, 12 x 8.36 x 28.0 + 3 x 6.08 x 16.8 um    3,115 um2
-cells and taps after the clock tree, on 105.84 um   3,503 um2
-used area after the tree                            6,618 um2
-utilization of a 105.84 x 105.84 um core            59.1%
-core for 54%                                        12,255 um2
-allowance for hold repair at FF and routing         2%
-core width at 105.84 um height                      118.1 um
-next multiple of 0.432 um                           118.368 um
+taps                                                76 um2
+cells at placement (22,995 cells synthesized)       3,591 um2
+allowance for the tree, hold repair and routing     4% of cells
+cells on the routed database                        3,735 um2
+used area                                           6,926 um2
+core for 54%                                        12,826 um2
+core height, 390 rows                               105.30 um
+core width                                          121.80 um
+next multiple of 0.432 um                           121.824 um
 =================================================== ============
 
-At placement the partition uses 53.3% of the 12,528 um2 core (cells
-3,488 um2, taps 77 um2). The architecture's square of 105.84 um would have
-been 58.6% full at placement and 59.1% after the clock tree. The wider
-partition makes the tile's outline 4 x 12.528 = 50.1 um longer.
+The width was derived from a placement of the same netlist that had 3,591 um2
+of cells. The current placement has 3,609 um2 and fills 53.0% of the
+12,828 um2 core, and 53.3% after the clock tree, with hold repaired at SS. That
+leaves 0.7 points, about 90 um2, for hold repair at the fast corner and for
+routing. On the architecture's square of 105.84 um the same cells would fill
+62% of the routed core. The wider partition makes the tile's outline
+4 x 15.984 = 63.9 um longer. If the synthesized area grows by more than about
+2%, the floorplan check fails at placement and the width must be derived
+again.
 
 Register files
 --------------
@@ -61,27 +69,31 @@ item                                x (um)                y (um)
 ``.io`` pair                        0.00 to 26.72         both rows
 ``.cache`` pair                     27.80 to 54.52        both rows
 ``.mem`` pair                       55.60 to 82.32        both rows
-north row                                                 77.81 to 105.81
-south row                                                 0.01 to 28.01
-datapath band                       0.00 to 118.37        28.01 to 77.81
-descriptor SRAM ``.io`` (MY)        83.40 to 89.48        89.04 to 105.84
-descriptor SRAM ``.cache`` (R0)     97.48 to 103.56       89.04 to 105.84
-descriptor SRAM ``.mem`` (R180)     83.40 to 89.48        0.02 to 16.82
+north row                                                 77.62 to 105.62
+south row                                                 0.30 to 28.30
+datapath band                       0.00 to 121.82        28.30 to 77.62
+descriptor SRAM ``.io`` (MY)        83.40 to 89.48        88.80 to 105.60
+descriptor SRAM ``.cache`` (R0)     97.48 to 103.56       88.80 to 105.60
+descriptor SRAM ``.mem`` (R180)     83.40 to 89.48        0.31 to 17.11
 =================================== ===================== ====================
 
-The pairs of neighbouring queues stand back to back 1.08 um apart. The 49.8 um
+The SRAMs stand one row in from the north and south edges, moved by up to
+0.05 um so that their pins fall on the M4 tracks. The pairs of neighbouring queues stand back to back 1.08 um apart. The 49.3 um
 band between the rows reaches the east edge with no macro in it, because
 nothing can cross an SRAM east to west on M1 to M5. The ``.io`` and ``.cache``
 descriptor SRAMs face each other across an 8 um channel in the north-east
 corner, and the ``.mem`` one faces east in the south-east corner, so all three
 stand out of the band and beside the window logic. The east region from 82.32
-to 118.37 um holds the window, the slot arbiter and the flit datapath's last
+to 121.82 um holds the window, the slot arbiter and the flit datapath's last
 stage next to the ``tx_*`` pins.
 
 Rows stop 0.54 um short of every SRAM, which gives the keep-out round the
 macros and room for the pins' first vias. Every row piece, the 8.9 um rows in
 the channels too, gets a tap cell at both ends, and taps stand every 25 um
-along the longer rows.
+along the longer rows. A soft placement blockage covers each 10 um channel
+along the height of its SRAMs. It keeps the global placer from filling the
+channels, whose routes already carry the pins of two SRAMs, and still lets the
+legalizer put buffers next to the pins (``runs/arb_port_channels.rst``).
 
 Pins
 ----
@@ -89,7 +101,7 @@ Pins
 ====================================== ======== ======= ======================
 pins                                   edge     layer   count
 ====================================== ======== ======= ======================
-``core_clk``                           north    M5      1, at x = 59.196 um
+``core_clk``                           north    M5      1, at x = 60.924 um
 ``xb_*``                               north    M5      332
 ``tx_*``, ``lp_*``, ``cfg_*``,         east     M4      296
 ``sts_*``, ``core_rst_n``
@@ -102,7 +114,11 @@ is the M5 track nearest the middle of the north edge. The scan pins go on the
 south edge, which carries no functional pin and lies along the tile's 2.16 um
 margin, where the chains pass from one partition to the next. The pin placer
 orders the pins of each edge after a first spread of the cells, and keeps them
-off the M5 straps.
+off the M5 straps and off the spans of the north and south edges where an SRAM
+stands. A pin above an SRAM would reach the band only over it, and the SRAM's
+inner edge then became the most crowded place of the first global route. The
+free spans of the north edge (the channels, the gaps between pairs and the east
+region, about 59 um) hold the 332 crossbar pins at two tracks apart.
 
 Power
 -----

@@ -1,0 +1,20 @@
+# arb_port abstract for the top
+
+source [file dirname [info script]]/setup.tcl
+load_stage 4_place
+file mkdir $build/views
+
+if {![info exists ::env(PORT_VIEW)]} {
+  # Physical view
+  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+  puts "abstract: $build/views/$design.lef"
+} else {
+  # Timing view of one corner
+  # The constraints have no driving cells, which the view would count into every arc.
+  set view $::env(PORT_VIEW)
+  read_sdc $build/views/$design.abstract.sdc
+  set_wire_values
+  estimate_parasitics -placement
+  write_timing_model -library_name ${design}_$view $build/views/${design}_$view.lib
+  puts "abstract: $build/views/${design}_$view.lib at $corner"
+}

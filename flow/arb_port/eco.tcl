@@ -1,0 +1,36 @@
+# arb_port timing ECO on the routed database
+
+source [file dirname [info script]]/setup.tcl
+load_stage 6_route
+read_constraints func
+set_wire_values
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_propagated_clock [all_clocks]
+
+# Time on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair, then reroute what moved
+# Unchanged cells are locked so that only new and resized cells move.
+remove_fillers
+set unchanged {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend unchanged $inst }
+}
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+foreach inst $unchanged { $inst setPlacementStatus PLACED }
+global_route -end_incremental
+detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M5
+filler_placement $fill_cells
+global_connect
+check_supplies
+
+save_stage 7_eco
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_placement $build/reports/eco

@@ -1,0 +1,70 @@
+# arb_port layout setup
+
+set design arb_port
+set root [file normalize [file dirname [info script]]/../..]
+set build [file normalize $::env(PORT_BUILD)]
+set platform $::env(PLATFORM_DIR)
+set corner [expr {[info exists ::env(PORT_CORNER)] ? $::env(PORT_CORNER) : "SS"}]
+set_thread_count $::env(PORT_THREADS)
+
+foreach proc_file [lsort [glob $root/flow/lib/*.tcl]] { source $proc_file }
+
+# List the technology, cell and register-file views
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} { lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+lappend lefs $platform/lef/fakeregfile_64x64.lef $platform/lef/fakeregfile_32x46.lef
+
+# Read the timing views of one corner
+set nldm $platform/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+  }
+}
+read_liberty $nldm/fakeregfile_64x64.lib
+read_liberty $nldm/fakeregfile_32x46.lib
+
+# Keep cells out of repair
+# DFFHQx4 has no scan twin, the x1p and xp cells crowd the M1 pins, and FAx1 is
+# far slower than the XOR gates for the CRC trees.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFASRHQN* FAx1_*}
+
+# Floorplan
+set die_width 121.824
+set die_height 105.84
+set site asap7sc7p5t
+set row_height 0.27
+set sram_channel 10.0
+set pair_gap 1.08
+set macro_halo 0.54
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set queue_patterns {io *queue_io* cache *queue_cache* mem *queue_mem*}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set strap_pitch 5.4
+set strap_offset 1.35
+
+# Scan
+set scan_chains 8
+set scan_cell_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_excluded_patterns {*sync*.first*}
+
+# Placement
+set place_density 0.62
+set utilization_target 0.54
+set slvt_share_max 0.28
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# Clock tree and repair
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set hold_margin 30
+
+# Routing
+set route_adjustment 0.25
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
