@@ -1,0 +1,142 @@
+# Port partition arb_port
+
+PORT_BUILD ?= build/arb_port
+PORT_THREADS ?= 6
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PORT_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/arb_port.json'))['files']))")
+PORT_SDC_FUNC = constraints/arb_port.func.sdc
+PORT_SDC_SHIFT = constraints/arb_port.shift.sdc
+PORT_SETUP = flow/arb_port/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
+PORT_STAMPS = $(PORT_BUILD)/stamps
+PORT_LOGS = $(PORT_BUILD)/logs
+PORT_REAL = $(abspath $(shell readlink -m $(PORT_BUILD)))
+
+PORT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PORT_BUILD=$(PORT_BUILD) PORT_THREADS=$(PORT_THREADS) \
+	PORT_RTL="$(PORT_RTL)" PORT_SDC=$(PORT_SDC_FUNC)
+PORT_SYNTH = $(PORT_ENV) gatesyn
+PORT_LAYOUT = $(PORT_ENV) laypnr -threads $(PORT_THREADS) -no_splash -exit
+PORT_PICTURE = $(PORT_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(PORT_THREADS) -exit
+
+PORT_SS_LIBS = $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(foreach group,AO INVBUF OA SIMPLE,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))))
+PORT_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+# Run a step, keep its log, and show the end of the log when it fails
+# A failed step removes its target, which it may have written before it failed.
+# $(1): log name, $(2): command
+port_run = mkdir -p $(PORT_LOGS) $(PORT_BUILD)/reports; echo "arb_port: $(1)"; \
+	$(2) > $(PORT_LOGS)/$(1).log 2>&1 || { tail -n 40 $(PORT_LOGS)/$(1).log; rm -f $@; \
+	echo "arb_port: $(1) failed, log in $(PORT_LOGS)/$(1).log"; exit 1; }
+
+# Content stamps
+# A stamp is rewritten only when the hashes of its inputs change, so a stage reruns
+# when what it reads changes and not when a file is merely touched or rebuilt alike.
+port_stamp = mkdir -p $(@D); sha256sum $(filter-out port-force,$^) > $@.new; \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "arb_port: inputs of $(basename $(@F)) changed"; fi
+
+.PHONY: port-force
+port-force:
+
+$(PORT_STAMPS)/synth.sha: $(PORT_RTL) tools/synth_arb_port.tcl $(PORT_SDC_FUNC) port-force
+	@$(port_stamp)
+$(PORT_STAMPS)/floorplan.sha: $(PORT_BUILD)/1_synth.v flow/arb_port/floorplan.tcl $(PORT_SETUP) $(PORT_SDC_FUNC) port-force
+	@$(port_stamp)
+$(PORT_STAMPS)/pdn.sha: $(PORT_BUILD)/2_floorplan.def flow/arb_port/pdn.tcl $(PORT_SETUP) port-force
+	@$(port_stamp)
+$(PORT_STAMPS)/place.sha: $(PORT_BUILD)/3_pdn.def flow/arb_port/place.tcl $(PORT_SETUP) $(PORT_SDC_FUNC) port-force
+	@$(port_stamp)
+$(PORT_STAMPS)/cts.sha: $(PORT_BUILD)/4_place.def flow/arb_port/cts.tcl $(PORT_SETUP) $(PORT_SDC_FUNC) $(PORT_SDC_SHIFT) port-force
+	@$(port_stamp)
+$(PORT_STAMPS)/route.sha: $(PORT_BUILD)/5_cts.def flow/arb_port/route.tcl $(PORT_SETUP) $(PORT_SDC_FUNC) port-force
+	@$(port_stamp)
+$(PORT_STAMPS)/eco.sha: $(PORT_BUILD)/6_route.def flow/arb_port/eco.tcl $(PORT_SETUP) $(PORT_SDC_FUNC) port-force
+	@$(port_stamp)
+
+# Synthesis
+$(PORT_BUILD)/1_synth.v: $(PORT_STAMPS)/synth.sha
+	@$(call port_run,1_synth,$(PORT_SYNTH) tools/synth_arb_port.tcl)
+	@grep -h "FLOW-040\|^vt:" $(PORT_LOGS)/1_synth.log
+	@mv $@.tmp $@
+
+# Layout stages, each from the database of the one before
+$(PORT_BUILD)/2_floorplan.def: $(PORT_STAMPS)/floorplan.sha
+	@$(call port_run,2_floorplan,$(PORT_LAYOUT) flow/arb_port/floorplan.tcl)
+$(PORT_BUILD)/3_pdn.def: $(PORT_STAMPS)/pdn.sha
+	@$(call port_run,3_pdn,$(PORT_LAYOUT) flow/arb_port/pdn.tcl)
+$(PORT_BUILD)/4_place.def: $(PORT_STAMPS)/place.sha
+	@$(call port_run,4_place,$(PORT_LAYOUT) flow/arb_port/place.tcl)
+	@grep -h "^utilization:\|^worst slack\|^tns\|^vt:\|^scan \|^overflow:" $(PORT_LOGS)/4_place.log
+$(PORT_BUILD)/5_cts.def: $(PORT_STAMPS)/cts.sha
+	@$(call port_run,5_cts,$(PORT_LAYOUT) flow/arb_port/cts.tcl)
+$(PORT_BUILD)/6_route.def: $(PORT_STAMPS)/route.sha
+	@$(call port_run,6_route,$(PORT_LAYOUT) flow/arb_port/route.tcl)
+$(PORT_BUILD)/7_eco.def: $(PORT_STAMPS)/eco.sha
+	@$(call port_run,7_eco,$(PORT_LAYOUT) flow/arb_port/eco.tcl)
+
+.PHONY: port-synth port-floorplan port-pdn port-place port-cts port-route port-eco
+port-synth: $(PORT_BUILD)/1_synth.v
+port-floorplan: $(PORT_BUILD)/2_floorplan.def
+port-pdn: $(PORT_BUILD)/3_pdn.def
+port-place: $(PORT_BUILD)/4_place.def
+port-cts: $(PORT_BUILD)/5_cts.def
+port-route: $(PORT_BUILD)/6_route.def
+port-eco: $(PORT_BUILD)/7_eco.def
+
+# Pictures of the placed partition
+.PHONY: port-pictures
+port-pictures: $(PORT_BUILD)/4_place.def
+	@$(call port_run,pictures,$(PORT_PICTURE) flow/arb_port/pictures.tcl)
+	@ls $(PORT_BUILD)/reports/*.png
+
+# Floorplan and scan targets of the placed partition
+.PHONY: port-check-floorplan port-check-floorplan-fails
+port-check-floorplan: $(PORT_BUILD)/4_place.def
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --def $(PORT_BUILD)/4_place.def
+
+# The check must reject a crossbar pin on the east edge, and for that reason
+port-check-floorplan-fails:
+	@mkdir -p $(PORT_LOGS)
+	@if PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --only pins --def tests/cases/floorplan_pin_wrong_side.def > $(PORT_LOGS)/check_floorplan_fails.log; then \
+		cat $(PORT_LOGS)/check_floorplan_fails.log; echo "arb_port: the floorplan check passed a pin on the wrong side"; exit 1; fi
+	@cat $(PORT_LOGS)/check_floorplan_fails.log
+	@grep -q "pin xb_valid is on the east side, not north" $(PORT_LOGS)/check_floorplan_fails.log
+	@echo "arb_port: the floorplan check rejects the wrong side, as it must"
+
+# Equivalence of the placed netlist with the RTL, scan held off
+# The checker refuses linked paths and inputs in its own folder, so it runs in the real
+# build folder with its inputs one level down.
+PORT_EQ = $(PORT_REAL)/eqcheck
+$(PORT_STAMPS)/eqcheck.sha: $(PORT_BUILD)/4_place.def $(PORT_RTL) tools/eqcheck_arb_port.yaml tools/eqcheck_arb_port.py port-force
+	@$(port_stamp)
+$(PORT_BUILD)/eqcheck/report.json: $(PORT_STAMPS)/eqcheck.sha
+	@rm -rf $(PORT_EQ); mkdir -p $(PORT_EQ)/in
+	@$(call port_run,eqcheck_ref,gatesyn ref --top arb_port $(addprefix --lib ,$(PORT_SS_LIBS) $(PORT_MACRO_LIBS)) \
+		--remove-port scan_out -o $(PORT_EQ)/in/ref.v $(PORT_RTL))
+	@cp -r $(PORT_REAL)/synth_stages $(PORT_EQ)/in/stages
+	@python3 tools/eqcheck_arb_port.py --netlist $(PORT_BUILD)/4_place.v --folder $(PORT_EQ) \
+		--job tools/eqcheck_arb_port.yaml --threads $(PORT_THREADS) $(addprefix --lib ,$(PORT_SS_LIBS) $(PORT_MACRO_LIBS)) \
+		|| { rm -f $@; exit 1; }
+.PHONY: port-eqcheck
+port-eqcheck: $(PORT_BUILD)/eqcheck/report.json
+
+# Abstract for the top, one corner in each session
+PORT_VIEWS = $(PORT_BUILD)/views
+$(PORT_VIEWS)/arb_port.abstract.sdc: $(PORT_SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+$(PORT_VIEWS)/arb_port.lef: $(PORT_BUILD)/4_place.def flow/arb_port/abstract.tcl $(PORT_VIEWS)/arb_port.abstract.sdc
+	@$(call port_run,abstract_lef,$(PORT_LAYOUT) flow/arb_port/abstract.tcl)
+$(PORT_VIEWS)/arb_port_%.lib: $(PORT_BUILD)/4_place.def flow/arb_port/abstract.tcl $(PORT_VIEWS)/arb_port.abstract.sdc
+	@$(call port_run,abstract_$*,PORT_CORNER=$(shell echo $* | tr a-z A-Z) PORT_VIEW=$* $(PORT_LAYOUT) flow/arb_port/abstract.tcl)
+.PHONY: port-abstract
+port-abstract: $(PORT_VIEWS)/arb_port.lef $(PORT_VIEWS)/arb_port_ss.lib $(PORT_VIEWS)/arb_port_tt.lib $(PORT_VIEWS)/arb_port_ff.lib
+
+# Sign-off's early checks on the placed database
+.PHONY: port-early
+port-early: $(PORT_BUILD)/4_place.def
+	signoff run signoff/arb_port.toml --early $(PORT_BUILD)/4_place.def
+
+# Continuous integration: synthesis through global placement, then the proof and the early sign-off
+.PHONY: ci-port-place ci-port
+ci-port-place: port-place port-check-floorplan port-check-floorplan-fails
+ci-port: ci-port-place port-eqcheck port-early
