@@ -94,10 +94,23 @@ asked, to 332.232 um and 446.280 um, because the ASAP7 M5 tracks start
 copy moves. The floorplan log prints the positions as placed.
 
 The floorplan reads the partition's size from its abstract and lays the
-outline from it, with the margins, channels and spine above. The abstract
-written so far is 118.368 um wide and 105.84 um high, which makes the
-outline 604.368 x 114.48 um and moves every position east of ``u_port0``. The
-floorplan log then prints a note and the positions as placed.
+outline from it, with the margins, channels and spine above. The partition's
+abstract as built is 121.824 um wide (282 steps of 0.432 um) and 105.84 um
+high, which makes the outline 618.192 x 114.48 um:
+
+==================== ========= ==================== ==========================
+instance             turned    lower left (um)      note
+==================== ========= ==================== ==========================
+``u_port0``          R0        2.16, 2.16
+``u_port1``          R0        132.192, 2.16
+``u_port2``          MY        364.2, 2.16          364.176 asked
+``u_port3``          MY        494.232, 2.16        494.208 asked
+``u_lphy``           R0        261.12, 0            0.024 um east of the
+                                                    spine's centre
+==================== ========= ==================== ==========================
+
+The floorplan log prints a note when the partition differs from the plan, and
+the positions as placed.
 
 Rows
 ----

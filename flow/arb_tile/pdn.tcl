@@ -1,0 +1,125 @@
+# Tile power grid
+
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Core box
+# The rows stand only in the spine and the north strip, so the core read back from the
+# floorplan is theirs. Give the grid the whole core again, one row inside the south edge so
+# that no strap passes the die.
+set die [$block getDieArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_top 0
+foreach row [$block getRows] {
+  set core_top [expr {max($core_top, [[$row getBBox] yMax])}]
+}
+set core [odb::Rect]
+$core init [$die xMin] [expr {[$die yMin] + $row_height}] [$die xMax] $core_top
+$block setCoreArea $core
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Keep M5 straps out of the channels and margins
+# These columns have no cells, and their M5 is for the wires that climb to M6 there. The
+# blockages stand only while the grid is built. The partitions cut M5 themselves, so M5
+# straps remain in the spine and the north strip alone.
+set spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "arb_port"} {
+    set box [$inst getBBox]
+    lappend spans [list [$box xMin] [$box xMax]]
+    set partition_top [$box yMax]
+  }
+}
+set edges [list [$die xMin]]
+foreach span [lsort -integer -index 0 $spans] {
+  lappend edges {*}$span
+}
+lappend edges [$die xMax]
+set lphy_box [[$block findInst u_lphy] getBBox]
+set m5 [[ord::get_db_tech] findLayer M5]
+set column_blockages {}
+foreach {x0 x1} $edges {
+  if {$x1 <= $x0 || ($x0 <= [$lphy_box xMin] && $x1 >= [$lphy_box xMax])} continue
+  lappend column_blockages [odb::dbObstruction_create $block $m5 $x0 [$die yMin] $x1 $partition_top]
+}
+puts "pdn: M5 kept out of [llength $column_blockages] channels and margins"
+
+# Rails and straps of the tile
+# Each M6 pair lands on the partitions' M5 straps every 10.8 um, with one pair in the north
+# strip.
+define_pdn_grid -name tile -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 2.012 -pitch 10.8 -offset 11.5
+add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid tile -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.2
+add_pdn_stripe -grid tile -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.2
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+add_pdn_connect -grid tile -layers {M5 M6}
+
+# Vias between M6 and M7 and between M8 and M9 need a wider cut pitch, or the cuts break
+# the spacing rules of V6 and V8.
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tile -layers {M7 M8}
+add_pdn_connect -grid tile -layers {M8 M9} -cut_pitch 0.114
+
+# Landings on the partitions' M5 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {arb_port}
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+# M7 straps over the macro down to its M6 pins
+# They stand centred in the columns that the macro keeps free of M7 pins, 6 um from its west
+# edge and every 12 um, VSS and VDD in turn.
+define_pdn_grid -name lphy -voltage_domains CORE -macro -instances {^u_lphy$} -halo {5 5 5 5}
+add_pdn_stripe -grid lphy -layer M7 -width 0.544 -spacing 11.456 -pitch 24.0 -offset 6.0
+add_pdn_connect -grid lphy -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lphy -layers {M7 M8}
+
+pdngen -failed_via_report $build/reports/pdn_failed_vias.rpt
+foreach blockage $column_blockages {
+  odb::dbObstruction_destroy $blockage
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $build/reports/pdn_$net.rpt
+}
+
+# Record the landings on each partition's M5 straps, in its own coordinates
+# The partition's drop analysis is fed only at these points.
+set landings [open $build/reports/partition_landings.csv w]
+puts $landings "instance,orientation,net,x_um,y_um"
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "arb_port"} continue
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+        if {[[$via getBottomLayer] getName] ne "M5"} continue
+        set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        set local_x [expr {$orient eq "MY" ? [$box xMax] - $x : $x - [$box xMin]}]
+        set local_y [expr {$y - [$box yMin]}]
+        puts $landings [format "%s,%s,%s,%.3f,%.3f" [$inst getName] $orient $net [expr {$local_x / double($dbu)}] [expr {$local_y / double($dbu)}]]
+        incr count
+      }
+    }
+  }
+}
+close $landings
+puts "pdn: $count landings on the partitions' M5 straps in $build/reports/partition_landings.csv"
+
+# Save the grid
+write_def $build/3_pdn.def
+puts "pdn: wrote $build/3_pdn.def"
