@@ -318,7 +318,12 @@ to the ``lane_clk`` pin. The macro holds
 ``link_up`` low for at least 64 ``lane_clk`` cycles after ``port_en`` falls or
 ``lane_rst_n`` is asserted, and raises it no sooner than 32 ``lane_clk``
 cycles after ``port_en`` rises. It drops any partial flit when the link goes
-down, and flits that it receives while the link is down.
+down, and flits that it receives while the link is down. Once raised,
+``link_up`` stays high for at least 64 ``lane_clk`` cycles, so that every
+port sees each link-up. The macro makes no credit grant after the lane edge
+at which a link goes down, so every grant of a link reaches ``lp_crd_*``
+(one station) before the port sees the link go down (a synchronizer and a
+station).
 
 Registers
 ---------
@@ -390,7 +395,7 @@ edge in the rules below, so the design must be too.
 2. The look-ahead window of a channel holds up to ``LOOKAHEAD`` entries,
    each a copy of one queued message's descriptor record. Each queue makes
    at most one descriptor read per cycle. The next-half bit of every queue
-   is 0 (low half) after reset, and image ``i`` of a message goes to half
+   is 0 (low half) after reset, keeps its value over a link-down, and image ``i`` of a message goes to half
    ``(next_half + i) mod 2``. The read sampled at edge ``r`` is
    chosen from the window and the lists as they stand after edge ``r-1``: a
    class with a queued message and no window entry first, round robin over
