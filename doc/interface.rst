@@ -7,7 +7,11 @@ partition ``arb_port``, of the tile ``arb_tile`` and of the logical-PHY macro
 ``lphy_quad``, and at the registers. You can verify the design from this page
 alone.
 
-All signals are active high unless the name ends in ``_n``. A bus is numbered
+All signals are active high unless the name ends in ``_n``. A field that
+travels with a valid bit (``tx_sof`` and ``tx_data`` with ``tx_valid``, each
+lane of ``xb_crd_chan``, ``xb_crd_class`` and ``xb_crd_images`` with its bit
+of ``xb_crd_valid``, ``ahb_hrdata`` with an answered read) is defined only
+while that bit is set, and may be unknown after reset until then. A bus is numbered
 from bit 0, and byte ``i`` of a bus is bits ``8i+7`` to ``8i``. Every
 ``core_clk`` input of a partition is sampled at the rising edge, and every
 output is driven from a register unless the table says otherwise.
@@ -314,7 +318,8 @@ setup and 25 ps of hold, outputs are valid 230 ps after the pin, and the
 macro's own clock insertion behind the pin is 160 ps. The figures hold at
 every corner, and the outputs do not change earlier than 230 ps after the
 pin either. ``link_up`` and ``lane_data`` follow the same figures referred
-to the ``lane_clk`` pin. The macro holds
+to the ``lane_clk`` pin, which has no insertion of its own to count.
+``lane_rst_n`` is asynchronous and has no timing figure. The macro holds
 ``link_up`` low for at least 64 ``lane_clk`` cycles after ``port_en`` falls or
 ``lane_rst_n`` is asserted, and raises it no sooner than 32 ``lane_clk``
 cycles after ``port_en`` rises. It drops any partial flit when the link goes

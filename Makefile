@@ -1,0 +1,59 @@
+# Bandama-ARB
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+export TMPDIR ?= /tmp
+export QT_QPA_PLATFORM ?= offscreen
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+
+include tools/port.mk
+include tools/tile.mk
+include formal/model.mk
+include scripts/own.mk
+
+.PHONY: help
+help:
+	@echo "make ci          the checks that run on every landing"
+	@echo "make model       the Murphi models of the credit and packing protocol"
+	@echo "make cases       expected flits of the directed cases, from the reference model"
+	@echo "make signoff     every level from RTL to GDS, then the sign-off of each level"
+	@echo "make views       hand-off views of every level"
+
+# Reference model and directed cases
+.PHONY: model-test cases cases-check
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+cases:
+	python3 model/cases.py
+
+cases-check:
+	python3 model/cases.py --check
+
+# Sign-off groups that need only the sources
+.PHONY: signoff-quick-port signoff-quick-tile
+signoff-quick-port:
+	$(SIGNOFF) run signoff/arb_port.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/quick_arb_port
+
+signoff-quick-tile:
+	$(SIGNOFF) run signoff/arb_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/quick_arb_tile
+
+# Documents parse cleanly
+.PHONY: doc-check
+doc-check:
+	python3 scripts/check_docs.py doc/*.rst model/README.rst tools/*.rst runs/*.rst
+
+# Every landing
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# The document check must reject a malformed table
+.PHONY: doc-check-fails
+doc-check-fails:
+	@if python3 scripts/check_docs.py tests/cases/doc_bad_table.rst; then echo "docs: a malformed table passed"; exit 1; fi
+	@echo "docs: the malformed table was rejected, as it must be"

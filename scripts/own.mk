@@ -1,0 +1,106 @@
+# Project checks beside sign-off
+
+include tools/own_tools.mk
+
+OWN_BUILD ?= build/own
+OWN_PORT_BUILD ?= build/arb_port
+OWN_TILE_BUILD ?= build/arb_tile
+OWN_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+OWN_REGFILES = views/regfile/fakeregfile_64x64.v views/regfile/fakeregfile_32x46.v
+OWN_MODELS = $(addprefix --model ,$(OWN_REGFILES))
+
+# The latest stage of each level
+# The checks take what the flow has built and fail on what is missing, so they never start the flow.
+OWN_PORT_DEF = $(firstword $(wildcard $(addprefix $(OWN_PORT_BUILD)/,7_eco.def 6_route.def 5_cts.def 4_place.def)) \
+	$(OWN_PORT_BUILD)/4_place.def)
+OWN_PORT_NETLIST = $(OWN_PORT_DEF:.def=.v)
+OWN_PORT_SYNTH = $(OWN_PORT_BUILD)/1_synth.v
+OWN_TILE_DEF = $(firstword $(wildcard $(addprefix $(OWN_TILE_BUILD)/,6_route.def 5_cts.def 4_place.def)) \
+	$(OWN_TILE_BUILD)/4_place.def)
+OWN_TILE_CLOCKS = $(if $(filter %/4_place.def,$(OWN_TILE_DEF)),ideal,propagated)
+OWN_TILE_SPEF = $(wildcard $(OWN_TILE_BUILD)/6_route.spef)
+OWN_LEFS = $(OWN_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(OWN_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	views/lphy_quad/lphy_quad.lef $(OWN_PORT_BUILD)/views/arb_port.lef
+
+# Run a check that must fail, and look for the line that names the fault
+# $(1): name, $(2): command, $(3): the line that the log must hold
+own_expect_fail = mkdir -p $(OWN_BUILD)/fail; \
+	if $(2) > $(OWN_BUILD)/fail/$(1).log 2>&1; then cat $(OWN_BUILD)/fail/$(1).log; \
+		echo "own: $(1): the check passed a bad input"; exit 1; fi; \
+	tail -n 12 $(OWN_BUILD)/fail/$(1).log; \
+	if ! grep -q "$(3)" $(OWN_BUILD)/fail/$(1).log; then echo "own: $(1): the check failed, but not on the fault"; exit 1; fi; \
+	echo "own: $(1): the check rejects the bad input, as it must"
+
+.PHONY: own-scan own-scan-port own-scan-tile own-xcheck own-xcheck-rtl own-xcheck-port own-vt own-macro-pins
+.PHONY: own-fail-tests own-fail-scan own-fail-xcheck own-fail-vt own-fail-macro-pins
+
+# Shift a pattern through every chain
+own-scan: own-scan-port own-scan-tile
+
+own-scan-port:
+	python3 scripts/scan_shift_sim.py --netlist $(OWN_PORT_NETLIST) $(OWN_MODELS) --out $(OWN_BUILD)/scan/arb_port \
+		--simulator "$(OWN_SIMULATOR)"
+
+own-scan-tile:
+	python3 scripts/scan_shift_sim.py --def $(OWN_TILE_DEF) $(addprefix --lef ,$(OWN_LEFS)) --block $(OWN_PORT_NETLIST) \
+		$(OWN_MODELS) --model views/lphy_quad/lphy_quad.v --out $(OWN_BUILD)/scan/arb_tile --simulator "$(OWN_SIMULATOR)"
+
+# Check that no control output is unknown after reset
+own-xcheck: own-xcheck-rtl own-xcheck-port
+
+own-xcheck-rtl:
+	python3 scripts/x_after_reset.py --top arb_tile --rtl design.json $(OWN_MODELS) --out $(OWN_BUILD)/xcheck/arb_tile_rtl \
+		--simulator "$(OWN_SIMULATOR)"
+
+own-xcheck-port:
+	python3 scripts/x_after_reset.py --top arb_port --netlist $(OWN_PORT_SYNTH) $(OWN_MODELS) \
+		--out $(OWN_BUILD)/xcheck/arb_port_synth --simulator "$(OWN_SIMULATOR)"
+
+# Count the SLVT share of each level and of the tile
+own-vt:
+	python3 scripts/vt_share.py --top $(OWN_PORT_DEF)
+	python3 scripts/vt_share.py --top $(OWN_TILE_DEF) --block arb_port=$(OWN_PORT_DEF)
+
+# Time the macro's pins by its data sheet
+own-macro-pins:
+	python3 scripts/check_macro_pins.py --def $(OWN_TILE_DEF) --clocks $(OWN_TILE_CLOCKS) \
+		$(addprefix --spef ,$(OWN_TILE_SPEF)) --out $(OWN_BUILD)/macro_pins
+
+# Run each check on an input made bad on purpose
+own-fail-tests: own-fail-scan own-fail-xcheck own-fail-vt own-fail-macro-pins
+
+# A chain cut in the middle fails the trace, and a clock gate with its test enable tied low fails the shift.
+own-fail-scan:
+	@for damage in cut gate; do \
+		python3 scripts/scan_shift_sim.py --netlist $(OWN_PORT_NETLIST) $(OWN_MODELS) --out $(OWN_BUILD)/fail/scan_$$damage \
+			--damage $$damage --damage-chain 3 --damaged $(OWN_BUILD)/fail/scan_$$damage/arb_port_$$damage.v || exit 1; \
+	done
+	@$(call own_expect_fail,scan_cut,python3 scripts/scan_shift_sim.py --netlist $(OWN_BUILD)/fail/scan_cut/arb_port_cut.v \
+		$(OWN_MODELS) --out $(OWN_BUILD)/fail/scan_cut --simulator "$(OWN_SIMULATOR)",fault: chain 3 is cut after)
+	@$(call own_expect_fail,scan_gate,python3 scripts/scan_shift_sim.py --netlist $(OWN_BUILD)/fail/scan_gate/arb_port_gate.v \
+		$(OWN_MODELS) --out $(OWN_BUILD)/fail/scan_gate --simulator "$(OWN_SIMULATOR)",^ *3 .*FAIL: [0-9]* bits wrong)
+
+# The tile's RTL with the reset of the port enable bits of CTRL taken out
+own-fail-xcheck:
+	@rm -rf $(OWN_BUILD)/fail/xcheck_rtl; mkdir -p $(OWN_BUILD)/fail/xcheck_rtl
+	@cp -r rtl $(OWN_BUILD)/fail/xcheck_rtl/
+	@sed -i '/cfg_enable\[p\] <= 1.b1;/d' $(OWN_BUILD)/fail/xcheck_rtl/rtl/tile/tile_regs.sv
+	@if cmp -s rtl/tile/tile_regs.sv $(OWN_BUILD)/fail/xcheck_rtl/rtl/tile/tile_regs.sv; then \
+		echo "own: xcheck: the reset of cfg_enable was not found in tile_regs.sv"; exit 1; fi
+	@$(call own_expect_fail,xcheck_rtl,python3 scripts/x_after_reset.py --top arb_tile --rtl design.json \
+		--rtl-root $(OWN_BUILD)/fail/xcheck_rtl $(OWN_MODELS) --out $(OWN_BUILD)/fail/xcheck_rtl/run \
+		--simulator "$(OWN_SIMULATOR)",xcheck: unknown ahb_hrdata)
+
+# The partition with every INVx1, XOR2x2 and AO32x1 made SLVT, about 39% of its cells
+own-fail-vt:
+	@mkdir -p $(OWN_BUILD)/fail
+	@sed -E 's/^( *(INVx1|XOR2x2|AO32x1))_ASAP7_75t_R /\1_ASAP7_75t_SL /' $(OWN_PORT_NETLIST) > $(OWN_BUILD)/fail/vt_over.v
+	@$(call own_expect_fail,vt,python3 scripts/vt_share.py --top $(OWN_BUILD)/fail/vt_over.v,SLVT share above 28% in arb_port)
+
+# The tile with the driver of the macro's tx0_valid moved to the die's far corner
+own-fail-macro-pins:
+	@python3 scripts/check_macro_pins.py --def $(OWN_TILE_DEF) --clocks $(OWN_TILE_CLOCKS) --out $(OWN_BUILD)/fail/macro_pins \
+		--move-driver tx0_valid --moved $(OWN_BUILD)/fail/macro_pins/moved.def
+	@$(call own_expect_fail,macro_pins,python3 scripts/check_macro_pins.py --def $(OWN_BUILD)/fail/macro_pins/moved.def \
+		--clocks $(OWN_TILE_CLOCKS) --out $(OWN_BUILD)/fail/macro_pins,fault: tx0_valid: setup slack)
