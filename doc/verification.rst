@@ -1,0 +1,375 @@
+Verification plan
+=================
+
+The testbench ``arb_tile_tb`` drives the tile ``arb_tile`` at its own ports
+and holds it to the interface specification. It was written from that
+specification, not from the RTL. Crossbar drivers send messages to the four
+ports under the crossbar credit rules, an AHB-Lite master reaches the
+registers, and a behavioural model of the macro ``lphy_quad`` takes the
+flits, drains them onto ``lane_data`` at the link rate and grants the link
+partner's credits. A scoreboard decodes every flit and checks every message
+against what the crossbar sent. Each run ends with ``BENCH PASS``, or with
+``BENCH FAIL`` and the reason on the first failure.
+
+Testbench
+---------
+
+Every file holds one module or one package.
+
+============================= ===============================================
+file                          content
+============================= ===============================================
+tb/arb_tile_tb.sv             top: the tile, the bench units, the tests and
+                              the run control
+tb/bench_pkg.sv               message and record types, the test data of
+                              every image, the CRC-64, the queues between
+                              bench units
+tb/clock_reset_gen.sv         the three clocks and the three resets
+tb/xbar_driver.sv             crossbar driver of one port, with its credit
+                              accounting
+tb/receive_credit_driver.sv   ``xb_rxcrd_*`` driver of one port
+tb/ahb_master.sv              AHB-Lite master with pipelined transfers
+tb/flit_scoreboard.sv         flit decoder and message scoreboard
+tb/link_partner.sv            link-partner credit policy
+tb/bench_coverage.sv          coverage report
+tb/lphy_model_pkg.sv          settings and records of the macro model
+tb/lphy_quad_model.sv         behavioural model of ``lphy_quad``
+tb/bench.f                    file list: RTL, register-file models, bench
+============================= ===============================================
+
+The clocks run at their own periods, ``core_clk`` at ``+period_ns``
+(0.941176 ns if not given), ``fab_clk`` at 2.5 ns and ``lane_clk`` at
+1.0 ns, with random phases between them. A clock edge is never rounded
+further than 1 ps, and the rounding does not drift. Every reset is held for
+40 ns, the minimum of the interface specification, and is asserted at a
+random phase of its clock, never on an edge.
+
+The bench drives every input with a non-blocking assignment at an edge of
+its clock and samples every output at the edge, so no input changes with the
+edge that samples it. Edge numbers count rising edges of ``core_clk`` from
+the start of the run. The bench and the macro model count them separately,
+and the scoreboard checks at every cycle that both counts agree, because the
+latencies subtract one from the other.
+
+Test data
+---------
+
+The image contents, the case files and the expected flit files follow the
+shared conventions of the reference model in model/. The crossbar driver
+numbers the messages of each port in send order and builds every image from
+the port, the message number, the image index and the byte index. The header
+image also carries the descriptor byte, so the scoreboard finds the message
+of any header it sees. Since the numbers repeat every 256 messages, it takes
+the oldest message still waiting whose number and descriptor byte match.
+The upper half of the last beat of a message with an odd image count, the
+descriptor of every later beat and every field of an idle beat carry random
+values, which the tile must ignore.
+
+Crossbar driver
+---------------
+
+Each driver keeps, per channel and class, the header and image credits that
+the partition holds, and sends a message only when the reserve rule of the
+interface specification allows it. A message of N images costs one header
+credit and N rounded up to an even number of image credits. In random runs
+the driver may take a later message of another class when the oldest one
+does not fit, but it never reorders one class. In the directed cases it
+sends in file order.
+
+Every credit return must match the oldest unreturned message of its
+channel and class, with its image cost, and may come no earlier than 3 edges
+after the message's last beat. When two returns of one class come in one
+cycle, either lane may carry the older message. While ``xb_ready`` is low the
+driver drops every outstanding credit and ignores the return lanes. A
+message cut by a core reset is given up, and the next message starts with
+``xb_sop``. At the end of every run no credit may be outstanding.
+
+Macro model
+-----------
+
+The model has the pins of the macro in the interface specification. It
+cannot name the bench's modules, so it takes its settings from
+``lphy_model_pkg`` and publishes every capture, grant and lane word there.
+
+====================== ========================================================
+behaviour              what the model does
+====================== ========================================================
+capture                takes each port's beat at the rising edge of ``clk``
+framing                a flit is ``tx_sof`` on beat 0 and eight consecutive
+                       beats. A beat without ``tx_sof`` outside a flit, or
+                       ``tx_sof`` inside one, is a failure while the link is
+                       up. A flit that stops short is a failure unless
+                       ``port_en`` falls or the link goes down within 4 edges.
+dropped flits          a partial flit at link-down, and every flit received
+                       while the link is down, are dropped and published with
+                       the dropped mark
+FEC bytes              must be zero from the partition. The model fills byte
+                       ``250 + j`` with the XOR of bytes ``j``, ``j + 6``,
+                       ``j + 12`` and so on below 250.
+buffer                 holds 6 flits per port and drains one lane word per
+                       ``lane_clk`` cycle, one flit in 8 cycles. An empty
+                       buffer sends an idle flit of 8 zero words (kind 0).
+``tx_ready``           high while 2 or more places are free. A flit whose
+                       beat 0 is captured at edge ``x`` must have found
+                       ``tx_ready`` high as driven at edge ``x - 7`` (the
+                       decision two edges after the model's output, through
+                       the station, and beat 0 five edges after the
+                       decision). A flit that does not fit the buffer is a
+                       failure.
+ready modes            ``READY_LEVEL`` drives ``tx_ready`` from the buffer
+                       level, which throttles each port to the link rate.
+                       ``READY_ALWAYS`` never holds it low and lets the buffer
+                       grow without limit.
+link-up                ``link_up`` rises 40 ``lane_clk`` cycles after
+                       ``port_en`` rises (32 at least), and no sooner than 64
+                       cycles after it fell or after ``lane_rst_n`` was
+                       asserted. A link that goes down flushes the buffer.
+credit grants          one grant a cycle on ``lpp_crd_*`` while the link is
+                       up, first the credits set for link-up, from the first
+                       cycle after ``link_up`` rises, then any the bench
+                       queues
+====================== ========================================================
+
+Scoreboard
+----------
+
+The scoreboard decodes every flit that the macro captures, kept or dropped,
+and compares every lane word on ``lane_data`` with the flit it came from and
+its FEC bytes, so each flit on the lanes is checked byte for byte. It checks
+the following in every run:
+
+- the flit header: kind 1 or 2, reserved bits zero, and a ``continued``
+  field equal to the images left of the open message of that kind;
+- the CRC-64 of bytes 0 to 241, as the interface specification defines it,
+  and zero FEC bytes from the partition;
+- slot 0 empty or holding a short header, and empty ahead of continued data;
+- data images right after their header, continuing into the next flit of the
+  same kind from slot 1;
+- .io messages only in .io flits, .cache and .mem messages only in cache/mem
+  flits;
+- every image of every message exactly as sent, every message delivered once
+  and in order within its class;
+- no header beyond the link-partner credits granted in the link session, a
+  grant counting from 6 edges after the model drives it;
+- every credit-return field: 0x000F with nothing owed, otherwise a used class
+  and no more than the credits given before beat 7, and at least those given
+  12 edges before it (the whole accumulated count);
+- the first flit of every link session starting with no continued data
+  (rule 10), and no flit dropped outside a reset;
+- no beat captured by the macro from the first edge after core reset
+  assertion until release, and ``xb_ready`` low at every edge of a core reset.
+
+At the end of a run every message must have reached the macro whole, unless
+a reset or link-down lost it: a core reset loses every message not yet
+delivered, and a link-down loses the messages in dropped flits and the rest
+of an open message. Every captured flit must have reached the lanes and every
+receive credit must have been returned.
+
+Runs
+----
+
+You run the bench from the project root, once for each line of the table,
+because it reads tests/cases/. Sign-off adds ``+period_ns=0.941176`` last.
+Each run has a watchdog of 50 us of simulated time, which ``+watchdog_ns=N``
+changes. The durations are wall-clock times in Verilator on one thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 14 16 8
+
+   * - plusargs
+     - what the run does and checks
+     - design review
+     - figures
+     - seconds
+   * - ``+test=workload``
+     - Sustained random traffic on all ports, channels, classes and image
+       counts with random receive credits, the macro never holding
+       ``tx_ready`` low and the partner returning every credit it sees used.
+       Measures a window of 6,000 cycles after 400 of warm-up, and fails
+       below one flit in 8 cycles on any port. Every queue takes some 3,000
+       images, so its storage wraps many times.
+     - DR-02, DR-10
+     - ``port_bytes_per_kcycle``, ``slot_fill_pct``
+     - 0.4
+   * - ``+test=throttle``
+     - The same traffic with the macro throttling ``tx_ready`` to the link
+       rate. Fails on any idle lane flit in the window (a link underrun) and
+       below 29,800 bytes per 1,000 cycles (16 flits in 17 flit times).
+     - DR-12
+     - printed, not a figure
+     - 0.3
+   * - ``+test=idle_latency``
+     - One message at a time on every port, channel and class, with 1, 2 and
+       5 images and short or full headers. Fails above 8 edges, and when a
+       short header misses slot 0 or a full one slot 1.
+     - DR-03, DR-04
+     - ``idle_latency_cycles``
+     - 0.1
+   * - ``+test=busy_latency``
+     - A one-flit message, then one of the other kind at 14 offsets, in both
+       directions on every port. Counts the second message when it follows
+       the first flit, and fails above 15 edges.
+     - DR-04
+     - ``busy_latency_cycles``
+     - 0.1
+   * - ``+test=cases``
+     - Every directed case of tests/cases, byte for byte against its
+       ``.flits`` file, then 300 cycles with no further flit.
+     - DR-02, DR-03, DR-06
+     -
+     - 0.3
+   * - ``+test=registers``
+     - Reset values, RW and RO registers, the counters against the flits,
+       filled and empty slots seen at the macro, clears while STALL counts
+       every edge, ERROR for unlisted and unaligned addresses, other sizes
+       and accesses during core reset (refused writes change nothing), and
+       eight back-to-back transfers with an ERROR among them.
+     -
+     -
+     - 0.1
+   * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
+     - From a random start state: core, fabric and lane reset alone and all
+       together in mid-traffic, a core reset at an idle tile, and core and
+       fabric reset in each cycle of a register access through the bridge,
+       with accesses in the first cycle after every reset. Checks that ready
+       outputs fall at once, that links go down for core and lane resets and
+       stay up otherwise, that register values survive a fabric reset, and
+       that every later message is delivered once.
+     - DR-05, DR-08, R2-4
+     -
+     - 0.3
+   * - ``+test=credits``
+     - Receive credits at idle ports at timeouts of 8, 32, 100 and 255 and
+       thresholds of 10 and 64, and all nine classes at once. A class
+       withheld until 60 messages of another class have passed it, within
+       the crossbar reserve. Five credits granted in the first cycle after
+       link-up, all used. A message beside one and two blocked classes, and
+       1-image messages among 5-image messages of a blocked class.
+     - DR-01, DR-06, DR-07, R2-1 to R2-3
+     -
+     - 0.1
+   * - ``+test=weights +seed=2``
+     - Random traffic at a random .io weight (0 to 15) on each port, then
+       3,000 cycles with ``tx_ready`` held low now and then and the partner's
+       credits returned late.
+     -
+     -
+     - 0.3
+   * - ``+test=weights +seed=3 +io_weight=0``
+     - The same with cache/mem always first.
+     -
+     -
+     - 0.4
+   * - ``+test=resets +seed=5``
+     - The reset run from the ordinary start state, with other phases.
+     - DR-05, DR-08, R2-4
+     -
+     - 0.3
+   * - ``+test=credits +seed=6``
+     - The credit run with other classes and sizes.
+     - DR-01, DR-06, DR-07, R2-1 to R2-3
+     -
+     - 0.1
+
+The twelve runs take about 3 s together, after a build of about 80 s. ``+seed=N`` reseeds the bench's
+random numbers, ``+io_weight=N`` sets the .io weight of every port,
+``+window=N`` changes the workload's window, ``+case=NAME`` runs one directed
+case and ``+trace_port=P`` prints every message sent to port P.
+
+The directed cases are listed by name in ``case_names`` in the top, because
+the bench cannot list a folder. A new case needs its name there as well as
+its ``.case`` and ``.flits`` files.
+
+The idle and busy latencies are counted from the edge two after the
+acceptance of the message's last beat to the edge at which the macro
+captures the beat that holds its header. The receive-credit bounds are 16
+edges after the credit for a single class at an idle port (a return that is
+due starts a flit at once, and beat 7 reaches the macro 13 edges later), and
+``cfg_crd_timeout + 85`` edges for nine classes, as the specification states.
+
+Running the bench
+-----------------
+
+Build the bench once in Verilator and run it for each line of the table:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module arb_tile_tb \
+       -f tb/bench.f -Mdir build/bench/obj -o tb -j 2
+   build/bench/obj/tb +test=workload +period_ns=0.941176
+
+The file list takes the clock-gate cell from the ASAP7 platform through
+``$FLOW_HOME``. The team's four-state simulator takes the same file list,
+and the notes in tools/ give its command line, with the option that starts
+it from a random state. A run prints its progress as ``bench:`` lines, the
+figures as ``FIGURE name value``, the coverage bins as ``COVERAGE`` lines and
+a summary of each port. Verilator's own summary follows the last line of the
+bench.
+
+Figures
+-------
+
+================================ ===================== ============ ========
+figure                           run                   target       measured
+================================ ===================== ============ ========
+``port_bytes_per_kcycle``        workload              32,000       32,000
+``slot_fill_pct``                workload              reported     75
+``idle_latency_cycles``          idle_latency          at most 8    7
+``busy_latency_cycles``          busy_latency          at most 15   14
+throttled bytes per kcycle       throttle              29,800       30,080
+================================ ===================== ============ ========
+
+The figures were measured on the RTL with ``LOOKAHEAD`` at 5.
+
+Coverage
+--------
+
+Each run names the coverage bins it must reach and fails when one is left
+empty. The bins count messages of every class, image count and header form,
+flits of each kind, full and credit-only flits, each value of ``continued``,
+short headers in slot 0, headers in slot 14 whose data continues, credit
+fields of every class, credit returns on each lane and on both, dropped
+flits, messages cut by a reset or a link-down, each reset and each cycle of
+an access it cut, the ERROR kinds,
+back-to-back transfers and each directed case.
+
+Checked by failing on purpose
+-----------------------------
+
+Copies of the RTL with one fault each were run to see the checks fail. Each
+run below ended with ``BENCH FAIL`` and the reason shown.
+
+=============================================== ========= ==========================
+fault                                           run       first failure
+=============================================== ========= ==========================
+one bit of the CRC polynomial inverted          workload  CRC mismatch
+``continued`` field forced to 0                 workload  continued field
+odd image count on a credit return lane         workload  credit return
+the same on the return of a discarded message   resets    credit return
+``xb_ready`` not forced low by the reset        resets    ready did not fall at once
+link-partner credits not consumed               credits   credits exceeded
+credit field one short of the accumulated count credits   part of the count returned
+FLITS not cleared by a write                    registers read after clear
+flits started while ``tx_ready`` is low         throttle  macro model's ready check
+``cfg_enable`` ignored                          cases     flit too many
+=============================================== ========= ==========================
+
+Not tested
+----------
+
+- Scan: ``scan_en`` is held at 0 and ``scan_in`` at 0. The scan shift
+  simulation is a script of its own.
+- Rule 6 (two images from one half of one queue) is seen only through the
+  directed cases, which compare every byte with the reference model, since
+  the halves do not show at the ports.
+- The round-robin and oldest-first choices of rules 2 and 5 are held to the
+  model only in the directed cases. Random runs check order within a class,
+  not the choice between classes.
+- The exact edge of a counter clear against an increment does not show at
+  the ports, so the registers run checks the values within the few cycles
+  of an access through the bridge.
+- Link-partner counters near 255 and receive accumulators near 4095 are not
+  reached.
+- The reserved bits of CTRL are not checked, because the interface
+  specification gives no value for them.
