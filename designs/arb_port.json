@@ -53,12 +53,24 @@
       "tb/arb_tile_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_port1",
     "plusargs": [
       "+test=workload",
-      "+test=throttle"
+      "+test=throttle",
+      "+test=idle_latency",
+      "+test=busy_latency",
+      "+test=cases",
+      "+test=registers",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=credits",
+      "+test=weights +seed=2",
+      "+test=weights +seed=3 +io_weight=0",
+      "+test=resets +seed=5",
+      "+test=credits +seed=6"
     ]
   },
   "spec": "doc/specification.rst",
