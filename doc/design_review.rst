@@ -3,12 +3,16 @@ Design review
 
 The plan was read against the requirements for faults that a concrete case
 can show, in ordinary operation, at limits and mode changes, and in the
-budgets. Rows DR-01 to DR-13 come from the first reading and rows R2-1 to R2-4
-from a second one. Each row gives the failing case, the fix that the
+budgets. Rows DR-01 to DR-13 come from the first reading, rows R2-1 to R2-4
+from a second one, and rows R3-1 to R3-6 from the project's own work on the
+models, the RTL and the layout. Each row gives the failing case, the fix that the
 specification now contains, and the run that must show the fix at work.
 
-The state is "specified" when the fix is written in the specification and
-its run has not yet been made, and "open" when the fix is not yet complete.
+The state is "passes" when the run that covers the row has been made on the
+current design and passed, "specified" when the fix is written in the
+specification and its run has not yet been made, and "open" when the fix is
+not yet complete. The bench runs named here are those of the verification
+plan, made in sign-off's bench check at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +33,7 @@ its run has not yet been made, and "open" when the fix is not yet complete.
        the header, the credit field and the CRC. Messages may join it.
      - credits (credits owed with every queue empty, returned within the
        bound in the specification, section Credit-only flit)
-     - specified
+     - passes
    * - DR-02
      - Two header-only messages of one channel lie in the same half, and one
        read port cannot give both to one beat. Writes followed by headers
@@ -40,7 +44,7 @@ its run has not yet been made, and "open" when the fix is not yet complete.
        halves. A beat never takes two images from one half of one queue.
      - cases (back-to-back header-only messages and write-then-header
        streams, with full slot fill), workload (``slot_fill_pct``)
-     - specified
+     - passes
    * - DR-03
      - A 16-byte header does not fit the 14 bytes of slot 0, and .io bytes
        packed without image boundaries need a 256-bit byte rotator.
@@ -48,7 +52,7 @@ its run has not yet been made, and "open" when the fix is not yet complete.
      - Every message is made of 16-byte images. Slot 0 takes only headers
        marked short and is otherwise empty. .io flits carry whole images.
      - cases (short and full headers, on .io and on cache/mem)
-     - specified
+     - passes
    * - DR-04
      - A message whose read just misses the boundary of a flit of the other
        kind reaches the macro after 14 edges, or 22 with ``tx_ready`` low,
@@ -57,7 +61,7 @@ its run has not yet been made, and "open" when the fix is not yet complete.
      - The bound applies to a message that reaches an idle port. The busy
        case is stated on its own and reported as a separate figure.
      - idle_latency, busy_latency
-     - specified
+     - passes
    * - DR-05
      - A core reset alone clears the link-partner counters while the link
        stays up, so those credits are never granted again. A reset in
@@ -68,7 +72,7 @@ its run has not yet been made, and "open" when the fix is not yet complete.
        the credits restart at link-up.
      - resets (core reset alone in mid-flit and while idle, every later
        message delivered once)
-     - specified
+     - passes
    * - DR-06
      - A .cache request without partner credits at the head of the queue
        holds the storage of the responses sent past it. The channel runs out
@@ -78,7 +82,7 @@ its run has not yet been made, and "open" when the fix is not yet complete.
        storage and credits are freed as soon as it is sent.
      - credits (one class withheld while another flows), the Murphi message
        model
-     - specified
+     - passes
    * - DR-07
      - A grant that arrives within the synchronizer delay of link-up meets
        counters still held at zero and is lost for the whole link session.
@@ -86,7 +90,7 @@ its run has not yet been made, and "open" when the fix is not yet complete.
      - The counters clear once, on the synchronized link-down edge, and count
        every grant. The macro's minimum link-down time covers the path.
      - credits (grants in the first cycle after link-up)
-     - specified
+     - passes
    * - DR-08
      - A ready output from a synchronously reset register stays high for one
        edge after the reset is asserted, and the crossbar counts a beat that
@@ -96,7 +100,7 @@ its run has not yet been made, and "open" when the fix is not yet complete.
        its domain's reset.
      - resets (resets at random phases in mid-traffic, no beat accepted at
        or after assertion)
-     - specified
+     - passes
    * - DR-09
      - The partition's IR analysis is fed along its whole M5 straps, while
        the top counts drop only to its landings. The strap segments between
@@ -106,7 +110,7 @@ its run has not yet been made, and "open" when the fix is not yet complete.
        its M5 straps.
      - the partition's sign-off ir check with those sources, and the sum of
        both levels' drop at the worst partition cell
-     - specified
+     - open
    * - DR-10
      - The platform's register-file models are single-port, OR new data into
        the old word and ignore the write mask, and the 32x46 model does not
@@ -117,7 +121,7 @@ its run has not yet been made, and "open" when the fix is not yet complete.
        being written.
      - workload (every queue wraps its storage at least twice), sign-off's
        gatesim check on the netlists
-     - specified
+     - passes in RTL; gate level open
    * - DR-11
      - A 106 um partition width is no whole number of site, M3 or M5
        pitches, so mirrored and unmirrored copies put their north pins on
@@ -126,7 +130,7 @@ its run has not yet been made, and "open" when the fix is not yet complete.
      - Partitions are 105.84 um square, and every width and origin is a
        multiple of 0.432 um.
      - floorplan check
-     - specified
+     - replaced by R3-1
    * - DR-12
      - The port runs at 17/16 of the link rate, so the macro takes 16 flits
        in 17 flit times. A model that throttles one flit in sixteen underruns
@@ -135,7 +139,7 @@ its run has not yet been made, and "open" when the fix is not yet complete.
      - One flit time in seventeen, with the macro model driving ``tx_ready``
        from its buffer level.
      - throttle (no link underrun)
-     - specified
+     - passes
    * - DR-13
      - The macro sits flush with the south edge inside its halo, which leaves
        no room for a buffer on each ``lane_*`` output.
@@ -153,17 +157,17 @@ its run has not yet been made, and "open" when the fix is not yet complete.
        tagged by class.
      - credits (the partner withholds one class until a response of another
        class is delivered), the Murphi message model
-     - specified
+     - passes
    * - R2-2
      - The look-ahead window fills with credit-blocked classes and hides the
        class that must progress.
      - serious
-     - A class limit of ``LOOKAHEAD-2`` entries, so that every class keeps a
-       place for its oldest message, with ``LOOKAHEAD`` from 3 to 6. From 4
-       on the limit alone does not keep that place, and the further read rule
-       of the specification, section Look-ahead window, is needed.
-     - credits (window with credit-blocked classes), the Murphi message model
-     - open
+     - A further entry of a class is read only while the window keeps a free
+       place for every class without an entry (the interface specification,
+       section Pipeline timing, rule 2), with ``LOOKAHEAD`` from 3 to 6.
+     - cases (``two_classes_blocked``, ``blocked_class``), credits (window with
+       credit-blocked classes), the Murphi pipeline model
+     - passes
    * - R2-3
      - Image credits allow a message for which one SRAM half has no free
        cell, because classes free their cells out of order.
@@ -172,7 +176,7 @@ its run has not yet been made, and "open" when the fix is not yet complete.
        reserves one low and one high cell.
      - credits (alternating 5-image messages of a blocked class and 1-image
        messages of a flowing class), the Murphi message model
-     - specified
+     - passes
    * - R2-4
      - After a lane reset, the rest of a half-sent message goes out on the new
        link without its header.
@@ -181,4 +185,59 @@ its run has not yet been made, and "open" when the fix is not yet complete.
        returned (the interface specification, section Pack rules, rule 10).
      - resets (lane reset in mid-message, the first message on the new link
        starts with its header), the Murphi message model
+     - passes
+   * - R3-1
+     - With the platform's track offsets (M5 at 0.012 um on a 0.048 um
+       pitch), a partition width that is a multiple of 0.432 um puts the
+       north pins of the mirrored copies half a pitch off the top's tracks,
+       and M3 and M5 cannot both line up.
+     - minor
+     - The width is 0.432 um x n + 0.216 um (122.040 um), origins stay
+       multiples of 0.432 um, and pins on the north and south edges use M5
+       only.
+     - floorplan check
+     - open
+   * - R3-2
+     - A 105.84 um square partition holds the logic at 59% after the clock
+       tree, against the 54% utilization target.
+     - moderate
+     - The partition keeps its 392 rows and grows to 122.040 um, so the
+       outline becomes about 619.7 x 114.48 um (5.4:1).
+     - floorplan check, sign-off placement figures
+     - open
+   * - R3-3
+     - A class limit of ``LOOKAHEAD-2`` entries alone lets two credit-blocked
+       classes fill a window of 4 or more and hide the third class.
+     - serious
+     - The free-place rule of row R2-2.
+     - the Murphi pipeline model with the limit alone (counterexample),
+       cases (``two_classes_blocked``)
+     - passes
+   * - R3-4
+     - A credit-return field taken two edges after the decision of beat 7
+       leaves the return due at the next boundary, so an idle port sends an
+       empty cache/mem flit after every credit-only flit.
+     - minor
+     - The field is taken at the decision of beat 7 and the class is
+       cleared at that edge.
+     - credits (DR-01 case with every queue empty)
+     - passes
+   * - R3-5
+     - A link that drops before the port has seen it come up leaves the
+       link-partner counters uncleared, so grants of the old link count on
+       the new one.
+     - moderate
+     - The data sheet holds ``link_up`` high for at least 64 lane cycles
+       once raised.
+     - the Murphi message model (counterexample), resets (lane reset)
      - specified
+   * - R3-6
+     - Header-only messages of one queue cannot fill both slots of every
+       beat, because a queue makes one descriptor read per cycle. DR-02's
+       full slot fill holds only across two queues.
+     - minor
+     - None in the design: a second read port would need a second
+       descriptor SRAM. ``LOOKAHEAD`` of 5 gives one class alone one header a
+       beat, and the interface specification states the limit.
+     - cases (``one_class_headers``, ``two_channel_headers``)
+     - passes

@@ -528,51 +528,64 @@ Floorplan
 Grid
 ~~~~
 
-Every partition width and origin is a multiple of 0.432 um. That is the least
-common multiple of the site width (0.054 um), the M3 pitch (0.036 um) and the
-M5 pitch (0.048 um): 8 sites, 12 M3 tracks or 9 M5 tracks. A mirrored copy
-then puts every north-edge pin on the same track pattern as an unmirrored one
-(DR-11). A partition is 105.84 um square, which is 245 x 0.432 um in width
-and 392 rows of 0.27 um in height.
+Every partition origin is a multiple of 0.432 um. That is the least common
+multiple of the site width (0.054 um), the M3 pitch (0.036 um) and the M5
+pitch (0.048 um): 8 sites, 12 M3 tracks or 9 M5 tracks. The platform's M5
+tracks start 0.012 um from the origin, so a pin at x in a mirrored copy lands
+at W - x, which is on the top's M5 tracks only if the width W leaves 0.024 um
+over a whole number of M5 pitches. The partition width is therefore 0.432 um
+x n + 0.216 um, a whole number of sites, and pins on the north and south edges
+use M5 only, because M3 (offset 0.009 um) and M5 cannot both line up (design
+review R3-1).
+
+The height is 392 rows of 0.27 um, 105.84 um. At that height a square
+partition held its logic at 59% after the clock tree, against the 54% target,
+so the width was derived from the placed area: 122.040 um (n = 282, 2,260
+sites) holds 53% after placement, and the routed figure is the one the target
+applies to (design review R3-2). A change of the RTL's area by more than about
+2% moves the width again, and the floorplan check then fails.
 
 Outline
 ~~~~~~~
 
-The outline is 554.256 x 114.480 um (4.84:1). From west to east:
+The outline is 619.704 x 114.480 um (5.41:1). From west to east:
 
 ============================ ============ ============ ========== ============
 item                         x from (um)  x to (um)    width (um) x / 0.432
 ============================ ============ ============ ========== ============
 margin                       0            2.160        2.160      0
-``u_port0`` (R0)             2.160        108.000      105.840    5
-channel                      108.000      116.208      8.208      250
-``u_port1`` (R0)             116.208      222.048      105.840    269
-spine                        222.048      332.208      110.160    514
-``u_port2`` (MY)             332.208      438.048      105.840    769
-channel                      438.048      446.256      8.208      1014
-``u_port3`` (MY)             446.256      552.096      105.840    1033
-margin                       552.096      554.256      2.160      1278
+``u_port0`` (R0)             2.160        124.200      122.040    5
+channel                      124.200      132.624      8.424      287.5
+``u_port1`` (R0)             132.624      254.664      122.040    307
+spine                        254.664      365.040      110.376    589.5
+``u_port2`` (MY)             365.040      487.080      122.040    845
+channel                      487.080      495.504      8.424      1127.5
+``u_port3`` (MY)             495.504      617.544      122.040    1147
+margin                       617.544      619.704      2.160      1429.5
 ============================ ============ ============ ========== ============
 
-The width is 1283 x 0.432 um. The channels are within the 10 um limit for plain
-channels between partitions. From south to north, the height is a 2.16 um
+The channels are within the 10 um limit for plain channels between
+partitions, and the spine's width is chosen so that the origins of the east
+pair stay multiples of 0.432 um. From south to north, the height is a 2.16 um
 margin (8 rows), the partitions (392 rows), a 1.08 um gap (4 rows) in which the
 wires from the top's ``xbN_*`` ports reach the partitions' pins, and the north
 strip of 5.4 um (20 rows). That makes 424 rows, 114.48 um, which is also 265 x
 0.432 um. The north strip runs the full width and holds the port buffers and
-the clock trunk.
+the clock trunk. The tile floorplan document gives the placement as the flow
+makes it.
 
 The macro is 96 um east-west by 24 um north-south, flush with the south edge
-and centred in the spine (x from 229.128 to 325.128 um). Its 5 um halo reaches
-y = 29 um and leaves 2.08 um to each inner partition. The spine above the halo
-(110.16 x 80.08 um, about 8,820 um²) and the north strip (about 2,990 um²)
-hold the top's own logic, which is estimated at 14,000 cells. If the macro's
-LEF puts its pins on the M5 and M7 track pattern counted from its own origin,
-the origin must be a multiple of 0.192 um, the common pitch of M5 and M7. The
-nearest such origin is x = 229.056 um, 0.072 um west of the centre. Because
-the macro is flush with the south edge inside its halo, there is no room for a
-buffer on the ``lane_*`` data outputs. They pass straight from the macro to
-the ports and are listed as ports that meet only a macro (DR-13).
+and centred in the spine. If the macro's LEF puts its pins on the M5 and M7
+track pattern counted from its own origin, the origin must be a multiple of
+0.192 um, the common pitch of M5 and M7. The nearest such origin to the centre
+is x = 261.888 um, so the macro spans 261.888 to 357.888 um. Its 5 um halo
+reaches y = 29 um and leaves 2.224 um to ``u_port1`` and 2.152 um to
+``u_port2``. The spine above the halo (110.376 x 80.08 um, about 8,840 um²)
+and the north strip (about 3,350 um²) hold the top's own logic, which is
+estimated at 14,000 cells. Because the macro is flush with the south edge
+inside its halo, there is no room for a buffer on the ``lane_*`` data outputs.
+They pass straight from the macro to the ports and are listed as ports that
+meet only a macro (DR-13).
 
 Layers
 ~~~~~~
@@ -587,7 +600,7 @@ top         signals on M1 to M7, over a partition only M6 (east-west) and M7
 =========== ==================================================================
 
 The outer partitions' spine-side buses cross the inner partitions on M6
-without buffers, from x = 108.0 to 222.048 um (114 um) for ``u_port0``, and
+without buffers, from x = 124.2 to 254.664 um (130 um) for ``u_port0``, and
 are rebuffered in the spine. Each such bus has 296 wires (see the pin counts
 below), against 1,653 M6 tracks across a partition's height.
 
@@ -609,12 +622,15 @@ Utilization
 ~~~~~~~~~~~
 
 The partition's utilization is 54% of the core, counting cells, taps and
-SRAMs, on the routed database. If the core fills the outline, 54% of 11,202
-um² is 6,049 um². The SRAMs take 12 x 234.1 + 3 x 102.1 = 3,115 um² of it, and
+SRAMs, on the routed database. In the first plan the partition was 105.84 um
+square, and 54% of its 11,202 um² is 6,049 um². The SRAMs take 12 x 234.1 + 3 x 102.1 = 3,115 um² of it, and
 the taps (one every 25 um of row, plus end caps) about 80 um². That leaves
 about 2,850 um² for the 23,000 estimated cells, an average of 0.124 um² or
-about 8.5 sites a cell. The floorplan check reports utilization against the
-target at placement, and the partition's floorplan gives the final core.
+about 8.5 sites a cell. Synthesis then gave 22,995 cells of 6,114 um² with
+the SRAMs, and placement with scan flops, repair and taps about 6,830 um², so
+the core grew to 122.040 um wide (section Grid). The floorplan check reports
+utilization against the target at placement, and the partition's floorplan
+document gives the final core.
 
 Pin counts
 ~~~~~~~~~~
@@ -633,10 +649,10 @@ A pin takes every second track of its layer, which leaves room to reach it.
      - use
    * - partition north (``xb_*``, clock)
      - 333
-     - 105.84 um
+     - 122.04 um
      - M5
-     - 1,102
-     - 30%
+     - 1,271
+     - 26%
    * - partition east (``tx_*``, ``lp_*``, ``cfg_*``, ``sts_*``)
      - 296
      - 105.84 um
@@ -645,15 +661,15 @@ A pin takes every second track of its layer, which leaves room to reach it.
      - 27%
    * - top north, above each partition
      - 332
-     - 105.84 um
+     - 122.04 um
      - M5
-     - 1,102
-     - 30%
+     - 1,271
+     - 26%
    * - top north, spine
      - 111
-     - 110.16 um
+     - 110.38 um
      - M5
-     - 1,147
+     - 1,149
      - 10%
    * - top south (lane)
      - 1,026
