@@ -114,6 +114,19 @@ through logic alone, so its paths to those two outputs must fit
 941 - 28 - 210 - 460 = 243 ps (to ``xb_ready`` on the far edge) and
 941 - 28 - 210 - 150 = 553 ps (to ``tx_valid``).
 
+In the flow
+-----------
+
+The constraints carry these figures unchanged through every stage. Before the
+clock tree ``at_mean_arrival`` gives the bare clock. Once the tree is built,
+the flow reads the constraints again with ``::clock_tree_built`` set, and
+every delay then counts from the register nearest the mean arrival, at each
+corner. The timing views for the top are written from the routed database and
+the same constraints without their ``set_driving_cell`` lines, one corner to a
+session, so that no driver delay is counted into the arcs. On the routed
+partition the registers on port paths lie within 9 ps of the mean arrival,
+inside the 30 ps that the spine budgets allow for.
+
 Checks
 ------
 

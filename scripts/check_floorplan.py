@@ -9,6 +9,9 @@ import re
 import sys
 
 GRID = 0.432
+SITE = 0.054
+MIRROR_OFFSET = 0.216
+EDGE_PIN_LAYER = "M5"
 EDGE = 0.5
 LAYERS = ["M1", "M2", "M3", "M4", "M5"]
 CHECKS = ["grid", "utilization", "keepouts", "pins", "macros", "chains", "layers"]
@@ -87,6 +90,9 @@ class Def:
             raise Failed(f"{path} has no UNITS or DIEAREA")
         self.dbu = int(units.group(1))
         self.die = [int(value) / self.dbu for value in die.groups()]
+        self.tracks = {}
+        for match in re.finditer(r"^TRACKS\s+X\s+(-?\d+)\s+DO\s+\d+\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text, re.M):
+            self.tracks.setdefault(match.group(3), (int(match.group(1)) / self.dbu, int(match.group(2)) / self.dbu))
         self.rows = []
         for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
             x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
@@ -180,11 +186,16 @@ def check_grid(layout, settings, sizes, report):
     width, height = high_x - low_x, high_y - low_y
     if not (on_grid(low_x) and on_grid(low_y)):
         report(f"die origin ({low_x}, {low_y}) is off the {GRID} um grid")
-    if not (on_grid(width) and on_grid(height)):
-        report(f"die {width:.3f} x {height:.3f} um is off the {GRID} um grid")
+    if not on_grid(height):
+        report(f"die height {height:.3f} um is off the {GRID} um grid")
+    if not on_grid(width - MIRROR_OFFSET):
+        report(f"die width {width:.3f} um is not {GRID} n + {MIRROR_OFFSET} um, so the MY copies put their "
+               f"north and south pins off the top's {EDGE_PIN_LAYER} tracks")
+    if not near(width / SITE, round(width / SITE), 1e-6):
+        report(f"die width {width:.3f} um is not a whole number of {SITE} um sites")
     if not (near(width, float(settings["die_width"])) and near(height, float(settings["die_height"]))):
         report(f"die {width:.3f} x {height:.3f} um differs from the flow's {settings['die_width']} x {settings['die_height']}")
-    return f"die {width:.3f} x {height:.3f} um, {width / GRID:.0f} x {height / GRID:.0f} grid steps"
+    return f"die {width:.3f} x {height:.3f} um, {width / SITE:.0f} sites x {height / GRID:.0f} grid steps"
 
 
 def check_utilization(layout, settings, sizes, report):
@@ -236,6 +247,7 @@ def check_keepouts(layout, settings, sizes, report):
 def check_pins(layout, settings, sizes, report):
     low_x, low_y, high_x, high_y = layout.die
     counts = {}
+    edge_faults = []
     for name, entry in layout.pins.items():
         if entry["use"] in ("POWER", "GROUND"):
             continue
@@ -258,12 +270,39 @@ def check_pins(layout, settings, sizes, report):
         elif wanted not in sides:
             report(f"pin {name} is on the {'/'.join(sides) or 'inside'} side, not {wanted}")
         counts[wanted] = counts.get(wanted, 0) + 1
+        if {"north", "south"} & set(sides):
+            check_edge_pin(layout, name, entry, box, edge_faults.append)
         if name == "core_clk":
             centre = (low_x + high_x) / 2
             middle = (box[0] + box[2]) / 2
             if abs(middle - centre) > 1.0:
                 report(f"core_clk is {middle - centre:+.3f} um from the north edge centre")
+    for fault in edge_faults[:5]:
+        report(fault)
+    if len(edge_faults) > 5:
+        report(f"{len(edge_faults)} north and south pins in all are off the {EDGE_PIN_LAYER} tracks or layer")
     return ", ".join(f"{count} {side}" for side, count in sorted(counts.items(), key=lambda item: str(item[0])))
+
+
+def on_track(value, offset, pitch):
+    steps = (value - offset) / pitch
+    return abs(steps - round(steps)) < 1e-6
+
+
+def check_edge_pin(layout, name, entry, box, report):
+    if entry["layers"] != [EDGE_PIN_LAYER]:
+        report(f"pin {name} on the north or south edge is on {'/'.join(entry['layers'])}, not {EDGE_PIN_LAYER} alone")
+        return
+    if EDGE_PIN_LAYER not in layout.tracks:
+        report(f"the DEF has no {EDGE_PIN_LAYER} tracks for pin {name}")
+        return
+    offset, pitch = layout.tracks[EDGE_PIN_LAYER]
+    low_x, _, high_x, _ = layout.die
+    middle = (box[0] + box[2]) / 2 - low_x
+    if not on_track(middle, offset, pitch):
+        report(f"pin {name} at x = {middle:.3f} um is off the {EDGE_PIN_LAYER} tracks")
+    elif not on_track(high_x - low_x - middle, offset, pitch):
+        report(f"pin {name} at x = {middle:.3f} um lands off the {EDGE_PIN_LAYER} tracks in an MY copy")
 
 
 def check_macros(layout, settings, sizes, report):
@@ -318,7 +357,7 @@ def check_macros(layout, settings, sizes, report):
 def check_chains(layout, settings, sizes, report):
     chains = int(settings["scan_chains"])
     excluded = settings["scan_excluded_patterns"].split()
-    passing = ("BUF", "INV", "HB")
+    passing = ("BUF", "INV", "HB", "CKINV")
     scan_flops = {name for name, entry in layout.components.items() if entry["master"].startswith("SDFH")}
     seen = set()
     lengths = []

@@ -1,5 +1,6 @@
 # arb_port clock tree
 
+set view_corners {SS FF}
 source [file dirname [info script]]/setup.tcl
 load_stage 4_place
 read_constraints func
@@ -11,17 +12,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The platform prices clock wires at 51 ohm/um, where the tree will be routed on M5 at 19.
 set_wire_rc -clock -layer M5
 
-# Tree
+# Build the tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
-repair_clock_nets
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
 
-# Port budgets count from the mean arrival of the tree, so the constraints are read again.
+# Read the constraints again
+# Port budgets count from the mean arrival of the tree, which exists only now.
 set ::clock_tree_built 1
 read_constraints func
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_port_skew $port_skew_max $clock_slew_max
 
-# Setup, then hold with a margin for the extracted wires
+# Repair setup, then hold with a margin for the extracted wires, at both corners
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -33,4 +38,5 @@ check_constraints
 check_vt_share $slvt_share_max
 save_stage 5_cts
 report_placement $build/reports/cts
+report_port_skew $port_skew_max $clock_slew_max
 report_clock_skew

@@ -1,15 +1,17 @@
 # arb_port timing ECO on the routed database
 
+set view_corners {SS FF}
 source [file dirname [info script]]/setup.tcl
 load_stage 6_route
+set ::clock_tree_built 1
 read_constraints func
+set_propagated_clock [all_clocks]
 set_wire_values
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_propagated_clock [all_clocks]
 
-# Time on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# Time on the wires of the routed stage
+foreach view $view_corners { read_spef -corner $view $build/6_route.spef }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -26,11 +28,15 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 foreach inst $unchanged { $inst setPlacementStatus PLACED }
 global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M5
 filler_placement $fill_cells
 global_connect
+detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M5
+report_drc_count $build/reports/eco_drc.rpt
 check_supplies
 
 save_stage 7_eco
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_eco.spef
+foreach view $view_corners { read_spef -corner $view $build/7_eco.spef }
 report_placement $build/reports/eco
+report_port_skew $port_skew_max $clock_slew_max

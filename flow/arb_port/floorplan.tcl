@@ -57,8 +57,9 @@ foreach channel $channels {
 }
 
 # Cut the rows round the macros and insert taps
+# Rows stop further short of the SRAM edges that face the band, where the pin nets of two SRAMs turn out of each channel.
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y $macro_halo_band
 
 # Fix the clock pin at the north edge centre
 set clock_x [on_track $pin_layer_vertical [expr {$die_width / 2}]]

@@ -7,6 +7,12 @@ set_wire_values
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Keep the CRC stage at the east end
+# Left free, the placer put the CRC trees and tx_data among the SRAM buses in the west half of the band,
+# where their 256-bit flow crossed the band twice and the horizontal tracks overflowed.
+set crc_cells [register_cone $crc_registers]
+place_region crc_stage $crc_cells $crc_region
+
 # Spread the cells a first time
 global_placement -skip_io -density $place_density
 
@@ -23,8 +29,9 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
-# Place for timing
-global_placement -timing_driven -density $place_density
+# Place for timing and routes
+# The placer swells cells where the routes ask for more than nine tenths of the tracks, at the SRAM channel mouths above all.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $route_demand_target -density $place_density
 
 # Repair and legalize
 estimate_parasitics -placement
@@ -32,6 +39,7 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+remove_region crc_stage
 global_connect
 
 # Stop on a fault that a later stage can't mend
@@ -44,6 +52,6 @@ save_stage 4_place
 report_placement $build/reports/place
 
 # Route once for the congestion map, and keep nothing of it
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 global_route -congestion_report_file $build/reports/place_congestion.rpt -allow_congestion
 report_congestion $build/reports/place_congestion.rpt

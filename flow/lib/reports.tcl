@@ -65,3 +65,13 @@ proc report_congestion {file} {
   }
   puts "overflow: $edges gcell edges over capacity, $overflow tracks in all"
 }
+
+# Count the markers that the detailed router left
+proc report_drc_count {file} {
+  if {![file exists $file]} { stage_error "the router wrote no report $file" }
+  set stream [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  puts "drc: $count violations after detailed routing"
+  return $count
+}

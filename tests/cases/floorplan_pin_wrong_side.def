@@ -3,19 +3,20 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN arb_port ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 105840 105840 ) ;
+DIEAREA ( 0 0 ) ( 122040 105840 ) ;
+TRACKS X 12 DO 2542 STEP 48 LAYER M5 ;
 PINS 3 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -48 ) ( 12 48 )
-        + FIXED ( 52908 105792 ) N ;
+        + FIXED ( 61020 105792 ) N ;
     - tx_valid + NET tx_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 105798 52908 ) N ;
+        + PLACED ( 121998 52908 ) N ;
     - xb_valid + NET xb_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 105798 60012 ) N ;
+        + PLACED ( 121998 60012 ) N ;
 END PINS
 END DESIGN
