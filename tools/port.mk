@@ -10,6 +10,7 @@ PORT_SETUP = flow/arb_port/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
 PORT_STAMPS = $(PORT_BUILD)/stamps
 PORT_LOGS = $(PORT_BUILD)/logs
 PORT_REAL = $(abspath $(shell readlink -m $(PORT_BUILD)))
+comma = ,
 
 PORT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PORT_BUILD=$(PORT_BUILD) PORT_THREADS=$(PORT_THREADS) \
 	PORT_RTL="$(PORT_RTL)" PORT_SDC=$(PORT_SDC_FUNC)
@@ -88,19 +89,31 @@ port-pictures: $(PORT_BUILD)/4_place.def
 	@$(call port_run,pictures,$(PORT_PICTURE) flow/arb_port/pictures.tcl)
 	@ls $(PORT_BUILD)/reports/*.png
 
+# Picture of the routed partition for the documents
+doc/images/arb_port_layout.png: $(PORT_BUILD)/6_route.def flow/arb_port/layout_picture.tcl
+	@mkdir -p $(@D)
+	@$(call port_run,layout_picture,PORT_PICTURE_FILE=$(abspath $@) $(PORT_PICTURE) flow/arb_port/layout_picture.tcl)
+.PHONY: port-layout-picture
+port-layout-picture: doc/images/arb_port_layout.png
+
 # Floorplan and scan targets of the placed partition
 .PHONY: port-check-floorplan port-check-floorplan-fails
 port-check-floorplan: $(PORT_BUILD)/4_place.def
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --def $(PORT_BUILD)/4_place.def
 
-# The check must reject a crossbar pin on the east edge, and for that reason
+# The check must reject a crossbar pin on the east edge, and a width or pin that puts the MY copy off the M5 tracks
+port_check_fails = if PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --only $(2) --def tests/cases/$(1).def \
+	> $(PORT_LOGS)/check_$(1).log; then cat $(PORT_LOGS)/check_$(1).log; echo "arb_port: the floorplan check passed $(1)"; exit 1; fi; \
+	cat $(PORT_LOGS)/check_$(1).log
 port-check-floorplan-fails:
 	@mkdir -p $(PORT_LOGS)
-	@if PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --only pins --def tests/cases/floorplan_pin_wrong_side.def > $(PORT_LOGS)/check_floorplan_fails.log; then \
-		cat $(PORT_LOGS)/check_floorplan_fails.log; echo "arb_port: the floorplan check passed a pin on the wrong side"; exit 1; fi
-	@cat $(PORT_LOGS)/check_floorplan_fails.log
-	@grep -q "pin xb_valid is on the east side, not north" $(PORT_LOGS)/check_floorplan_fails.log
-	@echo "arb_port: the floorplan check rejects the wrong side, as it must"
+	@$(call port_check_fails,floorplan_pin_wrong_side,pins)
+	@grep -q "pin xb_valid is on the east side, not north" $(PORT_LOGS)/check_floorplan_pin_wrong_side.log
+	@$(call port_check_fails,floorplan_mirror_off_track,grid$(comma)pins)
+	@grep -q "die width 121.824 um is not 0.432 n + 0.216 um" $(PORT_LOGS)/check_floorplan_mirror_off_track.log
+	@grep -q "pin xb_valid on the north or south edge is on M3, not M5 alone" $(PORT_LOGS)/check_floorplan_mirror_off_track.log
+	@grep -q "pin core_clk at x = 60.924 um lands off the M5 tracks in an MY copy" $(PORT_LOGS)/check_floorplan_mirror_off_track.log
+	@echo "arb_port: the floorplan check rejects the wrong side, the old width and an M3 pin, as it must"
 
 # Equivalence of the placed netlist with the RTL, scan held off
 # The checker refuses linked paths and inputs in its own folder, so it runs in the real
@@ -124,12 +137,37 @@ PORT_VIEWS = $(PORT_BUILD)/views
 $(PORT_VIEWS)/arb_port.abstract.sdc: $(PORT_SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
-$(PORT_VIEWS)/arb_port.lef: $(PORT_BUILD)/4_place.def flow/arb_port/abstract.tcl $(PORT_VIEWS)/arb_port.abstract.sdc
+$(PORT_VIEWS)/arb_port.lef: $(PORT_BUILD)/6_route.def flow/arb_port/abstract.tcl $(PORT_VIEWS)/arb_port.abstract.sdc
 	@$(call port_run,abstract_lef,$(PORT_LAYOUT) flow/arb_port/abstract.tcl)
-$(PORT_VIEWS)/arb_port_%.lib: $(PORT_BUILD)/4_place.def flow/arb_port/abstract.tcl $(PORT_VIEWS)/arb_port.abstract.sdc
+$(PORT_VIEWS)/arb_port_%.lib: $(PORT_BUILD)/6_route.def flow/arb_port/abstract.tcl $(PORT_VIEWS)/arb_port.abstract.sdc
 	@$(call port_run,abstract_$*,PORT_CORNER=$(shell echo $* | tr a-z A-Z) PORT_VIEW=$* $(PORT_LAYOUT) flow/arb_port/abstract.tcl)
 .PHONY: port-abstract
 port-abstract: $(PORT_VIEWS)/arb_port.lef $(PORT_VIEWS)/arb_port_ss.lib $(PORT_VIEWS)/arb_port_tt.lib $(PORT_VIEWS)/arb_port_ff.lib
+
+# GDS of the routed partition, with the cells' layouts merged in by KLayout
+# The platform has no layout of the register files, so their cells stay empty.
+PORT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+PORT_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PORT_MERGE = $(FLOW_HOME)/util/def2stream.py
+$(PORT_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(PORT_LEFS) --reference-dir $(PORT_REAL)
+$(PORT_VIEWS)/arb_port.gds: $(PORT_BUILD)/6_route.def $(PORT_BUILD)/klayout.lyt
+	@mkdir -p $(@D)
+	@$(call port_run,gds,GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=arb_port -rd in_def=$(PORT_REAL)/6_route.def \
+		-rd in_files="$(PORT_CELL_GDS)" -rd seal_file= -rd out_file=$(PORT_REAL)/views/arb_port.gds \
+		-rd tech_file=$(PORT_REAL)/klayout.lyt -rd layer_map= -r $(PORT_MERGE))
+	@grep -h "GDS_ALLOW_EMPTY\|ignored\|ERROR" $(PORT_LOGS)/gds.log | sort | uniq -c
+.PHONY: port-gds
+port-gds: $(PORT_VIEWS)/arb_port.gds
+
+# Sign-off's timing and layout groups on the routed partition, each in a folder of its own
+PORT_SIGNOFF_CORES ?= 6
+.PHONY: port-signoff-timing port-signoff-layout
+port-signoff-timing: $(PORT_BUILD)/6_route.def $(PORT_VIEWS)/arb_port.gds
+	signoff run signoff/arb_port.toml --only timing --out build/signoff/port_timing -j $(PORT_SIGNOFF_CORES)
+port-signoff-layout: $(PORT_BUILD)/6_route.def $(PORT_VIEWS)/arb_port.gds
+	signoff run signoff/arb_port.toml --only layout --out build/signoff/port_layout -j $(PORT_SIGNOFF_CORES)
 
 # Sign-off's early checks on the placed database
 .PHONY: port-early
