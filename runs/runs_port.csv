@@ -29,3 +29,6 @@ port_route_1,arb_port,route,9.2,0,16.8,58,0,7000,3d477f6,first full route; 39 gc
 port_equiv_3,arb_port,equivalence,,,,,,,3d477f6,routed netlist of port_route_1 equivalent to the RTL with scan_en held at 0 (7 s)
 port_signoff_timing_1,arb_port,signoff,24.8,0,14.8,,,,3d477f6,--only timing on port_route_1: 8 of 8 checks passed; FF setup +160.8 ps hold +15.4 ps; port skew 9.0 ps; clock slew 27.1 ps at TT
 port_signoff_layout_1,arb_port,signoff,,,,,0,,3d477f6,--only layout on port_route_1: ir failed (VDD 3.76% and VSS 3.68% against 1.0% at the descriptor SRAMs); placement grid macros routing power passed; antenna N/A
+port_route_2,arb_port,route,18.0,0,14.9,175,0,7000,c1d1d53,second M5 strap pairs 2.7 um east of the first over the register-file columns (42 a net); 134 gcell edges over after repair (39 before); detailed route 372 s; 54.5%
+port_signoff_layout_2,arb_port,signoff,,,,,0,,c1d1d53,--only layout on port_route_2: ir passed (VDD 0.87% VSS 0.96%) with register-file Liberty power stripped (2.5 and 1.0 mW each) and the top's landing rows; placement and routing failed only on their pending rows
+port_signoff_timing_2,arb_port,signoff,34.4,0,14.2,,,,c1d1d53,--only timing on port_route_2: 7 of 8 checks passed; electrical failed on 4 scan_en branch inputs at 0.365 ns slew (limit 0.32); FF setup +270.6 ps hold +15.6 ps

@@ -16,18 +16,22 @@ sdc = ["constraints/arb_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/arb_port.shift.sdc"]
 
-# Register files: the platform's LEF and typical Liberty, and the project's two-port models
+# Register files: the platform's LEF, its typical Liberty without power, and the project's two-port models
 # The platform has no layout of them, so the GDS leaves their cells empty.
+# The Liberty files are copies that make port-macro-power writes with their internal_power groups and
+# leakage taken out, timing untouched. Sign-off adds [power] macro_mw to the Liberty power of each
+# instance, and the platform's files charge about 5.7 mW of clock-pin power to every register file,
+# so the drop analysis would see 8.4 and 6.9 mW where the requirements give 2.5 and 1.0 mW.
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+lib = { slow = "build/arb_port/macro_power/fakeregfile_64x64.lib", typical = "build/arb_port/macro_power/fakeregfile_64x64.lib", fast = "build/arb_port/macro_power/fakeregfile_64x64.lib" }
 model = ["views/regfile/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeregfile_32x46"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
-lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+lib = { slow = "build/arb_port/macro_power/fakeregfile_32x46.lib", typical = "build/arb_port/macro_power/fakeregfile_32x46.lib", fast = "build/arb_port/macro_power/fakeregfile_32x46.lib" }
 model = ["views/regfile/fakeregfile_32x46.v"]
 
 # Port budgets from the top's figures, derived in the budget document
@@ -77,56 +81,97 @@ reason = "The chains are stitched by location after the first global placement; 
 
 # Supply landings of the top's grid on the partition's M5 straps
 # The drop is fed only where the top lands, so that the straps between landings count in the partition's share.
-# Until the top's grid gives its points, every strap takes one every 10.8 um along it (VDD straps at
-# x = 1.542 + 5.4 k um, VSS at 1.350 + 5.4 k, landings at y = 5.4 + 10.8 j). The top's grid must confirm them.
+# The top's M6 straps land every 10.8 um along each M5 strap, VDD at y = 11.91 + 10.8 j um and VSS at
+# y = 9.61 + 10.8 j (j = 0 to 8), as the top records them. The straps are pairs every 5.4 um (VDD at
+# x = 1.542 + 5.4 k, VSS at 1.350 + 5.4 k), with a second set of pairs 2.7 um to the east of the first
+# from x = 4.05 to 101.442 over the register-file columns. The top must land on the second set at the
+# same rows and confirm these points.
 [power]
 sources.VDD = [
-  ["M5", 1.542, 5.4], ["M5", 1.542, 16.2], ["M5", 1.542, 27.0], ["M5", 1.542, 37.8], ["M5", 1.542, 48.6], ["M5", 1.542, 59.4], ["M5", 1.542, 70.2], ["M5", 1.542, 81.0], ["M5", 1.542, 91.8], ["M5", 1.542, 102.6],
-  ["M5", 6.942, 5.4], ["M5", 6.942, 16.2], ["M5", 6.942, 27.0], ["M5", 6.942, 37.8], ["M5", 6.942, 48.6], ["M5", 6.942, 59.4], ["M5", 6.942, 70.2], ["M5", 6.942, 81.0], ["M5", 6.942, 91.8], ["M5", 6.942, 102.6],
-  ["M5", 12.342, 5.4], ["M5", 12.342, 16.2], ["M5", 12.342, 27.0], ["M5", 12.342, 37.8], ["M5", 12.342, 48.6], ["M5", 12.342, 59.4], ["M5", 12.342, 70.2], ["M5", 12.342, 81.0], ["M5", 12.342, 91.8], ["M5", 12.342, 102.6],
-  ["M5", 17.742, 5.4], ["M5", 17.742, 16.2], ["M5", 17.742, 27.0], ["M5", 17.742, 37.8], ["M5", 17.742, 48.6], ["M5", 17.742, 59.4], ["M5", 17.742, 70.2], ["M5", 17.742, 81.0], ["M5", 17.742, 91.8], ["M5", 17.742, 102.6],
-  ["M5", 23.142, 5.4], ["M5", 23.142, 16.2], ["M5", 23.142, 27.0], ["M5", 23.142, 37.8], ["M5", 23.142, 48.6], ["M5", 23.142, 59.4], ["M5", 23.142, 70.2], ["M5", 23.142, 81.0], ["M5", 23.142, 91.8], ["M5", 23.142, 102.6],
-  ["M5", 28.542, 5.4], ["M5", 28.542, 16.2], ["M5", 28.542, 27.0], ["M5", 28.542, 37.8], ["M5", 28.542, 48.6], ["M5", 28.542, 59.4], ["M5", 28.542, 70.2], ["M5", 28.542, 81.0], ["M5", 28.542, 91.8], ["M5", 28.542, 102.6],
-  ["M5", 33.942, 5.4], ["M5", 33.942, 16.2], ["M5", 33.942, 27.0], ["M5", 33.942, 37.8], ["M5", 33.942, 48.6], ["M5", 33.942, 59.4], ["M5", 33.942, 70.2], ["M5", 33.942, 81.0], ["M5", 33.942, 91.8], ["M5", 33.942, 102.6],
-  ["M5", 39.342, 5.4], ["M5", 39.342, 16.2], ["M5", 39.342, 27.0], ["M5", 39.342, 37.8], ["M5", 39.342, 48.6], ["M5", 39.342, 59.4], ["M5", 39.342, 70.2], ["M5", 39.342, 81.0], ["M5", 39.342, 91.8], ["M5", 39.342, 102.6],
-  ["M5", 44.742, 5.4], ["M5", 44.742, 16.2], ["M5", 44.742, 27.0], ["M5", 44.742, 37.8], ["M5", 44.742, 48.6], ["M5", 44.742, 59.4], ["M5", 44.742, 70.2], ["M5", 44.742, 81.0], ["M5", 44.742, 91.8], ["M5", 44.742, 102.6],
-  ["M5", 50.142, 5.4], ["M5", 50.142, 16.2], ["M5", 50.142, 27.0], ["M5", 50.142, 37.8], ["M5", 50.142, 48.6], ["M5", 50.142, 59.4], ["M5", 50.142, 70.2], ["M5", 50.142, 81.0], ["M5", 50.142, 91.8], ["M5", 50.142, 102.6],
-  ["M5", 55.542, 5.4], ["M5", 55.542, 16.2], ["M5", 55.542, 27.0], ["M5", 55.542, 37.8], ["M5", 55.542, 48.6], ["M5", 55.542, 59.4], ["M5", 55.542, 70.2], ["M5", 55.542, 81.0], ["M5", 55.542, 91.8], ["M5", 55.542, 102.6],
-  ["M5", 60.942, 5.4], ["M5", 60.942, 16.2], ["M5", 60.942, 27.0], ["M5", 60.942, 37.8], ["M5", 60.942, 48.6], ["M5", 60.942, 59.4], ["M5", 60.942, 70.2], ["M5", 60.942, 81.0], ["M5", 60.942, 91.8], ["M5", 60.942, 102.6],
-  ["M5", 66.342, 5.4], ["M5", 66.342, 16.2], ["M5", 66.342, 27.0], ["M5", 66.342, 37.8], ["M5", 66.342, 48.6], ["M5", 66.342, 59.4], ["M5", 66.342, 70.2], ["M5", 66.342, 81.0], ["M5", 66.342, 91.8], ["M5", 66.342, 102.6],
-  ["M5", 71.742, 5.4], ["M5", 71.742, 16.2], ["M5", 71.742, 27.0], ["M5", 71.742, 37.8], ["M5", 71.742, 48.6], ["M5", 71.742, 59.4], ["M5", 71.742, 70.2], ["M5", 71.742, 81.0], ["M5", 71.742, 91.8], ["M5", 71.742, 102.6],
-  ["M5", 77.142, 5.4], ["M5", 77.142, 16.2], ["M5", 77.142, 27.0], ["M5", 77.142, 37.8], ["M5", 77.142, 48.6], ["M5", 77.142, 59.4], ["M5", 77.142, 70.2], ["M5", 77.142, 81.0], ["M5", 77.142, 91.8], ["M5", 77.142, 102.6],
-  ["M5", 82.542, 5.4], ["M5", 82.542, 16.2], ["M5", 82.542, 27.0], ["M5", 82.542, 37.8], ["M5", 82.542, 48.6], ["M5", 82.542, 59.4], ["M5", 82.542, 70.2], ["M5", 82.542, 81.0], ["M5", 82.542, 91.8], ["M5", 82.542, 102.6],
-  ["M5", 87.942, 5.4], ["M5", 87.942, 16.2], ["M5", 87.942, 27.0], ["M5", 87.942, 37.8], ["M5", 87.942, 48.6], ["M5", 87.942, 59.4], ["M5", 87.942, 70.2], ["M5", 87.942, 81.0], ["M5", 87.942, 91.8], ["M5", 87.942, 102.6],
-  ["M5", 93.342, 5.4], ["M5", 93.342, 16.2], ["M5", 93.342, 27.0], ["M5", 93.342, 37.8], ["M5", 93.342, 48.6], ["M5", 93.342, 59.4], ["M5", 93.342, 70.2], ["M5", 93.342, 81.0], ["M5", 93.342, 91.8], ["M5", 93.342, 102.6],
-  ["M5", 98.742, 5.4], ["M5", 98.742, 16.2], ["M5", 98.742, 27.0], ["M5", 98.742, 37.8], ["M5", 98.742, 48.6], ["M5", 98.742, 59.4], ["M5", 98.742, 70.2], ["M5", 98.742, 81.0], ["M5", 98.742, 91.8], ["M5", 98.742, 102.6],
-  ["M5", 104.142, 5.4], ["M5", 104.142, 16.2], ["M5", 104.142, 27.0], ["M5", 104.142, 37.8], ["M5", 104.142, 48.6], ["M5", 104.142, 59.4], ["M5", 104.142, 70.2], ["M5", 104.142, 81.0], ["M5", 104.142, 91.8], ["M5", 104.142, 102.6],
-  ["M5", 109.542, 5.4], ["M5", 109.542, 16.2], ["M5", 109.542, 27.0], ["M5", 109.542, 37.8], ["M5", 109.542, 48.6], ["M5", 109.542, 59.4], ["M5", 109.542, 70.2], ["M5", 109.542, 81.0], ["M5", 109.542, 91.8], ["M5", 109.542, 102.6],
-  ["M5", 114.942, 5.4], ["M5", 114.942, 16.2], ["M5", 114.942, 27.0], ["M5", 114.942, 37.8], ["M5", 114.942, 48.6], ["M5", 114.942, 59.4], ["M5", 114.942, 70.2], ["M5", 114.942, 81.0], ["M5", 114.942, 91.8], ["M5", 114.942, 102.6],
-  ["M5", 120.342, 5.4], ["M5", 120.342, 16.2], ["M5", 120.342, 27.0], ["M5", 120.342, 37.8], ["M5", 120.342, 48.6], ["M5", 120.342, 59.4], ["M5", 120.342, 70.2], ["M5", 120.342, 81.0], ["M5", 120.342, 91.8], ["M5", 120.342, 102.6],
+  ["M5", 1.542, 11.91], ["M5", 1.542, 22.71], ["M5", 1.542, 33.51], ["M5", 1.542, 44.31], ["M5", 1.542, 55.11], ["M5", 1.542, 65.91], ["M5", 1.542, 76.71], ["M5", 1.542, 87.51], ["M5", 1.542, 98.31],
+  ["M5", 4.242, 11.91], ["M5", 4.242, 22.71], ["M5", 4.242, 33.51], ["M5", 4.242, 44.31], ["M5", 4.242, 55.11], ["M5", 4.242, 65.91], ["M5", 4.242, 76.71], ["M5", 4.242, 87.51], ["M5", 4.242, 98.31],
+  ["M5", 6.942, 11.91], ["M5", 6.942, 22.71], ["M5", 6.942, 33.51], ["M5", 6.942, 44.31], ["M5", 6.942, 55.11], ["M5", 6.942, 65.91], ["M5", 6.942, 76.71], ["M5", 6.942, 87.51], ["M5", 6.942, 98.31],
+  ["M5", 9.642, 11.91], ["M5", 9.642, 22.71], ["M5", 9.642, 33.51], ["M5", 9.642, 44.31], ["M5", 9.642, 55.11], ["M5", 9.642, 65.91], ["M5", 9.642, 76.71], ["M5", 9.642, 87.51], ["M5", 9.642, 98.31],
+  ["M5", 12.342, 11.91], ["M5", 12.342, 22.71], ["M5", 12.342, 33.51], ["M5", 12.342, 44.31], ["M5", 12.342, 55.11], ["M5", 12.342, 65.91], ["M5", 12.342, 76.71], ["M5", 12.342, 87.51], ["M5", 12.342, 98.31],
+  ["M5", 15.042, 11.91], ["M5", 15.042, 22.71], ["M5", 15.042, 33.51], ["M5", 15.042, 44.31], ["M5", 15.042, 55.11], ["M5", 15.042, 65.91], ["M5", 15.042, 76.71], ["M5", 15.042, 87.51], ["M5", 15.042, 98.31],
+  ["M5", 17.742, 11.91], ["M5", 17.742, 22.71], ["M5", 17.742, 33.51], ["M5", 17.742, 44.31], ["M5", 17.742, 55.11], ["M5", 17.742, 65.91], ["M5", 17.742, 76.71], ["M5", 17.742, 87.51], ["M5", 17.742, 98.31],
+  ["M5", 20.442, 11.91], ["M5", 20.442, 22.71], ["M5", 20.442, 33.51], ["M5", 20.442, 44.31], ["M5", 20.442, 55.11], ["M5", 20.442, 65.91], ["M5", 20.442, 76.71], ["M5", 20.442, 87.51], ["M5", 20.442, 98.31],
+  ["M5", 23.142, 11.91], ["M5", 23.142, 22.71], ["M5", 23.142, 33.51], ["M5", 23.142, 44.31], ["M5", 23.142, 55.11], ["M5", 23.142, 65.91], ["M5", 23.142, 76.71], ["M5", 23.142, 87.51], ["M5", 23.142, 98.31],
+  ["M5", 25.842, 11.91], ["M5", 25.842, 22.71], ["M5", 25.842, 33.51], ["M5", 25.842, 44.31], ["M5", 25.842, 55.11], ["M5", 25.842, 65.91], ["M5", 25.842, 76.71], ["M5", 25.842, 87.51], ["M5", 25.842, 98.31],
+  ["M5", 28.542, 11.91], ["M5", 28.542, 22.71], ["M5", 28.542, 33.51], ["M5", 28.542, 44.31], ["M5", 28.542, 55.11], ["M5", 28.542, 65.91], ["M5", 28.542, 76.71], ["M5", 28.542, 87.51], ["M5", 28.542, 98.31],
+  ["M5", 31.242, 11.91], ["M5", 31.242, 22.71], ["M5", 31.242, 33.51], ["M5", 31.242, 44.31], ["M5", 31.242, 55.11], ["M5", 31.242, 65.91], ["M5", 31.242, 76.71], ["M5", 31.242, 87.51], ["M5", 31.242, 98.31],
+  ["M5", 33.942, 11.91], ["M5", 33.942, 22.71], ["M5", 33.942, 33.51], ["M5", 33.942, 44.31], ["M5", 33.942, 55.11], ["M5", 33.942, 65.91], ["M5", 33.942, 76.71], ["M5", 33.942, 87.51], ["M5", 33.942, 98.31],
+  ["M5", 36.642, 11.91], ["M5", 36.642, 22.71], ["M5", 36.642, 33.51], ["M5", 36.642, 44.31], ["M5", 36.642, 55.11], ["M5", 36.642, 65.91], ["M5", 36.642, 76.71], ["M5", 36.642, 87.51], ["M5", 36.642, 98.31],
+  ["M5", 39.342, 11.91], ["M5", 39.342, 22.71], ["M5", 39.342, 33.51], ["M5", 39.342, 44.31], ["M5", 39.342, 55.11], ["M5", 39.342, 65.91], ["M5", 39.342, 76.71], ["M5", 39.342, 87.51], ["M5", 39.342, 98.31],
+  ["M5", 42.042, 11.91], ["M5", 42.042, 22.71], ["M5", 42.042, 33.51], ["M5", 42.042, 44.31], ["M5", 42.042, 55.11], ["M5", 42.042, 65.91], ["M5", 42.042, 76.71], ["M5", 42.042, 87.51], ["M5", 42.042, 98.31],
+  ["M5", 44.742, 11.91], ["M5", 44.742, 22.71], ["M5", 44.742, 33.51], ["M5", 44.742, 44.31], ["M5", 44.742, 55.11], ["M5", 44.742, 65.91], ["M5", 44.742, 76.71], ["M5", 44.742, 87.51], ["M5", 44.742, 98.31],
+  ["M5", 47.442, 11.91], ["M5", 47.442, 22.71], ["M5", 47.442, 33.51], ["M5", 47.442, 44.31], ["M5", 47.442, 55.11], ["M5", 47.442, 65.91], ["M5", 47.442, 76.71], ["M5", 47.442, 87.51], ["M5", 47.442, 98.31],
+  ["M5", 50.142, 11.91], ["M5", 50.142, 22.71], ["M5", 50.142, 33.51], ["M5", 50.142, 44.31], ["M5", 50.142, 55.11], ["M5", 50.142, 65.91], ["M5", 50.142, 76.71], ["M5", 50.142, 87.51], ["M5", 50.142, 98.31],
+  ["M5", 52.842, 11.91], ["M5", 52.842, 22.71], ["M5", 52.842, 33.51], ["M5", 52.842, 44.31], ["M5", 52.842, 55.11], ["M5", 52.842, 65.91], ["M5", 52.842, 76.71], ["M5", 52.842, 87.51], ["M5", 52.842, 98.31],
+  ["M5", 55.542, 11.91], ["M5", 55.542, 22.71], ["M5", 55.542, 33.51], ["M5", 55.542, 44.31], ["M5", 55.542, 55.11], ["M5", 55.542, 65.91], ["M5", 55.542, 76.71], ["M5", 55.542, 87.51], ["M5", 55.542, 98.31],
+  ["M5", 58.242, 11.91], ["M5", 58.242, 22.71], ["M5", 58.242, 33.51], ["M5", 58.242, 44.31], ["M5", 58.242, 55.11], ["M5", 58.242, 65.91], ["M5", 58.242, 76.71], ["M5", 58.242, 87.51], ["M5", 58.242, 98.31],
+  ["M5", 60.942, 11.91], ["M5", 60.942, 22.71], ["M5", 60.942, 33.51], ["M5", 60.942, 44.31], ["M5", 60.942, 55.11], ["M5", 60.942, 65.91], ["M5", 60.942, 76.71], ["M5", 60.942, 87.51], ["M5", 60.942, 98.31],
+  ["M5", 63.642, 11.91], ["M5", 63.642, 22.71], ["M5", 63.642, 33.51], ["M5", 63.642, 44.31], ["M5", 63.642, 55.11], ["M5", 63.642, 65.91], ["M5", 63.642, 76.71], ["M5", 63.642, 87.51], ["M5", 63.642, 98.31],
+  ["M5", 66.342, 11.91], ["M5", 66.342, 22.71], ["M5", 66.342, 33.51], ["M5", 66.342, 44.31], ["M5", 66.342, 55.11], ["M5", 66.342, 65.91], ["M5", 66.342, 76.71], ["M5", 66.342, 87.51], ["M5", 66.342, 98.31],
+  ["M5", 69.042, 11.91], ["M5", 69.042, 22.71], ["M5", 69.042, 33.51], ["M5", 69.042, 44.31], ["M5", 69.042, 55.11], ["M5", 69.042, 65.91], ["M5", 69.042, 76.71], ["M5", 69.042, 87.51], ["M5", 69.042, 98.31],
+  ["M5", 71.742, 11.91], ["M5", 71.742, 22.71], ["M5", 71.742, 33.51], ["M5", 71.742, 44.31], ["M5", 71.742, 55.11], ["M5", 71.742, 65.91], ["M5", 71.742, 76.71], ["M5", 71.742, 87.51], ["M5", 71.742, 98.31],
+  ["M5", 74.442, 11.91], ["M5", 74.442, 22.71], ["M5", 74.442, 33.51], ["M5", 74.442, 44.31], ["M5", 74.442, 55.11], ["M5", 74.442, 65.91], ["M5", 74.442, 76.71], ["M5", 74.442, 87.51], ["M5", 74.442, 98.31],
+  ["M5", 77.142, 11.91], ["M5", 77.142, 22.71], ["M5", 77.142, 33.51], ["M5", 77.142, 44.31], ["M5", 77.142, 55.11], ["M5", 77.142, 65.91], ["M5", 77.142, 76.71], ["M5", 77.142, 87.51], ["M5", 77.142, 98.31],
+  ["M5", 79.842, 11.91], ["M5", 79.842, 22.71], ["M5", 79.842, 33.51], ["M5", 79.842, 44.31], ["M5", 79.842, 55.11], ["M5", 79.842, 65.91], ["M5", 79.842, 76.71], ["M5", 79.842, 87.51], ["M5", 79.842, 98.31],
+  ["M5", 82.542, 11.91], ["M5", 82.542, 22.71], ["M5", 82.542, 33.51], ["M5", 82.542, 44.31], ["M5", 82.542, 55.11], ["M5", 82.542, 65.91], ["M5", 82.542, 76.71], ["M5", 82.542, 87.51], ["M5", 82.542, 98.31],
+  ["M5", 85.242, 11.91], ["M5", 85.242, 22.71], ["M5", 85.242, 33.51], ["M5", 85.242, 44.31], ["M5", 85.242, 55.11], ["M5", 85.242, 65.91], ["M5", 85.242, 76.71], ["M5", 85.242, 87.51], ["M5", 85.242, 98.31],
+  ["M5", 87.942, 11.91], ["M5", 87.942, 22.71], ["M5", 87.942, 33.51], ["M5", 87.942, 44.31], ["M5", 87.942, 55.11], ["M5", 87.942, 65.91], ["M5", 87.942, 76.71], ["M5", 87.942, 87.51], ["M5", 87.942, 98.31],
+  ["M5", 90.642, 11.91], ["M5", 90.642, 22.71], ["M5", 90.642, 33.51], ["M5", 90.642, 44.31], ["M5", 90.642, 55.11], ["M5", 90.642, 65.91], ["M5", 90.642, 76.71], ["M5", 90.642, 87.51], ["M5", 90.642, 98.31],
+  ["M5", 93.342, 11.91], ["M5", 93.342, 22.71], ["M5", 93.342, 33.51], ["M5", 93.342, 44.31], ["M5", 93.342, 55.11], ["M5", 93.342, 65.91], ["M5", 93.342, 76.71], ["M5", 93.342, 87.51], ["M5", 93.342, 98.31],
+  ["M5", 96.042, 11.91], ["M5", 96.042, 22.71], ["M5", 96.042, 33.51], ["M5", 96.042, 44.31], ["M5", 96.042, 55.11], ["M5", 96.042, 65.91], ["M5", 96.042, 76.71], ["M5", 96.042, 87.51], ["M5", 96.042, 98.31],
+  ["M5", 98.742, 11.91], ["M5", 98.742, 22.71], ["M5", 98.742, 33.51], ["M5", 98.742, 44.31], ["M5", 98.742, 55.11], ["M5", 98.742, 65.91], ["M5", 98.742, 76.71], ["M5", 98.742, 87.51], ["M5", 98.742, 98.31],
+  ["M5", 101.442, 11.91], ["M5", 101.442, 22.71], ["M5", 101.442, 33.51], ["M5", 101.442, 44.31], ["M5", 101.442, 55.11], ["M5", 101.442, 65.91], ["M5", 101.442, 76.71], ["M5", 101.442, 87.51], ["M5", 101.442, 98.31],
+  ["M5", 104.142, 11.91], ["M5", 104.142, 22.71], ["M5", 104.142, 33.51], ["M5", 104.142, 44.31], ["M5", 104.142, 55.11], ["M5", 104.142, 65.91], ["M5", 104.142, 76.71], ["M5", 104.142, 87.51], ["M5", 104.142, 98.31],
+  ["M5", 109.542, 11.91], ["M5", 109.542, 22.71], ["M5", 109.542, 33.51], ["M5", 109.542, 44.31], ["M5", 109.542, 55.11], ["M5", 109.542, 65.91], ["M5", 109.542, 76.71], ["M5", 109.542, 87.51], ["M5", 109.542, 98.31],
+  ["M5", 114.942, 11.91], ["M5", 114.942, 22.71], ["M5", 114.942, 33.51], ["M5", 114.942, 44.31], ["M5", 114.942, 55.11], ["M5", 114.942, 65.91], ["M5", 114.942, 76.71], ["M5", 114.942, 87.51], ["M5", 114.942, 98.31],
+  ["M5", 120.342, 11.91], ["M5", 120.342, 22.71], ["M5", 120.342, 33.51], ["M5", 120.342, 44.31], ["M5", 120.342, 55.11], ["M5", 120.342, 65.91], ["M5", 120.342, 76.71], ["M5", 120.342, 87.51], ["M5", 120.342, 98.31],
 ]
 sources.VSS = [
-  ["M5", 1.35, 5.4], ["M5", 1.35, 16.2], ["M5", 1.35, 27.0], ["M5", 1.35, 37.8], ["M5", 1.35, 48.6], ["M5", 1.35, 59.4], ["M5", 1.35, 70.2], ["M5", 1.35, 81.0], ["M5", 1.35, 91.8], ["M5", 1.35, 102.6],
-  ["M5", 6.75, 5.4], ["M5", 6.75, 16.2], ["M5", 6.75, 27.0], ["M5", 6.75, 37.8], ["M5", 6.75, 48.6], ["M5", 6.75, 59.4], ["M5", 6.75, 70.2], ["M5", 6.75, 81.0], ["M5", 6.75, 91.8], ["M5", 6.75, 102.6],
-  ["M5", 12.15, 5.4], ["M5", 12.15, 16.2], ["M5", 12.15, 27.0], ["M5", 12.15, 37.8], ["M5", 12.15, 48.6], ["M5", 12.15, 59.4], ["M5", 12.15, 70.2], ["M5", 12.15, 81.0], ["M5", 12.15, 91.8], ["M5", 12.15, 102.6],
-  ["M5", 17.55, 5.4], ["M5", 17.55, 16.2], ["M5", 17.55, 27.0], ["M5", 17.55, 37.8], ["M5", 17.55, 48.6], ["M5", 17.55, 59.4], ["M5", 17.55, 70.2], ["M5", 17.55, 81.0], ["M5", 17.55, 91.8], ["M5", 17.55, 102.6],
-  ["M5", 22.95, 5.4], ["M5", 22.95, 16.2], ["M5", 22.95, 27.0], ["M5", 22.95, 37.8], ["M5", 22.95, 48.6], ["M5", 22.95, 59.4], ["M5", 22.95, 70.2], ["M5", 22.95, 81.0], ["M5", 22.95, 91.8], ["M5", 22.95, 102.6],
-  ["M5", 28.35, 5.4], ["M5", 28.35, 16.2], ["M5", 28.35, 27.0], ["M5", 28.35, 37.8], ["M5", 28.35, 48.6], ["M5", 28.35, 59.4], ["M5", 28.35, 70.2], ["M5", 28.35, 81.0], ["M5", 28.35, 91.8], ["M5", 28.35, 102.6],
-  ["M5", 33.75, 5.4], ["M5", 33.75, 16.2], ["M5", 33.75, 27.0], ["M5", 33.75, 37.8], ["M5", 33.75, 48.6], ["M5", 33.75, 59.4], ["M5", 33.75, 70.2], ["M5", 33.75, 81.0], ["M5", 33.75, 91.8], ["M5", 33.75, 102.6],
-  ["M5", 39.15, 5.4], ["M5", 39.15, 16.2], ["M5", 39.15, 27.0], ["M5", 39.15, 37.8], ["M5", 39.15, 48.6], ["M5", 39.15, 59.4], ["M5", 39.15, 70.2], ["M5", 39.15, 81.0], ["M5", 39.15, 91.8], ["M5", 39.15, 102.6],
-  ["M5", 44.55, 5.4], ["M5", 44.55, 16.2], ["M5", 44.55, 27.0], ["M5", 44.55, 37.8], ["M5", 44.55, 48.6], ["M5", 44.55, 59.4], ["M5", 44.55, 70.2], ["M5", 44.55, 81.0], ["M5", 44.55, 91.8], ["M5", 44.55, 102.6],
-  ["M5", 49.95, 5.4], ["M5", 49.95, 16.2], ["M5", 49.95, 27.0], ["M5", 49.95, 37.8], ["M5", 49.95, 48.6], ["M5", 49.95, 59.4], ["M5", 49.95, 70.2], ["M5", 49.95, 81.0], ["M5", 49.95, 91.8], ["M5", 49.95, 102.6],
-  ["M5", 55.35, 5.4], ["M5", 55.35, 16.2], ["M5", 55.35, 27.0], ["M5", 55.35, 37.8], ["M5", 55.35, 48.6], ["M5", 55.35, 59.4], ["M5", 55.35, 70.2], ["M5", 55.35, 81.0], ["M5", 55.35, 91.8], ["M5", 55.35, 102.6],
-  ["M5", 60.75, 5.4], ["M5", 60.75, 16.2], ["M5", 60.75, 27.0], ["M5", 60.75, 37.8], ["M5", 60.75, 48.6], ["M5", 60.75, 59.4], ["M5", 60.75, 70.2], ["M5", 60.75, 81.0], ["M5", 60.75, 91.8], ["M5", 60.75, 102.6],
-  ["M5", 66.15, 5.4], ["M5", 66.15, 16.2], ["M5", 66.15, 27.0], ["M5", 66.15, 37.8], ["M5", 66.15, 48.6], ["M5", 66.15, 59.4], ["M5", 66.15, 70.2], ["M5", 66.15, 81.0], ["M5", 66.15, 91.8], ["M5", 66.15, 102.6],
-  ["M5", 71.55, 5.4], ["M5", 71.55, 16.2], ["M5", 71.55, 27.0], ["M5", 71.55, 37.8], ["M5", 71.55, 48.6], ["M5", 71.55, 59.4], ["M5", 71.55, 70.2], ["M5", 71.55, 81.0], ["M5", 71.55, 91.8], ["M5", 71.55, 102.6],
-  ["M5", 76.95, 5.4], ["M5", 76.95, 16.2], ["M5", 76.95, 27.0], ["M5", 76.95, 37.8], ["M5", 76.95, 48.6], ["M5", 76.95, 59.4], ["M5", 76.95, 70.2], ["M5", 76.95, 81.0], ["M5", 76.95, 91.8], ["M5", 76.95, 102.6],
-  ["M5", 82.35, 5.4], ["M5", 82.35, 16.2], ["M5", 82.35, 27.0], ["M5", 82.35, 37.8], ["M5", 82.35, 48.6], ["M5", 82.35, 59.4], ["M5", 82.35, 70.2], ["M5", 82.35, 81.0], ["M5", 82.35, 91.8], ["M5", 82.35, 102.6],
-  ["M5", 87.75, 5.4], ["M5", 87.75, 16.2], ["M5", 87.75, 27.0], ["M5", 87.75, 37.8], ["M5", 87.75, 48.6], ["M5", 87.75, 59.4], ["M5", 87.75, 70.2], ["M5", 87.75, 81.0], ["M5", 87.75, 91.8], ["M5", 87.75, 102.6],
-  ["M5", 93.15, 5.4], ["M5", 93.15, 16.2], ["M5", 93.15, 27.0], ["M5", 93.15, 37.8], ["M5", 93.15, 48.6], ["M5", 93.15, 59.4], ["M5", 93.15, 70.2], ["M5", 93.15, 81.0], ["M5", 93.15, 91.8], ["M5", 93.15, 102.6],
-  ["M5", 98.55, 5.4], ["M5", 98.55, 16.2], ["M5", 98.55, 27.0], ["M5", 98.55, 37.8], ["M5", 98.55, 48.6], ["M5", 98.55, 59.4], ["M5", 98.55, 70.2], ["M5", 98.55, 81.0], ["M5", 98.55, 91.8], ["M5", 98.55, 102.6],
-  ["M5", 103.95, 5.4], ["M5", 103.95, 16.2], ["M5", 103.95, 27.0], ["M5", 103.95, 37.8], ["M5", 103.95, 48.6], ["M5", 103.95, 59.4], ["M5", 103.95, 70.2], ["M5", 103.95, 81.0], ["M5", 103.95, 91.8], ["M5", 103.95, 102.6],
-  ["M5", 109.35, 5.4], ["M5", 109.35, 16.2], ["M5", 109.35, 27.0], ["M5", 109.35, 37.8], ["M5", 109.35, 48.6], ["M5", 109.35, 59.4], ["M5", 109.35, 70.2], ["M5", 109.35, 81.0], ["M5", 109.35, 91.8], ["M5", 109.35, 102.6],
-  ["M5", 114.75, 5.4], ["M5", 114.75, 16.2], ["M5", 114.75, 27.0], ["M5", 114.75, 37.8], ["M5", 114.75, 48.6], ["M5", 114.75, 59.4], ["M5", 114.75, 70.2], ["M5", 114.75, 81.0], ["M5", 114.75, 91.8], ["M5", 114.75, 102.6],
-  ["M5", 120.15, 5.4], ["M5", 120.15, 16.2], ["M5", 120.15, 27.0], ["M5", 120.15, 37.8], ["M5", 120.15, 48.6], ["M5", 120.15, 59.4], ["M5", 120.15, 70.2], ["M5", 120.15, 81.0], ["M5", 120.15, 91.8], ["M5", 120.15, 102.6],
+  ["M5", 1.35, 9.61], ["M5", 1.35, 20.41], ["M5", 1.35, 31.21], ["M5", 1.35, 42.01], ["M5", 1.35, 52.81], ["M5", 1.35, 63.61], ["M5", 1.35, 74.41], ["M5", 1.35, 85.21], ["M5", 1.35, 96.01],
+  ["M5", 4.05, 9.61], ["M5", 4.05, 20.41], ["M5", 4.05, 31.21], ["M5", 4.05, 42.01], ["M5", 4.05, 52.81], ["M5", 4.05, 63.61], ["M5", 4.05, 74.41], ["M5", 4.05, 85.21], ["M5", 4.05, 96.01],
+  ["M5", 6.75, 9.61], ["M5", 6.75, 20.41], ["M5", 6.75, 31.21], ["M5", 6.75, 42.01], ["M5", 6.75, 52.81], ["M5", 6.75, 63.61], ["M5", 6.75, 74.41], ["M5", 6.75, 85.21], ["M5", 6.75, 96.01],
+  ["M5", 9.45, 9.61], ["M5", 9.45, 20.41], ["M5", 9.45, 31.21], ["M5", 9.45, 42.01], ["M5", 9.45, 52.81], ["M5", 9.45, 63.61], ["M5", 9.45, 74.41], ["M5", 9.45, 85.21], ["M5", 9.45, 96.01],
+  ["M5", 12.15, 9.61], ["M5", 12.15, 20.41], ["M5", 12.15, 31.21], ["M5", 12.15, 42.01], ["M5", 12.15, 52.81], ["M5", 12.15, 63.61], ["M5", 12.15, 74.41], ["M5", 12.15, 85.21], ["M5", 12.15, 96.01],
+  ["M5", 14.85, 9.61], ["M5", 14.85, 20.41], ["M5", 14.85, 31.21], ["M5", 14.85, 42.01], ["M5", 14.85, 52.81], ["M5", 14.85, 63.61], ["M5", 14.85, 74.41], ["M5", 14.85, 85.21], ["M5", 14.85, 96.01],
+  ["M5", 17.55, 9.61], ["M5", 17.55, 20.41], ["M5", 17.55, 31.21], ["M5", 17.55, 42.01], ["M5", 17.55, 52.81], ["M5", 17.55, 63.61], ["M5", 17.55, 74.41], ["M5", 17.55, 85.21], ["M5", 17.55, 96.01],
+  ["M5", 20.25, 9.61], ["M5", 20.25, 20.41], ["M5", 20.25, 31.21], ["M5", 20.25, 42.01], ["M5", 20.25, 52.81], ["M5", 20.25, 63.61], ["M5", 20.25, 74.41], ["M5", 20.25, 85.21], ["M5", 20.25, 96.01],
+  ["M5", 22.95, 9.61], ["M5", 22.95, 20.41], ["M5", 22.95, 31.21], ["M5", 22.95, 42.01], ["M5", 22.95, 52.81], ["M5", 22.95, 63.61], ["M5", 22.95, 74.41], ["M5", 22.95, 85.21], ["M5", 22.95, 96.01],
+  ["M5", 25.65, 9.61], ["M5", 25.65, 20.41], ["M5", 25.65, 31.21], ["M5", 25.65, 42.01], ["M5", 25.65, 52.81], ["M5", 25.65, 63.61], ["M5", 25.65, 74.41], ["M5", 25.65, 85.21], ["M5", 25.65, 96.01],
+  ["M5", 28.35, 9.61], ["M5", 28.35, 20.41], ["M5", 28.35, 31.21], ["M5", 28.35, 42.01], ["M5", 28.35, 52.81], ["M5", 28.35, 63.61], ["M5", 28.35, 74.41], ["M5", 28.35, 85.21], ["M5", 28.35, 96.01],
+  ["M5", 31.05, 9.61], ["M5", 31.05, 20.41], ["M5", 31.05, 31.21], ["M5", 31.05, 42.01], ["M5", 31.05, 52.81], ["M5", 31.05, 63.61], ["M5", 31.05, 74.41], ["M5", 31.05, 85.21], ["M5", 31.05, 96.01],
+  ["M5", 33.75, 9.61], ["M5", 33.75, 20.41], ["M5", 33.75, 31.21], ["M5", 33.75, 42.01], ["M5", 33.75, 52.81], ["M5", 33.75, 63.61], ["M5", 33.75, 74.41], ["M5", 33.75, 85.21], ["M5", 33.75, 96.01],
+  ["M5", 36.45, 9.61], ["M5", 36.45, 20.41], ["M5", 36.45, 31.21], ["M5", 36.45, 42.01], ["M5", 36.45, 52.81], ["M5", 36.45, 63.61], ["M5", 36.45, 74.41], ["M5", 36.45, 85.21], ["M5", 36.45, 96.01],
+  ["M5", 39.15, 9.61], ["M5", 39.15, 20.41], ["M5", 39.15, 31.21], ["M5", 39.15, 42.01], ["M5", 39.15, 52.81], ["M5", 39.15, 63.61], ["M5", 39.15, 74.41], ["M5", 39.15, 85.21], ["M5", 39.15, 96.01],
+  ["M5", 41.85, 9.61], ["M5", 41.85, 20.41], ["M5", 41.85, 31.21], ["M5", 41.85, 42.01], ["M5", 41.85, 52.81], ["M5", 41.85, 63.61], ["M5", 41.85, 74.41], ["M5", 41.85, 85.21], ["M5", 41.85, 96.01],
+  ["M5", 44.55, 9.61], ["M5", 44.55, 20.41], ["M5", 44.55, 31.21], ["M5", 44.55, 42.01], ["M5", 44.55, 52.81], ["M5", 44.55, 63.61], ["M5", 44.55, 74.41], ["M5", 44.55, 85.21], ["M5", 44.55, 96.01],
+  ["M5", 47.25, 9.61], ["M5", 47.25, 20.41], ["M5", 47.25, 31.21], ["M5", 47.25, 42.01], ["M5", 47.25, 52.81], ["M5", 47.25, 63.61], ["M5", 47.25, 74.41], ["M5", 47.25, 85.21], ["M5", 47.25, 96.01],
+  ["M5", 49.95, 9.61], ["M5", 49.95, 20.41], ["M5", 49.95, 31.21], ["M5", 49.95, 42.01], ["M5", 49.95, 52.81], ["M5", 49.95, 63.61], ["M5", 49.95, 74.41], ["M5", 49.95, 85.21], ["M5", 49.95, 96.01],
+  ["M5", 52.65, 9.61], ["M5", 52.65, 20.41], ["M5", 52.65, 31.21], ["M5", 52.65, 42.01], ["M5", 52.65, 52.81], ["M5", 52.65, 63.61], ["M5", 52.65, 74.41], ["M5", 52.65, 85.21], ["M5", 52.65, 96.01],
+  ["M5", 55.35, 9.61], ["M5", 55.35, 20.41], ["M5", 55.35, 31.21], ["M5", 55.35, 42.01], ["M5", 55.35, 52.81], ["M5", 55.35, 63.61], ["M5", 55.35, 74.41], ["M5", 55.35, 85.21], ["M5", 55.35, 96.01],
+  ["M5", 58.05, 9.61], ["M5", 58.05, 20.41], ["M5", 58.05, 31.21], ["M5", 58.05, 42.01], ["M5", 58.05, 52.81], ["M5", 58.05, 63.61], ["M5", 58.05, 74.41], ["M5", 58.05, 85.21], ["M5", 58.05, 96.01],
+  ["M5", 60.75, 9.61], ["M5", 60.75, 20.41], ["M5", 60.75, 31.21], ["M5", 60.75, 42.01], ["M5", 60.75, 52.81], ["M5", 60.75, 63.61], ["M5", 60.75, 74.41], ["M5", 60.75, 85.21], ["M5", 60.75, 96.01],
+  ["M5", 63.45, 9.61], ["M5", 63.45, 20.41], ["M5", 63.45, 31.21], ["M5", 63.45, 42.01], ["M5", 63.45, 52.81], ["M5", 63.45, 63.61], ["M5", 63.45, 74.41], ["M5", 63.45, 85.21], ["M5", 63.45, 96.01],
+  ["M5", 66.15, 9.61], ["M5", 66.15, 20.41], ["M5", 66.15, 31.21], ["M5", 66.15, 42.01], ["M5", 66.15, 52.81], ["M5", 66.15, 63.61], ["M5", 66.15, 74.41], ["M5", 66.15, 85.21], ["M5", 66.15, 96.01],
+  ["M5", 68.85, 9.61], ["M5", 68.85, 20.41], ["M5", 68.85, 31.21], ["M5", 68.85, 42.01], ["M5", 68.85, 52.81], ["M5", 68.85, 63.61], ["M5", 68.85, 74.41], ["M5", 68.85, 85.21], ["M5", 68.85, 96.01],
+  ["M5", 71.55, 9.61], ["M5", 71.55, 20.41], ["M5", 71.55, 31.21], ["M5", 71.55, 42.01], ["M5", 71.55, 52.81], ["M5", 71.55, 63.61], ["M5", 71.55, 74.41], ["M5", 71.55, 85.21], ["M5", 71.55, 96.01],
+  ["M5", 74.25, 9.61], ["M5", 74.25, 20.41], ["M5", 74.25, 31.21], ["M5", 74.25, 42.01], ["M5", 74.25, 52.81], ["M5", 74.25, 63.61], ["M5", 74.25, 74.41], ["M5", 74.25, 85.21], ["M5", 74.25, 96.01],
+  ["M5", 76.95, 9.61], ["M5", 76.95, 20.41], ["M5", 76.95, 31.21], ["M5", 76.95, 42.01], ["M5", 76.95, 52.81], ["M5", 76.95, 63.61], ["M5", 76.95, 74.41], ["M5", 76.95, 85.21], ["M5", 76.95, 96.01],
+  ["M5", 79.65, 9.61], ["M5", 79.65, 20.41], ["M5", 79.65, 31.21], ["M5", 79.65, 42.01], ["M5", 79.65, 52.81], ["M5", 79.65, 63.61], ["M5", 79.65, 74.41], ["M5", 79.65, 85.21], ["M5", 79.65, 96.01],
+  ["M5", 82.35, 9.61], ["M5", 82.35, 20.41], ["M5", 82.35, 31.21], ["M5", 82.35, 42.01], ["M5", 82.35, 52.81], ["M5", 82.35, 63.61], ["M5", 82.35, 74.41], ["M5", 82.35, 85.21], ["M5", 82.35, 96.01],
+  ["M5", 85.05, 9.61], ["M5", 85.05, 20.41], ["M5", 85.05, 31.21], ["M5", 85.05, 42.01], ["M5", 85.05, 52.81], ["M5", 85.05, 63.61], ["M5", 85.05, 74.41], ["M5", 85.05, 85.21], ["M5", 85.05, 96.01],
+  ["M5", 87.75, 9.61], ["M5", 87.75, 20.41], ["M5", 87.75, 31.21], ["M5", 87.75, 42.01], ["M5", 87.75, 52.81], ["M5", 87.75, 63.61], ["M5", 87.75, 74.41], ["M5", 87.75, 85.21], ["M5", 87.75, 96.01],
+  ["M5", 90.45, 9.61], ["M5", 90.45, 20.41], ["M5", 90.45, 31.21], ["M5", 90.45, 42.01], ["M5", 90.45, 52.81], ["M5", 90.45, 63.61], ["M5", 90.45, 74.41], ["M5", 90.45, 85.21], ["M5", 90.45, 96.01],
+  ["M5", 93.15, 9.61], ["M5", 93.15, 20.41], ["M5", 93.15, 31.21], ["M5", 93.15, 42.01], ["M5", 93.15, 52.81], ["M5", 93.15, 63.61], ["M5", 93.15, 74.41], ["M5", 93.15, 85.21], ["M5", 93.15, 96.01],
+  ["M5", 95.85, 9.61], ["M5", 95.85, 20.41], ["M5", 95.85, 31.21], ["M5", 95.85, 42.01], ["M5", 95.85, 52.81], ["M5", 95.85, 63.61], ["M5", 95.85, 74.41], ["M5", 95.85, 85.21], ["M5", 95.85, 96.01],
+  ["M5", 98.55, 9.61], ["M5", 98.55, 20.41], ["M5", 98.55, 31.21], ["M5", 98.55, 42.01], ["M5", 98.55, 52.81], ["M5", 98.55, 63.61], ["M5", 98.55, 74.41], ["M5", 98.55, 85.21], ["M5", 98.55, 96.01],
+  ["M5", 101.25, 9.61], ["M5", 101.25, 20.41], ["M5", 101.25, 31.21], ["M5", 101.25, 42.01], ["M5", 101.25, 52.81], ["M5", 101.25, 63.61], ["M5", 101.25, 74.41], ["M5", 101.25, 85.21], ["M5", 101.25, 96.01],
+  ["M5", 103.95, 9.61], ["M5", 103.95, 20.41], ["M5", 103.95, 31.21], ["M5", 103.95, 42.01], ["M5", 103.95, 52.81], ["M5", 103.95, 63.61], ["M5", 103.95, 74.41], ["M5", 103.95, 85.21], ["M5", 103.95, 96.01],
+  ["M5", 109.35, 9.61], ["M5", 109.35, 20.41], ["M5", 109.35, 31.21], ["M5", 109.35, 42.01], ["M5", 109.35, 52.81], ["M5", 109.35, 63.61], ["M5", 109.35, 74.41], ["M5", 109.35, 85.21], ["M5", 109.35, 96.01],
+  ["M5", 114.75, 9.61], ["M5", 114.75, 20.41], ["M5", 114.75, 31.21], ["M5", 114.75, 42.01], ["M5", 114.75, 52.81], ["M5", 114.75, 63.61], ["M5", 114.75, 74.41], ["M5", 114.75, 85.21], ["M5", 114.75, 96.01],
+  ["M5", 120.15, 9.61], ["M5", 120.15, 20.41], ["M5", 120.15, 31.21], ["M5", 120.15, 42.01], ["M5", 120.15, 52.81], ["M5", 120.15, 63.61], ["M5", 120.15, 74.41], ["M5", 120.15, 85.21], ["M5", 120.15, 96.01],
 ]

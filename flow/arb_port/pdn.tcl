@@ -15,6 +15,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
+
+# Halve the strap pitch over the register-file columns
+# Each register file draws its current through the few straps that cross its M4 rails, so a
+# second set of pairs between the first ones runs from the west edge to past the east record SRAM.
+set sram_strap_offset [expr {$strap_offset + $strap_pitch / 2}]
+set sram_strap_count 19
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $sram_strap_offset \
+  -number_of_straps $sram_strap_count
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
