@@ -161,12 +161,22 @@ $(PORT_VIEWS)/arb_port.gds: $(PORT_BUILD)/6_route.def $(PORT_BUILD)/klayout.lyt
 .PHONY: port-gds
 port-gds: $(PORT_VIEWS)/arb_port.gds
 
+# Register-file Liberty for sign-off, with the power groups and leakage taken out
+# The drop analysis takes each register file's power from the limits file alone, and the
+# platform's files would add about 5.7 mW of clock-pin power to every instance.
+PORT_MACRO_POWER = $(PORT_BUILD)/macro_power
+PORT_MACRO_POWER_LIBS = $(addprefix $(PORT_MACRO_POWER)/,$(notdir $(PORT_MACRO_LIBS)))
+$(PORT_MACRO_POWER_LIBS) &: $(PORT_MACRO_LIBS) scripts/strip_macro_power.py
+	python3 scripts/strip_macro_power.py --out $(PORT_MACRO_POWER) $(PORT_MACRO_LIBS)
+.PHONY: port-macro-power
+port-macro-power: $(PORT_MACRO_POWER_LIBS)
+
 # Sign-off's timing and layout groups on the routed partition, each in a folder of its own
 PORT_SIGNOFF_CORES ?= 6
 .PHONY: port-signoff-timing port-signoff-layout
-port-signoff-timing: $(PORT_BUILD)/6_route.def $(PORT_VIEWS)/arb_port.gds
+port-signoff-timing: $(PORT_BUILD)/6_route.def $(PORT_VIEWS)/arb_port.gds $(PORT_MACRO_POWER_LIBS)
 	signoff run signoff/arb_port.toml --only timing --out build/signoff/port_timing -j $(PORT_SIGNOFF_CORES)
-port-signoff-layout: $(PORT_BUILD)/6_route.def $(PORT_VIEWS)/arb_port.gds
+port-signoff-layout: $(PORT_BUILD)/6_route.def $(PORT_VIEWS)/arb_port.gds $(PORT_MACRO_POWER_LIBS)
 	signoff run signoff/arb_port.toml --only layout --out build/signoff/port_layout -j $(PORT_SIGNOFF_CORES)
 
 # Sign-off's early checks on the placed database
