@@ -32,3 +32,4 @@ port_signoff_layout_1,arb_port,signoff,,,,,0,,3d477f6,--only layout on port_rout
 port_route_2,arb_port,route,18.0,0,14.9,175,0,7000,c1d1d53,second M5 strap pairs 2.7 um east of the first over the register-file columns (42 a net); 134 gcell edges over after repair (39 before); detailed route 372 s; 54.5%
 port_signoff_layout_2,arb_port,signoff,,,,,0,,c1d1d53,--only layout on port_route_2: ir passed (VDD 0.87% VSS 0.96%) with register-file Liberty power stripped (2.5 and 1.0 mW each) and the top's landing rows; placement and routing failed only on their pending rows
 port_signoff_timing_2,arb_port,signoff,34.4,0,14.2,,,,c1d1d53,--only timing on port_route_2: 7 of 8 checks passed; electrical failed on 4 scan_en branch inputs at 0.365 ns slew (limit 0.32); FF setup +270.6 ps hold +15.6 ps
+port_route_3,arb_port,route,38.7,0,14.2,,0,6978,e87c818,scan_en driven through three trunk buffers (the port alone drove nine branches at 0.365 ns slew); 54.3%; detailed route clean

@@ -151,10 +151,13 @@ proc scan_enable_tree {leaf_size branch_size leaf_cell branch_cell} {
   foreach iterm [$root getITerms] { if {[$iterm isInputSignal]} { lappend loads [list {*}[centre [$iterm getInst]] $iterm] } }
   set leaves [scan_tree_level $block $root $loads $leaf_size [$db findMaster $leaf_cell] leaf]
   set branches [scan_tree_level $block $root $leaves $branch_size [$db findMaster $branch_cell] branch]
-  puts "scan enable tree: [llength $loads] pins, [llength $leaves] leaves, [llength $branches] branches"
+
+  # Drive the branches from a few trunk buffers, because the port alone drove them too slowly
+  set trunks [scan_tree_level $block $root $branches 4 [$db findMaster $branch_cell] trunk]
+  puts "scan enable tree: [llength $loads] pins, [llength $leaves] leaves, [llength $branches] branches, [llength $trunks] trunks"
 
   # Keep the tree through timing repair, which would rebuild it for a net that is constant in functional mode
-  foreach entry [concat $leaves $branches] {
+  foreach entry [concat $leaves $branches $trunks] {
     set buffer [[lindex $entry 2] getInst]
     set_dont_touch [get_cells [$buffer getName]]
     set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
