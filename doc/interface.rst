@@ -156,7 +156,10 @@ model's output.
    and the class returned is cleared at that edge. A receive credit is
    registered at the edge that samples it and adds to its accumulator at
    the next edge, and the age of a class counts edges from the credit that
-   found its accumulator empty.
+   found its accumulator empty. The age is 0 after the edge at which that
+   credit adds and grows by one at each later edge. The decision at edge
+   ``t`` sees the return due when the age after edge ``t-1`` has reached
+   ``cfg_crd_timeout``.
 10. On the falling edge of ``lp_link_up`` the remainder of a partly sent
     message is discarded, its storage freed and its crossbar credits
     returned, so that the first message on a new link starts with its
@@ -384,6 +387,10 @@ lane_rst_n  the macro's lane side             every link goes down, and queued
 
 After a core reset the port enables stay low until the partitions have left
 reset, and the link-partner credits start from zero at the next link-up.
+The synchronizer releases the partitions' reset at the second ``core_clk``
+edge after ``core_rst_n`` rises. ``xbp_ready`` then rises at the third edge,
+so the first beat can be accepted at the fourth, and the macro's
+``port_en`` rises at the 18th edge.
 
 Pipeline timing
 ---------------
@@ -401,7 +408,9 @@ edge in the rules below, so the design must be too.
    each a copy of one queued message's descriptor record. Each queue makes
    at most one descriptor read per cycle. The next-half bit of every queue
    is 0 (low half) after reset, keeps its value over a link-down, and image ``i`` of a message goes to half
-   ``(next_half + i) mod 2``. The read sampled at edge ``r`` is
+   ``(next_half + i) mod 2``. The next message of the queue starts from
+   ``(next_half + N) mod 2``, where ``N`` is the image count. The read
+   sampled at edge ``r`` is
    chosen from the window and the lists as they stand after edge ``r-1``: a
    class with a queued message and no window entry first, round robin over
    such classes, else, while the window holds fewer than ``LOOKAHEAD``
@@ -428,6 +437,10 @@ edge in the rules below, so the design must be too.
 6. The decision of beat 0 of a flit can follow the decision of beat 7 of the
    previous flit at the next edge. ``tx_ready`` is sampled in the cycle of
    the decision of beat 0.
+7. ``sts_stall`` is set at edge ``t`` when no flit is in progress, none
+   starts at ``t``, and a message is held after edge ``t-1``. A message is
+   held from edge ``A+1``, when it joins its class list, until the decision
+   that places its last image.
 
 The idle latency of a message is the number of edges from edge ``A+2`` (the
 read of its descriptor, edge 0) to the edge at which the macro captures the

@@ -76,6 +76,11 @@ the driver may take a later message of another class when the oldest one
 does not fit, but it never reorders one class. In the directed cases it
 sends in file order.
 
+The driver also follows the next-half bit of each queue as the interface
+specification defines it. The bit is 0 after every core reset, and the
+driver records the half of each message's first image when it accepts the
+first beat, so the scoreboard knows the half of every image.
+
 Every credit return must match the oldest unreturned message of its
 channel and class, with its image cost, and may come no earlier than 3 edges
 after the message's last beat. When two returns of one class come in one
@@ -128,6 +133,11 @@ credit grants          one grant a cycle on ``lpp_crd_*`` while the link is
                        up, first the credits set for link-up, from the first
                        cycle after ``link_up`` rises, then any the bench
                        queues
+ready hold             the bench can hold ``tx_ready`` low at any edge, or
+                       from the capture of beat 0 of the Nth flit on, which
+                       stops a port after exactly N flits
+port enables           ``port_en`` must be low at edges 1 to 18 after a timed
+                       release of ``core_rst_n`` and high at edge 19
 ====================== ========================================================
 
 Scoreboard
@@ -143,6 +153,8 @@ the following in every run:
 - the CRC-64 of bytes 0 to 241, as the interface specification defines it,
   and zero FEC bytes from the partition;
 - slot 0 empty or holding a short header, and empty ahead of continued data;
+- no beat with two images from one half of one queue (rule 6), with the
+  half of each image taken from the driver's record;
 - data images right after their header, continuing into the next flit of the
   same kind from slot 1;
 - .io messages only in .io flits, .cache and .mem messages only in cache/mem
@@ -157,7 +169,13 @@ the following in every run:
 - the first flit of every link session starting with no continued data
   (rule 10), and no flit dropped outside a reset;
 - no beat captured by the macro from the first edge after core reset
-  assertion until release, and ``xb_ready`` low at every edge of a core reset.
+  assertion until release, and ``xb_ready`` low at every edge of a core reset;
+- ``xb_ready`` low at edges 1 to 3 after a timed release of ``core_rst_n``
+  and high at edge 4.
+
+A release of ``core_rst_n`` is timed when it comes more than 5 ps from
+every ``core_clk`` edge, so that no edge can take it early or late. Every
+release at a random phase is timed, and so is nearly every power-on.
 
 At the end of a run every message must have reached the macro whole, unless
 a reset or link-down lost it: a core reset loses every message not yet
@@ -191,7 +209,7 @@ changes. The durations are wall-clock times in Verilator on one thread.
        images, so its storage wraps many times.
      - DR-02, DR-10
      - ``port_bytes_per_kcycle``, ``slot_fill_pct``
-     - 0.4
+     - 0.5
    * - ``+test=throttle``
      - The same traffic with the macro throttling ``tx_ready`` to the link
        rate. Fails on any idle lane flit in the window (a link underrun) and
@@ -218,16 +236,19 @@ changes. The durations are wall-clock times in Verilator on one thread.
        ``.flits`` file, then 300 cycles with no further flit.
      - DR-02, DR-03, DR-06
      -
-     - 0.3
+     - 0.4
    * - ``+test=registers``
-     - Reset values, RW and RO registers, the counters against the flits,
-       filled and empty slots seen at the macro, clears while STALL counts
-       every edge, ERROR for unlisted and unaligned addresses, other sizes
-       and accesses during core reset (refused writes change nothing), and
-       eight back-to-back transfers with an ERROR among them.
+     - Reset values, RW and RO registers, and the four counters of every
+       port exactly. Single messages at idle ports, messages held behind
+       ``tx_ready`` for some 60 edges and a burst are counted between two
+       quiet edges, and FLITS, FILLED, EMPTY and STALL must equal the
+       flits, slots and stall edges seen at the macro. Clears while STALL
+       counts every edge, ERROR for unlisted and unaligned addresses, other
+       sizes and accesses during core reset (refused writes change
+       nothing), and eight back-to-back transfers with an ERROR among them.
      -
      -
-     - 0.1
+     - 0.2
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+11``
      - From a random start state: core, fabric and lane reset alone and all
        together in mid-traffic, a core reset at an idle tile, and core and
@@ -235,27 +256,39 @@ changes. The durations are wall-clock times in Verilator on one thread.
        with accesses in the first cycle after every reset. Checks that ready
        outputs fall at once, that links go down for core and lane resets and
        stay up otherwise, that register values survive a fabric reset, and
-       that every later message is delivered once.
+       that every later message is delivered once. Then a core reset at 12
+       offsets from the decision of beat 0 of a flit, so that every beat is
+       cut in every pipeline stage. Then 12 rounds that stop every port
+       after 1 to 4 flits of 5-image .io, .cache or .mem messages with full
+       headers, which leaves a message open with as many images left, and
+       take the links down to discard it while the crossbar sends into the
+       freed cells. Ends with the full-queue sequence of the credit run.
      - DR-05, DR-08, R2-4
      -
-     - 0.3
+     - 0.8
    * - ``+test=credits``
      - Receive credits at idle ports at timeouts of 8, 32, 100 and 255 and
        thresholds of 10 and 64, and all nine classes at once. A class
        withheld until 60 messages of another class have passed it, within
        the crossbar reserve. Five credits granted in the first cycle after
        link-up, all used. A message beside one and two blocked classes, and
-       1-image messages among 5-image messages of a blocked class.
+       1-image messages among 5-image messages of a blocked class. Each of
+       the nine classes alone at timeouts of 200, 100, 65 and 40 on ports 0
+       to 3, returned exactly 14 edges after the timeout. Messages to
+       disabled ports with random idle cycles between them. Then every
+       queue filled with 32 messages of 4 images, which use every crossbar
+       credit and every cell, and emptied one message of each channel at a
+       time while the crossbar refills its cells.
      - DR-01, DR-06, DR-07, R2-1 to R2-3
      -
-     - 0.1
+     - 0.4
    * - ``+test=weights +seed=2``
      - Random traffic at a random .io weight (0 to 15) on each port, then
        3,000 cycles with ``tx_ready`` held low now and then and the partner's
        credits returned late.
      -
      -
-     - 0.3
+     - 0.4
    * - ``+test=weights +seed=3 +io_weight=0``
      - The same with cache/mem always first.
      -
@@ -265,14 +298,15 @@ changes. The durations are wall-clock times in Verilator on one thread.
      - The reset run from the ordinary start state, with other phases.
      - DR-05, DR-08, R2-4
      -
-     - 0.3
+     - 0.7
    * - ``+test=credits +seed=6``
      - The credit run with other classes and sizes.
      - DR-01, DR-06, DR-07, R2-1 to R2-3
      -
-     - 0.1
+     - 0.3
 
-The twelve runs take about 3 s together, after a build of about 80 s. ``+seed=N`` reseeds the bench's
+The twelve runs take about 5 s together, after a build of two to four
+minutes on a loaded machine. ``+seed=N`` reseeds the bench's
 random numbers, ``+io_weight=N`` sets the .io weight of every port,
 ``+window=N`` changes the workload's window, ``+case=NAME`` runs one directed
 case and ``+trace_port=P`` prints every message sent to port P.
@@ -287,6 +321,18 @@ captures the beat that holds its header. The receive-credit bounds are 16
 edges after the credit for a single class at an idle port (a return that is
 due starts a flit at once, and beat 7 reaches the macro 13 edges later), and
 ``cfg_crd_timeout + 85`` edges for nine classes, as the specification states.
+A credit of a class alone, sampled at edge ``s`` at an idle port with a
+timeout ``T``, must come back exactly at edge ``s + T + 14``. It adds at
+``s + 1``, the decision at ``s + T + 2`` starts the flit, and beat 7 reaches
+the macro 12 edges after that.
+
+The registers run finds the expected STALL count from the macro's captures
+with the rule of the interface specification, section Pipeline timing. A
+decision edge lies 5 edges before the capture of its beat. An edge counts
+when no flit has a decision there, and some message is held, from two edges
+after its last beat to the decision of its last image. The counters are
+cleared and read while the port is quiet, so the exact edge of an access
+through the bridge does not matter.
 
 Running the bench
 -----------------
@@ -332,7 +378,11 @@ short headers in slot 0, headers in slot 14 whose data continues, credit
 fields of every class, credit returns on each lane and on both, dropped
 flits, messages cut by a reset or a link-down, each reset and each cycle of
 an access it cut, the ERROR kinds,
-back-to-back transfers and each directed case.
+back-to-back transfers and each directed case. The reset and credit runs
+also count timed releases of the core reset, core resets at each of the 12
+offsets in a flit, discards on each channel with 1 to 4 images left and
+with the next image in either half, full and refilled queues, messages with
+idle cycles between them and the timeout return of every class.
 
 Checked by failing on purpose
 -----------------------------
@@ -355,14 +405,92 @@ flits started while ``tx_ready`` is low         throttle  macro model's ready ch
 ``cfg_enable`` ignored                          cases     flit too many
 =============================================== ========= ==========================
 
+Sign-off's mutants check draws its own faults. The table gives the ones that
+the bench once missed, with a run that now catches each and its first
+failure there. Both runs of the credit test and both of the reset test catch
+the faults that one of them catches. The port-level faults are in every port,
+the tile-level ones in the port named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - fault
+     - run
+     - first failure
+   * - cell 42 of the high .cache half lost
+     - credits
+     - an image overwritten in the full queue
+   * - the .io discard frees the wrong cells when its next image is in the low half
+     - resets, seed 5
+     - no header image where one is due
+   * - the free-cell search of the low .io half blind to cell 11
+     - credits
+     - an image overwritten when one pair of cells is free in a full queue
+   * - the next half moved by idle beats
+     - credits
+     - two images from one half in a beat
+   * - STALL blind to messages not yet read into the window
+     - registers
+     - STALL 63 against 71 stall edges
+   * - STALL counting the edge at which a flit starts
+     - registers
+     - STALL 85 against 71 stall edges
+   * - bit 6 of the .io non-posted age inverted
+     - credits
+     - returned after 86 edges, 214 expected
+   * - the port enables 4 edges early
+     - busy_latency
+     - ``port_en`` high at edge 15
+   * - the core reset released one edge early
+     - busy_latency
+     - ``xb_ready`` high at edge 3
+   * - the .mem discard of port 0 frees a cell of the other half with one image left
+     - resets, seed 5
+     - class order broken
+   * - the age of the port 0 .mem request class stuck below 3
+     - credits
+     - receive credit never returned
+
+Three faults show at no port, and stay with sign-off's survivors.
+
+- The descriptor SRAM of the .cache queue written at every edge. The extra
+  writes go to the address of the next free record, which no read uses
+  before the next real write fills it. That record is always free, because
+  a queue never holds 32 records. A message leaves the SRAM when it is read
+  into the window, and with 32 messages in a channel at least one of them
+  is always in the window or being sent.
+- The reset of ``beat_loaded`` in the flit datapath of port 3 lost. The
+  fault only loads ``tx_data``, ``tx_sof`` and the CRC state once while
+  ``tx_valid`` is held low by the reset, and the next flit starts the CRC
+  again. The synchronizer keeps the partition in reset for two edges at
+  least, so the register is clear again before the release. The 12 core
+  resets in a flit do not show it.
+- The first half of every beat of port 1 taken from the queue's next-half
+  bit instead of the message's. The two agree on every beat after the first
+  of a message, because beats of two messages never interleave and a beat
+  that is not a message's last leaves the next-half bit at the message's
+  first half.
+
+With these tests sign-off's mutants check gives the following.
+
+============ ============= ============= ================= ================
+level        all, before   all, after    control, before   control, after
+============ ============= ============= ================= ================
+``arb_port`` 26 of 30      29 of 30      16 of 20          20 of 20
+``arb_tile`` 27 of 30      30 of 30      17 of 20          18 of 20
+============ ============= ============= ================= ================
+
+Sign-off needs 26 of 30 and 14 of 20 caught.
+
 Not tested
 ----------
 
 - Scan: ``scan_en`` is held at 0 and ``scan_in`` at 0. The scan shift
   simulation is a script of its own.
-- Rule 6 (two images from one half of one queue) is seen only through the
-  directed cases, which compare every byte with the reference model, since
-  the halves do not show at the ports.
+- Rule 6 is checked in every run for the beats that the port makes, with the
+  halves that the driver follows. That a candidate passed over by rule 6
+  was the right one is held to the model only in the directed cases.
 - The round-robin and oldest-first choices of rules 2 and 5 are held to the
   model only in the directed cases. Random runs check order within a class,
   not the choice between classes.

@@ -22,6 +22,9 @@ module arb_tile_tb;
 
   localparam real RESET_NS = 40.0;
 
+  // Edge after the release of core_rst_n at which xb_ready rises
+  localparam int READY_RELEASE_EDGE = 3;
+
   // Clocks and resets
   logic          core_clk;
   logic          fab_clk;
@@ -324,6 +327,15 @@ module arb_tile_tb;
       fail($sformatf("%s: port 3 holds %0d crossbar header credits", what, g_port[3].u_xbar.outstanding()));
   endtask
 
+  function automatic int held_headers(int p);
+    case (p)
+      0: return g_port[0].u_xbar.outstanding();
+      1: return g_port[1].u_xbar.outstanding();
+      2: return g_port[2].u_xbar.outstanding();
+      default: return g_port[3].u_xbar.outstanding();
+    endcase
+  endfunction
+
   // Power on and bring the links up
   task automatic power_on();
     u_clocks.start(period_ns, $urandom_range(2000) / 1000.0, $urandom_range(900) / 1000.0);
@@ -372,6 +384,150 @@ module arb_tile_tb;
       receive_rate[p] = 5;
     end
     traffic_on = 1'b1;
+  endtask
+
+  // Queues
+
+  // Fill every queue of every port with 32 messages of 4 images per channel. They hold all 32 header and 128
+  // image credits of each channel, and every cell of both halves, since 4 images put 2 in each half. The link
+  // partner then grants one message of each channel at a time, oldest first, and the crossbar refills its
+  // cells at once, so the free-cell search meets a full queue with a single free pair at every place.
+  task automatic fill_queues(string what);
+    int unsigned sessions [PORTS], base [PORTS];
+    int guard;
+
+    // Start a link session without link-partner credits
+    u_partner.set_all(0, 1'b0);
+    sessions = lphy_model_pkg::session;
+    reset_pulse(1'b0, 1'b0, 1'b1, "lane_for_fill");
+    relink(sessions, 1'b1);
+    drops_allowed = 1'b0;
+
+    // Fill the queues
+    for (int p = 0; p < port_count; p++) begin
+      in_order[p] = 1'b1;
+      base[p] = next_number[p];
+    end
+    for (int k = 0; k < 32; k++)
+      for (int p = 0; p < port_count; p++)
+        for (int chan = 0; chan < 3; chan++)
+          send(p, chan, k % 3, 4, 1'($urandom_range(1)));
+    guard = 0;
+    while (!drivers_idle()) begin
+      cycles(1);
+      guard++;
+      if (guard > 2000)
+        fail($sformatf("%s: the crossbar never filled the queues", what));
+    end
+    cycles(16);
+    for (int p = 0; p < port_count; p++)
+      if (held_headers(p) != 96)
+        fail($sformatf("%s: port %0d holds %0d crossbar header credits, 96 expected", what, p, held_headers(p)));
+    $display("bench: %s: every queue holds 32 messages of 4 images", what);
+    hit("queues.full");
+
+    // Send one message of each channel at a time and refill its cells
+    for (int k = 0; k < 32; k++) begin
+      for (int p = 0; p < port_count; p++)
+        for (int chan = 0; chan < 3; chan++) begin
+          u_partner.grant(p, 4 * chan + k % 3, 1);
+          send(p, chan, k % 3, 4, 1'($urandom_range(1)));
+        end
+      for (int p = 0; p < port_count; p++)
+        for (int chan = 0; chan < 3; chan++)
+          wait_delivered(p, base[p] + 3 * k + chan, what);
+      guard = 0;
+      while (!drivers_idle()) begin
+        cycles(1);
+        guard++;
+        if (guard > 400)
+          fail($sformatf("%s: the crossbar never refilled the cells of message %0d", what, k));
+      end
+    end
+    hit("queues.refilled");
+
+    // Send the rest
+    u_partner.set_all(40, 1'b1);
+    for (int p = 0; p < port_count; p++)
+      for (int index = 0; index < 11; index++)
+        if (valid_class(index))
+          u_partner.grant(p, index, 12);
+    settle(what);
+    check_crossbar_credits(what);
+  endtask
+
+  // Send to disabled ports with idle cycles between messages. The idle bus carries random channels and
+  // descriptors, which must not move the next half of any queue.
+  task automatic gap_messages();
+    longint unsigned at;
+    int guard;
+    for (int p = 0; p < port_count; p++) begin
+      set_ctrl(p, 1'b0);
+      in_order[p] = 1'b1;
+    end
+    at = core_edge + 8;
+    for (int k = 0; k < 36; k++) begin
+      at += $urandom_range(4);
+      for (int p = 0; p < port_count; p++)
+        send(p, k % 3, $urandom_range(2), $urandom_range(3, 1), 1'($urandom_range(1)), at);
+    end
+    guard = 0;
+    while (!drivers_idle() || core_edge < at + 8) begin
+      cycles(1);
+      guard++;
+      if (guard > 2000)
+        fail("messages with gaps never sent");
+    end
+    for (int p = 0; p < port_count; p++)
+      set_ctrl(p, 1'b1);
+    settle("messages with gaps");
+    hit("queues.gaps");
+  endtask
+
+  // Stop each port after 1 to 4 flits of 5-image messages with full headers, which leaves a message open with
+  // as many images left, and take the links down to discard it. The crossbar then sends into the freed cells
+  // while the rest of the queue still waits.
+  task automatic discard_rounds();
+    for (int chan = 0; chan < 3; chan++)
+      for (int round = 0; round < 4; round++) begin
+        int unsigned sessions [PORTS];
+        int guard;
+        bit held;
+        for (int p = 0; p < port_count; p++) begin
+          in_order[p] = 1'b1;
+          lphy_model_pkg::ready_hold_low[p] = 1'b1;
+          repeat (25)
+            send(p, chan, round % 3, 5, 1'b0);
+        end
+        cycles(100);
+
+        // Release tx_ready for the chosen number of flits
+        for (int p = 0; p < port_count; p++) begin
+          lphy_model_pkg::flits_before_hold[p] = (p + round) % 4 + 1;
+          lphy_model_pkg::ready_hold_low[p] = 1'b0;
+        end
+        guard = 0;
+        do begin
+          cycles(1);
+          held = 1'b1;
+          for (int p = 0; p < port_count; p++)
+            held &= lphy_model_pkg::ready_hold_low[p];
+          guard++;
+          if (guard > 500)
+            fail("ports never stopped after their flits");
+        end while (!held);
+        cycles(60);
+
+        // Take the links down and send the rest
+        sessions = lphy_model_pkg::session;
+        reset_pulse(1'b0, 1'b0, 1'b1, "lane_for_discard");
+        for (int p = 0; p < port_count; p++)
+          lphy_model_pkg::ready_hold_low[p] = 1'b0;
+        relink(sessions, 1'b1);
+        settle("discard round");
+        drops_allowed = 1'b0;
+        check_crossbar_credits("discard round");
+      end
   endtask
 
   // Workload and link-rate throttle
@@ -915,22 +1071,49 @@ module arb_tile_tb;
       u_ahb.write(port_register(p, OFFSET_CTRL), CTRL_RESET);
     end
 
-    // Check counters against the captured flits
+    // Check counters against the captured flits, and STALL edge by edge. The clears and the reads fall on
+    // quiet ports, where nothing counts, so their exact edges do not matter.
     $display("bench: counters");
     for (int p = 0; p < port_count; p++)
       clear_counters(p);
     begin
       longint unsigned flits_before [PORTS], filled_before [PORTS], empty_before [PORTS];
+      longint unsigned quiet_edge, stall;
+      quiet_edge = core_edge;
       for (int p = 0; p < port_count; p++) begin
         flits_before[p] = u_scoreboard.flits[p];
         filled_before[p] = u_scoreboard.slots_filled[p];
         empty_before[p] = u_scoreboard.slots_empty[p];
-        repeat (20 + 10 * p)
+      end
+
+      // Send single messages to idle ports
+      for (int k = 0; k < 6; k++) begin
+        for (int p = 0; p < port_count; p++)
+          send_random(p);
+        cycles(40);
+      end
+
+      // Keep messages waiting behind tx_ready
+      for (int p = 0; p < port_count; p++) begin
+        lphy_model_pkg::ready_hold_low[p] = 1'b1;
+        repeat (3)
           send_random(p);
       end
+      cycles(50 + $urandom_range(20));
+      for (int p = 0; p < port_count; p++)
+        lphy_model_pkg::ready_hold_low[p] = 1'b0;
+      cycles(60);
+
+      // Send a burst
+      for (int p = 0; p < port_count; p++)
+        repeat (20 + 10 * p)
+          send_random(p);
       settle("counter traffic");
       for (int p = 0; p < port_count; p++) begin
         read_counters(p, values);
+        stall = u_scoreboard.stall_edges(p, quiet_edge, core_edge);
+        if (values[3] != 32'(stall))
+          fail($sformatf("port %0d STALL reads %0d, %0d stall edges seen at the macro", p, values[3], stall));
         if (values[0] != 32'(u_scoreboard.flits[p] - flits_before[p]))
           fail($sformatf("port %0d FLITS reads %0d, %0d flits seen", p, values[0], u_scoreboard.flits[p] - flits_before[p]));
         if (values[1] != 32'(u_scoreboard.slots_filled[p] - filled_before[p]))
@@ -1068,6 +1251,21 @@ module arb_tile_tb;
     if (!fab_rst_n && ahb_hreadyout)
       fail("ahb_hreadyout high at a fab_clk edge during fabric reset");
 
+  // Check the edge at which xb_ready rises after a timed core reset release
+  always @(posedge core_clk)
+    if (release_timed && core_rst_n) begin
+      longint signed after;
+      after = longint'(core_edge) + 1 - longint'(core_release_edge);
+      if (after <= READY_RELEASE_EDGE && xb_ready != 4'h0)
+        fail($sformatf("xb_ready %b high at edge %0d after the core reset release", xb_ready, after));
+      if (after == READY_RELEASE_EDGE + 1) begin
+        if (xb_ready != 4'hF)
+          fail($sformatf("xb_ready %b still low at edge %0d after the core reset release", xb_ready, after));
+        release_timed = 1'b0;
+        hit("reset.release_timed");
+      end
+    end
+
   // Pulse resets at a random phase, checking that ready falls at once
   task automatic reset_pulse(bit core, bit fab, bit lane, string what);
     u_clocks.random_phase(core ? 0 : fab ? 1 : 2);
@@ -1134,6 +1332,17 @@ module arb_tile_tb;
     u_coverage.expect_bin("message.cut_by_link_down");
     u_coverage.expect_bin("message.abandoned_by_reset");
     u_coverage.expect_bin("ahb.abandoned_by_fab_reset");
+    u_coverage.expect_bin("reset.release_timed");
+    for (int offset = 0; offset < 12; offset++)
+      u_coverage.expect_bin($sformatf("reset.core_in_flit.offset%0d", offset));
+    u_coverage.expect_bin("queues.full");
+    u_coverage.expect_bin("queues.refilled");
+    for (int chan = 0; chan < 3; chan++) begin
+      for (int left = 1; left <= 4; left++)
+        u_coverage.expect_bin($sformatf("discard.%s.left%0d", u_scoreboard.channel_name(2'(chan)), left));
+      for (int half = 0; half < 2; half++)
+        u_coverage.expect_bin($sformatf("discard.%s.half%0d", u_scoreboard.channel_name(2'(chan)), half));
+    end
     power_on();
 
     // Reset each domain alone and all together, in mid-traffic
@@ -1217,6 +1426,33 @@ module arb_tile_tb;
       end
     drops_allowed = 1'b0;
     settle("resets");
+
+    // Reset the core at every beat of a flit. A message reaches an idle port's decision of beat 0 four edges
+    // after its last beat, so offsets 0 to 11 from there cut the flit in each beat of every pipeline stage.
+    $display("bench: core reset in each beat of a flit");
+    for (int offset = 0; offset < 12; offset++) begin
+      int unsigned number;
+      number = next_number[0];
+      for (int p = 0; p < port_count; p++)
+        send(p, 1 + p % 2, p % 3, 5, 1'b1);
+      while (!u_scoreboard.messages[0].exists(number))
+        cycles(1);
+      while (core_edge < u_scoreboard.messages[0][number].info.last_edge + 4 + offset)
+        cycles(1);
+      sessions = lphy_model_pkg::session;
+      reset_pulse(1'b1, 1'b0, 1'b0, "core_in_flit");
+      relink(sessions, 1'b1);
+      hit($sformatf("reset.core_in_flit.offset%0d", offset));
+    end
+    drops_allowed = 1'b0;
+    start_traffic();
+    cycles(200);
+    quiet_traffic("traffic after resets in a flit");
+
+    // Discard open messages at link-down, then use every cell of every queue
+    $display("bench: messages discarded at link-down");
+    discard_rounds();
+    fill_queues("queues after the discards");
   endtask
 
   // Credits
@@ -1316,6 +1552,44 @@ module arb_tile_tb;
     hit("credits.return.nine_classes");
   endtask
 
+  // Return one class at a time at its timeout. The credit adds to its class one edge after the edge that
+  // samples it, the return is due once it has waited the timeout, the flit starts at the next decision, and
+  // beat 7 reaches the macro 12 edges after that.
+  task automatic timeout_returns();
+    int timeouts [PORTS] = '{200, 100, 65, 40};
+    for (int p = 0; p < port_count; p++)
+      set_ctrl(p, 1'b1, 2, timeouts[p], 64);
+    cycles(20);
+    for (int n = 0; n < 9; n++) begin
+      int index;
+      longint unsigned given [PORTS];
+      index = 4 * (n / 3) + n % 3;
+      for (int p = 0; p < port_count; p++)
+        receive_requests[index2(p)].push_back('{class_index: 4'(index), count: 4'(1 + n), edge_number: 0});
+      while (!drivers_idle())
+        cycles(1);
+      given = receive_given_edge;
+      cycles(timeouts[0] + 30);
+      for (int p = 0; p < port_count; p++) begin
+        longint seen, expected;
+        int filled, returned;
+        seen = find_field(p, index, given[p] - 8, filled, returned);
+        expected = longint'(given[p]) + timeouts[p] + 14;
+        if (seen < 0)
+          fail($sformatf("port %0d never returned the receive credit of %s at a timeout of %0d", p, class_name(index),
+                         timeouts[p]));
+        if (seen != expected || returned != 1 + n || filled != 0)
+          fail($sformatf("port %0d returned %0d credits of %s %0d edges after the credit, %0d expected at a timeout of %0d",
+                         p, returned, class_name(index), seen - longint'(given[p]), expected - longint'(given[p]),
+                         timeouts[p]));
+      end
+      hit($sformatf("credits.timeout.%s", class_name(index)));
+    end
+    $display("bench: every class returned at its timeout of 200, 100, 65 and 40 on ports 0 to 3");
+    for (int p = 0; p < port_count; p++)
+      set_ctrl(p, 1'b1);
+  endtask
+
   // Count delivered messages of one class
   function automatic int delivered_of(int p, int index, int unsigned from);
     int count;
@@ -1352,6 +1626,12 @@ module arb_tile_tb;
     u_coverage.expect_bin("credits.first_cycle_after_link_up");
     u_coverage.expect_bin("credits.blocked_window");
     u_coverage.expect_bin("credits.half_pressure");
+    u_coverage.expect_bin("queues.full");
+    u_coverage.expect_bin("queues.refilled");
+    u_coverage.expect_bin("queues.gaps");
+    for (int index = 0; index < 11; index++)
+      if (valid_class(index))
+        u_coverage.expect_bin($sformatf("credits.timeout.%s", class_name(index)));
     power_on();
 
     // Return receive credits at idle ports
@@ -1362,8 +1642,7 @@ module arb_tile_tb;
     credit_return(255, 10, 15);
     credit_return(255, 64, 70);
     credit_return_all(20);
-    for (int p = 0; p < port_count; p++)
-      set_ctrl(p, 1'b1);
+    timeout_returns();
 
     // Withhold one class until another has been delivered
     $display("bench: withheld class");
@@ -1479,6 +1758,17 @@ module arb_tile_tb;
     settle("half pressure");
     check_crossbar_credits("credits");
     hit("credits.half_pressure");
+
+    // Start a link session with credits in every class, then use every crossbar credit
+    $display("bench: messages with gaps and full queues");
+    u_partner.set_all(40, 1'b1);
+    sessions = lphy_model_pkg::session;
+    drops_allowed = 1'b1;
+    reset_pulse(1'b0, 1'b0, 1'b1, "lane_for_queues");
+    relink(sessions, 1'b1);
+    drops_allowed = 1'b0;
+    gap_messages();
+    fill_queues("full queues");
   endtask
 
   // Run control

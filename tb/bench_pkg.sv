@@ -36,6 +36,7 @@ package bench_pkg;
     logic [1:0]      class_code;
     logic [2:0]      images;
     logic            short_form;
+    logic            first_half;
     longint unsigned first_edge;
     longint unsigned last_edge;
   } message_t;
@@ -84,9 +85,13 @@ package bench_pkg;
   int unsigned     receive_limit = 2000;
   bit              driver_busy [PORTS] = '{default: 1'b0};
 
+  // Next half of each queue, as the crossbar's beats fill it
+  bit              next_half [PORTS][3] = '{default: '{default: 1'b0}};
+
   // Receive credits given and not yet returned
   int unsigned     receive_pending [PORTS][CLASS_SLOTS] = '{default: '{default: 0}};
   receive_credit_t receive_requests [PORTS][$];
+  longint unsigned receive_given_edge [PORTS] = '{default: 0};
 
   // Loop bounds kept in variables, so that the simulator does not unroll
   // the bench's loops into every call site
@@ -97,6 +102,7 @@ package bench_pkg;
   longint unsigned core_edge = 0;
   bit              core_in_reset = 1'b1;
   longint unsigned core_release_edge = 0;
+  bit              release_timed = 1'b0;
   bit              drops_allowed = 1'b0;
   int unsigned     failures = 0;
 

@@ -18,6 +18,7 @@ module clock_reset_gen (
   real fab_period = 2.5;
   real lane_period = 1.0;
   bit  running = 1'b0;
+  realtime core_rise = 0.0;
 
   initial begin
     core_clk = 1'b0;
@@ -57,6 +58,8 @@ module clock_reset_gen (
       edges++;
       #(half_step(edges, core_period, last_ps) * 1ps);
       core_clk = ~core_clk;
+      if (core_clk)
+        core_rise = $realtime;
     end
   end
 
@@ -105,10 +108,17 @@ module clock_reset_gen (
     hit("reset.core");
   endtask
 
+  // Release the core reset. A release well clear of both clock edges is timed to the edge by the bench and the
+  // macro model; one that may meet an edge is not, since either edge could then take it.
   task automatic release_core();
+    realtime phase;
     core_rst_n = 1'b1;
     core_in_reset = 1'b0;
     core_release_edge = core_edge;
+    phase = $realtime - core_rise;
+    release_timed = phase > 0.005 && phase < core_period - 0.005;
+    lphy_model_pkg::core_release_edge = core_edge;
+    lphy_model_pkg::core_release_timed = release_timed;
   endtask
 
   task automatic assert_fab();

@@ -25,6 +25,7 @@ module flit_scoreboard (
     bit              lost;
     longint unsigned header_edge;
     int              header_slot;
+    longint unsigned last_image_edge;
   } entry_t;
 
   typedef struct packed {
@@ -75,6 +76,9 @@ module flit_scoreboard (
   longint unsigned delivered [PORTS] = '{default: 0};
   longint unsigned credit_only_flits [PORTS] = '{default: 0};
   longint unsigned worst_wait [PORTS] = '{default: 0};
+
+  // Beat 0 of every flit, for the STALL count
+  longint unsigned flit_starts [PORTS][$];
 
   // Find the message of a header. Numbers repeat every 256 messages, so take
   // the oldest waiting one whose number and first byte match.
@@ -191,12 +195,25 @@ module flit_scoreboard (
   function automatic void new_session(int p, int unsigned session);
     for (int k = 0; k < 2; k++) begin
       if (open_valid[p][k]) begin
+        message_t info;
+        info = messages[index2(p)][open_number[p][k]].info;
         messages[index2(p)][open_number[p][k]].lost = 1'b1;
         hit("message.cut_by_link_down");
+        hit($sformatf("discard.%s.left%0d", channel_name(info.chan), int'(info.images) - open_next[p][k]));
+        hit($sformatf("discard.%s.half%0d", channel_name(info.chan), image_half(info, open_next[p][k])));
       end
       open_valid[p][k] = 1'b0;
     end
     decode_session[p] = session;
+  endfunction
+
+  function automatic string channel_name(logic [1:0] chan);
+    return (chan == 2'd0) ? "io" : ((chan == 2'd1) ? "cache" : "mem");
+  endfunction
+
+  // Find the queue half of an image, which alternates from the half that the message started in
+  function automatic int image_half(message_t info, int index);
+    return (int'(info.first_half) + index) % 2;
   endfunction
 
   function automatic void check_data(int p, int s, logic [127:0] image, int unsigned number, int index,
@@ -209,6 +226,8 @@ module flit_scoreboard (
       fail($sformatf("port %0d slot %0d at edge %0d: image %0d of message %0d is %h, expected %h",
                      p, s, edge_number, index, number, image, expected));
     messages[index2(p)][number].images_seen = index + 1;
+    if (index + 1 == int'(info.images))
+      messages[index2(p)][number].last_image_edge = edge_number;
     if (dropped)
       messages[index2(p)][number].lost = 1'b1;
   endfunction
@@ -262,6 +281,7 @@ module flit_scoreboard (
     messages[index2(p)][number].images_seen = 1;
     messages[index2(p)][number].header_edge = edge_number;
     messages[index2(p)][number].header_slot = s;
+    messages[index2(p)][number].last_image_edge = edge_number;
     if (edge_number - info.last_edge > worst_wait[p])
       worst_wait[p] = edge_number - info.last_edge;
     if (dropped)
@@ -285,6 +305,7 @@ module flit_scoreboard (
     bit pending;
     int unsigned number;
     int next;
+    int slot_queue [15];
 
     kind = flit[1:0];
     continued = int'(flit[4:2]);
@@ -331,6 +352,7 @@ module flit_scoreboard (
     slots = (2 * beats < 15) ? 2 * beats : 15;
     filled = 0;
     carried = 0;
+    slot_queue = '{default: -1};
     for (int s = 0; s < slots; s++) begin
       logic [127:0] image;
       longint unsigned edge_number;
@@ -344,6 +366,8 @@ module flit_scoreboard (
         pending = 1'b0;
       end else if (pending) begin
         check_data(p, s, image, number, next, dropped, edge_number);
+        slot_queue[s] = 2 * int'(messages[index2(p)][number].info.chan)
+                        + image_half(messages[index2(p)][number].info, next);
         next++;
         filled++;
         if (s <= continued)
@@ -354,17 +378,28 @@ module flit_scoreboard (
         ;
       end else begin
         number = check_header(p, s, image, kind, dropped, edge_number, session);
+        slot_queue[s] = 2 * int'(messages[index2(p)][number].info.chan)
+                        + image_half(messages[index2(p)][number].info, 0);
         filled++;
         next = 1;
         pending = int'(messages[index2(p)][number].info.images) > 1;
       end
     end
+    // Check that no beat takes two images from one half of one queue (rule 6)
+    for (int b = 0; b < 7; b++)
+      if (slot_queue[2*b] >= 0 && slot_queue[2*b] == slot_queue[2*b+1])
+        fail($sformatf("port %0d flit at edge %0d: slots %0d and %0d both take an image from the %s half of the %s queue",
+                       p, edges[0], 2*b, 2*b+1, choose(slot_queue[2*b] % 2 == 1, "high", "low"),
+                       channel_name(2'(slot_queue[2*b] / 2))));
     if (beats == 8 && !dropped && carried != continued)
       fail($sformatf("port %0d flit at edge %0d: %0d continued slots carry %0d data images", p, edges[0], continued, carried));
     open_valid[p][k] = pending;
     open_number[p][k] = number;
     open_next[p][k] = next;
 
+    flit_starts[index2(p)].push_back(edges[0]);
+    if (flit_starts[index2(p)].size() > 4096)
+      void'(flit_starts[index2(p)].pop_front());
     if (beats == 8) begin
       flits[p]++;
       flits_of_kind[p][k]++;
@@ -475,7 +510,8 @@ module flit_scoreboard (
         entry_t entry;
         int index;
         info = sent[index2(p)].pop_front();
-        entry = '{info: info, header_seen: 1'b0, images_seen: 0, lost: 1'b0, header_edge: 0, header_slot: 0};
+        entry = '{info: info, header_seen: 1'b0, images_seen: 0, lost: 1'b0, header_edge: 0, header_slot: 0,
+                  last_image_edge: 0};
         messages[index2(p)][info.number] = entry;
         index = class_index(info.chan, info.class_code);
         waiting[index2(p)][index4(index)].push_back(info.number);
@@ -555,6 +591,34 @@ module flit_scoreboard (
 
   function automatic int header_slot(int p, int unsigned number);
     return messages[index2(p)][number].header_slot;
+  endfunction
+
+  // Count the edges that sts_stall marks between two quiet edges. A decision edge counts when no flit is in
+  // progress, none starts, and a message is held: from two edges after its last beat, when its class list holds
+  // it, until the decision that places its last image. Decisions lead the macro's captures by 5 edges.
+  function automatic longint unsigned stall_edges(int p, longint unsigned first_edge, longint unsigned last_edge);
+    longint unsigned count;
+    count = 0;
+    for (longint unsigned t = first_edge + 1; t <= last_edge; t++) begin
+      bit busy, holding;
+      int unsigned number;
+      busy = 1'b0;
+      foreach (flit_starts[index2(p)][k])
+        if (t + 5 >= flit_starts[index2(p)][k] && t + 5 <= flit_starts[index2(p)][k] + 7)
+          busy = 1'b1;
+      holding = 1'b0;
+      if (!busy && messages[index2(p)].first(number))
+        do begin
+          entry_t entry;
+          entry = messages[index2(p)][number];
+          if (entry.info.last_edge != 0 && t >= entry.info.last_edge + 2
+              && (!message_done(p, number) || t + 5 <= entry.last_image_edge))
+            holding = 1'b1;
+        end while (!holding && messages[index2(p)].next(number));
+      if (!busy && holding)
+        count++;
+    end
+    return count;
   endfunction
 
   // Count messages still owed

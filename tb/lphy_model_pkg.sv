@@ -52,6 +52,14 @@ package lphy_model_pkg;
   int link_down_hold = 64;
   bit ready_hold_low [PORTS] = '{default: 1'b0};
 
+  // Hold tx_ready low once this many more flits have started, or never at 0
+  int flits_before_hold [PORTS] = '{default: 0};
+
+  // Edge count at the last release of the core reset, when the bench timed it off the clock edges
+  longint unsigned core_release_edge = 0;
+  bit core_release_timed = 1'b0;
+  localparam int PORT_ENABLE_EDGE = 18;
+
   // Credits to grant, from the bench
   grant_t grant_queue [PORTS][$];
   grant_t link_up_grants [PORTS][$];

@@ -126,6 +126,20 @@ module lphy_quad (
 
   // Capture beats at the clock pin
   always @(posedge clk) begin
+
+    // Check that the port enables rise at their edge after a core reset
+    if (core_release_timed) begin
+      longint signed after;
+      after = longint'(edge_count) + 1 - longint'(core_release_edge);
+      if (after <= PORT_ENABLE_EDGE && port_en != 4'h0)
+        report($sformatf("port_en %b high at edge %0d after the core reset release", port_en, after));
+      if (after == PORT_ENABLE_EDGE + 1) begin
+        if (port_en != 4'hF)
+          report($sformatf("port_en %b still low at edge %0d after the core reset release", port_en, after));
+        core_release_timed = 1'b0;
+      end
+    end
+
     for (int p = 0; p < PORTS; p++) begin
       bit link_now;
       int occupancy;
@@ -155,6 +169,11 @@ module lphy_quad (
       // Frame the beat
       if (tx_valid[p]) begin
         if (tx_sof[p]) begin
+          if (flits_before_hold[p] != 0) begin
+            flits_before_hold[p]--;
+            if (flits_before_hold[p] == 0)
+              ready_hold_low[p] = 1'b1;
+          end
           if (beats_held[p] != 0) begin
             if (port_en[p] && link_now && !flit_spoilt[p])
               report($sformatf("port %0d tx_sof at beat %0d", p, beats_held[p]));

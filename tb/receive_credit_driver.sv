@@ -47,6 +47,7 @@ module receive_credit_driver #(
 
     if (give) begin
       credit.edge_number = core_edge + 1;
+      receive_given_edge[PORT] = credit.edge_number;
       receive_credits[PORT].push_back(credit);
       receive_pending[PORT][credit.class_index] += int'(credit.count);
       valid <= 1'b1;

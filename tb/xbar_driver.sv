@@ -163,8 +163,10 @@ module xbar_driver #(
     if (ready && crd_valid == 2'b11)
       hit("return.both_lanes");
 
-    // Drop every credit while ready is low
+    // Drop every credit while ready is low, and start both halves again
     if (!ready) begin
+      for (int c = 0; c < 3; c++)
+        next_half[PORT][c] = 1'b0;
       for (int c = 0; c < 3; c++)
         for (int j = 0; j < 3; j++) begin
           header_out[c][j] = 0;
@@ -183,6 +185,8 @@ module xbar_driver #(
       if (beat == 0) begin
         record.first_edge = edge_number;
         record.last_edge = 0;
+        record.first_half = next_half[PORT][current.chan];
+        next_half[PORT][current.chan] ^= current.images[0];
         header_out[current.chan][current.class_code]++;
         image_out[current.chan][current.class_code] += image_cost(current.images);
         unreturned[index2(current.chan)][index2(current.class_code)].push_back(record);
@@ -214,6 +218,7 @@ module xbar_driver #(
         record.class_code = request.class_code;
         record.images = request.images;
         record.short_form = request.short_form;
+        record.first_half = 1'b0;
         record.first_edge = 0;
         record.last_edge = 0;
         beat = 0;
