@@ -86,6 +86,13 @@ reason = "The chains are stitched by location after the first global placement; 
 # x = 1.542 + 5.4 k, VSS at 1.350 + 5.4 k), with a second set of pairs 2.7 um to the east of the first
 # from x = 4.05 to 101.442 over the register-file columns. The top must land on the second set at the
 # same rows and confirm these points.
+# Bits 45:6 of the descriptor are the crossbar's own routing tag, which the
+# interface specification (Message format) says the partition ignores
+[[allow]]
+what = "unread_input"
+names = ["xb_desc[6]", "xb_desc[7]", "xb_desc[8]", "xb_desc[9]", "xb_desc[10]", "xb_desc[11]", "xb_desc[12]", "xb_desc[13]", "xb_desc[14]", "xb_desc[15]", "xb_desc[16]", "xb_desc[17]", "xb_desc[18]", "xb_desc[19]", "xb_desc[20]", "xb_desc[21]", "xb_desc[22]", "xb_desc[23]", "xb_desc[24]", "xb_desc[25]", "xb_desc[26]", "xb_desc[27]", "xb_desc[28]", "xb_desc[29]", "xb_desc[30]", "xb_desc[31]", "xb_desc[32]", "xb_desc[33]", "xb_desc[34]", "xb_desc[35]", "xb_desc[36]", "xb_desc[37]", "xb_desc[38]", "xb_desc[39]", "xb_desc[40]", "xb_desc[41]", "xb_desc[42]", "xb_desc[43]", "xb_desc[44]", "xb_desc[45]"]
+reason = "the crossbar's routing tag in the descriptor is not used by the partition"
+
 [power]
 sources.VDD = [
   ["M5", 1.542, 11.91], ["M5", 1.542, 22.71], ["M5", 1.542, 33.51], ["M5", 1.542, 44.31], ["M5", 1.542, 55.11], ["M5", 1.542, 65.91], ["M5", 1.542, 76.71], ["M5", 1.542, 87.51], ["M5", 1.542, 98.31],
