@@ -74,7 +74,7 @@ set_max_delay 10000 -through [get_pins {u_port*/scan_in*}]
 set_max_delay 10000 -through [get_pins {u_port*/scan_out*}]
 
 # PHY column
-# The lane words leave the macro's pins for the ports with no cell or wire between (the design
+# The lane words leave the macro's pins for the ports with no cell between (the design
 # review, DR-13), and the PHY team times them from the macro's pins. Half the lane period is left
 # outside, which keeps the ports constrained and leaves the macro its 230 ps.
 set_output_delay -clock lane_clk -max [expr {$lane_period / 2}] [get_ports lane_data*]

@@ -1,21 +1,31 @@
 Tile floorplan
 ==============
 
-The tile ``arb_tile`` is a strip 554.256 um wide and 114.48 um high, held
+The tile ``arb_tile`` is a strip 619.704 um wide and 114.48 um high, held
 between the crossbar on its north edge and the PHY column on its south edge.
 It places four copies of the partition ``arb_port`` in two mirrored pairs about
 a central spine, which holds the top's own logic and, at its south end, the
 logical-PHY macro ``lphy_quad``. The floorplan is built by
 ``flow/arb_tile/floorplan.tcl`` and the power grid by ``flow/arb_tile/pdn.tcl``.
-This page derives their sizes, so that you can check the scripts against it.
+This page derives their sizes, so that you can check the scripts and their logs
+against it.
 
 Grid
 ----
 
 Every partition origin is a whole number of 0.432 um, the common pitch of the
-placement sites (0.054 um), M3 (0.036 um) and M5 (0.048 um). The partition
-is 105.84 um square, which is 245 such steps, so its pins fall on the top's
-tracks in both orientations. The rows are 0.27 um high.
+placement sites (0.054 um), M3 (0.036 um) and M5 (0.048 um). The top's M5
+tracks start 0.012 um from the die's west edge. A pin that the partition has
+on its own M5 track lands on a top track in an R0 copy at any such origin.
+In a mirrored (MY) copy it lands on a track only if the partition's width is
+an odd number of half M5 pitches (0.024 um more than a multiple of 0.048 um),
+because the mirror takes the 0.012 um offset to the other side of the pitch.
+A width of ``0.432 n + 0.216`` um does both: it is a whole number of sites and
+of M3 tracks, and it keeps the mirrored pins on the tracks, so no copy has to
+be moved off its grid position. The partition is 122.040 um wide
+(0.432 x 282 + 0.216) and 105.84 um high. The floorplan checks every pin of
+every copy against the top's tracks of its layer and stops on the first
+partition width that breaks this rule. The rows are 0.27 um high.
 
 The macro's origin is a whole number of 0.192 um, the smallest step that
 holds both the M5 (0.048 um) and the M7 (0.064 um) track pitch, so its M5 and
@@ -24,29 +34,34 @@ M7 pins lie on the top's tracks.
 Widths
 ------
 
-From west to east:
+The floorplan reads the partition's size from its abstract, so the outline
+follows the partition as built. The channels and the spine have the nominal
+widths of the architecture (8.208 um and 110.16 um), each widened to the least
+width that puts the next origin on the 0.432 um grid. With the partition's
+half-step width, that adds 0.216 um to each channel and to the spine. From
+west to east:
 
 ===================== ========== ==========================================
 part                  width (um) reason
 ===================== ========== ==========================================
 west margin           2.16       5 steps of 0.432 um
-``u_port0`` (R0)      105.84     the partition
-channel               8.208      19 steps; under the 10 um limit on plain
-                                 channels
-``u_port1`` (R0)      105.84
-spine                 110.16     the macro and its 5 um halo (106 um), with
-                                 2.08 um on each side
-``u_port2`` (MY)      105.84
-channel               8.208
-``u_port3`` (MY)      105.84
+``u_port0`` (R0)      122.040    the partition
+channel               8.424      puts ``u_port1`` on the grid; under the
+                                 10 um limit on plain channels
+``u_port1`` (R0)      122.040
+spine                 110.376    the macro and its 5 um halo (106 um), with
+                                 2.188 um on each side; puts ``u_port2`` on
+                                 the grid
+``u_port2`` (MY)      122.040
+channel               8.424
+``u_port3`` (MY)      122.040
 east margin           2.16
-total                 554.256
+total                 619.704
 ===================== ========== ==========================================
 
-The channels and margins take no cells. The channels carry the wires of the
-outer partitions' spine side, which climb from the partition's M4 pins to M6
-there before they cross the inner partition, and the scan wires between
-neighbouring partitions.
+The channels and margins take no cells. The channels carry the scan wires
+between neighbouring partitions and the wires that climb from a partition's
+pins to M6.
 
 Heights
 -------
@@ -69,9 +84,9 @@ total                 114.48
 ===================== =========== =========================================
 
 The core ends 0.54 um below the die's north edge, so that the power straps
-stop short of the pins there. The macro is 24 um high and lies flush with the
-south edge, with a 5 um halo, so the spine's rows begin 29.16 um up, at the
-first row above the halo.
+stop short of the pins there. The macro is 24 um high and stands one row
+(0.27 um) above the south edge, with a 5 um halo, so the spine's rows begin
+29.43 um up, at the first row above the halo.
 
 Placement of the blocks
 -----------------------
@@ -80,43 +95,22 @@ Placement of the blocks
 instance             turned    lower left (um)      note
 ==================== ========= ==================== ==========================
 ``u_port0``          R0        2.16, 2.16           outer west
-``u_port1``          R0        116.208, 2.16        inner west
-``u_port2``          MY        332.208, 2.16        inner east, as asked
-``u_port3``          MY        446.256, 2.16        outer east, as asked
-``u_lphy``           R0        229.056, 0           1193 steps of 0.192 um
+``u_port1``          R0        132.624, 2.16        inner west
+``u_port2``          MY        365.04, 2.16         inner east
+``u_port3``          MY        495.504, 2.16        outer east
+``u_lphy``           R0        261.888, 0.27        1364 steps of 0.192 um
 ==================== ========= ==================== ==========================
 
-The macro's centre lies 0.072 um west of the spine's centre (277.128 um),
-because that is the nearest position on its 0.192 um step. Note that
-``place_macro`` moves each mirrored partition 0.024 um east of the position
-asked, to 332.232 um and 446.280 um, because the ASAP7 M5 tracks start
-0.012 um from the origin, so a mirrored pin lands half a track off unless the
-copy moves. The floorplan log prints the positions as placed.
-
-The floorplan reads the partition's size from its abstract and lays the
-outline from it, with the margins, channels and spine above. The partition's
-abstract as built is 121.824 um wide (282 steps of 0.432 um) and 105.84 um
-high, which makes the outline 618.192 x 114.48 um:
-
-==================== ========= ==================== ==========================
-instance             turned    lower left (um)      note
-==================== ========= ==================== ==========================
-``u_port0``          R0        2.16, 2.16
-``u_port1``          R0        132.192, 2.16
-``u_port2``          MY        364.2, 2.16          364.176 asked
-``u_port3``          MY        494.232, 2.16        494.208 asked
-``u_lphy``           R0        261.12, 0            0.024 um east of the
-                                                    spine's centre
-==================== ========= ==================== ==========================
-
-The floorplan log prints a note when the partition differs from the plan, and
-the positions as placed.
+Every copy stands exactly where it is asked. The spine runs from 254.664 um
+to 365.04 um, and the macro's centre lies 0.036 um east of the spine's centre
+(309.852 um), because that is the nearest position on its 0.192 um step. The
+floorplan log prints the positions as placed.
 
 Rows
 ----
 
-Rows stand only in the spine (from 222.588 um to 331.668 um, 0.54 um clear of
-each inner partition, and from 29.16 um up) and in the north strip over the
+Rows stand only in the spine (from 255.204 um to 364.5 um, 0.54 um clear of
+each inner partition, and from 29.43 um up) and in the north strip over the
 whole width. The strips beside the macro in the spine's south end would be
 under 3 um wide, which gets no tap, so they have no rows. Taps stand every
 25 um in each row.
@@ -130,7 +124,7 @@ Keep-outs and blockages
   where the macro's own obstructions already keep its pin bands clear.
 - Over a partition only M6 (east-west) and M7 (north-south) are free, because
   the partition's abstract obstructs M1 to M5.
-- Signals use M2 to M7. M8 and M9 carry supply only.
+- Signals use M2 to M7, with M1 for pin access. M8 and M9 carry supply only.
 
 Pins
 ----
@@ -145,14 +139,33 @@ ports            edge   layer        position
 ``core_rst_n``,  north  M5 or M4     the west half of the spine
 ``fab_rst_n``,
 ``scan_*``
-``lane_*``       south  M5 or M7     on the macro's own pin, with the same shape
+``lane_*``       south  M5 or M7     straight below the macro's own pin, with
+                                     its layer and width
 ================ ====== ============ =============================================
 
-Each ``lane_*`` port lies on the shape of the macro pin that it meets, so the
-lane nets need neither wire nor buffer (the design review, DR-13). The
-macro's ``link_up`` pins are on M7 on the south edge, in columns that carry
-no other M7 pin, and their wires run north over the macro on M7 to the
-synchronizers in the spine.
+Each ``lane_*`` net runs from the macro's pin straight down to its port, a
+stub of 0.27 um with no buffer (the design review, DR-13). The macro's
+``link_up`` pins are on M7 on the south edge, in columns that carry no other
+M7 pin, and their wires run north over the macro on M7 to the synchronizers
+in the spine.
+
+Buses across the inner partitions
+---------------------------------
+
+The spine side of the outer partitions (``tx_*``, ``lp_*``, ``cfg_*``,
+``sts_*`` and ``core_rst_n`` of ``u_port0`` and ``u_port3``) faces the spine
+across an inner partition. Each of these nets gets one buffer (``spine_edge*``,
+BUFx4 or larger) in the spine's outermost columns, level with its pin, and
+the wire between the buffer and the pin crosses the inner partition on M6
+with no cell on it. About 300 nets of each outer partition are treated so.
+The placement script fixes these buffers before global placement and keeps
+their wires from repair, which would otherwise buffer them in the north strip
+and lead them round the partition. The partition's output loads (22 fF in its
+constraints) are chosen for this wire of about 130 um.
+
+The core reset synchronizer is held to the spine's centre during global
+placement, because its output reaches every partition's spine side and the
+crossbar ready outputs along the whole north edge.
 
 The macro
 ---------
@@ -165,6 +178,50 @@ port under that port's quarter, with ``lane_clk`` and ``lane_rst_n`` at the
 centre. Signal pins use every second M5 track and every third M7 track, and
 no M7 pin stands within 0.8 um of the eight strap columns, 6 um from the west
 edge and every 12 um.
+
+Scan chains
+-----------
+
+The placement script swaps every plain flop of the top for its scan flop
+(``DFFHQNx1`` to ``SDFHx1`` and alike) before global placement, and stitches
+two chains by location after it. Each chain takes the flops of one clock,
+found by tracing their clock pins back through the clock gates to a port.
+
+======= ========== ======================================================
+chain   clock      path
+======= ========== ======================================================
+0 to 7  core_clk   ``scan_in[k]`` through the four partitions to
+                   ``scan_out[k]``, joined in the RTL
+8       core_clk   the top's own flops, ``scan_in[8]`` to ``scan_out[8]``
+9       fab_clk    the top's own flops, ``scan_in[9]`` to ``scan_out[9]``
+======= ========== ======================================================
+
+Each chain runs from its input port to the nearest flop and on to the
+nearest flop not yet taken. The first stages of the synchronizers and the
+reset synchronizers (which have no scan flop) stay off the chains. The
+chains invert at every flop, because ``SDFHx1`` has only ``QN``. The
+``scan_en`` tree has leaves of 24 loads on BUFx4 and branches of 8 leaves on
+BUFx8, and the test enables of the clock gates are among its loads. Each
+partition's ``scan_en`` pin, at the centre of its south edge, has a BUFx12f
+of its own in the nearest row: the spine's lowest row for an inner partition,
+the north strip straight above the pin for an outer one. The wire to the pin
+is at least 85 um long, and takes a rule of five widths on M7.
+
+Clock tree
+----------
+
+``core_clk`` enters at the spine's centre on the north edge. The tree runs
+along the north strip to each partition's clock pin (north edge, centre) and
+down the spine to the stations and the macro. The tree builder reads the
+insertion of each partition's clock pin and of the macro's from their
+Liberty, so it drives a partition's pin that much ahead of the top's
+registers (about 280 ps at SS), and the macro's ``clk`` pin 160 ps ahead of
+the mean register arrival. The clock tree script stops when the macro's lead
+at SS is more than 30 ps off 160 ps, and reports for each partition how far
+its registers (pin arrival plus insertion) lie from the mean of the top's.
+``fab_clk`` clocks only ``ahb_slave`` and the fabric side of ``reg_bridge``.
+``lane_clk`` enters on the south edge and meets only the macro, so it gets
+no tree.
 
 Power grid
 ----------
@@ -191,16 +248,35 @@ M9     north-south 1.6        21.6       the whole tile; the tile's supply
 The channels and margins take no cells, and their M5 tracks serve the wires
 that climb to M6 there, so ``pdn.tcl`` blocks M5 over them, up to the
 partitions' north edge, while ``pdngen`` runs, and removes the blockages
-afterwards.
+afterwards. The vias between M6 and M7 use a cut pitch of 0.078 um and those
+between M8 and M9 one of 0.114 um, to keep the V6 and V8 spacing rules.
 
 The M6 straps land on each partition's M5 supply straps every 10.8 um.
 Because the partition's drop analysis is fed only at these landings, the grid
 step writes them to ``build/arb_tile/reports/partition_landings.csv`` in each
 partition's own coordinates, one row for each via, with its instance,
-orientation and net. The vias between M6 and M7 use a cut pitch of
-0.078 um and those between M8 and M9 one of 0.114 um, to keep the V6 and V8
-spacing rules.
+orientation and net.
 
 The macro's supply pins are M6 stripes across its whole width: six of the
 eight lie in its south third, along the lane edge. The M7 straps over the
 macro cross all of them and join the tile's M8 straps.
+
+The tile is fed from above through a bump array on M9. Each rail has one
+bump on each of its M9 straps, at a quarter of the strap's length on every
+other strap and at three quarters on the straps between, so it has a bump
+every 43.2 um along a row, in two staggered rows 57 um apart, about the
+density of a micro-bump array. The macro, which draws 60 mW of the tile's
+own 68 mW, has in addition a bump of each rail on every strap that crosses
+it, at its centre. A bump is taken as a pad 16 um long on its strap, which
+feeds the strap at 11 points 1.6 um apart, because M9 is too thin for one
+point to stand for a pad. The grid step writes the points to
+``build/arb_tile/reports/power_sources.toml``, and ``make tile-sources``
+copies them to ``signoff/arb_tile.sources.toml``, which the sign-off
+configuration includes. ``make tile-sources-check`` fails when the committed
+points differ from the grid as built.
+
+The drop at the macro's pins is bound by the macro's own supply pins. The
+analysis takes the macro's current at the centre of each of its M6 stripes,
+6 um along a 0.544 um stripe from the nearest VDD strap column, which alone
+costs about 4 ohms on each stripe. No grid of the top brings that drop under
+the top's share of 1.5%.

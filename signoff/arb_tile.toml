@@ -1,16 +1,18 @@
 # Tile top arb_tile
 
-include = "signoff/arb_tile.limits.toml"
+# The feed points of the drop analysis are generated from the grid's M9 straps (make tile-sources).
+include = ["signoff/arb_tile.limits.toml", "signoff/arb_tile.sources.toml"]
 design = "design.json"
 
-# The partition's abstract, from its own build
+# The partition's views and GDS come from its own build
 [vars]
 port_views = "build/arb_port/views"
+tile_build = "build/arb_tile"
 
 [files]
-synth = "build/arb_tile/synth.v"
-def = "build/arb_tile/6_route.def"
-gds = "build/arb_tile/views/arb_tile.gds"
+synth = "$tile_build/synth.v"
+def = "$tile_build/6_route.def"
+gds = "$tile_build/views/arb_tile.gds"
 
 [[mode]]
 name = "func"
@@ -77,7 +79,7 @@ driver = "BUFx4_ASAP7_75t_R"
 # Ports that meet only the macro
 [[timing.analog_port]]
 name = ["lane_*"]
-reason = "The lane words, lane_clk and lane_rst_n run straight between the ports and the macro's pins, which lie on the die's south edge inside the macro's halo, so there is no room for a buffer (the design review, DR-13). The PHY team times them from the macro's pins."
+reason = "The lane words, lane_clk and lane_rst_n run straight between the ports and the macro's pins, a stub of 0.27 um inside the macro's halo at the die's south edge, so there is no room for a buffer (the design review, DR-13). The PHY team times them from the macro's pins."
 
 # Crossings
 [[crossing]]

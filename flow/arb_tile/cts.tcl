@@ -20,34 +20,30 @@ $lane_clock_pin connect $lane_clock_net
 set_dont_touch [get_nets [$lane_clock_net getName]]
 report_clock_skew > $reports/cts_skew.rpt
 
-# Port budgets against the built tree
+# Read the constraints again
+# Port budgets count from the mean arrival of the tree, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
+free_scan_enable
 estimate_parasitics -placement
 
 # Check the macro's early clock
 # Its clk pin must come 160 ps ahead of the mean arrival at the registers, its own insertion.
 # The tree is balanced at SS, where the lead is held; at FF the tree is faster and the lead
 # shrinks, while the data sheet keeps its 160 ps, so that corner is only reported.
-proc pin_arrival {pin scene} {
-  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "cts: no arrival of core_clk at $pin"
-  }
-  expr {($early + $late) / 2}
-}
-set lphy_clock [get_pins u_lphy/clk]
 foreach scene {ss ff} {
-  set lead [expr {[mean_clock_arrival core_clk $scene] - [pin_arrival $lphy_clock $scene]}]
+  set lead [expr {[mean_clock_arrival core_clk $scene] - [pin_arrival u_lphy/clk $scene]}]
   puts "cts: u_lphy/clk [format %.1f $lead] ps ahead of the mean register arrival at $scene"
   if {$scene eq "ss" && abs($lead - 160) > 30} {
     error "cts: u_lphy/clk leads by [format %.1f $lead] ps at $scene, not 160 ps"
   }
 }
+report_partition_clocks
 
-# Repair behind the tree, then legalize
-repair_timing -setup -hold -hold_margin 5
+# Repair setup and hold at both corners, then legalize
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
 puts "cts: [buffer_bare_ports] ports buffered again after repair"
 detailed_placement
 check_placement
@@ -55,8 +51,8 @@ check_placement
 # Timing behind the tree
 report_checks -corner ss -path_delay max -group_path_count 10 > $reports/cts_setup_ss.rpt
 report_checks -corner ff -path_delay min -group_path_count 10 > $reports/cts_hold_ff.rpt
+report_clock_skew >> $reports/cts_skew.rpt
 puts "cts: worst setup slack [format %.1f [worst_slack -max -corner ss]] ps at SS, worst hold slack [format %.1f [worst_slack -min -corner ff]] ps at FF"
 
 # Save the tree
-write_def $build/5_cts.def
-puts "cts: wrote $build/5_cts.def"
+save_tile_stage 5_cts

@@ -1,16 +1,120 @@
 # Tile placement
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] .. lib regions.tcl]
 set reports $build/reports
 file mkdir $reports
+
+# Swap the top's flops for scan flops
+# The swap makes new instances, which drops the exceptions that named the old ones, so the
+# constraints are read again.
+scan_swap
+scan_gate_enables
+read_sdc $::env(TILE_SDC)
 
 # Buffer every other port
 buffer_ports -inputs -outputs
 puts "place: [buffer_bare_ports] more port buffers"
 
+# Buffer the outer partitions' spine side at the spine's edge
+# These pins face the spine across an inner partition, over which only M6 and M7 are free and no
+# row stands. Each net gets one buffer at the spine's edge, level with its pin, and the wire
+# over the partition is kept from repair, which would otherwise put its buffers in the north
+# strip and take the net round the partition.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lefts {}
+set rights {}
+set bottoms {}
+set tops {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box dx] > [[$block getDieArea] dx] / 2} continue
+  lappend lefts [$box xMin]
+  lappend rights [$box xMax]
+  lappend bottoms [$box yMin]
+  lappend tops [$box yMax]
+}
+set spine_rows_x0 [tcl::mathfunc::min {*}$lefts]
+set spine_rows_x1 [tcl::mathfunc::max {*}$rights]
+set spine_rows_y0 [tcl::mathfunc::min {*}$bottoms]
+set spine_rows_y1 [tcl::mathfunc::max {*}$tops]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set edge_gap [expr {round(0.54 * $dbu)}]
+set edge_buffers 0
+foreach name {u_port0 u_port3} {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set east [expr {[$box xMax] < $spine_rows_x0}]
+  set edge_x [expr {$east ? $spine_rows_x0 + $edge_gap : $spine_rows_x1 - $edge_gap - [[[ord::get_db] findMaster BUFx4_ASAP7_75t_R] getWidth]}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    if {$east ? [$pin xMax] != [$box xMax] : [$pin xMin] != [$box xMin]} continue
+    set y [expr {max($spine_rows_y0, min($spine_rows_y1 - $row_height, ([$pin yMin] + [$pin yMax]) / 2))}]
+    set location [list [expr {$edge_x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {[$iterm isOutputSignal]} {
+      insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -location $location \
+        -buffer_name spine_edge -net_name spine_edge_net
+    } else {
+      insert_buffer -load_pins [get_pins $name/[[$iterm getMTerm] getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+        -location $location -buffer_name spine_edge -net_name spine_edge_net
+    }
+    incr edge_buffers
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match spine_edge* [$inst getName]]} { $inst setPlacementStatus LOCKED }
+}
+puts "place: $edge_buffers buffers at the spine's edges, [keep_spine_edges] wires over the inner partitions kept"
+
+# Hold the core reset synchronizer to the spine's centre
+# Its output reaches every partition's spine side and the crossbar ready outputs along the
+# whole north edge. Left free, the placer put it in a corner of the spine, from where the
+# far partition's reset pin missed its budget.
+set spine_centre [expr {($spine_rows_x0 + $spine_rows_x1) / 2.0 / $dbu}]
+set spine_middle [expr {($spine_rows_y0 + $spine_rows_y1) / 2.0 / $dbu}]
+set reset_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset.* [$inst getName]]} { lappend reset_cells $inst }
+}
+place_region core_reset $reset_cells [list [expr {$spine_centre - 8}] [expr {$spine_middle - 8}] \
+  [expr {$spine_centre + 8}] [expr {$spine_middle + 8}]]
+
 # Spread the top's cells over the spine and the north strip
-# The partitions and the macro were fixed by the floorplan.
+# The partitions and the macro were fixed by the floorplan. The scan enable is kept from the
+# placer's repairs, which would buffer it by fanout alone before its tree is built.
+set scan_enable_net [get_nets [[[[lindex [scan_flops] 0] findITerm SE] getNet] getName]]
+set_dont_touch $scan_enable_net
 global_placement -timing_driven -density 0.55
+unset_dont_touch $scan_enable_net
+
+# Stitch the top's chains by location, one clock each
+set chain_of_clock {core_clk 8 fab_clk 9}
+set chain_flops [dict create core_clk {} fab_clk {}]
+foreach inst [scan_flops] {
+  set clock [clock_port_of $inst]
+  if {![dict exists $chain_of_clock $clock]} {
+    error "place: scan flop [$inst getName] is clocked from '$clock', which has no chain"
+  }
+  dict lappend chain_flops $clock $inst
+}
+dict for {clock chain} $chain_of_clock {
+  stitch_chain $chain [dict get $chain_flops $clock]
+}
+
+# Build the scan_en tree and buffer the new scan ports
+set strip_y [expr {($spine_rows_y1 + [[$block getCoreArea] yMax]) / 2.0 / $dbu}]
+create_ndr -name scan_en_wide -width {M7 0.16} -spacing {M7 0.064}
+set spine_box [lmap value [list $spine_rows_x0 $spine_rows_y0 $spine_rows_x1 $spine_rows_y1] { expr {$value / double($dbu)} }]
+scan_enable_tree_tile 24 8 BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R $spine_box $strip_y
+keep_scan_enable_tree
+puts "place: [buffer_bare_ports] scan ports buffered after stitching"
+detailed_placement
+remove_region core_reset
 estimate_parasitics -placement
 
 # Repair slew, load and fanout, then setup, and legalize
@@ -32,6 +136,10 @@ puts "place: worst setup slack [format %.1f $setup_ss] ps at SS, worst hold slac
 report_tns -digits 1
 report_design_area
 
+# Trace the top's chains
+foreach chain {8 9} {
+  puts "place: scan chain $chain passes [trace_chain $chain] flops"
+}
+
 # Save the placement
-write_def $build/4_place.def
-puts "place: wrote $build/4_place.def"
+save_tile_stage 4_place

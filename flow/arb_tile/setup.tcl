@@ -2,6 +2,7 @@
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(TILE_BUILD)
+set root [file normalize [file join [file dirname [info script]] .. ..]]
 set port_views $::env(TILE_PORT_VIEWS)
 set lphy_views $::env(TILE_LPHY_VIEWS)
 
@@ -34,13 +35,22 @@ foreach {corner kit} {ss SS ff FF} {
 }
 
 # Design, from the netlist or from the stage before
+# A detailed route starts from the database of the global route, which keeps the guides.
 if {$::env(TILE_STAGE_IN) eq "netlist"} {
   read_verilog $build/synth.v
   link_design arb_tile
+} elseif {[file extension $::env(TILE_STAGE_IN)] eq ".odb"} {
+  read_db $::env(TILE_STAGE_IN)
 } else {
   read_def $::env(TILE_STAGE_IN)
+}
+if {$::env(TILE_STAGE_IN) ne "netlist"} {
   set_routing_layers -signal M2-M7 -clock M2-M7
 }
+
+# Supply pins of every cell, those that later steps add too
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 
 # Constraints and wire values
 if {![info exists ::clock_tree_built]} {
@@ -78,6 +88,138 @@ proc buffer_bare_ports {} {
     incr added
   }
   return $added
+}
+
+# Keep the scan_en tree through timing repair
+# scan_en is constant in both modes, so repair would take the tree apart.
+proc keep_scan_enable_tree {} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match scan_en_* [$inst getName]]} continue
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+    incr kept
+  }
+  return $kept
+}
+keep_scan_enable_tree
+
+# Keep the wires of the spine's edge buffers over the inner partitions
+# Repair may still size the buffers.
+proc keep_spine_edges {} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spine_edge* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] isBlock]} {
+          set_dont_touch [get_nets [$net getName]]
+          incr kept
+          break
+        }
+      }
+    }
+  }
+  return $kept
+}
+keep_spine_edges
+
+# Time the scan paths in the flow
+# The functional constraints hold scan_en at 0, which leaves the shift paths out of hold repair.
+# The flow frees it after each reading of the constraints, and sign-off's two modes hold it.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Repair margins
+set hold_margin 10
+
+# Routing and fill
+# Detailed routing starts only from global routes whose setup slack at SS is within this many ps
+# of met. The routed repair keeps some slack in hand for sign-off's own extraction. Fill takes filler cells alone, because decap cells added after routing can break the
+# spacing to wires on M1.
+set route_setup_floor 20
+set routed_setup_margin 5
+set routed_hold_margin 8
+set fill_cells {}
+foreach vt {R L SL} { lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }
+
+# Report setup and hold of a stage at both corners
+proc report_stage_timing {stage} {
+  foreach corner {ss ff} {
+    puts [format "%s: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+}
+
+# Count the markers in a report of the router
+proc router_violations {file} {
+  if {![file exists $file]} { return 0 }
+  set stream [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# Arrival of the rising core clock at a pin, midway between early and late
+proc pin_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $pin]]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no arrival of core_clk at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Insertion of the partition's clock pin from its Liberty, at a given slew
+proc partition_insertion {corner slew} {
+  set stream [open $::port_views/arb_port_$corner.lib]
+  set text [read $stream]
+  close $stream
+  set pin [string first {pin("core_clk")} $text]
+  set arc [string first max_clock_tree_path $text $pin]
+  if {$pin < 0 || $arc < 0} { error "arb_port_$corner.lib gives core_clk no insertion" }
+  regexp -start $arc {cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $text -> template values
+  set values [split $values ,]
+  if {[llength $values] == 1} { return [lindex $values 0] }
+  set at [string first "lu_table_template($template)" $text]
+  regexp -start $at {index_1\("([^"]+)"\)} $text -> index
+  set index [split $index ,]
+  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+  set x0 [lindex $index [expr {$i - 1}]]
+  set x1 [lindex $index $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+# Report how far each partition's registers lie from the top's
+# A partition's registers are clocked at its pin's arrival plus its own insertion.
+proc report_partition_clocks {} {
+  set partitions {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "arb_port"} { lappend partitions [$inst getName] }
+  }
+  foreach inst [lsort $partitions] {
+    foreach scene {ss ff} {
+      set pin [get_pins $inst/core_clk]
+      set arrival [pin_arrival $inst/core_clk $scene]
+      set slew [get_property $pin slew_max]
+      set insertion [partition_insertion $scene $slew]
+      set mean [mean_clock_arrival core_clk $scene]
+      puts [format "cts: %s/core_clk at %.1f ps, %.1f ps ahead of the mean register arrival at %s, insertion %.1f ps, registers %+.1f ps from the top's" \
+        $inst $arrival [expr {$mean - $arrival}] $scene $insertion [expr {$arrival + $insertion - $mean}]]
+    }
+  }
+}
+
+# Save a stage as a database and as DEF
+proc save_tile_stage {name} {
+  global_connect
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+  puts "[regsub {^[0-9_]+} $name {}]: wrote $::build/$name.def"
 }
 
 # Leave the lane nets as they are
