@@ -12,6 +12,8 @@ TILE_PORT_LIB = $(wildcard $(TILE_PORT_VIEWS)/arb_port_ss.lib)
 TILE_SDC_FUNC = constraints/arb_tile.func.sdc
 TILE_SDC_SHIFT = constraints/arb_tile.shift.sdc
 TILE_SETUP = flow/arb_tile/setup.tcl
+TILE_SCAN = flow/arb_tile/scan.tcl flow/lib/scan.tcl
+TILE_PORT_GDS = $(TILE_PORT_VIEWS)/arb_port.gds
 TILE_STAMPS = $(TILE_BUILD)/stamps
 TILE_LOGS = $(TILE_BUILD)/logs
 
@@ -34,7 +36,10 @@ tile_run = mkdir -p $(TILE_LOGS) $(TILE_BUILD)/reports; echo "arb_tile: $(1)"; \
 	$(2) > $(TILE_LOGS)/$(1).log 2>&1 || { tail -n 40 $(TILE_LOGS)/$(1).log; echo "arb_tile: $(1) failed, log in $(TILE_LOGS)/$(1).log"; exit 1; }
 
 # Content stamps, rewritten only when the hashes of their inputs change
-tile_stamp = mkdir -p $(@D); sha256sum $(filter-out tile-force,$^) > $@.new; \
+# The partition's views are hashed as read and never named as prerequisites, because they are
+# targets of the partition's own make include, which would otherwise rebuild the partition.
+TILE_PORT_READ = $(wildcard $(TILE_PORT_LEF) $(TILE_PORT_VIEWS)/arb_port_*.lib)
+tile_stamp = mkdir -p $(@D); sha256sum $(filter-out tile-force,$^) $(TILE_PORT_READ) > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "arb_tile: inputs of $(basename $(@F)) changed"; fi
 
 .PHONY: tile-force
@@ -82,15 +87,18 @@ tile-views-read: $(TILE_LPHY_VIEWS)
 	@if grep -q "ERROR\|Error" $(TILE_LOGS)/read_views.log; then echo "arb_tile: the views did not read cleanly"; exit 1; fi
 
 $(TILE_STAMPS)/floorplan.sha: $(TILE_BUILD)/synth.v flow/arb_tile/floorplan.tcl $(TILE_SETUP) $(TILE_SDC_FUNC) \
-		$(TILE_LPHY)/lphy_quad.lef $(TILE_PORT_LEF) tile-force
+		$(TILE_LPHY)/lphy_quad.lef tile-force
 	@$(tile_stamp)
 $(TILE_STAMPS)/pdn.sha: $(TILE_BUILD)/2_floorplan.def flow/arb_tile/pdn.tcl $(TILE_SETUP) tile-force
 	@$(tile_stamp)
-$(TILE_STAMPS)/place.sha: $(TILE_BUILD)/3_pdn.def flow/arb_tile/place.tcl $(TILE_SETUP) $(TILE_SDC_FUNC) tile-force
+$(TILE_STAMPS)/place.sha: $(TILE_BUILD)/3_pdn.def flow/arb_tile/place.tcl $(TILE_SCAN) $(TILE_SETUP) $(TILE_SDC_FUNC) tile-force
 	@$(tile_stamp)
 $(TILE_STAMPS)/cts.sha: $(TILE_BUILD)/4_place.def flow/arb_tile/cts.tcl $(TILE_SETUP) $(TILE_SDC_FUNC) tile-force
 	@$(tile_stamp)
-$(TILE_STAMPS)/route.sha: $(TILE_BUILD)/5_cts.def flow/arb_tile/route.tcl $(TILE_SETUP) $(TILE_SDC_FUNC) tile-force
+$(TILE_STAMPS)/groute.sha: $(TILE_BUILD)/5_cts.def flow/arb_tile/groute.tcl $(TILE_SETUP) $(TILE_SDC_FUNC) tile-force
+	@$(tile_stamp)
+$(TILE_STAMPS)/route.sha: $(TILE_BUILD)/6_1_groute.odb flow/arb_tile/route.tcl $(TILE_SCAN) $(TILE_SETUP) $(TILE_SDC_FUNC) \
+		signoff/arb_tile.limits.toml $(TILE_BUILD)/reports/power_sources.toml tile-force
 	@$(tile_stamp)
 
 # Synthesis of the top, with the partition and the macro as black boxes
@@ -100,19 +108,19 @@ TILE_PRE = $(TILE_BUILD)/pre
 TILE_FLOORPLAN = $(if $(wildcard $(TILE_PORT_LEF)),$(TILE_PRE)/2_floorplan.def)
 
 $(TILE_STAMPS)/synth_pre.sha: $(TILE_RTL) tools/synth_arb_tile.tcl $(TILE_SDC_FUNC) $(TILE_LPHY)/lphy_quad_ss.lib \
-		$(TILE_LPHY)/lphy_quad.v $(TILE_PORT_LIB) tile-force
+		$(TILE_LPHY)/lphy_quad.v tile-force
 	@$(tile_stamp)
 $(TILE_PRE)/synth.v $(TILE_PRE)/2_floorplan.def: TILE_OUT = $(TILE_PRE)
 $(TILE_PRE)/synth.v: $(TILE_STAMPS)/synth_pre.sha
 	@$(call tile_run,1_synth_pre,TILE_FLOORPLAN= $(TILE_SYNTH) tools/synth_arb_tile.tcl)
 $(TILE_STAMPS)/floorplan_pre.sha: $(TILE_PRE)/synth.v flow/arb_tile/floorplan.tcl $(TILE_SETUP) $(TILE_SDC_FUNC) \
-		$(TILE_LPHY)/lphy_quad.lef $(TILE_PORT_LEF) tile-force
+		$(TILE_LPHY)/lphy_quad.lef tile-force
 	@$(tile_stamp)
 $(TILE_PRE)/2_floorplan.def: $(TILE_STAMPS)/floorplan_pre.sha
 	@$(call tile_run,2_floorplan_pre,TILE_STAGE_IN=netlist $(TILE_LAYOUT) flow/arb_tile/floorplan.tcl)
 
 $(TILE_STAMPS)/synth.sha: $(TILE_RTL) tools/synth_arb_tile.tcl $(TILE_SDC_FUNC) $(TILE_LPHY)/lphy_quad_ss.lib \
-		$(TILE_LPHY)/lphy_quad.v $(TILE_PORT_LIB) $(TILE_FLOORPLAN) tile-force
+		$(TILE_LPHY)/lphy_quad.v $(TILE_FLOORPLAN) tile-force
 	@$(tile_stamp)
 $(TILE_BUILD)/synth.v: $(TILE_STAMPS)/synth.sha
 	@$(call tile_run,1_synth,TILE_FLOORPLAN=$(TILE_FLOORPLAN) $(TILE_SYNTH) tools/synth_arb_tile.tcl)
@@ -125,23 +133,63 @@ $(TILE_BUILD)/2_floorplan.def: $(TILE_STAMPS)/floorplan.sha
 $(TILE_BUILD)/3_pdn.def: $(TILE_STAMPS)/pdn.sha
 	@$(call tile_run,3_pdn,TILE_STAGE_IN=$(TILE_BUILD)/2_floorplan.def $(TILE_LAYOUT) flow/arb_tile/pdn.tcl)
 	@grep -h "^pdn:\|PSM-0040" $(TILE_LOGS)/3_pdn.log
+$(TILE_BUILD)/reports/power_sources.toml: $(TILE_BUILD)/3_pdn.def ;
 $(TILE_BUILD)/4_place.def: $(TILE_STAMPS)/place.sha
 	@$(call tile_run,4_place,TILE_STAGE_IN=$(TILE_BUILD)/3_pdn.def $(TILE_LAYOUT) flow/arb_tile/place.tcl)
 	@grep -h "^place:\|^tns\|^Design area" $(TILE_LOGS)/4_place.log
 $(TILE_BUILD)/5_cts.def: $(TILE_STAMPS)/cts.sha
 	@$(call tile_run,5_cts,TILE_STAGE_IN=$(TILE_BUILD)/4_place.def $(TILE_LAYOUT) flow/arb_tile/cts.tcl)
 	@grep -h "^cts:" $(TILE_LOGS)/5_cts.log
+$(TILE_BUILD)/6_1_groute.def $(TILE_BUILD)/6_1_groute.odb &: $(TILE_STAMPS)/groute.sha
+	@$(call tile_run,6_1_groute,TILE_STAGE_IN=$(TILE_BUILD)/5_cts.def $(TILE_LAYOUT) flow/arb_tile/groute.tcl)
+	@grep -h "^groute:" $(TILE_LOGS)/6_1_groute.log
 $(TILE_BUILD)/6_route.def: $(TILE_STAMPS)/route.sha
-	@$(call tile_run,6_route,TILE_STAGE_IN=$(TILE_BUILD)/5_cts.def $(TILE_LAYOUT) flow/arb_tile/route.tcl)
+	@$(call tile_run,6_route,TILE_STAGE_IN=$(TILE_BUILD)/6_1_groute.odb $(TILE_LAYOUT) flow/arb_tile/route.tcl)
 	@grep -h "^route:" $(TILE_LOGS)/6_route.log
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-groute tile-route
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.def
 tile-pdn: $(TILE_BUILD)/3_pdn.def
 tile-place: $(TILE_BUILD)/4_place.def
 tile-cts: $(TILE_BUILD)/5_cts.def
+tile-groute: $(TILE_BUILD)/6_1_groute.def
 tile-route: $(TILE_BUILD)/6_route.def
+
+# GDS of the routed tile with the partition's own GDS merged
+# The partition's GDS comes from its own routed build, so the merge waits for it.
+TILE_GDS = $(TILE_BUILD)/views/arb_tile.gds
+$(TILE_STAMPS)/gds.sha: $(TILE_BUILD)/6_route.def flow/arb_tile/gds.py tile-force
+	@mkdir -p $(@D); sha256sum $(filter-out tile-force,$^) $(wildcard $(TILE_PORT_LEF) $(TILE_PORT_GDS)) > $@.new; \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "arb_tile: inputs of gds changed"; fi
+$(TILE_GDS): $(TILE_STAMPS)/gds.sha
+	@if [ ! -f $(TILE_PORT_GDS) ]; then echo "arb_tile: no partition GDS at $(TILE_PORT_GDS) yet, so the tile has no GDS"; exit 1; fi
+	@mkdir -p $(@D)
+	@$(call tile_run,7_gds,klayout -zz -r flow/arb_tile/gds.py -rd def=$(TILE_BUILD)/6_route.def -rd out=$@ \
+		-rd platform=$(PLATFORM_DIR) -rd lefs="$(TILE_LPHY)/lphy_quad.lef $(TILE_PORT_LEF)" \
+		-rd gds="$(TILE_PORT_GDS)" -rd empty="lphy_quad fakeregfile_.*")
+	@grep -h "^gds:" $(TILE_LOGS)/7_gds.log
+
+# Picture of the routed tile
+TILE_PICTURE = doc/images/arb_tile_layout.png
+.PHONY: tile-gds tile-picture
+tile-gds: $(TILE_GDS)
+tile-picture: $(TILE_BUILD)/6_route.def flow/arb_tile/picture.tcl
+	@mkdir -p $(dir $(TILE_PICTURE))
+	@$(call tile_run,picture,TILE_PICTURE=$(TILE_PICTURE) TILE_STAGE_IN=$(TILE_BUILD)/6_route.def $(TILE_OPENROAD) flow/arb_tile/picture.tcl)
+	@grep -h "^picture:" $(TILE_LOGS)/picture.log
+
+# Feed points of the drop analysis, generated from the grid and committed for sign-off
+TILE_SOURCES = signoff/arb_tile.sources.toml
+.PHONY: tile-sources tile-sources-check
+tile-sources: $(TILE_BUILD)/3_pdn.def
+	cp $(TILE_BUILD)/reports/power_sources.toml $(TILE_SOURCES)
+
+# The committed feed points must be those of the grid as built
+tile-sources-check: $(TILE_BUILD)/3_pdn.def
+	@if cmp -s $(TILE_BUILD)/reports/power_sources.toml $(TILE_SOURCES); then \
+		echo "arb_tile: $(TILE_SOURCES) matches the grid"; \
+	else echo "arb_tile: $(TILE_SOURCES) differs from the grid's feed points; run make tile-sources"; exit 1; fi
 
 # Sign-off's early checks, on the placed tile once the partition's abstract exists, else on
 # the synthesized netlist
@@ -160,3 +208,4 @@ tile-early:
 # Continuous integration: macro views, then the early checks
 ci-tile-early: tile-views-check tile-views-check-fails tile-views-read
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-early
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-sources-check
