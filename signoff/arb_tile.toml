@@ -84,7 +84,7 @@ reason = "The lane words, lane_clk and lane_rst_n run straight between the ports
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["link_up"]
+from = ["u_lphy.link_up"]
 reason = "The macro's link state on lane_clk, into the two-flop synchronizer of lphy_if."
 
 [[crossing]]
@@ -111,11 +111,6 @@ reason = "The read data, held from the access to the next request and taken afte
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 reason = "Asserted asynchronously and released through each domain's reset synchronizer."
-
-[[crossing]]
-scheme = "other"
-from = ["lane_rst_n"]
-reason = "Goes straight to the macro's asynchronous lane reset, which the macro takes into lane_clk itself."
 
 # Scan
 [[inserted]]
