@@ -1,0 +1,65 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,notes
+port_place_1,arb_port,place,22.9,0,36.1,,,6570,6252005,105.84 um square; RTL of the working tree; utilization 58.6% placed
+port_cts_1,arb_port,cts,24.8,0,30.0,,,6618,6252005,105.84 um square; utilization 59.1% after the tree; hold at SS only
+port_place_2,arb_port,place,-107.8,-658.2,40.4,,,6567,6252005,118.368 x 105.84 um; FAx1 in the CRC trees; no setup repair
+port_place_3,arb_port,place,2.5,0,41.0,,,6679,6252005,FAx1 barred; no setup repair
+port_place_4,arb_port,place,-24.4,-27.7,36.5,,,6690,6252005,FAx1 barred; leak price 0.1; setup repair after placement (-124.0 ps before it)
+port_place_5,arb_port,place,42.8,0,41.4,7502,,6680,6252005,FAx1 barred; leak price 0.3; setup repair; 14% of the die over route capacity
+port_place_6,arb_port,place,42.8,0,40.1,7159,,6685,6252005,no channel blockages; 3340 gcell edges over capacity; 15% of the die
+port_place_7,arb_port,place,36.0,0,41.8,4624,,6703,6252005,soft blockages over the SRAM channels; 2221 gcell edges over capacity; 11% of the die
+port_place_8,arb_port,place,82.9,0,41.5,3056,,6783,6252005,121.824 x 105.84 um; 22995 cells synthesized (3150 registers); 26297 placed; 52.9%; 1535 gcell edges over capacity
+port_cts_2,arb_port,cts,35.6,0,30.1,,,6814,6252005,first clock tree; hold repaired at SS only; 53.1%; setup skew 192 ps
+port_equiv_0,arb_port,equivalence,,,,,,,6252005,no answer after 1143 s (golden-x; registers without reset); 3012-register RTL
+port_equiv_1,arb_port,equivalence,,,,,,,6252005,placed netlist equivalent to the RTL with scan_en held at 0 (7 s)
+port_early_0,arb_port,early,,,,,,,6252005,"SIGNOFF FAIL: sdc 12 of 20; scan ports, the clock and the shift mode had no timing.port entry"
+port_early_1,arb_port,early,,,,,,,6252005,SIGNOFF PARTIAL on 4_place.def: lock placement sdc constrained exceptions passed
+port_place_9,arb_port,place,38.8,0,41.1,2162,,6801,6252005,pins kept off the SRAM spans of the north and south edges; 1255 gcell edges over capacity; 53.0%; abstract written from this run
+port_cts_3,arb_port,cts,28.0,0,30.3,,,6840,6252005,first clock tree; hold repaired at SS only; 53.3%; setup skew 189 ps
+port_equiv_2,arb_port,equivalence,,,,,,,6252005,placed netlist of port_place_9 equivalent to the RTL with scan_en held at 0
+port_early_2,arb_port,early,,,,,,,6252005,SIGNOFF PARTIAL on the 4_place.def of port_place_9
+port_place_10,arb_port,place,46.3,0,41.2,2434,,6793,3d477f6,122.040 x 105.84 um; MY copies' north and south pins on M5 tracks; 1442 gcell edges over capacity
+port_place_11,arb_port,place,47.7,0,40.7,974,,6814,3d477f6,CRC stage held in the east region during placement; 667 gcell edges over capacity
+port_place_12,arb_port,place,56.7,0,41.7,57,,6812,3d477f6,signals on M1-M5; layer shares M1 0.5 M2 0.2 M3 0.15 M4 0.05 M5 0.05; 48 gcell edges over capacity
+port_place_13,arb_port,place,37.8,0,41.3,25,,6825,3d477f6,routability-driven timing placement at 0.9; 16 gcell edges over capacity
+port_place_14,arb_port,place,-7.6,-7.6,41.3,37,,6860,3d477f6,rows 1.62 um short of the SRAM edges at the band; 20 gcell edges over capacity; 53.4%; floorplan check passes
+port_cts_4,arb_port,cts,-2.2,-5.5,-192.5,,,7426,3d477f6,SRAM clock pins hung on the nearest register's leaf after the tree; clock slew 844 ps; 5957 hold buffers; dropped
+port_cts_5,arb_port,cts,-13.6,,-154.4,,,7411,3d477f6,SRAM clock pins hung on the net above the nearest ungated leaf; clock slew 593 ps; 5968 hold buffers; dropped
+port_cts_6,arb_port,cts,31.1,0,20.0,,,6970,3d477f6,SRAMs on the tree; repair at SS and FF with 20 ps hold margin; port registers within 6.8 ps of the mean; 931 hold buffers; 54.2%
+port_route_1,arb_port,route,9.2,0,16.8,58,0,7000,3d477f6,first full route; 39 gcell edges over after repair; detailed route 127 s; 54.5%; GDS merged with empty register files; abstract written from this run
+port_equiv_3,arb_port,equivalence,,,,,,,3d477f6,routed netlist of port_route_1 equivalent to the RTL with scan_en held at 0 (7 s)
+port_signoff_timing_1,arb_port,signoff,24.8,0,14.8,,,,3d477f6,--only timing on port_route_1: 8 of 8 checks passed; FF setup +160.8 ps hold +15.4 ps; port skew 9.0 ps; clock slew 27.1 ps at TT
+port_signoff_layout_1,arb_port,signoff,,,,,0,,3d477f6,--only layout on port_route_1: ir failed (VDD 3.76% and VSS 3.68% against 1.0% at the descriptor SRAMs); placement grid macros routing power passed; antenna N/A
+port_route_2,arb_port,route,18.0,0,14.9,175,0,7000,c1d1d53,second M5 strap pairs 2.7 um east of the first over the register-file columns (42 a net); 134 gcell edges over after repair (39 before); detailed route 372 s; 54.5%
+port_signoff_layout_2,arb_port,signoff,,,,,0,,c1d1d53,--only layout on port_route_2: ir passed (VDD 0.87% VSS 0.96%) with register-file Liberty power stripped (2.5 and 1.0 mW each) and the top's landing rows; placement and routing failed only on their pending rows
+port_signoff_timing_2,arb_port,signoff,34.4,0,14.2,,,,c1d1d53,--only timing on port_route_2: 7 of 8 checks passed; electrical failed on 4 scan_en branch inputs at 0.365 ns slew (limit 0.32); FF setup +270.6 ps hold +15.6 ps
+port_route_3,arb_port,route,38.7,0,14.2,,0,6978,e87c818,scan_en driven through three trunk buffers (the port alone drove nine branches at 0.365 ns slew); 54.3%; detailed route clean
+tile_views_1,arb_tile,views,,,,,,2304,6252005,macro views generated; own check passes and fails on 4 planted faults
+tile_synth_1,arb_tile,synth,1,0,,,,846,6252005,5638 cells (1895 registers) with the partition boxed from its RTL; WNS by the synthesis estimate
+tile_early_synth_1,arb_tile,early,,,,,,,6252005,SIGNOFF FAIL: sdc 12/22 (macro derate; ports without a timing.port entry)
+tile_early_synth_2,arb_tile,early,,,,,,,6252005,SIGNOFF PARTIAL: sdc 22/22 constrained 12/12 exceptions 3/3
+tile_lane_clock_1,arb_tile,route,,,,,5,,6252005,stand-in partition; lane_clk buffered by the tree and shorted at the macro pin
+tile_lane_clock_2,arb_tile,route,,,,,0,,6252005,stand-in partition; lane_clk pin off the net while the tree is built; macro lead 167.5 ps at SS
+tile_place_preview_1,arb_tile,place,-285.4,-5642.6,8.3,,,,e2ac8c9,preview abstract 118.368 um wide; scan hops and register counters
+tile_place_preview_2,arb_tile,place,71.3,0,8.3,,,,e2ac8c9,preview abstract; scan hops held to the shift period; setup repair after placement
+tile_early_place_preview,arb_tile,early,,,,,,,e2ac8c9,SIGNOFF PARTIAL on the preview placement after rewriting the link_up bound
+tile_synth_2,arb_tile,synth,10,0,,,,843,6ac04c3,5547 cells (1895 registers) against the partition abstract; WNS by the synthesis estimate
+tile_place_1,arb_tile,place,79.5,0,8.3,,,1135,6ac04c3,first abstract 121.824 um wide; outline 618.192 x 114.48; 10423 own cells
+tile_place_2,arb_tile,place,26.4,0,8.3,,,,6ac04c3,abstract written again; counter cone from u_port1/sts_stall
+tile_synth_3,arb_tile,synth,-25,,,,,,6ac04c3,second pass inside the floorplan; 5579 cells; WNS by the synthesis estimate
+tile_place_3,arb_tile,place,41.2,0,8.3,,,1206,6ac04c3,synthesis in the floorplan; 11798 own cells; SLVT 2.5%
+tile_early_place_3,arb_tile,early,,,,,,,6ac04c3,SIGNOFF PARTIAL on build/arb_tile/4_place.def
+tile_cts_try_1,arb_tile,cts,,,,,,,6ac04c3,abstract from partition placement: core_clk pin 1.56 pF and no insertion; 2.2 ns clock slew; not pursued
+tile_floorplan_half_step_1,arb_tile,floorplan,,,,,,,9906f64,121.824 um abstract with every copy placed exactly: the track check stops on 700 partition pins
+tile_floorplan_half_step_2,arb_tile,floorplan,,,,,,,9906f64,122.040 um preview abstract; outline 619.704 x 114.48; every partition pin on the top's tracks
+tile_scan_place_1,arb_tile,place,-160.7,-12049.3,15.8,,,,9906f64,preview abstract; the scan swap dropped the crossing exceptions
+tile_scan_place_2,arb_tile,place,-30.9,-112.6,12.6,,,,9906f64,preview abstract; constraints read again after the swap; scan_en tree on 1888 pins
+tile_route_preview_1,arb_tile,route,23.8,0,8.3,0,0,,9906f64,clock-tree preview abstract without edge buffers; sign-off timing fails parasitics on 1026 lane nets
+tile_groute_preview_2,arb_tile,groute,-62.7,-73.4,10.1,0,,,9906f64,edge buffers with the reset synchronizer in a corner; detailed route refused
+tile_route_preview_3,arb_tile,route,11.3,0,10.3,0,0,,9906f64,edge buffers with the reset synchronizer held to the spine's centre; sign-off timing passes
+tile_route_1,arb_tile,route,13.1,0,1.1,0,0,,c1d1d53,routed partition views of 06:23; no repair on extracted wires
+tile_route_2,arb_tile,route,12.3,0,12.0,0,0,1460,c1d1d53,repair on extracted wires; sign-off timing 8 of 8; drop 40.7% at the macro's pins
+tile_route_3,arb_tile,route,6.0,0,10.6,0,0,1436,c1d1d53,partition views of 07:05; sign-off electrical fails on the partitions' scan_en slew
+tile_route_4,arb_tile,route,10.2,0,12.3,0,0,1481,c1d1d53,partition views of 07:31; sign-off timing 8 of 8; layout fails ir (26.9% at the macro's pins) and a stale pending row
+tile_drop_1,arb_tile,signoff,,,,,,,c1d1d53,macro bumps and 16 um pads: drop 26.9% VDD and 20.3% VSS at the macro's pins; top cells 1.3%; partition pins 0.04%
+port_signoff_1,arb_port,signoff,49.5,0,14.0,,0,6978,e87c818,whole run with --record: 26 checks pass; open: ir (VSS 1.0147% against 1.0%)
+tile_signoff_1,arb_tile,signoff,10.2,0,12.3,0,0,,e87c818,whole run: 25 checks pass; failed crossings (entry named the port) routing (stale pending row) ir (26.9% at the macro's pins) levels record
