@@ -62,4 +62,5 @@ tile_route_3,arb_tile,route,6.0,0,10.6,0,0,1436,c1d1d53,partition views of 07:05
 tile_route_4,arb_tile,route,10.2,0,12.3,0,0,1481,c1d1d53,partition views of 07:31; sign-off timing 8 of 8; layout fails ir (26.9% at the macro's pins) and a stale pending row
 tile_drop_1,arb_tile,signoff,,,,,,,c1d1d53,macro bumps and 16 um pads: drop 26.9% VDD and 20.3% VSS at the macro's pins; top cells 1.3%; partition pins 0.04%
 port_signoff_1,arb_port,signoff,49.5,0,14.0,,0,6978,e87c818,whole run with --record: 26 checks pass; open: ir (VSS 1.0147% against 1.0%)
-tile_signoff_1,arb_tile,signoff,10.2,0,12.3,0,0,,e87c818,whole run: 25 checks pass; failed crossings (entry named the port) routing (stale pending row) ir (26.9% at the macro's pins) levels record
+tile_signoff_1,arb_tile,signoff,10.2,0,12.3,0,0,,e87c818,whole run: 25 checks pass; failed crossings (entry named the port) routing (stale pending row) ir levels record
+tile_signoff_2,arb_tile,signoff,10.2,0,12.3,0,0,,e87c818,whole run with --record: 27 checks pass; open: ir (26.9% at the macro's pins) and levels

@@ -51,3 +51,7 @@ arb_tile       +10.2   +12.3   26.9%    20.3%
 
 Slacks are in ps, the worst of every mode and corner. Not run: flat timing
 across the levels, and the summed drop of both levels.
+
+After those two fixes the tile's whole run with ``--record`` reads::
+
+    SIGNOFF OPEN arb_tile (not signed off): 27 passed; open: ir, levels
