@@ -57,3 +57,15 @@ ci:
 doc-check-fails:
 	@if python3 scripts/check_docs.py tests/cases/doc_bad_table.rst; then echo "docs: a malformed table passed"; exit 1; fi
 	@echo "docs: the malformed table was rejected, as it must be"
+
+# Every level from RTL to GDS, then the sign-off of each level and the own checks
+# The partition comes first, because the top reads its abstract and GDS and its sign-off result.
+.PHONY: views signoff
+views:
+	$(MAKE) --no-print-directory port-route port-gds port-abstract port-macro-power
+	$(MAKE) --no-print-directory tile-route tile-gds
+
+signoff: views
+	$(SIGNOFF) run signoff/arb_port.toml -j 8 --out build/signoff/arb_port
+	$(SIGNOFF) run signoff/arb_tile.toml -j 8 --out build/signoff/arb_tile
+	$(MAKE) --no-print-directory own-scan own-xcheck own-vt own-macro-pins own-fail-tests

@@ -14,7 +14,7 @@ interface and an AHB-Lite register slave (`arb_tile`).
 The routed partition is in doc/images/arb_port_layout.png.
 
 The design is **not signed off**. Both levels are routed to GDS, and the
-first whole sign-off runs of both levels fail only the checks listed in
+first whole sign-off runs of both levels end SIGNOFF OPEN, with open only the checks listed in
 signoff/pending: the static drop at both levels, the top's levels check
 that waits for the partition, and project items (a per-class order fault
 that two workload seeds show, flat timing, the summed drop). The figures
@@ -42,7 +42,7 @@ below come from commit 183bbda unless a row says otherwise.
 | coverage, mutants | 90% lines and branches; mutant bars | pass at both levels (29 and 20 of 20 caught at the partition, 30 and 18 at the top) | sign-off coverage, mutants |
 | static IR drop, partition share | 1.0% | VDD 0.87%, VSS 1.01% | sign-off ir |
 | static IR drop, top share | 1.5% | VDD 26.9%, VSS 20.3% at the macro's pins | sign-off ir, runs/arb_tile_drop.rst |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both, every failing check in signoff/pending | build/signoff/NAME/report.json |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF OPEN at both: partition 26 checks pass, tile 27; the open ones are in signoff/pending | build/signoff/NAME/report.json |
 
 ## What is closed and what is open
 
