@@ -121,7 +121,7 @@ plan, made in sign-off's bench check at both levels.
        being written.
      - workload (every queue wraps its storage at least twice), sign-off's
        gatesim check on the netlists
-     - passes in RTL; gate level open
+     - passes
    * - DR-11
      - A 106 um partition width is no whole number of site, M3 or M5
        pitches, so mirrored and unmirrored copies put their north pins on
@@ -147,7 +147,7 @@ plan, made in sign-off's bench check at both levels.
      - The ``lane_*`` data outputs pass straight from the macro and are
        listed, with that reason, as ports that meet only a macro.
      - the top's sign-off electrical and constrained checks
-     - specified
+     - passes
    * - R2-1
      - Requests blocked on partner credits use up the shared crossbar
        credits of their channel and lock out the responses of the same
@@ -196,7 +196,7 @@ plan, made in sign-off's bench check at both levels.
        multiples of 0.432 um, and pins on the north and south edges use M5
        only.
      - floorplan check
-     - open
+     - passes
    * - R3-2
      - A 105.84 um square partition holds the logic at 59% after the clock
        tree, against the 54% utilization target.
@@ -204,7 +204,7 @@ plan, made in sign-off's bench check at both levels.
      - The partition keeps its 392 rows and grows to 122.040 um, so the
        outline becomes about 619.7 x 114.48 um (5.4:1).
      - floorplan check, sign-off placement figures
-     - open
+     - passes
    * - R3-3
      - A class limit of ``LOOKAHEAD-2`` entries alone lets two credit-blocked
        classes fill a window of 4 or more and hide the third class.
