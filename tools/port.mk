@@ -181,7 +181,7 @@ port-signoff-layout: $(PORT_BUILD)/6_route.def $(PORT_VIEWS)/arb_port.gds $(PORT
 
 # Sign-off's early checks on the placed database
 .PHONY: port-early
-port-early: $(PORT_BUILD)/4_place.def
+port-early: $(PORT_BUILD)/4_place.def $(PORT_MACRO_POWER_LIBS)
 	signoff run signoff/arb_port.toml --early $(PORT_BUILD)/4_place.def
 
 # Continuous integration: synthesis through global placement, then the proof and the early sign-off

@@ -206,6 +206,7 @@ tile-early:
 	echo "arb_tile: early sign-off did not reach SIGNOFF PARTIAL"; exit 1
 
 # Continuous integration: macro views, then the early checks
+# The feed-point check needs the tile's grid, which needs the partition's abstract, so it runs with the layout
+# (make views) and not here, where the partition is placed but not abstracted.
 ci-tile-early: tile-views-check tile-views-check-fails tile-views-read
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-early
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-sources-check
