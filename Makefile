@@ -63,7 +63,7 @@ doc-check-fails:
 .PHONY: views signoff
 views:
 	$(MAKE) --no-print-directory port-route port-gds port-abstract port-macro-power
-	$(MAKE) --no-print-directory tile-route tile-gds
+	$(MAKE) --no-print-directory tile-route tile-gds tile-sources-check
 
 signoff: views
 	$(SIGNOFF) run signoff/arb_port.toml -j 8 --out build/signoff/arb_port
