@@ -169,7 +169,7 @@ M4 supply bars. The VSS straps lie at x = 1.350 + 5.4 k um and the VDD straps
 at 1.542 + 5.4 k um. A second set of 19 pairs, 2.7 um east of the first from
 x = 4.050 um to 101.442 um, halves the pitch over the register-file columns.
 The M5 straps are the partition's supply pins, on which the top's M6 straps
-land. The partition's share of the static drop is 1.0%, and its analysis is
+land. The partition's share of the static drop is 0.8%, and its analysis is
 fed only at those landings. The top lands on every strap every 10.8 um, VSS
 at y = 3.0 + 10.8 j um and VDD at 5.3 + 10.8 j um (j = 0 to 9), so that no
 stretch of a strap longer than 5.6 um at the south or north edge is left

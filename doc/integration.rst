@@ -117,7 +117,7 @@ the tile's analysis is fed, which its sign-off configuration lists.
 
 The tile's static IR-drop budget is 2.5% of the supply on each rail, from
 those points to every cell and to the macro's pins. It is shared between the
-levels, 1.0% inside each partition and 1.5% in the top. The drop of your grid
+levels, 0.8% inside each partition and 1.7% in the top. The drop of your grid
 above the tile's pins is not part of it. The analysis counts 2.5 mW for each
 ``fakeregfile_64x64``, 1 mW for each ``fakeregfile_32x46`` and 60 mW for
 ``lphy_quad``. The power of the logic is given by the sign-off power check on

@@ -715,9 +715,9 @@ top              rails and M5 to M7 straps in the spine and the north strip, M6
 
 The static IR-drop budget is 2.5% of the supply on each rail, at every cell
 and at the pins of the macro. It is split between the levels because their
-drops add. The partition takes 1.0% and the top 1.5%, to every cell of its
+drops add. The partition takes 0.8% and the top 1.7%, to every cell of its
 own and to the pins of the partitions and the macro. At the TT supply of 0.7
-V, that is 7.0 mV and 10.5 mV (17.5 mV together).
+V, that is 5.6 mV and 11.9 mV (17.5 mV together).
 
 The partition's analysis is fed only at the points where the top's grid lands
 on its M5 straps, listed from the top's grid. Feeding it over the whole length

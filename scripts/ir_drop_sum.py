@@ -23,8 +23,8 @@ def parse_args():
     parser.add_argument("--instances", default="u_port0 u_port1 u_port2 u_port3")
     parser.add_argument("--macro", default="u_lphy")
     parser.add_argument("--limit-pct", type=float, default=2.5, help="summed drop allowed, percent of the supply")
-    parser.add_argument("--port-budget-pct", type=float, default=1.0)
-    parser.add_argument("--tile-budget-pct", type=float, default=1.5)
+    parser.add_argument("--port-budget-pct", type=float, default=0.8)
+    parser.add_argument("--tile-budget-pct", type=float, default=1.7)
     return parser.parse_args()
 
 

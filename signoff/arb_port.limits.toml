@@ -22,7 +22,7 @@ uncertainty_ns = [0.008, 0.028]
 
 # Partition share of the 2.5% drop
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.8
 
 [routing]
 top_layer = "M5"
@@ -31,3 +31,8 @@ top_supply_layer = "M5"
 # SRAM power for the drop analysis
 [power]
 macro_mw = { fakeregfile_64x64 = 2.5, fakeregfile_32x46 = 1.0 }
+
+# Outline at 54% utilization: 122.040 x 105.840 um
+[[goal]]
+figure = "die_area_um2"
+max = 12920

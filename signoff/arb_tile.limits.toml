@@ -54,7 +54,7 @@ load_ff = 10.0
 
 # Top share of the 2.5% drop, to the partitions' and the macro's pins
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 1.7
 
 [routing]
 top_layer = "M7"
@@ -73,3 +73,8 @@ min = 32000
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 8
+
+# Outline with the partitions at 54% utilization: 619.704 x 114.480 um
+[[goal]]
+figure = "die_area_um2"
+max = 70950

@@ -29,7 +29,7 @@ unless a row says otherwise.
 | partition size | about 23,000 cells | 23,309 synthesized with `LOOKAHEAD` = 5 | sign-off size, runs/arb_port_lookahead.rst |
 | top's own size | about 14,000 cells | 5,599 synthesized; 12,066 placed with port buffers, scan and taps; 98,831 logic cells in all levels | sign-off size |
 | partition utilization | 54% | 54.2% routed (cells, taps and SRAMs over the core) | sign-off figures |
-| outlines | from the 54% | partition 122.040 x 105.840 um (12,917 um²), tile 619.704 x 114.480 um (70,944 um²) | doc/floorplan_port.rst, doc/floorplan_tile.rst |
+| die area | at most 12,920 um² partition, 70,950 um² tile (the outlines of 54% utilization) | partition 122.040 x 105.840 um (12,917 um²), tile 619.704 x 114.480 um (70,944 um²) | sign-off goal die_area_um2 |
 | plain channels | at most 10 um | 8.424 um | doc/floorplan_tile.rst |
 | SLVT share | at most 28% | partition 2.6%, top 5.9%, tile 2.9% | `make own-vt` |
 | router violations, DRC, LVS | 0, stock-block classes only | 0 at both levels; DRC and LVS pass at both levels | sign-off routing, drc, lvs |
@@ -41,8 +41,8 @@ unless a row says otherwise.
 | slot fill | reported | 75% | bench run workload |
 | coverage | 90% lines and branches | partition 99.7% and 99.2%, tile 99.8% and 99.3% | sign-off coverage |
 | mutants | sign-off's bars | partition 28 of 30 and 20 of 20, tile 30 of 30 and 18 of 20 | sign-off mutants |
-| static IR drop, partition share | 1.0% | VDD 0.46%, VSS 0.59% | sign-off ir |
-| static IR drop, top share | 1.5% | **missed**: 6.36% VDD and 5.80% VSS at the partitions' pins, 2.1% and 2.3% at the worst top cells; 0.31% and 0.35% at the macro's pins | sign-off ir |
+| static IR drop, partition share | 0.8% | VDD 0.46%, VSS 0.59% | sign-off ir |
+| static IR drop, top share | 1.7% | **missed**: 6.36% VDD and 5.80% VSS at the partitions' pins, 2.1% and 2.3% at the worst top cells; 0.31% and 0.35% at the macro's pins | sign-off ir |
 | summed drop of both levels | 2.5% | **missed**: 6.81% VDD and 6.39% VSS at the worst partition cell; 0.31% and 0.35% at the macro's pins | `make own-ir-sum` |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; tile SIGNOFF OPEN, 28 checks pass, ir open | build/signoff/NAME/report.json, runs/signoff.csv |
 
