@@ -5,9 +5,10 @@ load_stage 6_route
 file mkdir $build/views
 
 if {![info exists ::env(PORT_VIEW)]} {
-  # Physical view
-  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
-  puts "abstract: $build/views/$design.lef"
+  # Physical view, with the whole supply straps as pins
+  # The top's view keeps only the landings of its grid as supply pins, cut from this one.
+  write_abstract_lef -bloat_occupied_layers $build/views/${design}_straps.lef
+  puts "abstract: $build/views/${design}_straps.lef"
 } else {
   # Timing view of one corner, on the routed wires
   # The constraints have no driving cells, which the view would count into every arc.
