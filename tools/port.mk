@@ -137,8 +137,13 @@ PORT_VIEWS = $(PORT_BUILD)/views
 $(PORT_VIEWS)/arb_port.abstract.sdc: $(PORT_SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
-$(PORT_VIEWS)/arb_port.lef: $(PORT_BUILD)/6_route.def flow/arb_port/abstract.tcl $(PORT_VIEWS)/arb_port.abstract.sdc
+$(PORT_VIEWS)/arb_port_straps.lef: $(PORT_BUILD)/6_route.def flow/arb_port/abstract.tcl $(PORT_VIEWS)/arb_port.abstract.sdc
 	@$(call port_run,abstract_lef,$(PORT_LAYOUT) flow/arb_port/abstract.tcl)
+
+# The supply pins are short M5 shapes at the feed points of the partition's own analysis, so that
+# the top's analysis ends where the partition's begins.
+$(PORT_VIEWS)/arb_port.lef: $(PORT_VIEWS)/arb_port_straps.lef signoff/arb_port.sources.toml scripts/abstract_supply_pins.py
+	python3 scripts/abstract_supply_pins.py $< --sources signoff/arb_port.sources.toml --out $@
 $(PORT_VIEWS)/arb_port_%.lib: $(PORT_BUILD)/6_route.def flow/arb_port/abstract.tcl $(PORT_VIEWS)/arb_port.abstract.sdc
 	@$(call port_run,abstract_$*,PORT_CORNER=$(shell echo $* | tr a-z A-Z) PORT_VIEW=$* $(PORT_LAYOUT) flow/arb_port/abstract.tcl)
 .PHONY: port-abstract
