@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements for faults that a concrete case
 can show, in ordinary operation, at limits and mode changes, and in the
-budgets. Rows DR-01 to DR-13 come from the first reading, rows R2-1 to R2-4
+budgets. Rows DR-01 to DR-13 come from the first reading, rows R2-1 to R2-5
 from a second one, and rows R3-1 to R3-8 from the project's own work on the
 models, the RTL and the layout. Each row gives the failing case, the fix that the
 specification now contains, and the run that must show the fix at work.
@@ -185,6 +185,22 @@ plan, made in sign-off's bench check at both levels.
        returned (the interface specification, section Pack rules, rule 10).
      - resets (lane reset in mid-message, the first message on the new link
        starts with its header), the Murphi message model
+     - passes
+   * - R2-5
+     - The data sheet gives only the latest output change of the macro
+       (230 ps), and the views used it as the earliest too. An output on
+       ``clk`` that changes at the pin reaches its spine station about 80 ps
+       before the station's clock at FF, and the station captures the next
+       cycle's value.
+     - serious
+     - The FF view takes the earliest change as 0 ps and the SS and TT views
+       keep 230 ps. The tile's hold repair buffers the 40 paths from
+       ``txp_ready`` and ``lpp_crd_*`` to the stations (the specification,
+       section Clocking).
+     - tile flow (``make tile-route``), hold at FF on the 40 paths -79.6 ps
+       before and +34.1 ps after, setup at SS +377.4 ps; macro-pin check
+       (``make own-macro-pins``), and ``make own-fail-macro-pins``, which
+       rejects the placed tile before its hold repair
      - passes
    * - R3-1
      - With the platform's track offsets (M5 at 0.012 um on a 0.048 um

@@ -316,12 +316,29 @@ link_up        out 4     lane_clk link state of each port
 lane_data      out 1024  lane_clk lane words
 ============== === ===== ======== ==========================================
 
-Data sheet figures, all referred to the ``clk`` pin: inputs need 110 ps of
-setup and 25 ps of hold, outputs are valid 230 ps after the pin, and the
-macro's own clock insertion behind the pin is 160 ps. The figures hold at
-every corner, and the outputs do not change earlier than 230 ps after the
-pin either. ``link_up`` and ``lane_data`` follow the same figures referred
-to the ``lane_clk`` pin, which has no insertion of its own to count.
+The macro's timing is referred to its ``clk`` pin and is the same at every
+corner. The data sheet gives the latest output change but not the earliest,
+so an output on ``clk`` must be assumed to change at the pin's own edge.
+
+============================== ======== ======================================
+figure                         value    source
+============================== ======== ======================================
+input setup                    110 ps   data sheet
+input hold                     25 ps    data sheet
+output change, latest          230 ps   data sheet (output valid)
+output change, earliest        0 ps     none in the data sheet, so taken as 0
+clock insertion behind the pin 160 ps   data sheet
+============================== ======== ======================================
+
+The SS and TT timing views carry the latest output change, and the FF view,
+with which hold is timed, carries the earliest. At FF the macro's ``clk`` pin
+leads the stations' clock by about 80 ps, so the tile delays each of the 40
+outputs on ``clk`` (``txp_ready`` and ``lpp_crd_*``) on its way to the
+station (the specification, section Clocking). ``link_up`` and
+``lane_data`` follow the same figures referred to the ``lane_clk`` pin, which
+has no insertion of its own to count, and keep 230 ps in every view, because
+``link_up`` enters a synchronizer, which has no hold check, and ``lane_data``
+meets no cell in the tile.
 ``lane_rst_n`` is asynchronous and has no timing figure. The macro holds
 ``link_up`` low for at least 64 ``lane_clk`` cycles after ``port_en`` falls or
 ``lane_rst_n`` is asserted, and raises it no sooner than 32 ``lane_clk``

@@ -228,7 +228,9 @@ which synchronizes it on its lane side.
 
 The macro is a black box in the top. The project writes its LEF, its Liberty
 for SS, TT and FF with the data sheet's figures, and a Verilog stub, and a
-behavioural model stands in for it in simulation. Its flit pins are on its
+behavioural model stands in for it in simulation. The FF view lets the
+outputs on ``clk`` change at the pin, because the data sheet gives no earliest
+change (Clocking, below). Its flit pins are on its
 north edge, its lane pins on its south edge and its supply pins on M6, mostly
 along the south edge.
 
@@ -466,14 +468,27 @@ macro output to station register  outputs valid at -160 + 230 = +70 ps, which
                                   wire and the register's setup
 hold at the macro input           new data may change from -160 + 25 + 8 =
                                   -127 ps on, and the station launches at 0
-hold at the station register      the macro's outputs change at +70 ps at the
-                                  earliest, against 8 ps of uncertainty and
-                                  the register's hold
+hold at the station register      the macro's outputs on ``clk`` may change
+                                  at -160 + 0 = -160 ps, against 8 ps of
+                                  uncertainty and the register's hold, so the
+                                  path needs about 170 ps of delay
 ================================= ============================================
 
-The data sheet gives one output figure, so the Liberty uses it as both the
-earliest and the latest change. An output that changed right at the early pin
-would miss hold at the station by about 170 ps.
+The data sheet gives only the latest output change, so the earliest is taken
+as 0 ps after the pin (the interface specification, section Macro lphy_quad).
+One Liberty arc serves both checks of a corner, so the SS and TT views keep
+230 ps and the FF view, with which hold is timed, gives 0 ps. Setup from these
+outputs is judged at SS, because at FF it is optimistic by up to 230 ps.
+
+The clock tree balances the macro's pin at SS, where it leads the mean
+register arrival by about 150 ps. At FF the tree is faster and the lead falls
+to about 80 ps, while the pin's insertion stays 160 ps, so at FF an output
+that changes at the pin reaches a station about 80 ps before its clock. The
+tile meets hold on these 40 paths with no change to the tree. The hold repair
+that follows clock tree synthesis, global routing and detailed routing puts a
+chain of buffers on each path. On the slowest chains these add about 125 ps
+at FF and 370 ps at SS, and the paths keep about 380 ps of setup slack at SS.
+The run that shows this is named in the design review, row R2-5.
 
 ``fab_clk`` clocks only ``ahb_slave`` and the fab_clk side of ``reg_bridge``,
 and enters on the north edge next to the AHB pins. ``lane_clk`` enters on the

@@ -16,6 +16,9 @@ SETUP = 110.0
 HOLD = 25.0
 OUTPUT_VALID = 230.0
 INSERTION = 160.0
+# The data sheet gives no earliest change, so at FF an output on clk may change at its pin.
+# The lane_clk outputs keep the latest figure, as the macro's views do.
+OUTPUT_EARLIEST = {"ss": OUTPUT_VALID, "ff": 0.0}
 LANE_PINS = ("link_up", "lane_data")
 LEFT_OUT = {
     "clk": "clock pin",
@@ -152,8 +155,15 @@ def input_slack(path, delay, periods, uncertainty, propagated):
     return arrival - (capture + uncertainty["hold"] + crpr + HOLD)
 
 
-def output_slack(path, delay, clock_pin, propagated):
-    """Slack of a path that leaves an output pin valid OUTPUT_VALID after its clock pin."""
+def output_change(delay, clock_pin, corner):
+    """When an output changes after its clock pin: the latest for setup, the earliest for hold."""
+    if delay == "max" or clock_pin != "clk":
+        return OUTPUT_VALID
+    return OUTPUT_EARLIEST[corner]
+
+
+def output_slack(path, delay, clock_pin, propagated, corner):
+    """Slack of a path that leaves an output pin, changing when output_change says."""
     # The constraints bound the crossings with set_max_delay -ignore_clock_latency, so such a path starts at the edge.
     crossing = path["type"] == "path_delay"
     if propagated and not crossing:
@@ -161,7 +171,7 @@ def output_slack(path, delay, clock_pin, propagated):
     else:
         launch = -INSERTION if clock_pin == "clk" and not crossing else 0.0
     timer_pin = picoseconds(path["source_path"][0]["arrival"])
-    arrival = picoseconds(path["data_arrival_time"]) - timer_pin + launch + OUTPUT_VALID
+    arrival = picoseconds(path["data_arrival_time"]) - timer_pin + launch + output_change(delay, clock_pin, corner)
     required = picoseconds(path["required_time"])
     return required - arrival if delay == "max" else arrival - required
 
@@ -290,7 +300,7 @@ def main():
                 if direction == "input":
                     ours = [input_slack(path, delay, periods, uncertainty, propagated) for path in paths]
                 else:
-                    ours = [output_slack(path, delay, clock_pin, propagated) for path in paths]
+                    ours = [output_slack(path, delay, clock_pin, propagated, corner) for path in paths]
                 timer = min(picoseconds(path["slack"]) for path in paths)
                 row[key] = (min(ours), timer)
                 # The timer writes its paths with four digits, so a picosecond or two is rounding.
@@ -307,6 +317,8 @@ def main():
         clock_note = f"clk pin {INSERTION:.0f} ps ahead of the ideal edge, lane_clk pin at the edge"
     lines.append(f"Figures: setup {SETUP:.0f} ps, hold {HOLD:.0f} ps, outputs valid {OUTPUT_VALID:.0f} ps "
                  f"after the pin; {clock_note}")
+    lines.append("Earliest output change after clk: " + ", ".join(f"{OUTPUT_EARLIEST[corner]:.0f} ps at {corner.upper()}"
+                                                              for corner in CORNERS) + f"; lane_clk outputs {OUTPUT_VALID:.0f} ps")
     lines.append(f"Uncertainty {uncertainty['setup']:.0f} ps setup and {uncertainty['hold']:.0f} ps hold, from {args.sdc}")
     lines.append("Timer: the slack of the same paths with the macro's Liberty and the constraints' derates")
     lines.append("")

@@ -53,6 +53,18 @@ HOLD_PS = 25.0
 OUTPUT_PS = 230.0
 INSERTION_PS = 160.0
 
+# Output change in each view
+# The data sheet gives only the latest change, so in the fast view, which hold is timed with, an
+# output on clk changes right at the pin. A Liberty arc serves both checks of its corner, which
+# leaves setup from these outputs at FF optimistic and to be judged at SS. The lane_clk outputs
+# keep the latest figure, because link_up has no hold check and lane_data meets no cell in the tile.
+OUTPUT_EARLIEST_PS = 0.0
+OUTPUT_CORNER_PS = {"ss": OUTPUT_PS, "tt": OUTPUT_PS, "ff": OUTPUT_EARLIEST_PS}
+
+
+def output_delay(pin, corner):
+    return OUTPUT_CORNER_PS[corner] if pin["clock"] == "clk" else OUTPUT_PS
+
 # The data sheet gives no loads or slews, so these are the project's own.
 INPUT_CAP_FF = 0.6
 CLOCK_CAP_FF = 1.2
@@ -307,6 +319,9 @@ def write_lib(pins, corner, path):
            "   the pin is given only as the clock tree path of clk, so that the tree drives the pin that much",
            "   early, and is not in any arc. Power is left out: the drop analysis takes the macro's power from",
            "   the tile's limits. */",
+           f"/* Outputs on clk change {OUTPUT_CORNER_PS[corner]:g} ps after the pin in this view. The data sheet gives only",
+           f"   the latest change ({OUTPUT_PS:g} ps), which the SS and TT views keep, while the FF view, which times",
+           f"   hold, takes the earliest as {OUTPUT_EARLIEST_PS:g} ps. The lane_clk outputs keep {OUTPUT_PS:g} ps in every view. */",
            f"library ({MACRO}_{conditions['name']}) {{",
            "  technology (cmos) ;",
            "  delay_model : table_lookup ;",
@@ -381,7 +396,7 @@ def write_lib(pins, corner, path):
             body += ["      direction : output ;", f"      max_capacitance : {OUTPUT_MAX_CAP_FF:g} ;"]
             body += ["      timing () {", f'        related_pin : "{pin["clock"]}" ;',
                      "        timing_type : rising_edge ;", "        timing_sense : non_unate ;"]
-            body += scalar("cell_rise", OUTPUT_PS) + scalar("cell_fall", OUTPUT_PS)
+            body += scalar("cell_rise", output_delay(pin, corner)) + scalar("cell_fall", output_delay(pin, corner))
             body += scalar("rise_transition", OUTPUT_SLEW_PS) + scalar("fall_transition", OUTPUT_SLEW_PS)
             body += ["      }"]
         out += [f"    {group} ({pin['name']}) {{"] + body + ["    }"]
@@ -482,7 +497,9 @@ def parse_lib(path):
         for timing_kind, _, timing_body, _ in nested:
             if timing_kind != "timing":
                 continue
-            values = re.findall(r'values\s*\(\s*"([-\d.]+)"\s*\)', timing_body)
+            # Delays and constraints only, so that an output's slew does not mix with its delay
+            values = re.findall(r'(?:cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\(\s*\w*\s*\)\s*\{\s*'
+                                r'values\s*\(\s*"([-\d.]+)"\s*\)', timing_body)
             record = (attribute(timing_body, "timing_type"), attribute(timing_body, "related_pin"), sorted({float(v) for v in values}))
             if record[0] in ("min_clock_tree_path", "max_clock_tree_path"):
                 result["tree"].append((name, record[0], record[2]))
@@ -645,8 +662,9 @@ def check_views(folder):
             if set(arcs) != set(want):
                 faults.append(f"{lib_path.name}: {name} has arcs {sorted(arcs)}, expected {sorted(want)}")
             elif pin["clock"] and pin["dir"] == "out":
-                if OUTPUT_PS not in arcs[("rising_edge", pin["clock"])]:
-                    faults.append(f"{lib_path.name}: {name} is not valid {OUTPUT_PS:g} ps after {pin['clock']}")
+                if arcs[("rising_edge", pin["clock"])] != [output_delay(pin, corner)]:
+                    faults.append(f"{lib_path.name}: {name} changes {arcs[('rising_edge', pin['clock'])]} ps after "
+                                  f"{pin['clock']}, the {corner.upper()} view must give {output_delay(pin, corner):g} ps")
             else:
                 for key, values in want.items():
                     if arcs[key] != values:

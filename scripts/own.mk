@@ -87,8 +87,11 @@ own-flat-timing:
 # Sum the static drop of both levels from their sign-off runs
 own_ir_sum = python3 scripts/ir_drop_sum.py
 
-own-ir-sum:
-	$(own_ir_sum) --port-run $(OWN_SIGNOFF)/arb_port --tile-run $(OWN_SIGNOFF)/arb_tile
+# The top's share is the flow's analysis at the worst landing, from make tile-drop.
+own_ir_sum_grid = --grid $(1)/grid_drop.csv --grid-power-mw $(shell cat $(1)/port_power_mw 2>/dev/null)
+
+own-ir-sum: tile-drop
+	$(own_ir_sum) --port-run $(OWN_SIGNOFF)/arb_port --tile-run $(OWN_SIGNOFF)/arb_tile $(call own_ir_sum_grid,$(TILE_DROP))
 
 # Run each check on an input made bad on purpose
 own-fail-tests: own-fail-scan own-fail-xcheck own-fail-vt own-fail-macro-pins own-fail-flat-timing own-fail-ir-sum
@@ -122,12 +125,15 @@ own-fail-vt:
 	@sed -E 's/^( *(INVx1|XOR2x2|AO32x1))_ASAP7_75t_R /\1_ASAP7_75t_SL /' $(OWN_PORT_NETLIST) > $(OWN_BUILD)/fail/vt_over.v
 	@$(call own_expect_fail,vt,python3 scripts/vt_share.py --top $(OWN_BUILD)/fail/vt_over.v,SLVT share above 28% in arb_port)
 
-# The tile with the driver of the macro's tx0_valid moved to the die's far corner
+# The tile with the driver of the macro's tx0_valid moved to the die's far corner, then the placed
+# tile, which has had no hold repair, against outputs that change at the clk pin at FF
 own-fail-macro-pins:
 	@python3 scripts/check_macro_pins.py --def $(OWN_TILE_DEF) --clocks $(OWN_TILE_CLOCKS) --out $(OWN_BUILD)/fail/macro_pins \
 		--move-driver tx0_valid --moved $(OWN_BUILD)/fail/macro_pins/moved.def
 	@$(call own_expect_fail,macro_pins,python3 scripts/check_macro_pins.py --def $(OWN_BUILD)/fail/macro_pins/moved.def \
 		--clocks $(OWN_TILE_CLOCKS) --out $(OWN_BUILD)/fail/macro_pins,fault: tx0_valid: setup slack)
+	@$(call own_expect_fail,macro_pins_placed,python3 scripts/check_macro_pins.py --def $(OWN_TILE_BUILD)/4_place.def \
+		--clocks ideal --out $(OWN_BUILD)/fail/macro_pins_placed,fault: tx0_ready: hold slack -[0-9.]* ps at FF)
 
 # The tile timed flat without the SPEF of u_port2, then with that of u_port1 cut after its first 15,000 nets
 own-fail-flat-timing:
@@ -138,16 +144,20 @@ own-fail-flat-timing:
 	@$(call own_expect_fail,flat_cut,$(own_flat_timing) --instance-spef u_port1=$(OWN_BUILD)/fail/flat/arb_port_cut.spef \
 		--corners ss --out $(OWN_BUILD)/fail/flat/cut,fault: [0-9]* drivers lack parasitics)
 
-# The partition's VSS results with a voltage missing from row 1000, then the tile's VDD results
-# with 150 mV of drop at the supply pin of u_port1
+# The partition's VSS results with a voltage missing from row 1000, the tile's VDD results with
+# 150 mV of drop at the macro's supply node, and the grid with one VDD landing row of u_port3
+# fed only from the strap's ends
 OWN_IR_FAIL = $(OWN_BUILD)/fail/ir_sum
-own-fail-ir-sum:
+own-fail-ir-sum: tile-drop-weak
 	@rm -rf $(OWN_IR_FAIL); mkdir -p $(OWN_IR_FAIL)/row/arb_port/ir $(OWN_IR_FAIL)/pin/arb_tile/ir
 	@for file in VDD.log VSS.log VDD.voltage.csv; do ln -s $(abspath $(OWN_SIGNOFF)/arb_port/ir/$$file) $(OWN_IR_FAIL)/row/arb_port/ir/; done
+	@ln -s $(abspath $(OWN_SIGNOFF)/arb_port/report.json) $(OWN_IR_FAIL)/row/arb_port/
 	@sed '1000s/,[^,]*$$/,/' $(OWN_SIGNOFF)/arb_port/ir/VSS.voltage.csv > $(OWN_IR_FAIL)/row/arb_port/ir/VSS.voltage.csv
 	@$(call own_expect_fail,ir_sum_row,$(own_ir_sum) --port-run $(OWN_IR_FAIL)/row/arb_port \
-		--tile-run $(OWN_SIGNOFF)/arb_tile,VSS.voltage.csv line 1000 is not understood)
+		--tile-run $(OWN_SIGNOFF)/arb_tile $(call own_ir_sum_grid,$(TILE_DROP)),VSS.voltage.csv line 1000 is not understood)
 	@for file in VDD.log VSS.log VSS.voltage.csv; do ln -s $(abspath $(OWN_SIGNOFF)/arb_tile/ir/$$file) $(OWN_IR_FAIL)/pin/arb_tile/ir/; done
-	@sed -E 's/^(u_port1,VDD,[^,]*,[^,]*,[^,]*),.*/\1,0.550000/' $(OWN_SIGNOFF)/arb_tile/ir/VDD.voltage.csv > $(OWN_IR_FAIL)/pin/arb_tile/ir/VDD.voltage.csv
+	@sed -E 's/^(u_lphy,VDD,[^,]*,[^,]*,[^,]*),.*/\1,0.550000/' $(OWN_SIGNOFF)/arb_tile/ir/VDD.voltage.csv > $(OWN_IR_FAIL)/pin/arb_tile/ir/VDD.voltage.csv
 	@$(call own_expect_fail,ir_sum_pin,$(own_ir_sum) --port-run $(OWN_SIGNOFF)/arb_port \
-		--tile-run $(OWN_IR_FAIL)/pin/arb_tile,FAIL: VDD at the partition cell .u_port1/)
+		--tile-run $(OWN_IR_FAIL)/pin/arb_tile $(call own_ir_sum_grid,$(TILE_DROP)),FAIL: VDD at the macro pins)
+	@$(call own_expect_fail,ir_sum_weak,$(own_ir_sum) --port-run $(OWN_SIGNOFF)/arb_port \
+		--tile-run $(OWN_SIGNOFF)/arb_tile $(call own_ir_sum_grid,$(TILE_DROP)_weak/grid),FAIL: VDD at the partition cell .u_port3/)
