@@ -15,6 +15,9 @@ include tools/tile.mk
 include formal/model.mk
 include scripts/own.mk
 include scripts/power.mk
+include scripts/floorplan.mk
+include tools/handoff.mk
+include tools/drop.mk
 
 .PHONY: help
 help:
@@ -22,7 +25,8 @@ help:
 	@echo "make model       the Murphi models of the credit and packing protocol"
 	@echo "make cases       expected flits of the directed cases, from the reference model"
 	@echo "make signoff     every level from RTL to GDS, then the sign-off of each level"
-	@echo "make views       hand-off views of every level"
+	@echo "make views       every level routed, with the partition's abstract and the tile's feed points"
+	@echo "make handoff     the hand-off views of both levels, read back, in build/handoff"
 
 # Reference model and directed cases
 .PHONY: model-test cases cases-check
@@ -36,7 +40,7 @@ cases-check:
 	python3 model/cases.py --check
 
 # Unit test of the message queue's free lists
-# The fixture is the queue before the free-cell fix, which the test must reject.
+# The queue before the free-cell fix, kept among the cases, must be rejected.
 UNIT_BUILD = build/unit
 UNIT_RTL = rtl/port/first_set.sv rtl/lib/sram_64x64_2p.sv rtl/lib/sram_32x46_2p.sv \
 	views/regfile/fakeregfile_64x64.v views/regfile/fakeregfile_32x46.v
@@ -54,7 +58,7 @@ unit-test:
 			echo "unit: the message queue test failed"; exit 1; fi
 
 unit-test-fails:
-	@$(call unit_build,fault,tests/fixtures/msg_queue_offer_fault.sv)
+	@$(call unit_build,fault,tests/cases/msg_queue_offer_fault.sv)
 	@if $(UNIT_BUILD)/fault/unit > $(UNIT_BUILD)/fault.log 2>&1; then cat $(UNIT_BUILD)/fault.log; \
 		echo "unit: the test passed the queue with the free-cell fault"; exit 1; fi
 	@grep "^UNIT FAIL" $(UNIT_BUILD)/fault.log | head -n 3
@@ -90,14 +94,38 @@ doc-check-fails:
 .PHONY: views signoff
 views:
 	$(MAKE) --no-print-directory port-route port-gds port-abstract port-macro-power
-	$(MAKE) --no-print-directory tile-route tile-gds tile-sources-check
+	$(MAKE) --no-print-directory tile-route tile-eco tile-gds tile-sources-check port-sources-check
 
 # Every step runs even when one before it fails, and the target fails if any did.
-OWN_SIGNOFF_CHECKS = unit-test own-scan own-xcheck own-vt own-macro-pins own-flat-timing own-ir-sum own-fail-tests
+# A level passes only on the SIGNOFF PASS line at the end of its log, because an open run exits 0 too.
+SIGNOFF_LEVELS = arb_port arb_tile
+OWN_SIGNOFF_CHECKS = signoff-verdict-fails unit-test own-scan own-xcheck own-vt own-macro-pins own-flat-timing \
+	own-ir-sum own-tile-floorplan own-fail-tests own-fail-tile-floorplan
 signoff: views
-	@failed=""; \
-	$(SIGNOFF) run signoff/arb_port.toml -j 8 --out build/signoff/arb_port || failed="$$failed arb_port"; \
-	$(SIGNOFF) run signoff/arb_tile.toml -j 8 --out build/signoff/arb_tile || failed="$$failed arb_tile"; \
+	@mkdir -p build/signoff; failed=""; verdicts=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml -j 8 --out build/signoff/$$level 2>&1 | tee build/signoff/$$level.log; \
+		status=$${PIPESTATUS[0]}; \
+		verdict=$$(python3 scripts/signoff_verdict.py build/signoff/$$level.log $$level); passed=$$?; \
+		if [ $$status -ne 0 ]; then echo "signoff: the $$level run exited with $$status"; passed=1; fi; \
+		if [ $$passed -ne 0 ]; then failed="$$failed $$level"; fi; \
+		verdicts="$$verdicts$${verdicts:+, }$$verdict"; \
+	done; \
 	for check in $(OWN_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	echo "signoff: $$verdicts"; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels SIGNOFF PASS and every own check passed"
+
+# The verdict reader must pass a passed run and refuse an open run, a run cut off before its
+# verdict and a missing log
+verdict_fails = output=$$(python3 scripts/signoff_verdict.py $(1) $(2) 2>&1) && { echo "$$output"; \
+	echo "signoff: the verdict reader passed $(1)"; exit 1; }; echo "$$output"; \
+	echo "$$output" | grep -qF "$(3)" || { echo "signoff: the verdict reader did not say '$(3)'"; exit 1; }
+.PHONY: signoff-verdict-fails
+signoff-verdict-fails:
+	@python3 scripts/signoff_verdict.py tests/cases/signoff_pass.txt arb_port \
+		|| { echo "signoff: the verdict reader refused a passed run"; exit 1; }
+	@$(call verdict_fails,tests/cases/signoff_open.txt,arb_tile,signoff: arb_tile is SIGNOFF OPEN in tests/cases/signoff_open.txt)
+	@$(call verdict_fails,tests/cases/signoff_cut_off.txt,arb_port,signoff: tests/cases/signoff_cut_off.txt ends without a verdict line)
+	@absent=$$(mktemp -d); $(call verdict_fails,$$absent/arb_tile.log,arb_tile,signoff: no log at $$absent/arb_tile.log); rmdir $$absent
+	@echo "signoff: the verdict reader refuses an open run, a cut-off run and a missing log, as it must"

@@ -4,8 +4,9 @@ Design review
 The plan was read against the requirements for faults that a concrete case
 can show, in ordinary operation, at limits and mode changes, and in the
 budgets. Rows DR-01 to DR-13 come from the first reading, rows R2-1 to R2-5
-from a second one, and rows R3-1 to R3-8 from the project's own work on the
-models, the RTL and the layout. Each row gives the failing case, the fix that the
+from a second one, rows R3-1 to R3-8 from the project's own work on the
+models, the RTL and the layout, and rows B1 to B3 from a reading of the drop
+budgets after the first full pass. Each row gives the failing case, the fix that the
 specification now contains, and the run that must show the fix at work.
 
 The state is "passes" when the run that covers the row has been made on the
@@ -276,4 +277,47 @@ plan, made in sign-off's bench check at both levels.
      - The queue offers the entry freed at that edge whenever the search
        finds none.
      - the message queue's unit test (``make unit-test``)
+     - passes
+   * - B1
+     - The top's grid, not only the boundary between the levels, is short.
+       Of the 44.5 mV that sign-off read at ``u_port3``, about 16.6 mV was
+       the partition's own M5 between its strap centres and the landings,
+       counted by both levels. Without it, M6 to M9 as built still drop
+       about 21.5 mV (3.1%) at the worst landing of ``u_port0``, and the
+       top's own cells read 2.1% and 2.3%.
+     - serious
+     - M8 and M9, which carry no signals, take 2.0 um straps every 7.2 um on
+       each rail, fed from a regular bump array with the macro's own field
+       (Tile floorplan, sections Feed points and Sizing). M6 and M7 over the
+       partitions are unchanged.
+     - the flow's grid analysis of the routed tile (``make tile-drop``) and
+       sign-off's ``ir`` check of the tile, recorded in the run record of
+       the tile's drop closure
+     - passes
+   * - B2
+     - With the partition's supply pins cut to short shapes at the landings,
+       sign-off feeds each shape and reports one node joining them, which
+       can read half the drop of the worst landing. The partition's run
+       holds every landing at the ideal supply, so both levels can pass
+       while the real sum at a cell is above 2.5%.
+     - serious
+     - ``make own-ir-sum`` takes the top's drop at the worst landing from
+       the flow's analysis, in which each partition's current is spread over
+       its landings, adds the partition's worst drop, and fails when the top's
+       share at a landing is above 1.7% or the sum above 2.5%.
+     - ``make own-ir-sum``; ``make own-fail-ir-sum``, which fails on the
+       grid with one VDD landing row of ``u_port3`` fed only from the
+       strap's ends
+     - passes
+   * - B3
+     - The macro's low drop rests on supply points at its centre. Without
+       them its 85.7 mA reaches it through two VDD points per half that end
+       9 um north of its south pin rows, about 1.5% at the pin node and 5% at
+       the worst segment.
+     - serious
+     - The macro's points are kept only as its own bump field, stated in the
+       feed model and in the integration notes (section Power) as what the
+       chip must provide.
+     - sign-off's ``ir`` check of the tile and ``make own-ir-sum`` at the
+       macro's pins
      - passes

@@ -489,21 +489,63 @@ Sign-off needs 26 of 30 and 14 of 20 caught.
 
 The free-cell change of the message queue changed the partition's RTL, and
 so the draw. Sign-off's mutants check on that RTL caught 28 of 30 and 20 of
-20 at the partition. Of its two survivors, one is the descriptor SRAM
-written at every edge, as above (in the .cache queue again). The other holds
-``cell_left`` of the .io queue at 1 on a write, which brings back the
-free-cell fault. No bench run shows it, so none reaches a full half at the
-ports, and the unit test of the message queue catches it::
+20 at the partition, and 30 of 30 and 18 of 20 at the tile. Of the
+partition's two survivors, one is the descriptor SRAM written at every edge,
+as above (in the .cache queue again). The other holds ``cell_left`` of the
+.io queue at 1 on a write, which brings back the free-cell fault. The
+tile's draw does not take it.
+
+That fault changes the queue only at an edge that writes the last free cell
+of a half, and then offers cell 63, which is still in use, for one edge. The
+bench does fill halves. The full-queue sequence that ends the credit and
+reset runs writes the last free cell of every half 33 times. A write to the
+same half at the next edge is beyond any crossbar that keeps the credit
+rules, though. The 63 cells in use, the image just written and the next one
+would be 65 images of one half, and the specification's section Crossbar
+credits shows that the outstanding image credits hold a half to 64. A cell
+freed at that edge does not count, because its message's credit comes back
+no earlier than the edge that frees it. Without a write at the next edge
+the search offers a free cell again, and the queue is as it would be
+without the fault. So no bench run and no directed case can show it at the
+ports, and only the unit test of the message queue, which drives the queue
+directly, catches it::
 
   UNIT FAIL half 0 offers cell 63, which still holds image 63, for image 64
 
-Sign-off's draw does not run that unit test.
+Sign-off's draw does not run that unit test. The following were run to see
+this, each from copies under the build folder, in Verilator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - copy and runs
+     - result
+   * - the RTL with ``cell_left`` held at 1 on every write of all twelve
+       queues, the twelve runs of the table
+     - ``BENCH PASS`` in every run, with no failed assertion in the queue
+   * - the RTL with a monitor in every queue, the twelve runs
+     - 792 writes of the last free cell of a half (33 in each of the 24
+       halves) in each credit and reset run, none in the others, none of
+       them at an edge that freed a cell of that half and none followed by a
+       write to that half at the next edge
+   * - the same monitor under a trial test of 16 rounds that fill the
+       crossbar credits of a channel and then drain the ports at full rate
+       while the crossbar refills, seeds 1 and 2
+     - ``BENCH PASS``, 32 writes of the last free cell, none at an edge that
+       freed a cell and none followed by a write at the next edge
+   * - the unit test on the queue with ``cell_left`` held at 1 on a write
+     - the failure above, and the queue's assertion that a write takes a
+       free cell
+
+The trial test is not one of the bench's runs. Sign-off allows twelve runs,
+and the table of runs uses all of them.
 
 Unit test of the message queue
 ------------------------------
 
-The bench cannot place a queue half at exactly full on a chosen edge, so the
-free lists have a unit test of their own, ``make unit-test``
+The crossbar credits never let the bench write a half at the edge after it
+became full, so the free lists have a unit test of their own, ``make unit-test``
 (tests/unit/msg_queue_tb.sv). It drives one ``msg_queue`` with the
 register-file models and checks every offered cell and record against the
 entries that it knows to be in use:
@@ -517,7 +559,7 @@ entries that it knows to be in use:
 
 Each cell is read back and compared at the end. The test ends with
 ``UNIT PASS``. ``make unit-test-fails`` runs it on the queue before the
-free-cell change (tests/fixtures/msg_queue_offer_fault.sv), which offers a
+free-cell change (tests/cases/msg_queue_offer_fault.sv), which offers a
 cell in use and must fail.
 
 Not tested

@@ -10,6 +10,7 @@ steps=(
   "unit-test-fails"
   "doc-check"
   "doc-check-fails"
+  "signoff-verdict-fails"
   "signoff-quick-port"
   "signoff-quick-tile"
   "ci-port"

@@ -1,6 +1,6 @@
 # Tile floorplan check
 
-TILE_FLOORPLAN_DEF ?= $(TILE_BUILD)/6_route.def
+TILE_FLOORPLAN_DEF ?= $(TILE_BUILD)/7_eco.def
 TILE_FLOORPLAN_OUT ?= build/tile_floorplan
 TILE_FLOORPLAN_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -15,10 +15,10 @@ OWN_PORT_DEF = $(firstword $(wildcard $(addprefix $(OWN_PORT_BUILD)/,7_eco.def 6
 	$(OWN_PORT_BUILD)/4_place.def)
 OWN_PORT_NETLIST = $(OWN_PORT_DEF:.def=.v)
 OWN_PORT_SYNTH = $(OWN_PORT_BUILD)/1_synth.v
-OWN_TILE_DEF = $(firstword $(wildcard $(addprefix $(OWN_TILE_BUILD)/,6_route.def 5_cts.def 4_place.def)) \
+OWN_TILE_DEF = $(firstword $(wildcard $(addprefix $(OWN_TILE_BUILD)/,7_eco.def 6_route.def 5_cts.def 4_place.def)) \
 	$(OWN_TILE_BUILD)/4_place.def)
 OWN_TILE_CLOCKS = $(if $(filter %/4_place.def,$(OWN_TILE_DEF)),ideal,propagated)
-OWN_TILE_SPEF = $(wildcard $(OWN_TILE_BUILD)/6_route.spef)
+OWN_TILE_SPEF = $(firstword $(wildcard $(OWN_TILE_BUILD)/7_eco.spef $(OWN_TILE_BUILD)/6_route.spef))
 OWN_LEFS = $(OWN_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(OWN_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	views/lphy_quad/lphy_quad.lef $(OWN_PORT_BUILD)/views/arb_port.lef

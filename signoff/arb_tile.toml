@@ -11,7 +11,7 @@ tile_build = "build/arb_tile"
 
 [files]
 synth = "$tile_build/synth.v"
-def = "$tile_build/6_route.def"
+def = "$tile_build/7_eco.def"
 gds = "$tile_build/views/arb_tile.gds"
 
 [[mode]]
