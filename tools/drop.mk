@@ -2,7 +2,7 @@
 
 # The router's analysis of the routed tile, with each partition drawing what its own sign-off
 # run read, gives the top's share of the summed drop (make own-ir-sum).
-TILE_DROP_STAGE ?= $(TILE_BUILD)/6_route
+TILE_DROP_STAGE ?= $(TILE_BUILD)/7_eco
 TILE_DROP = $(TILE_BUILD)/drop
 TILE_DROP_PORT_RUN ?= build/signoff/arb_port
 tile_drop_power = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
@@ -17,7 +17,7 @@ tile_drop = @power="$(tile_drop_power)"; if [ -z "$$power" ]; then \
 	python3 scripts/grid_drop.py $(2) --out $(2)/grid_drop.csv
 
 .PHONY: tile-drop tile-drop-weak
-tile-drop: $(TILE_DROP_STAGE).odb
+tile-drop: $(TILE_DROP_STAGE).def
 	$(call tile_drop,$(TILE_DROP_STAGE).odb,$(TILE_DROP))
 
 # The same layout with the M6 to M7 vias of one VDD landing row of u_port3 taken out

@@ -58,19 +58,22 @@ tile-views-check: $(TILE_LPHY_VIEWS)
 	@python3 scripts/gen_lphy_views.py --check $(TILE_LPHY) > $(TILE_LOGS)/check_views.log; status=$$?; \
 		cat $(TILE_LOGS)/check_views.log; exit $$status
 
-# The check must reject a stub without a port, an arc off the data sheet and a pin off its track
+# The check must reject a stub without a port, an arc off the data sheet, a pin off its track and
+# an output of the FF view that changes later than 0 ps
 tile-views-check-fails: $(TILE_LPHY_VIEWS)
 	@rm -rf $(TILE_BUILD)/views_bad; mkdir -p $(TILE_BUILD)/views_bad $(TILE_LOGS)
 	@cp $(TILE_LPHY_VIEWS) $(TILE_BUILD)/views_bad/
 	@sed -i '/tx2_sof,/d' $(TILE_BUILD)/views_bad/lphy_quad.v
 	@sed -i '0,/values ("110")/s//values ("270")/' $(TILE_BUILD)/views_bad/lphy_quad_tt.lib
 	@sed -i '0,/RECT 48.000 23.744 48.032 24.000/s//RECT 48.010 23.744 48.042 24.000/' $(TILE_BUILD)/views_bad/lphy_quad.lef
+	@sed -i '0,/values ("0")/s//values ("230")/' $(TILE_BUILD)/views_bad/lphy_quad_ff.lib
 	@if python3 scripts/gen_lphy_views.py --check $(TILE_BUILD)/views_bad > $(TILE_LOGS)/check_views_fails.log; then \
 		cat $(TILE_LOGS)/check_views_fails.log; echo "arb_tile: the view check passed damaged views"; exit 1; fi
 	@cat $(TILE_LOGS)/check_views_fails.log
 	@grep -q "lphy_quad.v lacks port tx2_sof" $(TILE_LOGS)/check_views_fails.log
 	@grep -q "lphy_quad_tt.lib: port_en setup_rising" $(TILE_LOGS)/check_views_fails.log
 	@grep -q "LEF pin clk is off the M7 tracks" $(TILE_LOGS)/check_views_fails.log
+	@grep -q "lphy_quad_ff.lib: tx0_ready changes" $(TILE_LOGS)/check_views_fails.log
 	@echo "arb_tile: the view check rejects the damaged views, as it must"
 
 # The views must read in OpenROAD at every corner
@@ -100,6 +103,12 @@ $(TILE_STAMPS)/groute.sha: $(TILE_BUILD)/5_cts.def flow/arb_tile/groute.tcl $(TI
 $(TILE_STAMPS)/route.sha: $(TILE_BUILD)/6_1_groute.odb flow/arb_tile/route.tcl $(TILE_SCAN) $(TILE_SETUP) $(TILE_SDC_FUNC) \
 		signoff/arb_tile.limits.toml $(TILE_BUILD)/reports/power_sources.toml tile-force
 	@$(tile_stamp)
+
+# The ECO times the macro by its views, which are hashed as read so that the stamp never regenerates them.
+$(TILE_STAMPS)/eco.sha: $(TILE_BUILD)/6_route.def flow/arb_tile/eco.tcl $(TILE_SCAN) $(TILE_SETUP) $(TILE_SDC_FUNC) tile-force
+	@mkdir -p $(@D); sha256sum $(filter-out tile-force,$^) $(TILE_PORT_READ) $(TILE_LPHY)/lphy_quad_ss.lib \
+		$(TILE_LPHY)/lphy_quad_ff.lib > $@.new; \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "arb_tile: inputs of eco changed"; fi
 
 # Synthesis of the top, with the partition and the macro as black boxes
 # Once the partition's abstract exists, a first pass gives the floorplan, and the netlist
@@ -146,8 +155,11 @@ $(TILE_BUILD)/6_1_groute.def $(TILE_BUILD)/6_1_groute.odb &: $(TILE_STAMPS)/grou
 $(TILE_BUILD)/6_route.def: $(TILE_STAMPS)/route.sha
 	@$(call tile_run,6_route,TILE_STAGE_IN=$(TILE_BUILD)/6_1_groute.odb $(TILE_LAYOUT) flow/arb_tile/route.tcl)
 	@grep -h "^route:" $(TILE_LOGS)/6_route.log
+$(TILE_BUILD)/7_eco.def: $(TILE_STAMPS)/eco.sha
+	@$(call tile_run,7_eco,TILE_STAGE_IN=$(TILE_BUILD)/6_route.odb $(TILE_LAYOUT) flow/arb_tile/eco.tcl)
+	@grep -h "^eco:" $(TILE_LOGS)/7_eco.log
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-groute tile-route
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-groute tile-route tile-eco
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.def
 tile-pdn: $(TILE_BUILD)/3_pdn.def
@@ -155,28 +167,29 @@ tile-place: $(TILE_BUILD)/4_place.def
 tile-cts: $(TILE_BUILD)/5_cts.def
 tile-groute: $(TILE_BUILD)/6_1_groute.def
 tile-route: $(TILE_BUILD)/6_route.def
+tile-eco: $(TILE_BUILD)/7_eco.def
 
-# GDS of the routed tile with the partition's own GDS merged
+# GDS of the tile after its ECO, with the partition's own GDS merged
 # The partition's GDS comes from its own routed build, so the merge waits for it.
 TILE_GDS = $(TILE_BUILD)/views/arb_tile.gds
-$(TILE_STAMPS)/gds.sha: $(TILE_BUILD)/6_route.def flow/arb_tile/gds.py tile-force
+$(TILE_STAMPS)/gds.sha: $(TILE_BUILD)/7_eco.def flow/arb_tile/gds.py tile-force
 	@mkdir -p $(@D); sha256sum $(filter-out tile-force,$^) $(wildcard $(TILE_PORT_LEF) $(TILE_PORT_GDS)) > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "arb_tile: inputs of gds changed"; fi
 $(TILE_GDS): $(TILE_STAMPS)/gds.sha
 	@if [ ! -f $(TILE_PORT_GDS) ]; then echo "arb_tile: no partition GDS at $(TILE_PORT_GDS) yet, so the tile has no GDS"; exit 1; fi
 	@mkdir -p $(@D)
-	@$(call tile_run,7_gds,klayout -zz -r flow/arb_tile/gds.py -rd def=$(TILE_BUILD)/6_route.def -rd out=$@ \
+	@$(call tile_run,7_gds,klayout -zz -r flow/arb_tile/gds.py -rd def=$(TILE_BUILD)/7_eco.def -rd out=$@ \
 		-rd platform=$(PLATFORM_DIR) -rd lefs="$(TILE_LPHY)/lphy_quad.lef $(TILE_PORT_LEF)" \
 		-rd gds="$(TILE_PORT_GDS)" -rd empty="lphy_quad fakeregfile_.*")
 	@grep -h "^gds:" $(TILE_LOGS)/7_gds.log
 
-# Picture of the routed tile
+# Picture of the tile after its ECO
 TILE_PICTURE = doc/images/arb_tile_layout.png
 .PHONY: tile-gds tile-picture
 tile-gds: $(TILE_GDS)
-tile-picture: $(TILE_BUILD)/6_route.def flow/arb_tile/picture.tcl
+tile-picture: $(TILE_BUILD)/7_eco.def flow/arb_tile/picture.tcl
 	@mkdir -p $(dir $(TILE_PICTURE))
-	@$(call tile_run,picture,TILE_PICTURE=$(TILE_PICTURE) TILE_STAGE_IN=$(TILE_BUILD)/6_route.def $(TILE_OPENROAD) flow/arb_tile/picture.tcl)
+	@$(call tile_run,picture,TILE_PICTURE=$(TILE_PICTURE) TILE_STAGE_IN=$(TILE_BUILD)/7_eco.def $(TILE_OPENROAD) flow/arb_tile/picture.tcl)
 	@grep -h "^picture:" $(TILE_LOGS)/picture.log
 
 # Feed points of the drop analysis, generated from the grid and committed for sign-off
