@@ -242,12 +242,12 @@ M7     north-south 0.544      10.8       the whole tile but the macro
 M7     north-south 0.544      12 (6      over the macro, in its 15 strap
                               between    columns, down to its M6 pins
                               nets)
-M8     east-west   1.6        21.6       the whole tile but the macro and
+M8     east-west   2.0        7.2        the whole tile but the macro and
                                          its halo
 M8     east-west   2.0        6.08 (3.04 over the macro, above its rows of
                               between    supply pins
                               nets)
-M9     north-south 1.6        21.6       the whole tile; the tile's supply
+M9     north-south 2.0        7.2        the whole tile; the tile's supply
                                          pins
 ====== =========== ========== ========== ===================================
 
@@ -273,6 +273,20 @@ which the partition's sign-off configuration includes, and fails unless the
 four copies have the same landings. ``make port-sources-check`` fails when
 the committed points differ from the grid as built.
 
+The partition's abstract carries its supply pins exactly at these points.
+``make port-abstract`` writes the abstract with the whole M5 straps as pins
+(``arb_port_straps.lef``) and cuts each net's pin down to one shape per
+feed point, 0.288 um long (the width of the M6 strap that lands there) and as
+wide as the M5 strap under it. The cut fails when a feed point lies on no
+strap of its net. The top's grid step can make a landing only where an M6
+strap crosses one of these shapes, so ``make port-sources-check`` also shows
+that the pins and the feed list agree: a shape that the grid misses, or a
+landing without a shape, leaves the landings different from the list. The
+top's analysis then ends at the landing vias and the partition's begins
+there, and no segment of a partition's M5 strap is counted by both levels or
+by neither. If the M6 rows move, the landings must be found again with the
+straps' abstract in place of the cut one before the list is written anew.
+
 The macro's supply pins are short M6 segments, 1.2 um long and 0.544 um
 wide, each centred under one of its 15 strap columns (x = 3 + 6 k um from
 its west edge, VSS for even k). The M7 straps over the macro stand in these
@@ -281,12 +295,7 @@ each of the four M8 straps of the macro's south half and one under each of
 the four in its north half, so that two thirds of them lie along the lane
 edge. The M8 straps of the macro grid, 2.0 um wide with 1.04 um between
 them, carry the current sideways to the M9 straps above the macro, which lie
-21.6 um apart on each net. That sideways path gives most of the remaining
-drop. Both end columns are VSS, because the tile's VSS M9 straps cross the
-macro 1.5 um inside its west edge and 8.1 um inside its east edge, while the
-VDD straps lie 12.3 um and 18.9 um inside. A VDD column 3 um from the east
-edge would stand 15.9 um from its nearest M9 strap and add more than a
-point of drop.
+7.2 um apart on each net.
 
 The drop analyses do not read a macro's pins alike. The flow's
 ``analyze_power_grid`` spreads the macro's current evenly over the nodes of
@@ -297,18 +306,160 @@ shape that reaches a strap only along a stripe puts that stripe in series
 with the macro. The earlier pins were stripes across the macro's whole width,
 fed at their centres 6 um from the nearest strap, and read 34.0% (VDD) and
 21.0% (VSS) in the flow at the floorplan with the macro as the only load.
-The segments read 0.77% and 0.87% there, against the top's share of 1.5%.
+The segments read 0.77% and 0.87% there, against the top's share of 1.5% at
+that time.
 
-The tile is fed from above through a bump array on M9. Each rail has one
-bump on each of its M9 straps, at a quarter of the strap's length on every
-other strap and at three quarters on the straps between, so it has a bump
-every 43.2 um along a row, in two staggered rows 57 um apart, about the
-density of a micro-bump array. The macro, which draws 60 mW of the tile's
-own 68 mW, has in addition a bump of each rail on every strap that crosses
-it, at its centre. A bump is taken as a pad 16 um long on its strap, which
-feeds the strap at 11 points 1.6 um apart, because M9 is too thin for one
-point to stand for a pad. The grid step writes the points to
+Feed points
+~~~~~~~~~~~
+
+The chip feeds the tile's M9 from a regular bump array, which your package
+and the chip's grid must provide (the integration notes, section Power).
+The bumps stand 32.4 um apart along a row and in four rows 28.62 um apart,
+VDD and VSS in turn along each row and from one row to the next. The array
+is centred on the die: 19 columns from x = 18.252 um and rows at y = 14.31,
+42.93, 71.55 and 100.17 um. The nearest bump of the other rail is 28.62 um
+away and the nearest of the same rail 43.2 um, about the pitch of a
+micro-bump array. Each rail thus has one bump per 1,855 um2, over the
+partitions and the spine alike.
+
+Over the macro and its 5 um halo the array gives way to the macro's own
+bump field, as a PHY macro brings its own supply points: one pad of each rail
+on every M9 strap that crosses the macro, at its mid-height (13 of each
+rail). This is the macro team's figure for its field, and the tile's
+analysis counts no other feed near the macro.
+
+A pad is 12.8 um square. It feeds every M9 strap of its net whose centre
+lies under it, at the centres of the eight 1.6 um lengths of strap under the
+pad, because M9 is too thin for one point to stand for a pad. With the straps of a net 7.2 um apart, every
+pad meets one or two of them, and the grid step stops when a pad meets none.
+The step writes 680 VDD and 696 VSS points to
 ``build/arb_tile/reports/power_sources.toml``, and ``make tile-sources``
 copies them to ``signoff/arb_tile.sources.toml``, which the sign-off
 configuration includes. ``make tile-sources-check`` fails when the committed
 points differ from the grid as built.
+
+Sizing
+~~~~~~
+
+The tile draws about 252 mW at the TT supply of 0.7 V (360 mA on each
+rail): 47.9 mW in each partition by its own sign-off power check, 60 mW in
+the macro by the limits, and a few milliwatts in the top's own cells. The
+top's share of the drop is 1.7%, or 11.9 mV, at the partitions' landings,
+at the top's cells and at the macro's pins.
+
+A partition's 68.4 mA enters through 420 landings of each rail, 0.16 mA
+each. The current gathers in the M6 straps between M7 crossings 10.8 um
+apart, in the M7 straps between M8 crossings 7.2 um apart, and in M8 and M9
+towards the pads. An M9 strap of 2.0 um (0.20 ohm per um at 0.401 ohm a
+square) carrying a pad's share of a partition, about 7 mA, over the 14 um
+to the next pad drops about 10 mV with the current drawn all at its end, and
+about half that with the current spread along it. The earlier straps, 1.6 um
+every 21.6 um with one bump per strap, gave each strap three times the
+current over longer runs, which is the 44.5 mV that sign-off read. M8 and M9
+carry no signals, so they take the greatest width that the rules allow,
+2.0 um, and a pitch of 7.2 um, 28% of each layer to each rail.
+
+The flow's grid analysis (``make tile-drop``) writes the grid's netlist,
+solves it, and gives the largest current in any strap segment and via stack
+of each layer. On the global-route trial of the final grid these were:
+
+========== ============== ============== ===================================
+element    VDD (mA)       VSS (mA)       note
+========== ============== ============== ===================================
+V5 landing 0.22           0.24           one landing via, 2 cuts
+M6         0.68           0.60           between M7 crossings
+V6         0.65           0.56           one M6 to M7 via array
+M7         0.96           1.15
+V7         0.58           0.52           one M7 to M8 via array
+M8         3.31           3.55           over the macro, to the M9 straps
+V8         0.60           0.50           one M8 to M9 via array
+M9         2.14           2.60           next to a pad
+========== ============== ============== ===================================
+
+The kit gives no current-density limits for these layers, so the figures
+are for the record. The M6 and M7 straps over the partitions are unchanged
+from the first pass. On M6 a pair of 0.288 um straps takes about 12 of the
+169 tracks in every 10.8 um (7%), and on M7 a pair of 0.544 um straps about
+20 (12%), before and after. The outer ports' flit buses keep the rest, and
+global routing ends with no overflow, as before.
+
+The grids tried are in the run record of the tile's drop closure, with the
+figures of each:
+
+=============================================== ============== ==============
+grid (flow's analysis, worst landing)           VDD            VSS
+=============================================== ============== ==============
+first pass, straps' pins, old feed (sign-off)   6.36%          5.80%
+first pass with the cut pins, old feed          3.68%          2.04%
+M8 and M9 2.0 um every 7.2 um, bump array       0.72%          0.74%
+=============================================== ============== ==============
+
+Floorplan check
+---------------
+
+``make own-tile-floorplan`` reads the routed tile (``build/arb_tile/6_route.def``,
+or the DEF that ``TILE_FLOORPLAN_DEF`` names) with the technology, cell,
+macro and partition LEFs, and checks it against this page in six parts. Each
+part prints its figures and PASS or FAIL. The check fails when a part fails
+or cannot read what it needs, such as a missing file or section or a line
+that it does not parse.
+
+============== ===============================================================
+part           passes when
+============== ===============================================================
+halo           no instance but the partitions and the macro overlaps the
+               macro grown by 5 um on each side and clipped to the die
+over-macro     no shape of a regular net on M1 to M6 (wire, patch or via
+               pad) overlaps the macro, pin access aside
+partitions     ``u_port0`` to ``u_port3`` are R0, R0, MY and MY (``N``,
+               ``N``, ``FN`` and ``FN`` in the DEF), with their origins on the
+               0.432 um grid from the die's origin
+channels       every gap between neighbouring partitions that holds no macro
+               is at most 10 um wide, and no partitions overlap
+pins           ``xbN_*`` lie on the north edge within partition N,
+               ``ahb_*`` on the north edge within the spine and ``lane_*`` on
+               the south edge, as many as the partition's ``xb_*`` pins, 86
+               and the macro's ``lane_*`` pins
+layers         no shape of a regular net on M1 to M5, M8 or M9 overlaps a
+               partition, pin access aside
+============== ===============================================================
+
+A stub that lands on a pin from outside is pin access and not a fault. Over
+the macro, that is a shape of one of the macro's nets within 0.456 um of its
+north or south edge, in the pin bands that the routing blockages leave open.
+Over a partition, it is a shape that overlaps the partition's pin of the same
+net on the same layer and reaches no deeper into the partition than that pin.
+
+Supply nets are not read. A wire is as wide as the technology LEF's default
+or the net's rule gives, and ends half its width beyond its end points unless
+the DEF gives the extension. On a placed DEF, which has no routed regular
+nets, the over-macro and layers parts print N/A and do not fail. Spacing and
+shorts to the macro's obstructions are left to sign-off's routing check.
+
+``make own-fail-tile-floorplan`` edits copies of the routed DEF and runs each
+part on its own copy, which must fail with the message that names the fault.
+The copies hold a filler moved into the halo, an M4 wire across the macro,
+``u_port2`` unmirrored and ``u_port3`` 3 nm off the grid, ``u_port0`` moved
+to the die's west edge (a channel of 10.584 um), ``xb0_valid`` moved east of
+its partition and ``lane_data[0]`` off the south edge, and an M5 wire across
+``u_port0``. A copy without its pins must fail as unreadable.
+
+The routed tile of commit ``COMMIT`` (``build/arb_tile/6_route.def``) gives:
+
+============== ====== ========================================================
+part           result figures
+============== ====== ========================================================
+halo           PASS   371,736 cells, none in the halo (256.888 to 362.888 um
+                      by 0 to 29.27 um), the nearest 5.16 um from the macro
+over-macro     PASS   407,003 shapes of 15,626 routed nets, none below M7
+                      over the macro, 2,412 pin-access shapes reaching at
+                      most 0.218 um in
+partitions     PASS   origins at 5, 307, 845 and 1,147 steps east and 5 steps
+                      north, ``N``, ``N``, ``FN`` and ``FN``
+channels       PASS   both channels 8.424 um, the spine 110.376 um with the
+                      halo 2.224 um and 2.152 um from the inner partitions
+pins           PASS   332 ``xbN_*`` for each partition, 86 ``ahb_*`` and
+                      1,026 ``lane_*``, none misplaced
+layers         PASS   285,526 shapes off M6 and M7, none over a partition,
+                      2,588 pin-access shapes reaching at most 0.059 um in
+============== ====== ========================================================

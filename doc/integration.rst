@@ -216,8 +216,8 @@ and the macro's own bump field, as the tile's analysis assumes:
 - No array bump stands over the macro and its 5 um halo (x = 256.888 to
   362.888 um, y below 29.27 um). There the macro's field gives one pad of
   each rail on every M9 strap over the macro, at y = 12.27 um.
-- Each pad is 12 um square and joins every M9 strap of its net whose centre
-  lies under it.
+- Each pad is 12.8 um square and joins every M9 strap of its net whose
+  centre lies under it.
 
 The sign-off configuration lists the resulting feed points
 (``signoff/arb_tile.sources.toml``), and the floorplan document derives the

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Supply pins of the partition's abstract at the landings of the top's grid"""
+"""Supply pins of an abstract cut down to the feed points of the level's drop analysis"""
 
 import argparse
 import re
@@ -8,7 +8,6 @@ import tomllib
 from pathlib import Path
 
 NETS = ("VDD", "VSS")
-LAYER = "M5"
 RECT = re.compile(r"^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;\s*$")
 LAYER_LINE = re.compile(r"^\s*LAYER\s+(\S+)\s*;\s*$")
 
@@ -22,7 +21,7 @@ def fail(text):
     sys.exit(1)
 
 
-def read_sources(path):
+def read_sources(path, layer):
     """Feed points of the partition's own analysis, {net: [(x, y)]} in um."""
     if not path.is_file():
         fail(f"no sources file {path}")
@@ -37,8 +36,8 @@ def read_sources(path):
         if not entries:
             fail(f"{path} has no sources of {net}")
         for entry in entries:
-            if len(entry) != 3 or entry[0] != LAYER:
-                fail(f"{path}: source {entry} of {net} is not on {LAYER}")
+            if len(entry) != 3 or entry[0] != layer:
+                fail(f"{path}: source {entry} of {net} is not on {layer}")
         points[net] = [(float(x), float(y)) for _, x, y in entries]
     return points
 
@@ -62,8 +61,8 @@ def split_pins(lines):
     return spans
 
 
-def strap_rects(lines, first, last):
-    """M5 rectangles of one pin, in um."""
+def strap_rects(lines, first, last, layer_name):
+    """Rectangles of one pin on the feed layer, in um."""
     rects = []
     layer = None
     for line in lines[first:last]:
@@ -72,26 +71,47 @@ def strap_rects(lines, first, last):
             layer = match.group(1)
             continue
         match = RECT.match(line)
-        if match and layer == LAYER:
+        if match and layer == layer_name:
             rects.append(tuple(float(value) for value in match.groups()))
     return rects
 
 
-def pin_shapes(points, straps, height, net):
-    """One short M5 shape across the strap under each feed point."""
-    shapes = []
+def runs(points, join):
+    """Feed points in runs along each strap, [(x, first y, last y)]; points closer than join run together."""
+    by_strap = {}
     for x, y in points:
-        under = [rect for rect in straps if rect[0] <= x <= rect[2] and rect[1] <= y - height / 2 and y + height / 2 <= rect[3]]
+        by_strap.setdefault(x, []).append(y)
+    result = []
+    for x, heights in sorted(by_strap.items()):
+        heights.sort()
+        first = last = heights[0]
+        for y in heights[1:]:
+            if join and y - last <= join + 1e-6:
+                last = y
+                continue
+            result.append((x, first, last))
+            first = last = y
+        result.append((x, first, last))
+    return result
+
+
+def pin_shapes(points, straps, height, join, net, layer):
+    """One shape across the strap under each run of feed points, reaching height / 2 beyond its ends."""
+    shapes = []
+    for x, first, last in runs(points, join):
+        y0, y1 = first - height / 2, last + height / 2
+        under = [rect for rect in straps if rect[0] <= x <= rect[2] and rect[1] <= first and last <= rect[3]]
         if len(under) != 1:
-            fail(f"the {net} feed point ({x:.3f}, {y:.3f}) lies on {len(under)} {LAYER} straps of the pin, not one")
-        x0, _, x1, _ = under[0]
-        shapes.append((x0, y - height / 2, x1, y + height / 2))
+            fail(f"the {net} feed points at x = {x:.3f} um from y = {first:.3f} to {last:.3f} um lie on "
+                 f"{len(under)} {layer} straps of the pin, not one")
+        x0, strap_y0, x1, strap_y1 = under[0]
+        shapes.append((x0, max(y0, strap_y0), x1, min(y1, strap_y1)))
     return shapes
 
 
-def pin_text(net, shapes, indent):
+def pin_text(net, shapes, indent, layer):
     text = [f"{indent}PIN {net}", f"{indent}  DIRECTION INOUT ;", f"{indent}  USE {'POWER' if net == 'VDD' else 'GROUND'} ;",
-            f"{indent}  PORT", f"{indent}    LAYER {LAYER} ;"]
+            f"{indent}  PORT", f"{indent}    LAYER {layer} ;"]
     text += [f"{indent}      RECT  {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;" for x0, y0, x1, y1 in shapes]
     text += [f"{indent}  END", f"{indent}END {net}"]
     return text
@@ -101,26 +121,28 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", type=Path, help="abstract with the supply straps as pins")
     parser.add_argument("--sources", type=Path, required=True, help="feed points of the partition's drop analysis")
-    parser.add_argument("--height", type=float, default=0.288, help="length of each shape along the strap, um")
+    parser.add_argument("--layer", default="M5", help="layer of the feed points and straps")
+    parser.add_argument("--height", type=float, default=0.288, help="length of a shape beyond its points, um")
+    parser.add_argument("--join", type=float, default=0.0, help="join points on one strap this close, um")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
     if not args.lef.is_file():
         fail(f"no abstract {args.lef}")
     lines = args.lef.read_text().splitlines()
-    points = read_sources(args.sources)
+    points = read_sources(args.sources, args.layer)
     spans = split_pins(lines)
 
     # Shapes of each net, checked against the straps they replace
     replaced = {}
     for net in NETS:
         first, last = spans[net]
-        straps = strap_rects(lines, first, last)
+        straps = strap_rects(lines, first, last, args.layer)
         if not straps:
-            fail(f"pin {net} has no {LAYER} straps")
-        replaced[net] = pin_shapes(points[net], straps, args.height, net)
-        say(f"{net}: {len(replaced[net])} shapes of {args.height:.3f} um on {len({s[0] for s in replaced[net]})} "
-            f"of the {len(straps)} {LAYER} straps")
+            fail(f"pin {net} has no {args.layer} straps")
+        replaced[net] = pin_shapes(points[net], straps, args.height, args.join, net, args.layer)
+        say(f"{net}: {len(replaced[net])} shapes for {len(points[net])} feed points on "
+            f"{len({s[0] for s in replaced[net]})} of the {len(straps)} {args.layer} straps")
 
     # Write the pins in place of the old ones
     indent = re.match(r"^(\s*)", lines[spans["VDD"][0]]).group(1)
@@ -128,7 +150,7 @@ def main():
     index = 0
     for net, (first, last) in sorted(spans.items(), key=lambda item: item[1][0]):
         out += lines[index:first]
-        out += pin_text(net, replaced[net], indent)
+        out += pin_text(net, replaced[net], indent, args.layer)
         index = last + 1
     out += lines[index:]
     args.out.write_text("\n".join(out) + "\n")

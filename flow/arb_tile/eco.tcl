@@ -52,8 +52,8 @@ if {$limit_violations > 0} {
   repair_design
   lappend repairs limits
 }
-if {min([worst_slack -max -corner ss], [worst_slack -max -corner ff]) < $routed_setup_margin} {
-  repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap -skip_gate_cloning
+if {min([worst_slack -max -corner ss], [worst_slack -max -corner ff]) < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
   lappend repairs setup
 }
 if {min([worst_slack -min -corner ss], [worst_slack -min -corner ff]) < $routed_hold_margin} {
@@ -119,7 +119,7 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets touched, $unwired of them still wired before the route"
 
 # Route the touched nets, then fill the rows
-detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -67,8 +67,15 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 2.012 -pitch $m6_pitch -offset $m6_offset -number_of_straps $m6_pairs
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 2.012 -pitch $m6_pitch -offset $strip_offset -number_of_straps 1
-puts [format "pdn: %d M6 pairs from %.3f um over the partitions, one at %.3f um in the north strip" \
-  $m6_pairs [expr {$core_bottom + $m6_offset}] [expr {$core_bottom + $strip_offset}]]
+
+# One more pair midway between the two rows that frame the spine's lowest rows
+# The spine's M5 straps start above the macro's halo, where the pair below is cut, so without it
+# the lowest rows reach M6 only 8 um up their M5 straps. Over the partitions the pair meets no
+# supply pin and makes no landing.
+set spine_offset [expr {$m6_offset + 3 * $m6_pitch - $m6_pitch / 2.0 + 1.15 - $m6_pair / 2}]
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 2.012 -pitch $m6_pitch -offset $spine_offset -number_of_straps 1
+puts [format "pdn: %d M6 pairs from %.3f um over the partitions, one at %.3f um in the north strip, one at %.3f um above the macro" \
+  $m6_pairs [expr {$core_bottom + $m6_offset}] [expr {$core_bottom + $strip_offset}] [expr {$core_bottom + $spine_offset}]]
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 
 # M8 and M9 carry no signals, so they take straps of the layers' greatest width, 2.0 um, every
@@ -144,12 +151,12 @@ puts "pdn: $count landings on the partitions' M5 straps in $build/reports/partit
 # The chip feeds the tile's M9 from a regular bump array, 32.4 um apart along a row and in rows
 # 28.62 um apart, VDD and VSS in turn along each row and from row to row. Over the macro, which
 # has a bump field of its own, the array gives way to the macro's supply points: one pad of each
-# rail on every M9 strap that crosses the macro, at its mid-height. A pad is 12 um square and
-# feeds each strap of its net whose centre lies under it, at points 1.6 um apart along the strap,
-# since M9 is too thin for a single point to stand for it.
+# rail on every M9 strap that crosses the macro, at its mid-height. A pad is 12.8 um square and
+# feeds each strap of its net whose centre lies under it, at the centres of its eight 1.6 um
+# lengths of strap, since M9 is too thin for a single point to stand for it.
 set bump_pitch_x 32.4
 set bump_pitch_y 28.62
-set pad_size 12.0
+set pad_size 12.8
 set pad_step 1.6
 set die_width [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
 set die_height [expr {([$die yMax] - [$die yMin]) / double($dbu)}]
@@ -207,8 +214,8 @@ foreach net {VDD VSS} {
       if {$only ne "any" && $strap_x != $only} continue
       if {abs($strap_x - $x) > $pad_size / 2} continue
       set steps [expr {int(round($pad_size / $pad_step))}]
-      for {set step 0} {$step <= $steps} {incr step} {
-        set point_y [expr {$y - $pad_size / 2 + $step * $pad_step}]
+      for {set step 0} {$step < $steps} {incr step} {
+        set point_y [expr {$y - $pad_size / 2 + ($step + 0.5) * $pad_step}]
         if {$point_y < $y0 || $point_y > $y1} continue
         lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
         puts $sources_csv [format "%.3f, %.3f, %.1f, %.2f" $strap_x $point_y $pad_step [dict get {VDD 0.63 VSS 0.0} $net]]

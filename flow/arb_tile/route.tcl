@@ -12,7 +12,10 @@ set setup_ss [worst_slack -max -corner ss]
 if {$setup_ss < -$route_setup_floor} {
   error "route: setup slack [format %.1f $setup_ss] ps at SS on the global routes, beyond the $route_setup_floor ps that routing may close"
 }
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+
+# Route signals from M2 up
+# A wire that the router draws on M1 over a cell's V0 breaks rule V0.M1.AUX.3, as at the partition.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # Repair setup and hold on extracted wires, and route what changed
 set_extraction_rules_file $platform/rcx_patterns.rules

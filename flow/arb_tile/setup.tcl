@@ -143,6 +143,10 @@ set hold_margin 10
 set route_setup_floor 20
 set routed_setup_margin 5
 set routed_hold_margin 8
+
+# The ECO on the routed tile restores this much setup slack, so that the last paths keep a margin
+# over sign-off's own extraction.
+set eco_setup_margin 15
 set fill_cells {}
 foreach vt {R L SL} { lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }
 
