@@ -59,9 +59,15 @@ handoff_run = mkdir -p $(HANDOFF_LOGS); echo "handoff: $(1)"; \
 $(HANDOFF_WORK)/arb_tile.abstract.sdc: $(TILE_SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
-$(HANDOFF_TILE)/arb_tile.lef $(HANDOFF_TILE)/arb_tile.v &: $(HANDOFF_TILE_STAGE).def flow/arb_tile/abstract.tcl
+# The supply pins are cut to the pads of the bump array and the macro's field, where the tile's
+# analysis is fed.
+$(HANDOFF_TILE)/arb_tile.lef $(HANDOFF_TILE)/arb_tile.v &: $(HANDOFF_TILE_STAGE).def flow/arb_tile/abstract.tcl \
+		signoff/arb_tile.sources.toml scripts/abstract_supply_pins.py
 	@$(call handoff_run,tile_abstract,TILE_STAGE_IN=$(HANDOFF_TILE_STAGE).odb TILE_VIEW_DIR=$(HANDOFF_TILE) \
 		$(TILE_LAYOUT) flow/arb_tile/abstract.tcl)
+	@mv $(HANDOFF_TILE)/arb_tile.lef $(HANDOFF_WORK)/arb_tile_straps.lef
+	python3 scripts/abstract_supply_pins.py $(HANDOFF_WORK)/arb_tile_straps.lef --sources signoff/arb_tile.sources.toml \
+		--layer M9 --join 1.6 --height 1.6 --out $(HANDOFF_TILE)/arb_tile.lef
 $(HANDOFF_TILE)/arb_tile_%.lib: $(HANDOFF_TILE_STAGE).def flow/arb_tile/abstract.tcl $(HANDOFF_WORK)/arb_tile.abstract.sdc \
 		$(TILE_LPHY)/lphy_quad_%.lib $(PORT_VIEWS)/arb_port_%.lib
 	@$(call handoff_run,tile_timing_$*,TILE_STAGE_IN=$(HANDOFF_TILE_STAGE).odb TILE_VIEW=$* TILE_VIEW_DIR=$(HANDOFF_TILE) \
