@@ -108,10 +108,12 @@ plan, made in sign-off's bench check at both levels.
        landings (about 0.67% at a 10.8 um pitch) fall to neither level.
      - moderate
      - The partition's analysis is fed only at the top's landing points on
-       its M5 straps.
-     - the partition's sign-off ir check with those sources, and the sum of
-       both levels' drop at the worst partition cell
-     - open
+       its M5 straps, and its abstract has its supply pins exactly there, so
+       the top's analysis ends at the same points.
+     - the partition's sign-off ir check with those sources (0.59%), the
+       tile's (1.05%), and ``make own-ir-sum`` at the worst partition cell
+       (1.34%), in the release run
+     - passes
    * - DR-10
      - The platform's register-file models are single-port, OR new data into
        the old word and ignore the write mask, and the 32x46 model does not
@@ -199,9 +201,12 @@ plan, made in sign-off's bench check at both levels.
        ``txp_ready`` and ``lpp_crd_*`` to the stations (the specification,
        section Clocking).
      - tile flow (``make tile-route``), hold at FF on the 40 paths -79.6 ps
-       before and +34.1 ps after, setup at SS +377.4 ps; macro-pin check
-       (``make own-macro-pins``), and ``make own-fail-macro-pins``, which
-       rejects the placed tile before its hold repair
+       before and +34.1 ps after on a trial layout; in the release run the
+       tile's whole sign-off (hold +11.6 ps at FF over the tile) and the
+       macro-pin check (``make own-macro-pins``: worst 33.0 ps at FF hold,
+       setup at SS 418 ps or more on these paths), and
+       ``make own-fail-macro-pins``, which rejects the placed tile before its
+       hold repair
      - passes
    * - R3-1
      - With the platform's track offsets (M5 at 0.012 um on a 0.048 um

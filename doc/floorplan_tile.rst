@@ -124,7 +124,8 @@ Keep-outs and blockages
   where the macro's own obstructions already keep its pin bands clear.
 - Over a partition only M6 (east-west) and M7 (north-south) are free, because
   the partition's abstract obstructs M1 to M5.
-- Signals use M2 to M7, with M1 for pin access. M8 and M9 carry supply only.
+- Signals are routed on M2 to M7, and reach M1 only inside the cells' pins.
+  M8 and M9 carry supply only.
 
 Pins
 ----
@@ -397,7 +398,7 @@ M8 and M9 2.0 um every 7.2 um, bump array       0.72%          0.74%
 Floorplan check
 ---------------
 
-``make own-tile-floorplan`` reads the routed tile (``build/arb_tile/6_route.def``,
+``make own-tile-floorplan`` reads the routed tile (``build/arb_tile/7_eco.def``,
 or the DEF that ``TILE_FLOORPLAN_DEF`` names) with the technology, cell,
 macro and partition LEFs, and checks it against this page in six parts. Each
 part prints its figures and PASS or FAIL. The check fails when a part fails
@@ -444,22 +445,23 @@ to the die's west edge (a channel of 10.584 um), ``xb0_valid`` moved east of
 its partition and ``lane_data[0]`` off the south edge, and an M5 wire across
 ``u_port0``. A copy without its pins must fail as unreadable.
 
-The routed tile of commit ``COMMIT`` (``build/arb_tile/6_route.def``) gives:
+The routed tile of the release run (``build/arb_tile/7_eco.def``, the
+release section of the README names the commit) gives:
 
 ============== ====== ========================================================
 part           result figures
 ============== ====== ========================================================
-halo           PASS   371,736 cells, none in the halo (256.888 to 362.888 um
+halo           PASS   373,223 cells, none in the halo (256.888 to 362.888 um
                       by 0 to 29.27 um), the nearest 5.16 um from the macro
-over-macro     PASS   407,003 shapes of 15,626 routed nets, none below M7
-                      over the macro, 2,412 pin-access shapes reaching at
-                      most 0.218 um in
+over-macro     PASS   409,719 shapes of 14,599 routed nets, none below M7
+                      over the macro, 2,541 pin-access shapes reaching at
+                      most 0.282 um in
 partitions     PASS   origins at 5, 307, 845 and 1,147 steps east and 5 steps
                       north, ``N``, ``N``, ``FN`` and ``FN``
 channels       PASS   both channels 8.424 um, the spine 110.376 um with the
                       halo 2.224 um and 2.152 um from the inner partitions
 pins           PASS   332 ``xbN_*`` for each partition, 86 ``ahb_*`` and
                       1,026 ``lane_*``, none misplaced
-layers         PASS   285,526 shapes off M6 and M7, none over a partition,
+layers         PASS   283,790 shapes off M6 and M7, none over a partition,
                       2,588 pin-access shapes reaching at most 0.059 um in
 ============== ====== ========================================================

@@ -65,8 +65,8 @@ has no layout of them. Their LEF and Liberty are the platform's own
 (``lef/`` and ``lib/NLDM/`` of the ASAP7 platform), and are not copied.
 
 The tile's LEF has its signal pins on M5 and M7 at the north and south edges,
-and VDD and VSS on the whole M9 straps, where your grid lands. The feed points
-of the tile's drop analysis lie on these straps. Every layer from M1 to M9 is
+and VDD and VSS as M9 shapes under the pads of the bump array and of the
+macro's field (section Power), where the tile's drop analysis is fed. Every layer from M1 to M9 is
 obstructed over the whole tile, so you route nothing across it. The
 partition's LEF has its supply pins as short M5 shapes at the feed points of
 its own drop analysis, where the tile's grid lands.
@@ -161,6 +161,172 @@ platform's register files have no layout, so their places in the GDS are empty
 cells. A real memory with the same pins and timing must replace them before
 tape-out.
 
+Pins
+----
+
+Every signal pin of the tile is on its north or south edge. The crossbar
+ports stand straight above their partitions' own pins, and the register
+slave, clock, reset and scan ports along the spine's north edge. The lane
+ports stand straight below the macro's own pins, with the layer and width of
+those pins. The table is read
+from the routed tile of the release run (``build/arb_tile/7_eco.def``, whose
+commit the README's release section names). Positions are the pin centres, in um from the tile's
+west edge.
+
+================= ======= ===== ========== ==================== ==============
+pins              count   edge  layer      x (um)               direction
+================= ======= ===== ========== ==================== ==============
+``xb0_*``         332     north M5         10.572 to 123.468    315 in, 17 out
+``xb1_*``         332     north M5         141.036 to 253.932   315 in, 17 out
+``scan_in``       10      north M5         256.668 to 257.532   in
+``scan_en``       1       north M5         304.668              in
+``scan_out``      10      north M5         306.780 to 307.836   out
+``core_rst_n``    1       north M5         306.972              in
+``fab_rst_n``     1       north M5         307.068              in
+``core_clk``      1       north M5         309.852              in
+``fab_clk``       1       north M5         311.868              in
+``ahb_*``         86      north M5         311.964 to 320.124   52 in, 34 out
+``xb2_*``         332     north M5         365.772 to 478.668   315 in, 17 out
+``xb3_*``         332     north M5         496.236 to 609.132   315 in, 17 out
+``lane_data``     757     south M5         262.572 to 357.132   out
+``lane_data``     267     south M7         262.672 to 357.136   out
+``lane_clk``      1       south M7         309.904              in
+``lane_rst_n``    1       south M7         310.288              in
+================= ======= ===== ========== ==================== ==============
+
+That is 2,465 signal pins. The crossbar pins and ``core_clk`` are 0.024 um
+wide and reach 0.3 um into the tile, and the other north pins 0.084 um.
+The lane pins on M5 are 0.024 by 0.192 um and those on M7 0.032 by
+0.256 um, at the die's south edge. ``core_clk`` is at the spine's centre.
+The order of the bits within a group is the pin placer's, so take each pin's
+place from the abstract and not from this table.
+
+Layers and blockages
+--------------------
+
+The tile uses every layer from M1 to M9. You route nothing across it and
+place nothing inside it, because its abstract obstructs every layer over the
+whole outline (section Hand-off views). Your wires meet its signal pins at
+the north and south edges, and your grid meets its M9 straps (section
+Power).
+
+Inside the outline the layers are shared between the levels as follows.
+
+=================== ==========================================================
+region              use
+=================== ==========================================================
+partitions          M1 to M5 belong to the partition, and its abstract
+                    obstructs them. The top routes across it on M6
+                    (east-west) and M7 (north-south) only, beside its own M6
+                    and M7 straps, and reaches the partition's pins on M4 and
+                    M5 at the partition's edges.
+macro               M1 to M6 are blocked to the top's signals except in bands
+                    0.456 um deep along its north and south edges, where its
+                    pins are reached. The top's signals cross it on M7. The
+                    grid over it has M7 straps in the macro's 15 strap
+                    columns and M8 straps 2.0 um wide and 1.04 um apart.
+macro halo          A placement blockage keeps cells 5 um clear of the macro.
+spine, north strip  The top's cells, with signals on M2 to M7 and M1 for pin
+                    access.
+channels, margins   No cells. The scan wires between partitions and the wires
+                    that climb to M6 run here.
+whole tile          M8 and M9 carry supply only.
+=================== ==========================================================
+
+The routed tile of the release run keeps to these rules. Over a partition
+the top's M4 and M5 shapes are pin access and reach at most 0.033 um past
+the partition's edge. About 316 nets cross each inner partition on M6,
+most of them the spine-side buses of the outer partitions. Over the macro,
+the top's M5 and M6 shapes reach at most 0.282 um in from its north or
+south edge, and only the four ``link_up`` wires run across it, on M7. The
+router puts no signal wire on M8 or M9 (the ECO stage's route summary in
+``build/arb_tile/logs/7_eco.log``). The tile's floorplan check holds the
+same rules on every build (Tile floorplan, section Floorplan check).
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. They enter at the pins
+that the section Pins gives.
+
+=============== ============= ==============================================
+clock           period        reaches
+=============== ============= ==============================================
+``core_clk``    941.176 ps    the partitions' clock pins, the spine's
+                              registers and the macro's ``clk`` pin
+``fab_clk``     2.5 ns        the register slave and the fabric side of the
+                              register bridge
+``lane_clk``    1.0 ns        the macro's ``lane_clk`` pin only, through a
+                              stub of 0.27 um with no tree
+=============== ============= ==============================================
+
+The tile budgets 28 ps of setup and 8 ps of hold uncertainty on every
+clock, and your clock's jitter at the port must fit within it.
+
+``core_clk`` runs along the north strip to each partition's clock pin and
+down the spine to the stations and the macro. The tree drives each
+partition's pin early by the partition's own insertion, and the macro's
+``clk`` pin early by the 160 ps of insertion behind it, so that the
+registers of both levels and the macro's internal clock line up. The flow
+stops when the macro's lead at SS is more than 30 ps off 160 ps. At FF the
+tree is faster and the lead is only reported. The figures below are printed
+by the clock tree stage of the release run, before routing
+(``build/arb_tile/logs/5_cts.log``). The log gives each partition pin's
+arrival and its lead over the mean register arrival, and their sum, the same
+for all four, is the mean arrival. The macro's pin arrival is that mean less
+the macro's lead.
+
+=============================================== ============ ============
+figure                                          SS           FF
+=============================================== ============ ============
+mean arrival at the top's registers             599.6 ps     328.4 ps
+arrival at the partitions' clock pins           296.8 to     163.6 to
+                                                305.3 ps     169.7 ps
+partitions' registers from the top's mean       -7.5 to      -4.0 to
+                                                +2.0 ps      +2.0 ps
+arrival at the macro's ``clk`` pin              434.5 ps     241.3 ps
+the macro pin's lead over the mean arrival      165.1 ps     87.1 ps
+=============================================== ============ ============
+
+The port budgets count from the mean register arrival (section Hand-off
+views). Balance your tree so that the crossbar's registers are clocked at
+that arrival, about 600 ps at SS after the edge at the ``core_clk`` pin,
+and not at the pin.
+
+``fab_clk`` has a small tree of its own, with 97 sinks. In the routed
+tile's timing reports of the release run
+(``build/arb_tile/reports/eco_setup_ss.rpt`` and ``eco_hold_ff.rpt``) the
+register nearest its mean arrival, from which the AHB budgets count, is
+clocked 92.4 ps after the pin at SS and 41.4 ps at FF.
+``lane_clk`` meets no cell of the tile, so it has no insertion of its own.
+
+Resets
+------
+
+=============== ==============================================================
+reset           requirement
+=============== ==============================================================
+``core_rst_n``  Asserted asynchronously and released at any phase, because
+                the tile releases it through a synchronizer on ``core_clk``.
+``fab_rst_n``   As ``core_rst_n``, with the synchronizer on ``fab_clk``.
+``lane_rst_n``  Goes straight to the macro's asynchronous reset pin, and the
+                macro synchronizes it on its lane side.
+=============== ==============================================================
+
+Every reset must be held low for at least 40 ns, which covers 42
+``core_clk``, 16 ``fab_clk`` and 40 ``lane_clk`` cycles (the interface
+specification, section Resets). The resets may come in any order, alone or
+together, and the table in that section says what each one does to the
+other domains. The tile bounds the path from ``core_rst_n`` and
+``fab_rst_n`` to their synchronizers to one ``core_clk`` period, and from
+``lane_rst_n`` to the macro's pin to one ``lane_clk`` period.
+
+After ``core_rst_n`` rises, the partitions leave reset at the second
+``core_clk`` edge, ``xbp_ready`` rises at the third, so the first beat can be
+accepted at the fourth, and the macro's ``port_en`` rises at the 18th. After
+a core or lane reset every link of the tile goes down and comes up again by
+itself.
+
 Partition budgets
 -----------------
 
@@ -169,36 +335,54 @@ the budget document, with their derivation. The partition is timed with those
 budgets at its own level, and the tile is also timed flat with both levels'
 parasitics in all four placements.
 
-Clocks and resets
------------------
+Scan chains
+-----------
 
-The three clocks are asynchronous to each other. Their periods are in the
-interface specification, section Tile arb_tile.
+The tile has ten scan chains, each on one clock. Every flop of both levels
+is a scan flop except the first stages of the synchronizers and the reset
+synchronizers. Every scan flop has only an inverting output, so a chain
+inverts the shifted data when it holds an odd number of flops.
 
-=============== ============== ================================================
-port            edge           requirement
-=============== ============== ================================================
-``core_clk``    north, spine   The tile budgets 28 ps of setup and 8 ps of
-                centre         hold uncertainty on every clock. Your clock's
-                               jitter at the port must fit within it.
-``fab_clk``     north, next to The same uncertainty. It clocks only the
-                the AHB pins   register slave and the bridge.
-``lane_clk``    south          It goes only to the macro.
-``core_rst_n``  north, spine   Asserted asynchronously at any phase and
-                               released at any phase, because the tile
-                               synchronizes the release.
-``fab_rst_n``   north, spine   As ``core_rst_n``.
-``lane_rst_n``  south          Goes straight to the macro's asynchronous reset
-                               pin.
-``scan_en``     north, spine   Held at 1 in scan shift, with every clock at
-                               10 ns, and at 0 in functional mode.
-=============== ============== ================================================
+======= =========== ======================================= ====== =======
+chain   shift clock path                                    flops  inverts
+======= =========== ======================================= ====== =======
+0       core_clk    ``scan_in[0]`` through ``u_port0`` to   1,576  no
+                    ``u_port3`` in turn to ``scan_out[0]``
+1 to 7  core_clk    as chain 0, with its own index          1,580  no
+8       core_clk    the top's own ``core_clk`` flops        1,791  yes
+9       fab_clk     the top's own ``fab_clk`` flops         93     yes
+======= =========== ======================================= ====== =======
 
-Every reset must be held low for the minimum in the interface specification,
-section Resets. The resets may come in any order, alone or together, and the
-table in that section says what each one does to the other domains. After a
-core or lane reset every link of the tile goes down and comes up again by
-itself.
+The lengths come from the flow's logs of the release run. Each partition
+stitches eight chains of 394 flops (chain 0) and 395 flops (chains 1 to 7)
+after its first placement, 3,159 flops in all
+(``build/arb_port/logs/4_place.log``). The partitions' chains are joined in
+the RTL, so each top chain 0 to 7 holds four partition segments of its index.
+The tile traces chains 8 and 9 after placement, routing and the ECO
+(``build/arb_tile/logs/7_eco.log``). That makes 14,520 scan flops.
+
+To shift, hold ``scan_en`` at 1 and run every clock at 10 ns. ``scan_en``
+also opens the test enable of every clock gate, so gated registers shift
+too. Hold it at 0 in functional mode. The shift-mode constraints
+(``constraints/arb_tile.shift.sdc``) give the ports these budgets.
+
+======================================== ====================================
+ports                                    shift-mode budget
+======================================== ====================================
+``scan_in[8:0]``, ``scan_out[8:0]``      0 to 420 ps in and 0 to 400 ps out,
+                                         from the mean arrival of
+                                         ``core_clk``
+``scan_in[9]``, ``scan_out[9]``          0 to 1,250 ps each way, from the
+                                         mean arrival of ``fab_clk``
+crossbar and AHB ports                   their functional budgets against
+                                         the 10 ns clocks
+``lane_data``                            0 to 500 ps out on ``lane_clk``
+clock-domain crossings                   the functional bound of 941.176 ps
+======================================== ====================================
+
+Every input is driven by a BUFx4 and every output loads 10 fF, with 28 ps
+of setup and 8 ps of hold uncertainty. The constraints hold ``scan_en`` at
+1, so its own switching is not timed.
 
 Power
 -----
@@ -285,7 +469,7 @@ section Macro lphy_quad, says, and as its views state:
   more than the partner's outstanding limit, and only while the link is up.
   A grant made while the link is down is counted for the next link session.
 - Keep the macro's power within the 60 mW of the analysis, with its supply
-  pins on M6 along its south edge.
+  pins on M6 where the section Macro views places them.
 - Keep the size and pin edges of the LEF. The flit pins are on the north edge
   in port order, port 0 westmost, and the lane pins on the south edge.
 
@@ -304,3 +488,108 @@ What the tile does not do
 - It has no ECC or parity on its queues and no memory self-test.
 - It puts no buffer on the ``lane_*`` data outputs, which pass straight from
   the macro to the PHY column and are timed by the PHY team.
+
+Exit criteria
+-------------
+
+These figures come from the project's own checks on the routed tile of the
+release run. Sign-off does not measure them.
+
+Macro pins
+~~~~~~~~~~
+
+``make own-macro-pins`` times every pin group of the macro against the data
+sheet at SS and FF: setup 110 ps and hold 25 ps at the inputs, outputs valid
+230 ps after the ``clk`` pin at the latest and 0 ps at the earliest (FF), and
+an internal insertion of 160 ps, which the clock pin's arrival holds. The
+clock uncertainty is the constraints' 28 ps for setup and 8 ps for hold. The
+table gives the worst slack over the four copies of each group, in ps.
+
+=================== ========= ========= ========= ========= =================
+group               SS setup  SS hold   FF setup  FF hold   data sheet
+=================== ========= ========= ========= ========= =================
+``port_en``         290.1     274.4     526.9     116.3     setup 110, hold 25
+``txN_valid``       339.7     210.1     547.8     86.5      setup 110, hold 25
+``txN_sof``         497.9     212.2     654.2     90.8      setup 110, hold 25
+``txN_data``        434.2     220.5     622.1     94.3      setup 110, hold 25
+``txN_ready``       427.0     328.5     570.2     41.0      valid 230 / 0
+``lpN_crd_valid``   435.0     319.3     574.4     33.0      valid 230 / 0
+``lpN_crd_class``   422.0     300.9     564.8     34.4      valid 230 / 0
+``lpN_crd_count``   418.0     321.9     566.6     44.0      valid 230 / 0
+``link_up``         696.6     untimed   700.3     untimed   valid 230
+``lane_data``       239.3     224.4     240.8     223.1     valid 230
+=================== ========= ========= ========= ========= =================
+
+The worst is 33.0 ps, at FF hold on ``lp2_crd_valid``. ``link_up`` enters a
+synchronizer, whose hold the constraints leave out. The clock tree drives
+the macro's ``clk`` pin 165.1 ps ahead of the mean register arrival at SS
+and 87.1 ps at FF (the clock-tree stage's log), against the internal
+insertion of 160 ps.
+
+Halo and blockage over the macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make own-tile-floorplan`` reports:
+
+::
+
+    halo        PASS 373223 standard cells, 0 in the halo 256.888 to 362.888 x 0.000 to 29.270 um
+    over-macro  PASS 409719 shapes of 14599 routed nets read, 0 below M7 over the macro,
+                2541 pin-access shapes of the macro's nets within its 0.456 um pin bands
+
+The whole floorplan check is described in the tile floorplan document,
+section Floorplan check.
+
+Flat timing
+~~~~~~~~~~~
+
+``make own-flat-timing`` times the tile flat, with the four placements of
+the partition's routed netlist and SPEF and the macro in place, one corner
+at a time, in the functional mode. No endpoint fails. The worst paths of
+each placement and of the top are:
+
+========= ============================================== ======== =====================================================
+corner    check                                          slack    path
+========= ============================================== ======== =====================================================
+SS        setup, every partition copy                    13.0 ps  ``u_queue_mem.free_cell[8]`` to itself, inside each copy
+SS        setup, top                                     19.9 ps  ``u_port1`` ``sts_stall`` to ``u_regs.stall[63]``
+SS        hold, ``u_port1``                              26.1 ps  ``xb1_data[82]`` to ``u_ingress.beat_data[82]``
+FF        hold, ``u_port2``                              14.0 ps  ``xb2_data[168]`` to ``u_ingress.beat_data[168]``
+FF        hold, ``u_port1`` and ``u_port3``              16.4 ps  ``free_cell[8]`` to the scan input of ``beat_data[181]``
+FF        hold, top                                      11.9 ps  ``u_bridge.core_rdata[7]`` to the scan input of ``core_rdata[10]``
+FF        setup, worst                                   217.8 ps ``u_lphy/lane_data[0]`` to the port ``lane_data[0]``
+========= ============================================== ======== =====================================================
+
+Inside a copy the flat setup slack is 13.0 ps against the partition's own
+21.0 ps, because the flow's extraction of the top carries about 3% more
+capacitance than sign-off's. The paths into the partitions from the
+crossbar ports hold at 14.0 ps or more.
+
+What was not checked
+--------------------
+
+- The macro's layout. ``lphy_quad`` is an empty cell in the tile's GDS, so
+  the layout checks saw only the abstract that the project wrote to the
+  data sheet.
+- The register files' layouts, which the platform lacks (section Macro
+  views).
+- The macro's and the register files' timing at SS and FF. Their views hold
+  one set of figures for every corner, so the constraints give them twice
+  the cell derate. The macro's earliest output change is taken as 0 ps,
+  because the data sheet gives none.
+- Electromigration. The kit gives no current-density limits, so the strap
+  and via currents of the grid are recorded only (Tile floorplan, section
+  Sizing).
+- Antenna rules. The kit has none.
+- Parasitics at SS and FF. The platform's extraction rules have a single
+  corner, so one SPEF serves every corner.
+- The ``lane_*`` paths beyond the macro's pins. Sign-off lists these ports
+  as meeting only the macro, and the tile's constraints leave only half a
+  lane period outside the ``lane_data`` ports.
+- The switching of ``scan_en`` and any capture at speed. Both modes hold
+  ``scan_en`` constant, and no capture mode is constrained.
+- Your grid above the tile's M9 pins, and the bump array and pads that the
+  drop analysis assumes.
+
+The state of each level's sign-off is in the README, section What is closed
+and what is open.

@@ -481,9 +481,10 @@ One Liberty arc serves both checks of a corner, so the SS and TT views keep
 outputs is judged at SS, because at FF it is optimistic by up to 230 ps.
 
 The clock tree balances the macro's pin at SS, where it leads the mean
-register arrival by about 150 ps. At FF the tree is faster and the lead falls
-to about 80 ps, while the pin's insertion stays 160 ps, so at FF an output
-that changes at the pin reaches a station about 80 ps before its clock. The
+register arrival by 165 ps in the release run. At FF the tree is faster and
+the lead falls to 87 ps, while the pin's insertion stays 160 ps, so at FF an
+output that changes at the pin reaches a station about 85 ps before its
+clock. The
 tile meets hold on these 40 paths with no change to the tree. The hold repair
 that follows clock tree synthesis, global routing and detailed routing puts a
 chain of buffers on each path. On the slowest chains these add about 125 ps
@@ -721,11 +722,13 @@ Power
 ================ ==============================================================
 level            grid
 ================ ==============================================================
-partition        M1 and M2 rails, M5 straps, which are its supply pins
+partition        M1 and M2 rails, M5 straps, whose landings are its supply
+                 pins
 top              rails and M5 to M7 straps in the spine and the north strip, M6
                  and M7 straps over the partitions landing on their M5 straps,
-                 M7 straps over the macro reaching its M6 pins along its south
-                 edge, M8 and M9 straps over the whole tile
+                 M7 straps over the macro reaching its M6 pins, M8 and M9
+                 straps of 2.0 um every 7.2 um over the whole tile, fed from
+                 a bump array and the macro's own pads
 ================ ==============================================================
 
 The static IR-drop budget is 2.5% of the supply on each rail, at every cell

@@ -372,6 +372,18 @@ throttled bytes per kcycle       throttle              29,800       30,080
 
 The figures were measured on the RTL with ``LOOKAHEAD`` at 5.
 
+The idle latency is counted as the interface specification, section
+Pipeline, defines it. The scoreboard takes, for each message, the edge at
+which the crossbar driver wrote its last image (edge ``A``) and the edge at
+which the macro's model captured the beat that holds its header, and the
+latency is the second minus ``A + 2``, the edge that reads its descriptor.
+The idle_latency run sends one message at a time to every port, on every
+channel and class, with 1, 2 and 5 images and both header forms, with
+``tx_ready`` high and every credit held, and waits 16 cycles between them.
+It fails on any message above 8 edges. Every message took 7, which is the
+figure that sign-off's bench check reads (``bench_idle_latency_cycles``) in
+the whole runs of both levels.
+
 Coverage
 --------
 

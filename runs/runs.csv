@@ -71,3 +71,8 @@ tile_route_s3b,arb_tile,route,12.4,0,11.6,0,0,,8acfa45,BUFx12f at the spine's ed
 tile_signoff_s3b,arb_tile,signoff,12.4,0,11.6,0,0,70944,8acfa45,whole run: drop 6.37% VDD and 5.81% VSS at the partitions' pins (macro's pins 0.31%); scan_en slew 0.20 ns at u_port0 and u_port3; two V0.M1.AUX.3 in the mirrored copies
 port_route_s3c,arb_port,route,10.4,0,16.2,213,0,,57e753b,signals from M2 up and scan_en on the north edge; flow figures
 tile_route_s3c,arb_tile,route,12.3,0,11.6,0,0,,57e753b,on the partition of port_route_s3c
+tile_pdn_g0,arb_tile,pdn,,,,,,,a9362ff,grid trial: first-pass grid and feed with the partition's cut supply pins; flow's analysis 3.68% VDD and 2.04% VSS at the worst landing
+tile_pdn_g1,arb_tile,pdn,,,,,,,a9362ff,grid trial: M8 and M9 2.0 um every 7.2 um and the bump array; 0.72% VDD and 0.74% VSS at the worst landing
+tile_route_r1,arb_tile,route,27.7,0,11.7,0,0,,88d9b5a,trial of grid g1 with the macro's 0 ps FF view; worst landing 0.74%; top cells 0.70%
+tile_signoff_s4a,arb_tile,signoff,27.2,0,11.7,0,1,70944,6566ac5,whole run (make signoff): drop 1.69% VDD at the spine's lowest row and 1.08% VSS; one V0.M1.AUX.3; pending row left over; partition SIGNOFF PASS in the same run
+tile_eco_s4b,arb_tile,eco,19.3,0,11.9,0,0,,89be166,M6 pair over the spine's lowest rows; routed from M2 up; ECO resized 7 cells from 5.6 ps

@@ -19,16 +19,16 @@ arb_tile,bench_busy_latency_cycles,14
 arb_tile,bench_idle_latency_cycles,7
 arb_tile,bench_port_bytes_per_kcycle,32000
 arb_tile,bench_slot_fill_pct,75
-arb_tile,cell_area_um2,1551.38
+arb_tile,cell_area_um2,1477.03
 arb_tile,core_area_um2,52371.2
 arb_tile,die_area_um2,70943.7
 arb_tile,excepted_endpoints,410
 arb_tile,exceptions,34
-arb_tile,hold_slack_ns,0.011686
+arb_tile,hold_slack_ns,0.011648
 arb_tile,max_delays_ns,11.9412
 arb_tile,period_ns,0.941176
-arb_tile,power_mw,259.268
-arb_tile,setup_slack_ns,0.010165
+arb_tile,power_mw,258.95
+arb_tile,setup_slack_ns,0.012823
 arb_tile,synth_cells,5599
 arb_tile,timed_endpoints,14444
-arb_tile,wire_length_um,201946
+arb_tile,wire_length_um,200965

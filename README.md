@@ -13,38 +13,38 @@ interface and an AHB-Lite register slave (`arb_tile`).
 
 The routed partition is in doc/images/arb_port_layout.png.
 
-The design is **not signed off** as a whole. The partition's whole sign-off
-ends SIGNOFF PASS. The tile's ends SIGNOFF OPEN, with only its static drop
-open, and signoff/pending lists that and the project's own checks that miss.
-The RTL is frozen (see below). The figures below come from commit 6f95f79 (the whole runs of both levels, recorded in runs/signoff.csv, and the own checks on the same layouts)
-unless a row says otherwise.
+Status: both levels end SIGNOFF PASS in their whole sign-off runs, and every
+project check passes. The figures below come from the release run, `make
+signoff` from a clean clone of the release commit with an empty build
+folder (see Release 1.0). A figure marked *estimate* rests on the register
+files' typical-only views or on the partition's abstract, as the row says.
 
 ## Targets and results
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 941.176 ps | partition +21.0 ps, top +10.2 ps routed | sign-off slack |
-| hold at FF | met | partition +16.2 ps, top +11.7 ps routed | sign-off slack |
-| flat timing, four placements | met | setup +12.9 ps at SS, hold +11.9 ps at FF, 0 failing endpoints; port registers within 13 ps of the top's mean at FF | `make own-flat-timing` |
+| core clock at SS, 0.63 V, 100 C | 941.176 ps | partition +21.0 ps, top +12.8 ps routed (*estimate*: register files typical-only; the top's on the partition's abstract) | sign-off slack |
+| hold at FF | met | partition +16.2 ps, top +11.6 ps routed (*estimate*, as above) | sign-off slack |
+| flat timing, four placements | met | setup +13.0 ps at SS, hold +11.9 ps at FF, 0 failing endpoints (*estimate*: register files typical-only) | `make own-flat-timing` |
 | partition size | about 23,000 cells | 23,309 synthesized with `LOOKAHEAD` = 5 | sign-off size, runs/arb_port_lookahead.rst |
-| top's own size | about 14,000 cells | 5,599 synthesized; 12,066 placed with port buffers, scan and taps; 98,831 logic cells in all levels | sign-off size |
-| partition utilization | 54% | 54.2% routed (cells, taps and SRAMs over the core) | sign-off figures |
-| die area | at most 12,920 um² partition, 70,950 um² tile (the outlines of 54% utilization) | partition 122.040 x 105.840 um (12,917 um²), tile 619.704 x 114.480 um (70,944 um²) | sign-off goal die_area_um2 |
-| plain channels | at most 10 um | 8.424 um | doc/floorplan_tile.rst |
-| SLVT share | at most 28% | partition 2.6%, top 5.9%, tile 2.9% | `make own-vt` |
+| top's own size | about 14,000 cells | 5,599 synthesized; 11,039 placed with port buffers, scan and taps; 98,831 logic cells in all levels | sign-off size |
+| partition utilization | 54% | 54.8% routed (cells, taps and SRAMs over the core) | sign-off figures |
+| die area | at most 12,920 um² partition, 70,950 um² tile | partition 122.040 x 105.840 um (12,917 um²), tile 619.704 x 114.480 um (70,944 um²) | sign-off goal die_area_um2 |
+| floorplan of the tile | halo, channels, orientations, pin edges, layers | every part passes; channels 8.424 um, no cell in the halo, no wire below M7 over the macro | `make own-tile-floorplan` |
+| SLVT share | at most 28% | partition 2.6%, top 5.5%, tile 2.9% | `make own-vt` |
 | router violations, DRC, LVS | 0, stock-block classes only | 0 at both levels; DRC and LVS pass at both levels | sign-off routing, drc, lvs |
-| macro pins at SS and FF | data sheet | setup and hold met, worst 75.0 ps | `make own-macro-pins` |
-| macro clock lead | 160 ps | 151.0 ps at SS, 78.5 ps at FF (only reported) | flow's clock-tree report |
+| macro pins at SS and FF | data sheet, earliest output 0 ps at FF | setup and hold met, worst 33.0 ps (FF hold into a station) | `make own-macro-pins` |
+| macro clock lead | 160 ps | 165.1 ps at SS, 87.1 ps at FF (only reported) | flow's clock-tree stage |
 | throughput | 32,000 bytes per 1,000 cycles | 32,000 | bench run workload, sign-off goal |
-| idle latency | at most 8 cycles | 7 | bench run idle_latency, sign-off goal |
+| idle latency | at most 8 cycles | 7 (from the descriptor read to the macro's capture of the header beat) | bench run idle_latency, sign-off goal |
 | busy latency | stated | 14 | bench run busy_latency |
 | slot fill | reported | 75% | bench run workload |
 | coverage | 90% lines and branches | partition 99.7% and 99.2%, tile 99.8% and 99.3% | sign-off coverage |
 | mutants | sign-off's bars | partition 28 of 30 and 20 of 20, tile 30 of 30 and 18 of 20 | sign-off mutants |
-| static IR drop, partition share | 0.8% | VDD 0.46%, VSS 0.59% | sign-off ir |
-| static IR drop, top share | 1.7% | **missed**: 6.36% VDD and 5.80% VSS at the partitions' pins, 2.1% and 2.3% at the worst top cells; 0.31% and 0.35% at the macro's pins | sign-off ir |
-| summed drop of both levels | 2.5% | **missed**: 6.81% VDD and 6.39% VSS at the worst partition cell; 0.31% and 0.35% at the macro's pins | `make own-ir-sum` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; tile SIGNOFF OPEN, 28 checks pass, ir open | build/signoff/NAME/report.json, runs/signoff.csv |
+| static IR drop, partition share | 0.8% | VDD 0.46%, VSS 0.59% (*estimate*: register files at the limits' power) | sign-off ir |
+| static IR drop, top share | 1.7% | 1.05% VDD and 0.87% VSS at the worst top cell; 0.73% and 0.75% at the worst landing and 0.31% and 0.60% at the macro's worst pin (flow's analysis; sign-off's joined macro node 0.17% and 0.18%) (*estimate*: the partitions' current from their abstract's pins and their own run's power) | sign-off ir, `make tile-drop` |
+| summed drop of both levels | 2.5% | 1.19% VDD and 1.35% VSS at the worst partition cell; 0.31% and 0.60% at the macro's pins (*estimate*, as above) | `make own-ir-sum` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29 checks); tile SIGNOFF PASS (29 checks) | build/signoff/NAME/report.json, runs/signoff.csv |
 
 ## What is closed and what is open
 
@@ -52,31 +52,47 @@ Closed: the specification and interface (doc/), the reference model and
 directed cases (model/, tests/cases/), the Murphi models (`make model`), the
 full RTL of both levels (rtl/), the self-checking testbench (tb/, twelve
 runs), the message queue's unit test (tests/unit/), constraints by mode
-(constraints/), the flow of both levels to GDS (flow/, tools/), the
-project's own checks (scripts/), and CI with coverage and mutants at both
-levels.
+(constraints/), the flow of both levels to GDS with the tile's ECO stage
+(flow/, tools/), the project's own checks (scripts/), the hand-off views
+(`make handoff`), the integration notes (doc/integration.rst), and CI with
+coverage and mutants at both levels. The tile's drop was closed at its
+cause (runs/arb_tile_drop_closure.rst): the partition's abstract carries its
+supply pins at the landings of the top's grid, M8 and M9 carry 2.0 um straps
+every 7.2 um, and the tile is fed from a regular bump array and the macro's
+own pads (doc/floorplan_tile.rst, sections Feed points and Sizing).
 
-Open, each in signoff/pending with its figure: the top's static drop at the partitions' pins
-and its own worst cells, and with it the summed drop of both levels. Each
-partition's current reaches the top's grid through M5 straps whose centres
-lie 4 to 6 um from the nearest M6 landing, and the four partitions' 192 mW
-cross the M6 to M9 grid to the bumps. A trial grid with a landing pair at
-the partitions' mid-height still read 5.8%. The next step is short M5
-supply-pin shapes at the landings in the partition's abstract, as the
-macro's views now have, and then M8, M9 and bumps sized for the partitions'
-power (runs/arb_tile_drop.rst).
+Open: nothing is on the pending list (signoff/pending is empty). Known
+limits, each written down where it belongs:
 
-`make signoff` was run from a clean clone of commit 3a50f8c, with an empty
-build folder. It rebuilt both levels to GDS with the same flow figures, and
-gave the same verdicts: the partition SIGNOFF PASS, the tile SIGNOFF OPEN
-with only ir open. Every own check passed but the summed drop, and every
-failing input was rejected. The target therefore ends with "not passed:
-own-ir-sum".
+- The partition's mutant that holds the queue's `cell_left` at 1 on a write
+  survives the bench. It matters only when a half is written again at the
+  next edge after its last free cell, which needs 65 images of one half
+  held or credited against a limit of 64, so no stimulus within the credits
+  shows it. The queue's unit test, which drives the queue directly, catches
+  it (doc/verification.rst).
+- The lane outputs of the macro keep 230 ps as their earliest change in
+  every view, as the data sheet gives only the latest; the PHY team must
+  state an earlier one (doc/integration.rst, PHY team obligations).
+- The tile's floorplan check runs in `make signoff` and not in CI, because
+  CI places only the partition.
 
-RTL freeze: the RTL in rtl/ is frozen at commit a4884ec. Every later change
-is to the testbench, the flow, the constraints or the documents. A further
-RTL change needs a reason from a sign-off report line and reopens the
-freeze.
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It contains the RTL of both levels,
+the testbench, the reference model, the constraints, the flow that builds
+both levels to GDS with the tile's ECO stage, the sign-off configurations and
+the project's checks, and the documents for integration. The views that
+chip integration takes are built from it by `make handoff`; none of them is
+committed.
+
+The release run is `make signoff` from a clean clone of that commit with an
+empty build folder, followed by `signoff run --release` at both levels.
+Every figure in the table above was compared with that run. No item is
+open; the known limits above stay as written.
+
+RTL freeze: the RTL in rtl/ is frozen at commit a4884ec, and nothing in
+rtl/ has changed since. Every later change is to the testbench, the flow,
+the views, the constraints or the documents.
 
 ## Use
 
@@ -86,15 +102,21 @@ The test command, which CI runs:
 
 `make signoff` rebuilds every level from RTL to GDS, runs the whole sign-off
 of the partition and then of the tile, and then the project's own checks
-(the queue's unit test, scan shift, X after reset, SLVT share, macro pins,
-flat timing, the summed drop, and each check's failing input). It fails at
-the end if any of them did.
+(the verdict reader, the queue's unit test, scan shift, X after reset, SLVT
+share, macro pins, flat timing, the summed drop, the tile's floorplan, and
+each check's failing input). A level passes only on its `SIGNOFF PASS` line,
+and the last lines name each level's verdict and every step that failed.
+
+`make handoff` builds the hand-off views of both levels into build/handoff
+and reads each back once; `make handoff-fails` shows the read-back refusing
+damaged views.
 
 Other targets: `make model` (Murphi models, outside CI), `make cases`
 (expected flits from the reference model), `make unit-test`, `make
-port-place` and the stages after it, `make tile-place`, `make port-sources`
-(the partition's feed points from the tile's grid), `make own-scan
-own-xcheck own-vt own-macro-pins own-flat-timing own-ir-sum`.
+port-place` and the stages after it, `make tile-place` to `make tile-eco`, `make port-sources` and `make
+tile-sources` (the feed points of both levels from the tile's grid), `make
+tile-drop` (the flow's analysis of the tile's grid), `make own-scan own-xcheck
+own-vt own-macro-pins own-flat-timing own-ir-sum own-tile-floorplan`.
 
 ## Tools
 
@@ -102,7 +124,7 @@ The project needs the machine's `signoff` command, which is its sign-off;
 only SIGNOFF PASS counts as signed off. It also needs the team's synthesis,
 place-and-route, simulation and equivalence tools, named with their
 versions in tools/README.rst, and OpenROAD, Verilator, KLayout, Rumur,
-Python 3 with pytest and docutils, and the ASAP7 platform of
+Python 3 with pytest, docutils, NumPy and SciPy, and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Layout of the repository
