@@ -76,3 +76,5 @@ tile_pdn_g1,arb_tile,pdn,,,,,,,a9362ff,grid trial: M8 and M9 2.0 um every 7.2 um
 tile_route_r1,arb_tile,route,27.7,0,11.7,0,0,,88d9b5a,trial of grid g1 with the macro's 0 ps FF view; worst landing 0.74%; top cells 0.70%
 tile_signoff_s4a,arb_tile,signoff,27.2,0,11.7,0,1,70944,6566ac5,whole run (make signoff): drop 1.69% VDD at the spine's lowest row and 1.08% VSS; one V0.M1.AUX.3; pending row left over; partition SIGNOFF PASS in the same run
 tile_eco_s4b,arb_tile,eco,19.3,0,11.9,0,0,,89be166,M6 pair over the spine's lowest rows; routed from M2 up; ECO resized 7 cells from 5.6 ps
+port_signoff_v1,arb_port,signoff,21.0,0,16.2,,0,12917,7b20628,release run (make signoff from a clean clone) SIGNOFF PASS; --release SIGNOFF PASS; drop 0.46% VDD and 0.59% VSS
+tile_signoff_v1,arb_tile,signoff,12.8,0,11.6,0,0,70944,7b20628,release run SIGNOFF PASS (30 checks); --release SIGNOFF PASS; drop 1.05% VDD and 0.87% VSS; summed 1.35% at the worst partition cell

@@ -85,10 +85,13 @@ the project's checks, and the documents for integration. The views that
 chip integration takes are built from it by `make handoff`; none of them is
 committed.
 
-The release run is `make signoff` from a clean clone of that commit with an
-empty build folder, followed by `signoff run --release` at both levels.
-Every figure in the table above was compared with that run. No item is
-open; the known limits above stay as written.
+The release run is `make signoff` from a clean clone of that commit, 7b20628,
+with an empty build folder, followed by `signoff run --release` at both
+levels. It ended "both levels SIGNOFF PASS and every own check passed", and
+both release runs ended SIGNOFF PASS (runs/signoff_release.rst). Every figure
+in the table above was compared with that run and agrees. `make handoff`
+built and read back every view in the same clone. No item is open; the known
+limits above stay as written.
 
 RTL freeze: the RTL in rtl/ is frozen at commit a4884ec, and nothing in
 rtl/ has changed since. Every later change is to the testbench, the flow,
