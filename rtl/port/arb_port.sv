@@ -1,7 +1,11 @@
 // Port partition
 
+`ifndef ARB_LOOKAHEAD
+`define ARB_LOOKAHEAD 5
+`endif
+
 module arb_port #(
-  parameter int LOOKAHEAD = 5
+  parameter int LOOKAHEAD = `ARB_LOOKAHEAD
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -55,6 +59,7 @@ module arb_port #(
   logic [2:0][2:0]                  queued;
   logic [2:0]                       record_read;
   logic [2:0][1:0]                  record_read_class;
+  logic [2:0][4:0]                  record_read_index;
   logic [2:0][45:0]                 record_out;
 
   // Window to arbiter
@@ -70,6 +75,14 @@ module arb_port #(
   logic [2:0][2:0][LOOKAHEAD-1:0]   head1_select;
   logic [2:0][LOOKAHEAD-1:0][33:0]  entry_record;
   logic [2:0][2:0][1:0]             take;
+  logic [2:0][2:0]                  unblocked;
+
+  // Window to queues, at 2 places only
+  logic [2:0]                       remove;
+  logic [2:0][1:0]                  remove_class;
+  logic [2:0][4:0]                  remove_index;
+  logic [2:0][1:0]                  release_valid;
+  logic [2:0][1:0][4:0]             release_index;
 
   // Arbiter to datapath and queues
   logic                             beat_valid;
@@ -112,7 +125,9 @@ module arb_port #(
     .record_data  (record_data)
   );
 
-  msg_queue u_queue_io (
+  msg_queue #(
+    .LOOKAHEAD (LOOKAHEAD)
+  ) u_queue_io (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .image_write       (image_write[0]),
@@ -124,7 +139,13 @@ module arb_port #(
     .queued            (queued[0]),
     .record_read       (record_read[0]),
     .record_read_class (record_read_class[0]),
+    .record_read_index (record_read_index[0]),
     .record_out        (record_out[0]),
+    .remove            (remove[0]),
+    .remove_class      (remove_class[0]),
+    .remove_index      (remove_index[0]),
+    .release_valid     (release_valid[0]),
+    .release_index     (release_index[0]),
     .image_read        (image_read[0]),
     .image_read_cell   (image_read_cell[0]),
     .image_out         (image_out[0]),
@@ -132,7 +153,9 @@ module arb_port #(
     .drop_cell         (drop_cell[0])
   );
 
-  msg_queue u_queue_cache (
+  msg_queue #(
+    .LOOKAHEAD (LOOKAHEAD)
+  ) u_queue_cache (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .image_write       (image_write[1]),
@@ -144,7 +167,13 @@ module arb_port #(
     .queued            (queued[1]),
     .record_read       (record_read[1]),
     .record_read_class (record_read_class[1]),
+    .record_read_index (record_read_index[1]),
     .record_out        (record_out[1]),
+    .remove            (remove[1]),
+    .remove_class      (remove_class[1]),
+    .remove_index      (remove_index[1]),
+    .release_valid     (release_valid[1]),
+    .release_index     (release_index[1]),
     .image_read        (image_read[1]),
     .image_read_cell   (image_read_cell[1]),
     .image_out         (image_out[1]),
@@ -152,7 +181,9 @@ module arb_port #(
     .drop_cell         (drop_cell[1])
   );
 
-  msg_queue u_queue_mem (
+  msg_queue #(
+    .LOOKAHEAD (LOOKAHEAD)
+  ) u_queue_mem (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .image_write       (image_write[2]),
@@ -164,7 +195,13 @@ module arb_port #(
     .queued            (queued[2]),
     .record_read       (record_read[2]),
     .record_read_class (record_read_class[2]),
+    .record_read_index (record_read_index[2]),
     .record_out        (record_out[2]),
+    .remove            (remove[2]),
+    .remove_class      (remove_class[2]),
+    .remove_index      (remove_index[2]),
+    .release_valid     (release_valid[2]),
+    .release_index     (release_index[2]),
     .image_read        (image_read[2]),
     .image_read_cell   (image_read_cell[2]),
     .image_out         (image_out[2]),
@@ -181,8 +218,15 @@ module arb_port #(
     .queued            (queued),
     .record_read       (record_read),
     .record_read_class (record_read_class),
+    .record_read_index (record_read_index),
     .record_in         (record_out),
     .take              (take),
+    .unblocked         (unblocked),
+    .remove            (remove),
+    .remove_class      (remove_class),
+    .remove_index      (remove_index),
+    .release_valid     (release_valid),
+    .release_index     (release_index),
     .holds             (window_holds),
     .head0_valid       (head0_valid),
     .head0_short       (head0_short),
@@ -222,6 +266,7 @@ module arb_port #(
     .head1_select  (head1_select),
     .entry_record  (entry_record),
     .take          (take),
+    .unblocked     (unblocked),
     .field_take    (field_take),
     .beat_valid    (beat_valid),
     .beat_index    (beat_index),

@@ -1,6 +1,8 @@
 // Message queue of one channel
 
-module msg_queue (
+module msg_queue #(
+  parameter int LOOKAHEAD = 5
+) (
   input  logic                    clk,
   input  logic                    rst_n,
 
@@ -15,7 +17,14 @@ module msg_queue (
   output logic [2:0]              queued,
   input  logic                    record_read,
   input  logic [1:0]              record_read_class,
+  output logic [4:0]              record_read_index,
   output logic [45:0]             record_out,
+
+  input  logic                    remove,
+  input  logic [1:0]              remove_class,
+  input  logic [4:0]              remove_index,
+  input  logic [1:0]              release_valid,
+  input  logic [1:0][4:0]         release_index,
 
   input  logic [1:0]              image_read,
   input  logic [1:0][5:0]         image_read_cell,
@@ -49,6 +58,8 @@ module msg_queue (
   logic [4:0]       read_index;
   logic             write_queued;
   logic [4:0]       write_tail;
+  logic             push_back;
+  logic [4:0]       released_record;
 
   // Take written cells and free read or dropped ones
   always_comb begin
@@ -131,13 +142,46 @@ module msg_queue (
 
   always_comb begin
     record_taken = '0;
-    record_released = '0;
     if (record_write) begin
       record_taken[record_index] = 1'b1;
     end
-    if (record_read) begin
-      record_released[read_index] = 1'b1;
+  end
+
+  assign record_read_index = read_index;
+
+  // Free a record at its read, or at 2 window places when its header is placed
+  // At 2 places a window entry can be removed and go back to its list, so its record stays in use until the header
+  // goes out. The crossbar's header credits come back only after the last image, so they still bound the records.
+  if (LOOKAHEAD == 2) begin : g_rotation
+    always_comb begin
+      record_released = '0;
+      for (int k = 0; k < 2; k++) begin
+        if (release_valid[k]) begin
+          record_released[release_index[k]] = 1'b1;
+        end
+      end
     end
+
+    assign released_record = release_valid[0] ? release_index[0] : release_index[1];
+    assign push_back = remove;
+
+    // Check the records that go back or are freed
+    assert property (@(posedge clk) disable iff (!rst_n) remove |-> !record_free[remove_index]);
+    assert property (@(posedge clk) disable iff (!rst_n) remove |-> !(record_read && record_read_class == remove_class));
+    assert property (@(posedge clk) disable iff (!rst_n) release_valid[0] |-> !record_free[release_index[0]]);
+    assert property (@(posedge clk) disable iff (!rst_n) release_valid[1] |-> !record_free[release_index[1]]);
+    assert property (@(posedge clk) disable iff (!rst_n) &release_valid |-> release_index[0] != release_index[1]);
+  end
+  else begin : g_plain
+    always_comb begin
+      record_released = '0;
+      if (record_read) begin
+        record_released[read_index] = 1'b1;
+      end
+    end
+
+    assign released_record = read_index;
+    assign push_back = 1'b0;
   end
 
   assign record_free_next = (record_free & ~record_taken) | record_released;
@@ -166,7 +210,7 @@ module msg_queue (
     else begin
       record_free <= record_free_next;
       if (!record_left) begin
-        record_index <= read_index;
+        record_index <= released_record;
       end
       else begin
         record_index <= record_write ? second_record : first_record;
@@ -174,10 +218,14 @@ module msg_queue (
     end
   end
 
-  // Link a new record behind the last one of its class still to be read
+  // Link a new record behind the last one of its class still to be read, and a removed one ahead of the first
+  // A removed record whose list is empty links to the record of its class written at the same edge, if any.
   always_ff @(posedge clk) begin
     if (record_write && write_queued) begin
       next_record[write_tail] <= record_index;
+    end
+    if (push_back) begin
+      next_record[remove_index] <= queued[remove_class] ? fetch[remove_class] : record_index;
     end
   end
 
@@ -187,7 +235,13 @@ module msg_queue (
       if (record_write && record_class == 2'(c)) begin
         tail[c] <= record_index;
       end
-      if (record_read && record_read_class == 2'(c) && fetch[c] != tail[c]) begin
+      else if (push_back && remove_class == 2'(c) && !queued[c]) begin
+        tail[c] <= remove_index;
+      end
+      if (push_back && remove_class == 2'(c)) begin
+        fetch[c] <= remove_index;
+      end
+      else if (record_read && record_read_class == 2'(c) && fetch[c] != tail[c]) begin
         fetch[c] <= next_record[fetch[c]];
       end
       else if (record_write && record_class == 2'(c) && (!queued[c] || (record_read && record_read_class == 2'(c)))) begin
@@ -202,7 +256,7 @@ module msg_queue (
     end
     else begin
       for (int c = 0; c < 3; c++) begin
-        if (record_write && record_class == 2'(c)) begin
+        if ((record_write && record_class == 2'(c)) || (push_back && remove_class == 2'(c))) begin
           queued[c] <= 1'b1;
         end
         else if (record_read && record_read_class == 2'(c) && fetch[c] == tail[c]) begin

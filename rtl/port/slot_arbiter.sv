@@ -28,6 +28,7 @@ module slot_arbiter #(
   input  logic [2:0][2:0][LOOKAHEAD-1:0]         head1_select,
   input  logic [2:0][LOOKAHEAD-1:0][33:0]        entry_record,
   output logic [2:0][2:0][1:0]                   take,
+  output logic [2:0][2:0]                        unblocked,
 
   output logic                                   field_take,
   output logic                                   beat_valid,
@@ -170,6 +171,8 @@ module slot_arbiter #(
       end
     end
   end
+
+  assign unblocked = credit_one;
 
   // Hold back an open message from the link-down edge until it is dropped
   assign open_live = open_valid & {2{!drop_wait && !drop_now}};

@@ -10,9 +10,16 @@ module window #(
   input  logic [2:0]                       queued,
   output logic                             record_read,
   output logic [1:0]                       record_read_class,
+  input  logic [4:0]                       record_read_index,
   input  logic [45:0]                      record_in,
 
   input  logic [2:0][1:0]                  take,
+  input  logic [2:0]                       unblocked,
+  output logic                             remove,
+  output logic [1:0]                       remove_class,
+  output logic [4:0]                       remove_index,
+  output logic [1:0]                       release_valid,
+  output logic [1:0][4:0]                  release_index,
 
   output logic                             holds,
   output logic [2:0]                       head0_valid,
@@ -29,6 +36,7 @@ module window #(
 
   localparam int RANK_WIDTH = (LOOKAHEAD > 4) ? 2 : 1;
   localparam int COUNT_WIDTH = $clog2(LOOKAHEAD + 1);
+  localparam int CLASS_LIMIT = (LOOKAHEAD > 3) ? LOOKAHEAD - 2 : 1;
 
   logic [LOOKAHEAD-1:0]                 valid;
   logic [LOOKAHEAD-1:0]                 landed;
@@ -46,6 +54,8 @@ module window #(
   logic [2:0]                           pointer;
   logic [2:0]                           read_pick;
   logic [LOOKAHEAD-1:0]                 free_slot;
+  logic [LOOKAHEAD-1:0]                 place;
+  logic                                 rotate;
   logic                                 free_seen;
   logic [RANK_WIDTH-1:0]                read_rank;
   logic [COUNT_WIDTH-1:0]               read_count;
@@ -72,12 +82,9 @@ module window #(
   // takes the last free place while another class has none, so that class always finds a place.
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      first_read[c] = queued[c] && count[c] == '0;
       more_read[c] = queued[c] && count[c] != '0 && total + empty_classes < COUNT_WIDTH'(LOOKAHEAD);
     end
   end
-
-  assign request = (|first_read) ? first_read : more_read;
 
   rr_pick #(
     .WIDTH (3)
@@ -97,6 +104,106 @@ module window #(
     else if (record_read) begin
       pointer <= {read_pick[1:0], read_pick[2]};
     end
+  end
+
+  // Read into a free place, or by rotation at 2 places
+  // With two places, two classes without link-partner credits could hold both places for good. A class that has a
+  // credit and no entry then replaces one of them, and the removed message goes back to the front of its class list.
+  if (LOOKAHEAD == 2) begin : g_rotation
+    logic [LOOKAHEAD-1:0]      blocked;
+    logic [2:0]                rotate_read;
+    logic [2:0]                held;
+    logic [2:0]                remove_pick;
+    logic [LOOKAHEAD-1:0]      remove_entry;
+    logic [LOOKAHEAD-1:0][4:0] entry_index;
+
+    // Block an entry whose class holds no credit, the slot decision's own test
+    always_comb begin
+      for (int j = 0; j < LOOKAHEAD; j++) begin
+        blocked[j] = !unblocked[entry_class[j]];
+      end
+      held = '0;
+      for (int j = 0; j < LOOKAHEAD; j++) begin
+        held[entry_class[j]] = held[entry_class[j]] | valid[j];
+      end
+    end
+
+    // Read a class without an entry only into a free place, else by rotation when every entry is blocked
+    always_comb begin
+      for (int c = 0; c < 3; c++) begin
+        first_read[c] = queued[c] && count[c] == '0 && !(&valid);
+        rotate_read[c] = queued[c] && count[c] == '0 && unblocked[c] && (&valid) && (&blocked);
+      end
+    end
+
+    assign request = first_read | rotate_read;
+    assign rotate = |rotate_read;
+
+    // Remove the entry whose class comes first from the read pointer
+    rr_pick #(
+      .WIDTH (3)
+    ) u_remove_pick (
+      .request (held),
+      .start   (pointer),
+      .grant   (remove_pick)
+    );
+
+    always_comb begin
+      for (int j = 0; j < LOOKAHEAD; j++) begin
+        remove_entry[j] = valid[j] && remove_pick[entry_class[j]];
+      end
+    end
+
+    assign place = rotate ? remove_entry : free_slot;
+
+    // Keep the descriptor index of each entry, read in flight or landed
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < LOOKAHEAD; j++) begin
+        if (record_read && place[j]) begin
+          entry_index[j] <= record_read_index;
+        end
+      end
+    end
+
+    // Free the descriptor of a taken entry, and send a removed entry back to its list
+    always_comb begin
+      remove_index = entry_index[0];
+      remove_class = entry_class[0];
+      for (int j = 0; j < LOOKAHEAD; j++) begin
+        release_valid[j] = valid[j] && 3'(rank[j]) < 3'(entry_take[j]);
+        release_index[j] = entry_index[j];
+      end
+      if (remove_entry[1]) begin
+        remove_index = entry_index[1];
+        remove_class = entry_class[1];
+      end
+    end
+
+    assign remove = record_read && rotate;
+
+    // Check the reads at 2 places
+    assert property (@(posedge clk) disable iff (!rst_n) record_read && !rotate |-> !(&valid));
+    assert property (@(posedge clk) disable iff (!rst_n) remove |-> $onehot(remove_entry) && (&blocked));
+    assert property (@(posedge clk) disable iff (!rst_n) remove |-> take[remove_class] == 2'd0);
+  end
+  else begin : g_plain
+    always_comb begin
+      for (int c = 0; c < 3; c++) begin
+        first_read[c] = queued[c] && count[c] == '0;
+      end
+    end
+
+    assign request = (|first_read) ? first_read : more_read;
+    assign rotate = 1'b0;
+    assign place = free_slot;
+    assign remove = 1'b0;
+    assign remove_class = '0;
+    assign remove_index = '0;
+    assign release_valid = '0;
+    assign release_index = '0;
+
+    // Check that a read finds a free place
+    assert property (@(posedge clk) disable iff (!rst_n) record_read |-> !(&valid));
   end
 
   // Place the read in the first free entry
@@ -141,9 +248,9 @@ module window #(
       filling <= '0;
     end
     else begin
-      filling <= {LOOKAHEAD{record_read}} & free_slot;
+      filling <= {LOOKAHEAD{record_read}} & place;
       for (int j = 0; j < LOOKAHEAD; j++) begin
-        if (record_read && free_slot[j]) begin
+        if (record_read && place[j]) begin
           valid[j] <= 1'b1;
         end
         else if (valid[j] && 3'(rank[j]) < 3'(entry_take[j])) begin
@@ -155,7 +262,7 @@ module window #(
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < LOOKAHEAD; j++) begin
-      if (record_read && free_slot[j]) begin
+      if (record_read && place[j]) begin
         entry_class[j] <= record_read_class;
         rank[j] <= read_rank;
         landed[j] <= 1'b0;
@@ -222,8 +329,7 @@ module window #(
 
   assign holds = |valid;
 
-  // Check the window limits
-  assert property (@(posedge clk) disable iff (!rst_n) record_read |-> !(&valid));
-  assert property (@(posedge clk) disable iff (!rst_n) count[0] <= COUNT_WIDTH'(LOOKAHEAD - 2) && count[1] <= COUNT_WIDTH'(LOOKAHEAD - 2) && count[2] <= COUNT_WIDTH'(LOOKAHEAD - 2));
+  // Check the class limit
+  assert property (@(posedge clk) disable iff (!rst_n) count[0] <= COUNT_WIDTH'(CLASS_LIMIT) && count[1] <= COUNT_WIDTH'(CLASS_LIMIT) && count[2] <= COUNT_WIDTH'(CLASS_LIMIT));
 
 endmodule
