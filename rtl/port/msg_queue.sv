@@ -60,6 +60,8 @@ module msg_queue #(
   logic [4:0]       write_tail;
   logic             push_back;
   logic [4:0]       released_record;
+  logic             remove_queued;
+  logic [4:0]       remove_fetch;
 
   // Take written cells and free read or dropped ones
   always_comb begin
@@ -124,11 +126,13 @@ module msg_queue #(
   end
 
   // Find a free descriptor record the same way, with the record read at this edge offered when none is left
-  // Pick the list entries of the classes read and written
+  // Pick the list entries of the classes read, written and removed
   always_comb begin
     read_index = fetch[0];
     write_queued = queued[0];
     write_tail = tail[0];
+    remove_queued = queued[0];
+    remove_fetch = fetch[0];
     for (int c = 1; c < 3; c++) begin
       if (record_read_class == 2'(c)) begin
         read_index = fetch[c];
@@ -136,6 +140,10 @@ module msg_queue #(
       if (record_class == 2'(c)) begin
         write_queued = queued[c];
         write_tail = tail[c];
+      end
+      if (remove_class == 2'(c)) begin
+        remove_queued = queued[c];
+        remove_fetch = fetch[c];
       end
     end
   end
@@ -225,7 +233,7 @@ module msg_queue #(
       next_record[write_tail] <= record_index;
     end
     if (push_back) begin
-      next_record[remove_index] <= queued[remove_class] ? fetch[remove_class] : record_index;
+      next_record[remove_index] <= remove_queued ? remove_fetch : record_index;
     end
   end
 

@@ -116,15 +116,17 @@ module window #(
     logic [2:0]                remove_pick;
     logic [LOOKAHEAD-1:0]      remove_entry;
     logic [LOOKAHEAD-1:0][4:0] entry_index;
+    logic [LOOKAHEAD-1:0][2:0] entry_is;
 
     // Block an entry whose class holds no credit, the slot decision's own test
     always_comb begin
-      for (int j = 0; j < LOOKAHEAD; j++) begin
-        blocked[j] = !unblocked[entry_class[j]];
-      end
       held = '0;
       for (int j = 0; j < LOOKAHEAD; j++) begin
-        held[entry_class[j]] = held[entry_class[j]] | valid[j];
+        for (int c = 0; c < 3; c++) begin
+          entry_is[j][c] = entry_class[j] == 2'(c);
+        end
+        blocked[j] = !(|(entry_is[j] & unblocked));
+        held = held | ({3{valid[j]}} & entry_is[j]);
       end
     end
 
@@ -150,7 +152,7 @@ module window #(
 
     always_comb begin
       for (int j = 0; j < LOOKAHEAD; j++) begin
-        remove_entry[j] = valid[j] && remove_pick[entry_class[j]];
+        remove_entry[j] = valid[j] && |(remove_pick & entry_is[j]);
       end
     end
 
