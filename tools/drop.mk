@@ -4,7 +4,7 @@
 # run read, gives the top's share of the summed drop (make own-ir-sum).
 TILE_DROP_STAGE ?= $(TILE_BUILD)/7_eco
 TILE_DROP = $(TILE_BUILD)/drop
-TILE_DROP_PORT_RUN ?= build/signoff/arb_port
+TILE_DROP_PORT_RUN ?= $(SIGNOFF_OUT)/$(PORT_LEVEL)
 tile_drop_power = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 	$(TILE_DROP_PORT_RUN)/report.json 2>/dev/null)
 

@@ -1,7 +1,7 @@
 # Hand-off views
 
-HANDOFF = build/handoff
-HANDOFF_WORK = build/handoff_work
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
 HANDOFF_LOGS = $(HANDOFF_WORK)/logs
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 HANDOFF_THREADS ?= 4

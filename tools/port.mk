@@ -3,7 +3,10 @@
 PORT_BUILD ?= build/arb_port
 PORT_THREADS ?= 6
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-PORT_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/arb_port.json'))['files']))")
+PORT_LEVEL ?= arb_port
+PORT_DESIGN ?= designs/arb_port.json
+PORT_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(PORT_DESIGN)'))['files']))")
+PORT_DEFINES := $(call design_defines,$(PORT_DESIGN))
 PORT_SDC_FUNC = constraints/arb_port.func.sdc
 PORT_SDC_SHIFT = constraints/arb_port.shift.sdc
 PORT_SETUP = flow/arb_port/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
@@ -13,7 +16,7 @@ PORT_REAL = $(abspath $(shell readlink -m $(PORT_BUILD)))
 comma = ,
 
 PORT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PORT_BUILD=$(PORT_BUILD) PORT_THREADS=$(PORT_THREADS) \
-	PORT_RTL="$(PORT_RTL)" PORT_SDC=$(PORT_SDC_FUNC)
+	PORT_RTL="$(PORT_RTL)" PORT_DEFINES="$(PORT_DEFINES)" PORT_SDC=$(PORT_SDC_FUNC)
 PORT_SYNTH = $(PORT_ENV) gatesyn
 PORT_LAYOUT = $(PORT_ENV) laypnr -threads $(PORT_THREADS) -no_splash -exit
 PORT_PICTURE = $(PORT_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(PORT_THREADS) -exit
@@ -32,14 +35,17 @@ port_run = mkdir -p $(PORT_LOGS) $(PORT_BUILD)/reports; echo "arb_port: $(1)"; \
 # Content stamps
 # A stamp is rewritten only when the hashes of its inputs change, so a stage reruns
 # when what it reads changes and not when a file is merely touched or rebuilt alike.
-port_stamp = mkdir -p $(@D); sha256sum $(filter-out port-force,$^) > $@.new; \
+# The stamps of the steps that read the RTL also hold its defines.
+# $(1): further lines of the stamp, as commands
+port_stamp = mkdir -p $(@D); { sha256sum $(filter-out port-force,$^); $(1) } > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "arb_port: inputs of $(basename $(@F)) changed"; fi
+port_defines = $(foreach define,$(PORT_DEFINES),echo "define $(define)";)
 
 .PHONY: port-force
 port-force:
 
 $(PORT_STAMPS)/synth.sha: $(PORT_RTL) tools/synth_arb_port.tcl $(PORT_SDC_FUNC) port-force
-	@$(port_stamp)
+	@$(call port_stamp,$(port_defines))
 $(PORT_STAMPS)/floorplan.sha: $(PORT_BUILD)/1_synth.v flow/arb_port/floorplan.tcl $(PORT_SETUP) $(PORT_SDC_FUNC) port-force
 	@$(port_stamp)
 $(PORT_STAMPS)/pdn.sha: $(PORT_BUILD)/2_floorplan.def flow/arb_port/pdn.tcl $(PORT_SETUP) port-force
@@ -56,7 +62,7 @@ $(PORT_STAMPS)/eco.sha: $(PORT_BUILD)/6_route.def flow/arb_port/eco.tcl $(PORT_S
 # Synthesis
 $(PORT_BUILD)/1_synth.v: $(PORT_STAMPS)/synth.sha
 	@$(call port_run,1_synth,$(PORT_SYNTH) tools/synth_arb_port.tcl)
-	@grep -h "FLOW-040\|^vt:" $(PORT_LOGS)/1_synth.log
+	@grep -h "FLOW-040\|^vt:\|^synth_arb_port: define" $(PORT_LOGS)/1_synth.log
 	@mv $@.tmp $@
 
 # Layout stages, each from the database of the one before
@@ -120,11 +126,11 @@ port-check-floorplan-fails:
 # build folder with its inputs one level down.
 PORT_EQ = $(PORT_REAL)/eqcheck
 $(PORT_STAMPS)/eqcheck.sha: $(PORT_BUILD)/4_place.def $(PORT_RTL) tools/eqcheck_arb_port.yaml tools/eqcheck_arb_port.py port-force
-	@$(port_stamp)
+	@$(call port_stamp,$(port_defines))
 $(PORT_BUILD)/eqcheck/report.json: $(PORT_STAMPS)/eqcheck.sha
 	@rm -rf $(PORT_EQ); mkdir -p $(PORT_EQ)/in
 	@$(call port_run,eqcheck_ref,gatesyn ref --top arb_port $(addprefix --lib ,$(PORT_SS_LIBS) $(PORT_MACRO_LIBS)) \
-		--remove-port scan_out -o $(PORT_EQ)/in/ref.v $(PORT_RTL))
+		$(addprefix -D ,$(PORT_DEFINES)) --remove-port scan_out -o $(PORT_EQ)/in/ref.v $(PORT_RTL))
 	@cp -r $(PORT_REAL)/synth_stages $(PORT_EQ)/in/stages
 	@python3 tools/eqcheck_arb_port.py --netlist $(PORT_BUILD)/4_place.v --folder $(PORT_EQ) \
 		--job tools/eqcheck_arb_port.yaml --threads $(PORT_THREADS) $(addprefix --lib ,$(PORT_SS_LIBS) $(PORT_MACRO_LIBS)) \
@@ -180,14 +186,14 @@ port-macro-power: $(PORT_MACRO_POWER_LIBS)
 PORT_SIGNOFF_CORES ?= 6
 .PHONY: port-signoff-timing port-signoff-layout
 port-signoff-timing: $(PORT_BUILD)/6_route.def $(PORT_VIEWS)/arb_port.gds $(PORT_MACRO_POWER_LIBS)
-	signoff run signoff/arb_port.toml --only timing --out build/signoff/port_timing -j $(PORT_SIGNOFF_CORES)
+	signoff run $(SIGNOFF_VARS) signoff/$(PORT_LEVEL).toml --only timing --out $(SIGNOFF_OUT)/port_timing -j $(PORT_SIGNOFF_CORES)
 port-signoff-layout: $(PORT_BUILD)/6_route.def $(PORT_VIEWS)/arb_port.gds $(PORT_MACRO_POWER_LIBS)
-	signoff run signoff/arb_port.toml --only layout --out build/signoff/port_layout -j $(PORT_SIGNOFF_CORES)
+	signoff run $(SIGNOFF_VARS) signoff/$(PORT_LEVEL).toml --only layout --out $(SIGNOFF_OUT)/port_layout -j $(PORT_SIGNOFF_CORES)
 
 # Sign-off's early checks on the placed database
 .PHONY: port-early
 port-early: $(PORT_BUILD)/4_place.def $(PORT_MACRO_POWER_LIBS)
-	signoff run signoff/arb_port.toml --early $(PORT_BUILD)/4_place.def
+	signoff run $(SIGNOFF_VARS) signoff/$(PORT_LEVEL).toml --early $(PORT_BUILD)/4_place.def
 
 # Continuous integration: synthesis through global placement, then the proof and the early sign-off
 .PHONY: ci-port-place ci-port

@@ -26,8 +26,13 @@ set_keep_registers
 set_design_rules -same_polarity
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
-# Read the RTL and the constraints
-read_rtl -top arb_port -ignore_assertions {*}$::env(PORT_RTL)
+# Read the RTL with the design's defines, and the constraints
+set defines {}
+foreach define $::env(PORT_DEFINES) {
+  lappend defines -define $define
+  puts "synth_arb_port: define $define"
+}
+read_rtl -top arb_port -ignore_assertions {*}$defines {*}$::env(PORT_RTL)
 read_sdc -read_dir /opt/signoff $::env(PORT_SDC)
 
 # Build

@@ -32,13 +32,18 @@ set_design_rules -same_polarity
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_reset_inputs {core_rst_n fab_rst_n}
 
-# Read the RTL with the partition and the logical-PHY macro as black boxes
+# Read the RTL with the partition and the logical-PHY macro as black boxes, and the design's defines
 # Until the partition's abstract exists, its RTL declares the box and gatesyn guesses its timing.
 set boxes {-blackbox lphy_quad}
 if {$::env(TILE_PORT_LIB) eq ""} {
   lappend boxes -blackbox arb_port
 }
-read_rtl -top arb_tile -ignore_assertions {*}$boxes {*}$::env(TILE_RTL) $::env(TILE_LPHY_STUB)
+set defines {}
+foreach define $::env(TILE_DEFINES) {
+  lappend defines -define $define
+  puts "synth_arb_tile: define $define"
+}
+read_rtl -top arb_tile -ignore_assertions {*}$boxes {*}$defines {*}$::env(TILE_RTL) $::env(TILE_LPHY_STUB)
 
 # Place the estimate in the tile's floorplan, once there is one
 # The partitions' outputs reach the spine over 150 um of wire, which only the floorplan shows.

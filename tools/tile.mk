@@ -3,10 +3,13 @@
 TILE_BUILD ?= build/arb_tile
 TILE_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TILE_LEVEL ?= arb_tile
+TILE_DESIGN ?= design.json
+TILE_DEFINES := $(call design_defines,$(TILE_DESIGN))
 TILE_LPHY = views/lphy_quad
 TILE_LPHY_VIEWS = $(TILE_LPHY)/lphy_quad.lef $(TILE_LPHY)/lphy_quad_ss.lib $(TILE_LPHY)/lphy_quad_tt.lib \
 	$(TILE_LPHY)/lphy_quad_ff.lib $(TILE_LPHY)/lphy_quad.v
-TILE_PORT_VIEWS ?= build/arb_port/views
+TILE_PORT_VIEWS ?= $(PORT_VIEWS)
 TILE_PORT_LEF = $(TILE_PORT_VIEWS)/arb_port.lef
 TILE_PORT_LIB = $(wildcard $(TILE_PORT_VIEWS)/arb_port_ss.lib)
 TILE_SDC_FUNC = constraints/arb_tile.func.sdc
@@ -23,7 +26,7 @@ TILE_RTL = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \
 
 TILE_OUT = $(TILE_BUILD)
 TILE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_BUILD=$(TILE_OUT) TILE_THREADS=$(TILE_THREADS) \
-	TILE_RTL="$(TILE_RTL)" TILE_SDC=$(TILE_SDC_FUNC) TILE_LPHY_VIEWS=$(TILE_LPHY) \
+	TILE_RTL="$(TILE_RTL)" TILE_DEFINES="$(TILE_DEFINES)" TILE_SDC=$(TILE_SDC_FUNC) TILE_LPHY_VIEWS=$(TILE_LPHY) \
 	TILE_LPHY_LIB=$(TILE_LPHY)/lphy_quad_ss.lib TILE_LPHY_STUB=$(TILE_LPHY)/lphy_quad.v \
 	TILE_PORT_VIEWS=$(TILE_PORT_VIEWS) TILE_PORT_LIB=$(TILE_PORT_LIB)
 TILE_SYNTH = $(TILE_ENV) gatesyn
@@ -38,9 +41,12 @@ tile_run = mkdir -p $(TILE_LOGS) $(TILE_BUILD)/reports; echo "arb_tile: $(1)"; \
 # Content stamps, rewritten only when the hashes of their inputs change
 # The partition's views are hashed as read and never named as prerequisites, because they are
 # targets of the partition's own make include, which would otherwise rebuild the partition.
+# The synthesis stamps also hold the RTL's defines.
+# $(1): further lines of the stamp, as commands
 TILE_PORT_READ = $(wildcard $(TILE_PORT_LEF) $(TILE_PORT_VIEWS)/arb_port_*.lib)
-tile_stamp = mkdir -p $(@D); sha256sum $(filter-out tile-force,$^) $(TILE_PORT_READ) > $@.new; \
+tile_stamp = mkdir -p $(@D); { sha256sum $(filter-out tile-force,$^) $(TILE_PORT_READ); $(1) } > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "arb_tile: inputs of $(basename $(@F)) changed"; fi
+tile_defines = $(foreach define,$(TILE_DEFINES),echo "define $(define)";)
 
 .PHONY: tile-force
 tile-force:
@@ -118,7 +124,7 @@ TILE_FLOORPLAN = $(if $(wildcard $(TILE_PORT_LEF)),$(TILE_PRE)/2_floorplan.def)
 
 $(TILE_STAMPS)/synth_pre.sha: $(TILE_RTL) tools/synth_arb_tile.tcl $(TILE_SDC_FUNC) $(TILE_LPHY)/lphy_quad_ss.lib \
 		$(TILE_LPHY)/lphy_quad.v tile-force
-	@$(tile_stamp)
+	@$(call tile_stamp,$(tile_defines))
 $(TILE_PRE)/synth.v $(TILE_PRE)/2_floorplan.def: TILE_OUT = $(TILE_PRE)
 $(TILE_PRE)/synth.v: $(TILE_STAMPS)/synth_pre.sha
 	@$(call tile_run,1_synth_pre,TILE_FLOORPLAN= $(TILE_SYNTH) tools/synth_arb_tile.tcl)
@@ -130,10 +136,10 @@ $(TILE_PRE)/2_floorplan.def: $(TILE_STAMPS)/floorplan_pre.sha
 
 $(TILE_STAMPS)/synth.sha: $(TILE_RTL) tools/synth_arb_tile.tcl $(TILE_SDC_FUNC) $(TILE_LPHY)/lphy_quad_ss.lib \
 		$(TILE_LPHY)/lphy_quad.v $(TILE_FLOORPLAN) tile-force
-	@$(tile_stamp)
+	@$(call tile_stamp,$(tile_defines))
 $(TILE_BUILD)/synth.v: $(TILE_STAMPS)/synth.sha
 	@$(call tile_run,1_synth,TILE_FLOORPLAN=$(TILE_FLOORPLAN) $(TILE_SYNTH) tools/synth_arb_tile.tcl)
-	@grep -h "FLOW-040\|^cells \|^registers \|^area " $(TILE_LOGS)/1_synth.log
+	@grep -h "FLOW-040\|^cells \|^registers \|^area \|^synth_arb_tile: define" $(TILE_LOGS)/1_synth.log
 
 # Layout stages, each from the database of the one before
 $(TILE_BUILD)/2_floorplan.def: $(TILE_STAMPS)/floorplan.sha
@@ -213,7 +219,7 @@ tile-early:
 		else input=$(TILE_BUILD)/synth.v; fi; \
 	echo "arb_tile: early sign-off on $$input"; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$input || exit 1; \
-	signoff run signoff/arb_tile.toml --early $$input > $(TILE_LOGS)/early.log 2>&1; status=$$?; \
+	signoff run $(SIGNOFF_VARS) signoff/$(TILE_LEVEL).toml --early $$input > $(TILE_LOGS)/early.log 2>&1; status=$$?; \
 	cat $(TILE_LOGS)/early.log; \
 	if [ $$status -eq 0 ] && tail -n 1 $(TILE_LOGS)/early.log | grep -q "SIGNOFF PARTIAL"; then exit 0; fi; \
 	echo "arb_tile: early sign-off did not reach SIGNOFF PARTIAL"; exit 1
