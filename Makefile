@@ -9,6 +9,13 @@ export QT_QPA_PLATFORM ?= offscreen
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
+SIGNOFF_OUT ?= build/signoff
+
+# Defines of a design description, as NAME=VALUE words
+# A description that cannot be read stops make, so that no build falls back to the RTL's default.
+design_defines = $(strip $(shell python3 -c 'import json, sys; \
+	print(" ".join(f"{name}={value}" for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(1)) \
+	$(if $(filter-out 0,$(.SHELLSTATUS)),$(error cannot read the defines of $(1))))
 
 include tools/port.mk
 include tools/tile.mk
@@ -27,6 +34,10 @@ help:
 	@echo "make signoff     every level from RTL to GDS, then the sign-off of each level"
 	@echo "make views       every level routed, with the partition's abstract and the tile's feed points"
 	@echo "make handoff     the hand-off views of both levels, read back, in build/handoff"
+	@echo "make views-la2   both levels of the LOOKAHEAD 2 derivative routed, in build/la2"
+	@echo "make signoff-la2 the derivative from RTL to GDS, its sign-off and the own checks on it"
+	@echo "make python-packages  the Python packages that the own checks and tests import"
+	@echo "make signoff SIGNOFF_RELEASE=1  the sign-off runs with the release bars"
 
 # Reference model and directed cases
 .PHONY: model-test cases cases-check
@@ -73,6 +84,24 @@ signoff-quick-port:
 signoff-quick-tile:
 	$(SIGNOFF) run signoff/arb_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/quick_arb_tile
 
+# The bench at LOOKAHEAD 2
+.PHONY: signoff-quick-port-la2 signoff-quick-tile-la2
+signoff-quick-port-la2:
+	$(SIGNOFF) run signoff/arb_port_la2.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/quick_arb_port_la2
+
+signoff-quick-tile-la2:
+	$(SIGNOFF) run signoff/arb_tile_la2.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/quick_arb_tile_la2
+
+# Python packages of the own checks and tests
+# The scripts that KLayout runs (klayout -r) import its own klayout module, so it is not among them.
+PYTHON_PACKAGES = numpy scipy pytest docutils
+.PHONY: python-packages
+python-packages:
+	python3 -m pip install --quiet $(PYTHON_PACKAGES)
+	@python3 -c "import numpy, scipy.sparse.linalg, pytest, docutils.core" \
+		|| { echo "python: a package installed but does not import"; exit 1; }
+	@echo "python: $(PYTHON_PACKAGES) import"
+
 # Documents parse cleanly
 .PHONY: doc-check
 doc-check:
@@ -98,15 +127,20 @@ views:
 
 # Every step runs even when one before it fails, and the target fails if any did.
 # A level passes only on the SIGNOFF PASS line at the end of its log, because an open run exits 0 too.
-SIGNOFF_LEVELS = arb_port arb_tile
+# SIGNOFF_RELEASE=1 runs each level with the release bars instead.
+SIGNOFF_LEVELS = $(PORT_LEVEL) $(TILE_LEVEL)
+SIGNOFF_WHOLE_CORES ?= 8
+SIGNOFF_RELEASE ?=
+SIGNOFF_VARS ?=
 OWN_SIGNOFF_CHECKS = signoff-verdict-fails unit-test own-scan own-xcheck own-vt own-macro-pins own-flat-timing \
 	own-ir-sum own-tile-floorplan own-fail-tests own-fail-tile-floorplan
 signoff: views
-	@mkdir -p build/signoff; failed=""; verdicts=""; \
+	@mkdir -p $(SIGNOFF_OUT); failed=""; verdicts=""; \
 	for level in $(SIGNOFF_LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml -j 8 --out build/signoff/$$level 2>&1 | tee build/signoff/$$level.log; \
+		$(SIGNOFF) run $(if $(filter 1,$(SIGNOFF_RELEASE)),--release) $(SIGNOFF_VARS) signoff/$$level.toml -j $(SIGNOFF_WHOLE_CORES) \
+			--out $(SIGNOFF_OUT)/$$level 2>&1 | tee $(SIGNOFF_OUT)/$$level.log; \
 		status=$${PIPESTATUS[0]}; \
-		verdict=$$(python3 scripts/signoff_verdict.py build/signoff/$$level.log $$level); passed=$$?; \
+		verdict=$$(python3 scripts/signoff_verdict.py $(SIGNOFF_OUT)/$$level.log $$level); passed=$$?; \
 		if [ $$status -ne 0 ]; then echo "signoff: the $$level run exited with $$status"; passed=1; fi; \
 		if [ $$passed -ne 0 ]; then failed="$$failed $$level"; fi; \
 		verdicts="$$verdicts$${verdicts:+, }$$verdict"; \
@@ -129,3 +163,23 @@ signoff-verdict-fails:
 	@$(call verdict_fails,tests/cases/signoff_cut_off.txt,arb_port,signoff: tests/cases/signoff_cut_off.txt ends without a verdict line)
 	@absent=$$(mktemp -d); $(call verdict_fails,$$absent/arb_tile.log,arb_tile,signoff: no log at $$absent/arb_tile.log); rmdir $$absent
 	@echo "signoff: the verdict reader refuses an open run, a cut-off run and a missing log, as it must"
+
+# Derivative at LOOKAHEAD 2
+# The same flow builds it from designs/arb_port_la2.json and design_la2.json into build folders of
+# its own, and its sign-off configurations name those folders through their variable la2.
+# make la2-TARGET runs any target of the flow or the own checks on the derivative.
+LA2_BUILD ?= build/la2
+LA2_OWN_CHECKS = signoff-verdict-fails own-scan own-xcheck own-vt own-macro-pins own-flat-timing own-ir-sum \
+	own-tile-floorplan
+LA2_SETTINGS = PORT_BUILD=$(LA2_BUILD)/arb_port TILE_BUILD=$(LA2_BUILD)/arb_tile \
+	PORT_DESIGN=designs/arb_port_la2.json TILE_DESIGN=design_la2.json PORT_LEVEL=arb_port_la2 TILE_LEVEL=arb_tile_la2 \
+	SIGNOFF_OUT=$(LA2_BUILD)/signoff SIGNOFF_VARS="-D la2=$(LA2_BUILD)" OWN_BUILD=$(LA2_BUILD)/own \
+	OWN_FLAT=$(LA2_BUILD)/flat TILE_FLOORPLAN_OUT=$(LA2_BUILD)/tile_floorplan HANDOFF=$(LA2_BUILD)/handoff \
+	HANDOFF_WORK=$(LA2_BUILD)/handoff_work OWN_SIGNOFF_CHECKS="$(LA2_OWN_CHECKS)"
+
+.PHONY: views-la2 signoff-la2
+views-la2 signoff-la2: %-la2:
+	$(MAKE) --no-print-directory $(LA2_SETTINGS) $*
+
+la2-%:
+	$(MAKE) --no-print-directory $(LA2_SETTINGS) $*

@@ -3,11 +3,12 @@
 include tools/own_tools.mk
 
 OWN_BUILD ?= build/own
-OWN_PORT_BUILD ?= build/arb_port
-OWN_TILE_BUILD ?= build/arb_tile
+OWN_PORT_BUILD ?= $(PORT_BUILD)
+OWN_TILE_BUILD ?= $(TILE_BUILD)
 OWN_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 OWN_REGFILES = views/regfile/fakeregfile_64x64.v views/regfile/fakeregfile_32x46.v
 OWN_MODELS = $(addprefix --model ,$(OWN_REGFILES))
+OWN_CELLS = --cell-copies $(OWN_BUILD)/cells
 
 # The latest stage of each level
 # The checks take what the flow has built and fail on what is missing, so they never start the flow.
@@ -40,22 +41,24 @@ own_expect_fail = mkdir -p $(OWN_BUILD)/fail; \
 own-scan: own-scan-port own-scan-tile
 
 own-scan-port:
-	python3 scripts/scan_shift_sim.py --netlist $(OWN_PORT_NETLIST) $(OWN_MODELS) --out $(OWN_BUILD)/scan/arb_port \
+	python3 scripts/scan_shift_sim.py --netlist $(OWN_PORT_NETLIST) $(OWN_MODELS) $(OWN_CELLS) --out $(OWN_BUILD)/scan/arb_port \
 		--simulator "$(OWN_SIMULATOR)"
 
 own-scan-tile:
 	python3 scripts/scan_shift_sim.py --def $(OWN_TILE_DEF) $(addprefix --lef ,$(OWN_LEFS)) --block $(OWN_PORT_NETLIST) \
-		$(OWN_MODELS) --model views/lphy_quad/lphy_quad.v --out $(OWN_BUILD)/scan/arb_tile --simulator "$(OWN_SIMULATOR)"
+		$(OWN_MODELS) --model views/lphy_quad/lphy_quad.v $(OWN_CELLS) --out $(OWN_BUILD)/scan/arb_tile \
+		--simulator "$(OWN_SIMULATOR)"
 
 # Check that no control output is unknown after reset
+# The simulator takes the design's defines, so the RTL runs at the LOOKAHEAD of the build.
 own-xcheck: own-xcheck-rtl own-xcheck-port
 
 own-xcheck-rtl:
-	python3 scripts/x_after_reset.py --top arb_tile --rtl design.json $(OWN_MODELS) --out $(OWN_BUILD)/xcheck/arb_tile_rtl \
-		--simulator "$(OWN_SIMULATOR)"
+	python3 scripts/x_after_reset.py --top arb_tile --rtl $(TILE_DESIGN) $(OWN_MODELS) $(OWN_CELLS) \
+		--out $(OWN_BUILD)/xcheck/arb_tile_rtl --simulator "$(OWN_SIMULATOR)"
 
 own-xcheck-port:
-	python3 scripts/x_after_reset.py --top arb_port --netlist $(OWN_PORT_SYNTH) $(OWN_MODELS) \
+	python3 scripts/x_after_reset.py --top arb_port --netlist $(OWN_PORT_SYNTH) $(OWN_MODELS) $(OWN_CELLS) \
 		--out $(OWN_BUILD)/xcheck/arb_port_synth --simulator "$(OWN_SIMULATOR)"
 
 # Count the SLVT share of each level and of the tile
@@ -66,10 +69,12 @@ own-vt:
 # Time the macro's pins by its data sheet
 own-macro-pins:
 	python3 scripts/check_macro_pins.py --def $(OWN_TILE_DEF) --clocks $(OWN_TILE_CLOCKS) \
-		$(addprefix --spef ,$(OWN_TILE_SPEF)) --out $(OWN_BUILD)/macro_pins
+		$(addprefix --spef ,$(OWN_TILE_SPEF)) --block-views $(OWN_PORT_BUILD)/views --out $(OWN_BUILD)/macro_pins
 
 # Time the tile flat, with both levels' parasitics, in all four placements
-OWN_SIGNOFF ?= build/signoff
+OWN_SIGNOFF ?= $(SIGNOFF_OUT)
+OWN_PORT_RUN = $(OWN_SIGNOFF)/$(PORT_LEVEL)
+OWN_TILE_RUN = $(OWN_SIGNOFF)/$(TILE_LEVEL)
 OWN_FLAT ?= build/flat
 OWN_PORT_SPEF = $(OWN_PORT_DEF:.def=.spef)
 OWN_FLAT_TILE_SPEF = $(OWN_TILE_DEF:.def=.spef)
@@ -79,7 +84,7 @@ own_flat_timing = python3 scripts/flat_timing.py --port-netlist $(OWN_PORT_NETLI
 	--tile-def $(OWN_TILE_DEF) --tile-spef $(OWN_FLAT_TILE_SPEF) --tile-stamp $(OWN_TILE_BUILD)/stamps/route.sha \
 	--port-lef $(OWN_PORT_BUILD)/views/arb_port.lef $(addprefix --lef ,$(OWN_LEFS)) \
 	--sdc constraints/arb_tile.func.sdc --platform $(OWN_PLATFORM) $(addprefix --macro-lib ,$(OWN_FLAT_LIBS)) \
-	--signoff-port $(OWN_SIGNOFF)/arb_port --signoff-tile $(OWN_SIGNOFF)/arb_tile --threads 4
+	--signoff-port $(OWN_PORT_RUN) --signoff-tile $(OWN_TILE_RUN) --threads 4
 
 own-flat-timing:
 	$(own_flat_timing) --out $(OWN_FLAT)
@@ -91,7 +96,7 @@ own_ir_sum = python3 scripts/ir_drop_sum.py
 own_ir_sum_grid = --grid $(1)/grid_drop.csv --grid-power-mw $(shell cat $(1)/port_power_mw 2>/dev/null)
 
 own-ir-sum: tile-drop
-	$(own_ir_sum) --port-run $(OWN_SIGNOFF)/arb_port --tile-run $(OWN_SIGNOFF)/arb_tile $(call own_ir_sum_grid,$(TILE_DROP))
+	$(own_ir_sum) --port-run $(OWN_PORT_RUN) --tile-run $(OWN_TILE_RUN) $(call own_ir_sum_grid,$(TILE_DROP))
 
 # Run each check on an input made bad on purpose
 own-fail-tests: own-fail-scan own-fail-xcheck own-fail-vt own-fail-macro-pins own-fail-flat-timing own-fail-ir-sum
@@ -100,13 +105,13 @@ own-fail-tests: own-fail-scan own-fail-xcheck own-fail-vt own-fail-macro-pins ow
 # The gate clocks flops of more than one chain, and the shift fails in whichever one its enable blocks first.
 own-fail-scan:
 	@for damage in cut gate; do \
-		python3 scripts/scan_shift_sim.py --netlist $(OWN_PORT_NETLIST) $(OWN_MODELS) --out $(OWN_BUILD)/fail/scan_$$damage \
+		python3 scripts/scan_shift_sim.py --netlist $(OWN_PORT_NETLIST) $(OWN_MODELS) $(OWN_CELLS) --out $(OWN_BUILD)/fail/scan_$$damage \
 			--damage $$damage --damage-chain 3 --damaged $(OWN_BUILD)/fail/scan_$$damage/arb_port_$$damage.v || exit 1; \
 	done
 	@$(call own_expect_fail,scan_cut,python3 scripts/scan_shift_sim.py --netlist $(OWN_BUILD)/fail/scan_cut/arb_port_cut.v \
-		$(OWN_MODELS) --out $(OWN_BUILD)/fail/scan_cut --simulator "$(OWN_SIMULATOR)",fault: chain 3 is cut after)
+		$(OWN_MODELS) $(OWN_CELLS) --out $(OWN_BUILD)/fail/scan_cut --simulator "$(OWN_SIMULATOR)",fault: chain 3 is cut after)
 	@$(call own_expect_fail,scan_gate,python3 scripts/scan_shift_sim.py --netlist $(OWN_BUILD)/fail/scan_gate/arb_port_gate.v \
-		$(OWN_MODELS) --out $(OWN_BUILD)/fail/scan_gate --simulator "$(OWN_SIMULATOR)",^ *[0-9]* .*FAIL: [0-9]* bits wrong)
+		$(OWN_MODELS) $(OWN_CELLS) --out $(OWN_BUILD)/fail/scan_gate --simulator "$(OWN_SIMULATOR)",^ *[0-9]* .*FAIL: [0-9]* bits wrong)
 
 # The tile's RTL with the reset of the port enable bits of CTRL taken out
 own-fail-xcheck:
@@ -115,8 +120,8 @@ own-fail-xcheck:
 	@sed -i '/cfg_enable\[p\] <= 1.b1;/d' $(OWN_BUILD)/fail/xcheck_rtl/rtl/tile/tile_regs.sv
 	@if cmp -s rtl/tile/tile_regs.sv $(OWN_BUILD)/fail/xcheck_rtl/rtl/tile/tile_regs.sv; then \
 		echo "own: xcheck: the reset of cfg_enable was not found in tile_regs.sv"; exit 1; fi
-	@$(call own_expect_fail,xcheck_rtl,python3 scripts/x_after_reset.py --top arb_tile --rtl design.json \
-		--rtl-root $(OWN_BUILD)/fail/xcheck_rtl $(OWN_MODELS) --out $(OWN_BUILD)/fail/xcheck_rtl/run \
+	@$(call own_expect_fail,xcheck_rtl,python3 scripts/x_after_reset.py --top arb_tile --rtl $(TILE_DESIGN) \
+		--rtl-root $(OWN_BUILD)/fail/xcheck_rtl $(OWN_MODELS) $(OWN_CELLS) --out $(OWN_BUILD)/fail/xcheck_rtl/run \
 		--simulator "$(OWN_SIMULATOR)",xcheck: unknown ahb_hrdata)
 
 # The partition with every INVx1, XOR2x2 and AO32x1 made SLVT, about 39% of its cells
@@ -150,14 +155,14 @@ own-fail-flat-timing:
 OWN_IR_FAIL = $(OWN_BUILD)/fail/ir_sum
 own-fail-ir-sum: tile-drop-weak
 	@rm -rf $(OWN_IR_FAIL); mkdir -p $(OWN_IR_FAIL)/row/arb_port/ir $(OWN_IR_FAIL)/pin/arb_tile/ir
-	@for file in VDD.log VSS.log VDD.voltage.csv; do ln -s $(abspath $(OWN_SIGNOFF)/arb_port/ir/$$file) $(OWN_IR_FAIL)/row/arb_port/ir/; done
-	@ln -s $(abspath $(OWN_SIGNOFF)/arb_port/report.json) $(OWN_IR_FAIL)/row/arb_port/
-	@sed '1000s/,[^,]*$$/,/' $(OWN_SIGNOFF)/arb_port/ir/VSS.voltage.csv > $(OWN_IR_FAIL)/row/arb_port/ir/VSS.voltage.csv
+	@for file in VDD.log VSS.log VDD.voltage.csv; do ln -s $(abspath $(OWN_PORT_RUN)/ir/$$file) $(OWN_IR_FAIL)/row/arb_port/ir/; done
+	@ln -s $(abspath $(OWN_PORT_RUN)/report.json) $(OWN_IR_FAIL)/row/arb_port/
+	@sed '1000s/,[^,]*$$/,/' $(OWN_PORT_RUN)/ir/VSS.voltage.csv > $(OWN_IR_FAIL)/row/arb_port/ir/VSS.voltage.csv
 	@$(call own_expect_fail,ir_sum_row,$(own_ir_sum) --port-run $(OWN_IR_FAIL)/row/arb_port \
-		--tile-run $(OWN_SIGNOFF)/arb_tile $(call own_ir_sum_grid,$(TILE_DROP)),VSS.voltage.csv line 1000 is not understood)
-	@for file in VDD.log VSS.log VSS.voltage.csv; do ln -s $(abspath $(OWN_SIGNOFF)/arb_tile/ir/$$file) $(OWN_IR_FAIL)/pin/arb_tile/ir/; done
-	@sed -E 's/^(u_lphy,VDD,[^,]*,[^,]*,[^,]*),.*/\1,0.550000/' $(OWN_SIGNOFF)/arb_tile/ir/VDD.voltage.csv > $(OWN_IR_FAIL)/pin/arb_tile/ir/VDD.voltage.csv
-	@$(call own_expect_fail,ir_sum_pin,$(own_ir_sum) --port-run $(OWN_SIGNOFF)/arb_port \
+		--tile-run $(OWN_TILE_RUN) $(call own_ir_sum_grid,$(TILE_DROP)),VSS.voltage.csv line 1000 is not understood)
+	@for file in VDD.log VSS.log VSS.voltage.csv; do ln -s $(abspath $(OWN_TILE_RUN)/ir/$$file) $(OWN_IR_FAIL)/pin/arb_tile/ir/; done
+	@sed -E 's/^(u_lphy,VDD,[^,]*,[^,]*,[^,]*),.*/\1,0.550000/' $(OWN_TILE_RUN)/ir/VDD.voltage.csv > $(OWN_IR_FAIL)/pin/arb_tile/ir/VDD.voltage.csv
+	@$(call own_expect_fail,ir_sum_pin,$(own_ir_sum) --port-run $(OWN_PORT_RUN) \
 		--tile-run $(OWN_IR_FAIL)/pin/arb_tile $(call own_ir_sum_grid,$(TILE_DROP)),FAIL: VDD at the macro pins)
-	@$(call own_expect_fail,ir_sum_weak,$(own_ir_sum) --port-run $(OWN_SIGNOFF)/arb_port \
-		--tile-run $(OWN_SIGNOFF)/arb_tile $(call own_ir_sum_grid,$(TILE_DROP)_weak/grid),FAIL: VDD at the partition cell .u_port3/)
+	@$(call own_expect_fail,ir_sum_weak,$(own_ir_sum) --port-run $(OWN_PORT_RUN) \
+		--tile-run $(OWN_TILE_RUN) $(call own_ir_sum_grid,$(TILE_DROP)_weak/grid),FAIL: VDD at the partition cell .u_port3/)

@@ -769,6 +769,8 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="simulation model of a macro")
     parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                         "platforms/asap7/verilog/stdcell"))
+    parser.add_argument("--cell-copies", default=str(ROOT / "build/own/cells"),
+                        help="folder for the run-time copies of the cell models")
     parser.add_argument("--out", required=True, help="folder for the bench, the log and the report")
     parser.add_argument("--simulator", help="simulator command, with {files} and {top}")
     parser.add_argument("--period", type=float, default=10.0, help="shift period in ns")
@@ -787,7 +789,7 @@ def main():
     netlist = Path(args.netlist) if args.netlist else def_to_netlist(args.def_file, args.lef, out)
     if not netlist.exists():
         fail(f"missing netlist {netlist}")
-    cell_files = cell_model_files(args.cells, ROOT / "build/own/cells")
+    cell_files = cell_model_files(args.cells, Path(args.cell_copies))
     directions = read_cell_directions(cell_files + args.model)
     modules = read_netlist(netlist)
     block_modules = {}

@@ -545,6 +545,8 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="simulation model of a macro")
     parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                         "platforms/asap7/verilog/stdcell"))
+    parser.add_argument("--cell-copies", default=str(ROOT / "build/own/cells"),
+                        help="folder for the run-time copies of the cell models")
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulator", required=True, help="simulator command, with {files} and {top}")
     parser.add_argument("--reset-ns", type=float, default=40.0, help="reset length")
@@ -556,7 +558,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     # Collect the design files
-    cells = cell_model_files(args.cells, ROOT / "build/own/cells")
+    cells = cell_model_files(args.cells, Path(args.cell_copies))
     if args.netlist:
         if not Path(args.netlist).exists():
             fail(f"missing netlist {args.netlist}")
