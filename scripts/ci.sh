@@ -13,6 +13,8 @@ steps=(
   "signoff-verdict-fails"
   "signoff-quick-port"
   "signoff-quick-tile"
+  "signoff-quick-port-la2"
+  "signoff-quick-tile-la2"
   "ci-port"
   "ci-tile-early"
 )
