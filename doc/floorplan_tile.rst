@@ -323,11 +323,13 @@ away and the nearest of the same rail 43.2 um, about the pitch of a
 micro-bump array. Each rail thus has one bump per 1,855 um2, over the
 partitions and the spine alike.
 
-Over the macro and its 5 um halo the array gives way to the macro's own
-bump field, as a PHY macro brings its own supply points: one pad of each rail
-on every M9 strap that crosses the macro, at its mid-height (13 of each
-rail). This is the macro team's figure for its field, and the tile's
-analysis counts no other feed near the macro.
+Over the macro and its 5 um halo the array gives way to a bump field of the
+macro's own, as a PHY macro usually brings its own supply points: one pad of
+each rail on every M9 strap that crosses the macro, at its mid-height (13 of
+each rail). No figure of the PHY team gives these pads. They are the tile's
+assumption, which the PHY team must meet or replace with its own field (the
+integration notes, section PHY team obligations), and the tile's analysis
+counts no other feed near the macro.
 
 A pad is 12.8 um square. It feeds every M9 strap of its net whose centre
 lies under it, at the centres of the eight 1.6 um lengths of strap under the

@@ -398,8 +398,9 @@ and the macro's own bump field, as the tile's analysis assumes:
   rows lie at y = 14.31, 42.93, 71.55 and 100.17 um. The first bump of the
   lowest row is VDD.
 - No array bump stands over the macro and its 5 um halo (x = 256.888 to
-  362.888 um, y below 29.27 um). There the macro's field gives one pad of
-  each rail on every M9 strap over the macro, at y = 12.27 um.
+  362.888 um, y below 29.27 um). There the macro's field, which the PHY
+  team must provide (section PHY team obligations), gives one pad of each
+  rail on every M9 strap over the macro, at y = 12.27 um.
 - Each pad is 12.8 um square and joins every M9 strap of its net whose
   centre lies under it.
 
@@ -470,6 +471,20 @@ section Macro lphy_quad, says, and as its views state:
   A grant made while the link is down is counted for the next link session.
 - Keep the macro's power within the 60 mW of the analysis, with its supply
   pins on M6 where the section Macro views places them.
+- Feed the macro's area from a bump field of its own, with the pads that the
+  tile's drop analysis assumes. No figure of the PHY team gives them, so
+  they are the tile's assumption, and a field that differs must be stated so
+  that the analysis can be run again on it. Each pad is 12.8 um square and
+  centred at y = 12.27 um in the tile's coordinates, over one M9 strap of its
+  net.
+
+  ====== ====== ======================================
+  rail   pads   x of the pad centres (um)
+  ====== ====== ======================================
+  VDD    13     265.3 to 351.7, every 7.2
+  VSS    13     268.9 to 355.3, every 7.2
+  ====== ====== ======================================
+
 - Keep the size and pin edges of the LEF. The flit pins are on the north edge
   in port order, port 0 westmost, and the lane pins on the south edge.
 

@@ -1,8 +1,8 @@
 Release run
 ===========
 
-``make signoff`` was run from a clean clone of commit 7b20628 (tagged
-``v1.0``) with an empty build folder, on 8 threads. It rebuilt both levels
+``make signoff`` was run from a clean clone of commit 7b20628, release 1.0,
+with an empty build folder, on 8 threads. It rebuilt both levels
 from RTL to GDS, ran the whole sign-off of the partition and then of the
 tile, and every project check. Its flow figures equal those of the closure
 runs: the tile's route read 5.6 ps of setup at SS, and its ECO resized 7

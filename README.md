@@ -15,8 +15,8 @@ The routed partition is in doc/images/arb_port_layout.png.
 
 Status: both levels end SIGNOFF PASS in their whole sign-off runs, and every
 project check passes. The figures below come from the release run, `make
-signoff` from a clean clone of the release commit with an empty build
-folder (see Release 1.0). A figure marked *estimate* rests on the register
+signoff` from a clean clone of the release commit, 7b20628, with an empty
+build folder (see Release 1.0). A figure marked *estimate* rests on the register
 files' typical-only views or on the partition's abstract, as the row says.
 
 ## Targets and results
@@ -44,7 +44,7 @@ files' typical-only views or on the partition's abstract, as the row says.
 | static IR drop, partition share | 0.8% | VDD 0.46%, VSS 0.59% (*estimate*: register files at the limits' power) | sign-off ir |
 | static IR drop, top share | 1.7% | 1.05% VDD and 0.87% VSS at the worst top cell; 0.73% and 0.75% at the worst landing and 0.31% and 0.60% at the macro's worst pin (flow's analysis; sign-off's joined macro node 0.17% and 0.18%) (*estimate*: the partitions' current from their abstract's pins and their own run's power) | sign-off ir, `make tile-drop` |
 | summed drop of both levels | 2.5% | 1.19% VDD and 1.35% VSS at the worst partition cell; 0.31% and 0.60% at the macro's pins (*estimate*, as above) | `make own-ir-sum` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29 checks); tile SIGNOFF PASS (29 checks) | build/signoff/NAME/report.json, runs/signoff.csv |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29 checks); tile SIGNOFF PASS (30 checks) | build/signoff/NAME/report.json, runs/signoff.csv |
 
 ## What is closed and what is open
 
@@ -78,14 +78,15 @@ limits, each written down where it belongs:
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It contains the RTL of both levels,
+Release 1.0 is commit 7b20628 on main, and its run record is commit df92fd7.
+The repository has no tag for it. It contains the RTL of both levels,
 the testbench, the reference model, the constraints, the flow that builds
 both levels to GDS with the tile's ECO stage, the sign-off configurations and
 the project's checks, and the documents for integration. The views that
 chip integration takes are built from it by `make handoff`; none of them is
 committed.
 
-The release run is `make signoff` from a clean clone of that commit, 7b20628,
+The release run is `make signoff` from a clean clone of commit 7b20628,
 with an empty build folder, followed by `signoff run --release` at both
 levels. It ended "both levels SIGNOFF PASS and every own check passed", and
 both release runs ended SIGNOFF PASS (runs/signoff_release.rst). Every figure
@@ -99,6 +100,12 @@ the views, the constraints or the documents.
 
 ## Use
 
+On a new machine, install first the Python packages that the project's
+checks and tests import (NumPy, SciPy, pytest and docutils), which CI does
+too:
+
+    make python-packages
+
 The test command, which CI runs:
 
     make ci
@@ -109,6 +116,22 @@ of the partition and then of the tile, and then the project's own checks
 share, macro pins, flat timing, the summed drop, the tile's floorplan, and
 each check's failing input). A level passes only on its `SIGNOFF PASS` line,
 and the last lines name each level's verdict and every step that failed.
+For a release run, `make signoff SIGNOFF_RELEASE=1` runs each level's
+sign-off with `--release` instead, in the same folders.
+
+The derivative at `LOOKAHEAD` = 2 is built from designs/arb_port_la2.json
+and design_la2.json, which set the define `ARB_LOOKAHEAD` to 2, by the same
+flow into build/la2, and is signed off by signoff/arb_port_la2.toml and
+signoff/arb_tile_la2.toml, which take the locked limits of each level.
+`make views-la2` builds both levels of it to GDS, the tile on the
+partition's views from build/la2. `make signoff-la2` runs that, the whole
+sign-off of both levels and the own checks that take a build (the verdict
+reader, scan shift, X after reset, SLVT share, macro pins, flat timing, the
+summed drop and the tile's floorplan), and reads the verdicts as `make
+signoff` does. `make la2-TARGET` runs any other target of the flow or of the
+checks on the derivative, such as `make la2-port-synth`. `make
+signoff-quick-port-la2` and `make signoff-quick-tile-la2` run the bench at
+2, as CI does.
 
 `make handoff` builds the hand-off views of both levels into build/handoff
 and reads each back once; `make handoff-fails` shows the read-back refusing
@@ -127,8 +150,8 @@ The project needs the machine's `signoff` command, which is its sign-off;
 only SIGNOFF PASS counts as signed off. It also needs the team's synthesis,
 place-and-route, simulation and equivalence tools, named with their
 versions in tools/README.rst, and OpenROAD, Verilator, KLayout, Rumur,
-Python 3 with pytest, docutils, NumPy and SciPy, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`.
+Python 3 with pytest, docutils, NumPy and SciPy (`make python-packages`),
+and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Layout of the repository
 
