@@ -25,6 +25,7 @@ include scripts/power.mk
 include scripts/floorplan.mk
 include tools/handoff.mk
 include tools/drop.mk
+include tools/release_eq.mk
 
 .PHONY: help
 help:
@@ -133,7 +134,7 @@ SIGNOFF_WHOLE_CORES ?= 8
 SIGNOFF_RELEASE ?=
 SIGNOFF_VARS ?=
 OWN_SIGNOFF_CHECKS = signoff-verdict-fails unit-test own-scan own-xcheck own-vt own-macro-pins own-flat-timing \
-	own-ir-sum own-tile-floorplan own-fail-tests own-fail-tile-floorplan
+	own-ir-sum own-tile-floorplan own-fail-tests own-fail-tile-floorplan release-eq release-eq-fails
 signoff: views
 	@mkdir -p $(SIGNOFF_OUT); failed=""; verdicts=""; \
 	for level in $(SIGNOFF_LEVELS); do \
