@@ -422,24 +422,66 @@ edge in the rules below, so the design must be too.
    SRAM at edge ``A+1``, and the message joins its class list at the same
    edge.
 2. The look-ahead window of a channel holds up to ``LOOKAHEAD`` entries,
-   each a copy of one queued message's descriptor record. Each queue makes
-   at most one descriptor read per cycle. The next-half bit of every queue
-   is 0 (low half) after reset, keeps its value over a link-down, and image ``i`` of a message goes to half
+   each a copy of one queued message's descriptor record. ``LOOKAHEAD`` is
+   2 to 6. Each queue makes at most one descriptor read per cycle. The
+   next-half bit of every queue is 0 (low half) after reset, keeps its
+   value over a link-down, and image ``i`` of a message goes to half
    ``(next_half + i) mod 2``. The next message of the queue starts from
    ``(next_half + N) mod 2``, where ``N`` is the image count. The read
-   sampled at edge ``r`` is
-   chosen from the window and the lists as they stand after edge ``r-1``: a
-   class with a queued message and no window entry first, round robin over
-   such classes, else, while the window holds fewer than ``LOOKAHEAD``
-   entries, a class with a queued message that is not yet in the window,
-   round robin again. The second kind of read is made only while the
-   window keeps one free place for every class of the channel that holds no
-   entry, so that every class with a queued message always finds a place
-   for its oldest message. Entries of one class are always that class's
-   oldest messages, in order. ``LOOKAHEAD`` is 3 to 6. One round-robin
-   pointer serves both kinds of read and moves to the class after the one
+   sampled at edge ``r`` is chosen from the window, the lists and the
+   link-partner credit counters as they stand after edge ``r-1``: a class
+   with a queued message and no window entry first (a read of the first
+   kind), round robin over such classes, else, while the window holds
+   fewer than ``LOOKAHEAD`` entries, a class with a queued message that is
+   not yet in the window (the second kind), round robin again. The second
+   kind of read is made only while the window keeps one free place for
+   every class of the channel that holds no entry, so that every class
+   with a queued message always finds a place for its oldest message. A
+   class therefore holds at most ``max(1, LOOKAHEAD-2)`` entries, which is
+   the class limit. Entries of one class are always that class's oldest
+   messages, in order. One round-robin pointer serves every kind of read.
+   It points to class 0 after reset and moves to the class after the one
    read. A read takes its window place at its own edge ``r``, so the read
-   at ``r+1`` counts it.
+   at ``r+1`` counts it, and an entry whose read is still in flight counts
+   as an entry wherever entries are counted.
+
+   For ``LOOKAHEAD`` of 3 to 6 that is the whole rule. With 2 places the
+   window cannot keep a place for each of three classes, and two
+   credit-blocked classes could hold both places for ever. At 2 the
+   following rules therefore apply as well:
+
+   - The class limit is 1, so no read of the second kind is made. A read
+     of the first kind is made only while the window holds fewer than 2
+     entries after edge ``r-1``.
+   - An entry is blocked when its class's link-partner credit counter is 0
+     after edge ``r-1``. This is the test of the slot decision (rule 4),
+     so the decision and a rotation never act on one entry at one edge.
+   - When, after edge ``r-1``, the window holds 2 entries, both blocked,
+     and the class with no entry has a queued message and a non-zero
+     counter, the read at edge ``r`` is of that class (a rotation read). It
+     replaces the blocked entry whose class comes first in round-robin
+     order from the pointer, and takes that entry's place at edge ``r``.
+     The new entry then lands and is used as after any other read
+     (rule 3), and the pointer moves as after any other read.
+   - The removed message goes back to the front of its class list at edge
+     ``r``, so the next read of the class fetches it again. The class's
+     fetch pointer (its first message still to be read) takes the removed
+     entry's descriptor index, the class is marked queued, and the removed
+     entry links to the old first message. If the list was empty, the
+     removed entry links to the message of its class written at edge
+     ``r``, if there is one, and otherwise becomes the tail. A removed
+     class comes back like any other class, by a read of the first kind
+     or by a rotation read.
+   - A message's descriptor entry is freed at the edge at which the slot
+     decision places its header, not at its read. Every window entry keeps
+     the index of the descriptor entry it was read from, from the read
+     edge on, so an entry whose read is in flight has it too. The
+     crossbar's header credits still bound the entries in use.
+   - A link-down clears the counters, so every entry is blocked and no
+     class comes in by rotation. A rotation decided on the state after
+     edge ``r-1`` still takes place at ``r`` when the link falls at ``r``.
+     Window entries are not dropped at a link-down.
+
 3. The entry read at edge ``r`` is in the window after edge ``r+1``, so the
    first decision that can use it is the one registered at edge ``r+2``.
 4. The slot decision for one beat is registered at edge ``t``. It uses the
@@ -463,13 +505,21 @@ The idle latency of a message is the number of edges from edge ``A+2`` (the
 read of its descriptor, edge 0) to the edge at which the macro captures the
 beat that holds its header. For a message that reaches an idle port (no flit
 in progress, ``tx_ready`` high, a credit of its class held) the design gives
-7 and the bound is 8. The busy latency is the same count for a message that
+7 and the bound is 8. At ``LOOKAHEAD`` 2 the design gives 7 as well, and 8
+at worst when the message comes in by a rotation read one edge late, because
+at edge 0 a read of the first kind for a blocked class took the last free
+place. These figures at 2 hold while no other class of the channel holds a
+credit. When the other place holds an entry whose class has a credit, the
+message is read only after that entry's header is placed, and its latency
+can exceed 8. The busy latency is the same count for a message that
 arrives while a flit of the other kind is in progress. With ``tx_ready``
 high, a cache/mem message among .io traffic waits at most 14 edges at an
 .io weight of 0 and ``15 + 8*(w-1)`` at a weight ``w`` of 1 or more,
 because the first boundary it can use may follow a cache/mem flit, where .io
 has priority for ``w`` flits. A queue that holds only header-only messages
 of one class sends at most one header per beat, because it makes one
-descriptor read per cycle. A class alone holds ``LOOKAHEAD-2`` entries, and
-a taken entry is replaced three edges later at the earliest, so one header
-per beat needs ``LOOKAHEAD`` of 5 or more.
+descriptor read per cycle. A class alone holds ``max(1, LOOKAHEAD-2)``
+entries, and a taken entry is replaced three edges later at the earliest, so
+one header per beat needs ``LOOKAHEAD`` of 5 or more. At 2 and 3 a class
+alone places at most one header every three beats. Its slot fill is
+therefore lower, while a port still moves one flit every 8 cycles.

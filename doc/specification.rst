@@ -285,9 +285,13 @@ A cell goes back to its free list at the edge at which its image is read, so
 that it can be written again at the next edge at the earliest. A read and a
 write of one address then never fall in the same cycle, where the register
 file reads an unknown value. The descriptor entry goes back to its free list
-with the message's credit return. The storage of a message discarded at
-link-down is freed in the cycles after the edge, because the link then stays
-down for far longer.
+at the edge at which the window reads the record, because the window keeps a
+copy of it. At ``LOOKAHEAD`` 2 it goes back at the edge at which the slot
+decision places the message's header instead (Look-ahead window, below). In
+both cases the entry is free before the message's header credit comes back,
+so the 32 header credits bound the entries in use. The storage of a message
+discarded at link-down is freed in the cycles after the edge, because the
+link then stays down for far longer.
 
 Crossbar credits
 ----------------
@@ -324,31 +328,56 @@ Look-ahead window
 
 The window of a channel holds up to ``LOOKAHEAD`` records, each a copy of one
 queued message's record, taken from the heads of the class lists. The read
-order, the class limit and the edges at which an entry can be used are given
-in the interface specification, section Pipeline timing, rules 2 to 4.
+order, the class limit, the rotation at ``LOOKAHEAD`` 2 and the edges at which
+an entry can be used are given in the interface specification, section
+Pipeline timing, rules 2 to 4.
 
 A place taken by the decision at edge ``t`` is read again at ``t+1`` at the
 earliest and can be used again at ``t+3``. To start a new message on every
 decision, a channel therefore needs three entries, one for each of the
 decisions at ``t``, ``t+1`` and ``t+2``. A class alone holds
-``LOOKAHEAD-2`` entries, so ``LOOKAHEAD`` of 5 keeps that rate for one class
-on its own. The workload run's slot-fill figure shows the effect of the
+``max(1, LOOKAHEAD-2)`` entries, so ``LOOKAHEAD`` of 5 keeps that rate for one
+class on its own. The workload run's slot-fill figure shows the effect of the
 parameter. The first synthesis of the partition counted 22,352 cells at 4,
 22,995 at 5 and 23,627 at 6, against the planned 23,000, so ``LOOKAHEAD`` is
-5 (run record Synthesis size against LOOKAHEAD). Any value from 3 to 6 must
+5 (run record Synthesis size against LOOKAHEAD). Any value from 2 to 6 must
 work.
 
 Every class with a queued message must always find a place for its oldest
 message, or a window full of credit-blocked classes can hide the class that
-must progress (design review R2-2). A channel has three classes, so it needs at
-least three places, and ``LOOKAHEAD`` of 2 is not supported. Note that the
-class limit of ``LOOKAHEAD-2`` keeps that promise by itself only for
-``LOOKAHEAD`` of 3. From 4 on, two blocked classes can fill the window with ``2
-x (LOOKAHEAD-2)`` entries. To keep the promise for every value, read a class's
+must progress (design review R2-2). Note that the class limit of
+``LOOKAHEAD-2`` keeps that promise by itself only for ``LOOKAHEAD`` of 3. From
+4 on, two blocked classes can fill the window with ``2 x (LOOKAHEAD-2)``
+entries. To keep the promise for every value from 3 to 6, read a class's
 second or later message only while the window, after that read, still has a
 free place for each class of the channel that has no entry. A class can then
 hold at most one entry plus the ``LOOKAHEAD-3`` spare places, which is the
 class limit.
+
+With ``LOOKAHEAD`` of 2 a channel has three classes and two places, so no read
+rule can keep a place for every class, and two blocked classes can hold both
+places. The window then rotates. When both entries are blocked and the third
+class has a queued message and a link-partner credit, that class is read in
+place of one blocked entry, and the removed message goes back to the front of
+its class list. An entry is blocked when its class's credit counter is 0,
+which is the same test that keeps the slot decision from taking it, so a
+message is never placed and removed at one edge (design review WR-3). The
+credit condition on the class that comes in stops two blocked classes from
+trading places at every edge. A read of the first kind at 2 needs a free
+place, because the free-place rule cannot promise one (WR-2), and the rotation
+read is the only read into a full window.
+
+A removal must not lose or reorder a message (WR-1). The queue at 2
+therefore frees a descriptor entry only when the message's header is placed,
+and each window entry keeps the index of the entry it was read from, so a
+removed message can be linked back in front of its list. At 3 to 6 the read
+still frees the entry, as described under Queue storage.
+
+The rotation changes only the read selection and the list pointers. The valid
+bit that a removal clears is computed from registered state, the window and
+the credit counters after edge ``r-1``, in parallel with the decision's
+takes, so the slot loop is not lengthened. Every part of the rotation is
+built only when ``LOOKAHEAD`` is 2, and nothing changes at 3 to 6.
 
 Slot arbiter
 ------------
@@ -396,7 +425,9 @@ Latency
 -------
 
 The idle latency is defined in the interface specification, section Pipeline
-timing, with its bound of 8 edges. The design takes 7, one edge per stage.
+timing, with its bound of 8 edges. The design takes 7, one edge per stage. At
+``LOOKAHEAD`` 2 a rotation read can come one edge late, and the same section
+gives the figures for that case.
 
 ==== ==========================================================================
 edge event for a message that reaches an idle port
@@ -785,9 +816,9 @@ Verification
 The reference model in model/ implements the pack rules and the timing of the
 interface specification, and the testbench holds the design to its output.
 The testbench and its runs are described in the verification plan, and the
-Murphi models of the credit and packing protocol in the model-checking
-document. The design review table names the run that covers each finding.
-These runs give the figures of the design:
+Murphi models of the credit and packing protocol and of the window rotation
+in the protocol models document. The design review table names the run that
+covers each finding. These runs give the figures of the design:
 
 ================================ ============== ==============================
 figure                           run            target
