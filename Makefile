@@ -31,6 +31,7 @@ include tools/release_eq.mk
 help:
 	@echo "make ci          the checks that run on every landing"
 	@echo "make model       the Murphi models of the credit and packing protocol"
+	@echo "make model-fails each planted fault of the models is found"
 	@echo "make cases       expected flits of the directed cases, from the reference model"
 	@echo "make signoff     every level from RTL to GDS, then the sign-off of each level"
 	@echo "make views       every level routed, with the partition's abstract and the tile's feed points"

@@ -5,8 +5,9 @@ The plan was read against the requirements for faults that a concrete case
 can show, in ordinary operation, at limits and mode changes, and in the
 budgets. Rows DR-01 to DR-13 come from the first reading, rows R2-1 to R2-5
 from a second one, rows R3-1 to R3-8 from the project's own work on the
-models, the RTL and the layout, and rows B1 to B3 from a reading of the drop
-budgets after the first full pass. Each row gives the failing case, the fix that the
+models, the RTL and the layout, rows B1 to B3 from a reading of the drop
+budgets after the first full pass, and rows WR-1 to WR-3 from a reading of
+the window rotation that release 1.1 adds at ``LOOKAHEAD`` 2. Each row gives the failing case, the fix that the
 specification now contains, and the run that must show the fix at work.
 
 The state is "passes" when the run that covers the row has been made on the
@@ -168,6 +169,8 @@ plan, made in sign-off's bench check at both levels.
      - A further entry of a class is read only while the window keeps a free
        place for every class without an entry (the interface specification,
        section Pipeline timing, rule 2), with ``LOOKAHEAD`` from 3 to 6.
+       At 2 this cannot hold with three classes, and the rotation of rows
+       WR-1 to WR-3 closes the case.
      - cases (``two_classes_blocked``, ``blocked_class``), credits (window with
        credit-blocked classes), the Murphi pipeline model
      - passes
@@ -326,3 +329,52 @@ plan, made in sign-off's bench check at both levels.
      - sign-off's ``ir`` check of the tile and ``make own-ir-sum`` at the
        macro's pins
      - passes
+   * - WR-1
+     - Classes A and B hold both places at ``LOOKAHEAD`` 2 without credits,
+       A holds A1 and A2, and C1 joins with a credit. The rotation removes
+       A1 and reads C1, but the read of A1 had already freed its descriptor
+       and moved A's read pointer on to A2, so A2 is read first. Had A1
+       been alone in its list, A's queued flag fell at its read and A1 is
+       lost with its cells and credits.
+     - serious
+     - At 2 the descriptor is freed when the header is placed, each window
+       entry keeps the descriptor index it was read from, and a removal
+       puts the message back at the front of its class list: the read
+       pointer takes the removed index, the class is marked queued, and the
+       removed entry links to the old read pointer, or to the message
+       written at the same edge, or becomes the tail. Every term sits under
+       the ``LOOKAHEAD == 2`` generate, and the netlist at 5 is proved equal
+       to release 1.0's.
+     - the Murphi rotation model at 2 (``make model``), and ``make
+       model-fails``, in which the model with release 1.0's queue loses a
+       message; cases ``removal_join`` and ``removal_read_in_flight``; the
+       bench at 2
+     - specified
+   * - WR-2
+     - At ``LOOKAHEAD`` 2 all three .io classes have credits, entries of
+       classes 0 and 1 wait out a cache/mem flit, and a message of class 2
+       joins. A read of the first kind has no room condition in rule 2, and
+       the free-place rule cannot keep a place for three classes in two, so
+       the read lands nowhere and the message is lost.
+     - serious
+     - At 2 a read of the first kind is made only while the window has a
+       free place. The rotation read is the one exception, and it replaces
+       an entry.
+     - the window's assertion that no read of the first kind is made into a
+       full window, in every bench run at 2
+     - specified
+   * - WR-3
+     - The plan called an entry blocked when its class lacked credits for
+       every image of the message, but the link partner's counter is
+       charged one at the header. With a counter of 1 and a three-image
+       entry, the decision places the header at the same edge at which the
+       rotation removes the entry, and the message is sent twice.
+     - serious
+     - An entry is blocked when its class's counter is 0 after edge
+       ``r-1``, the slot decision's own test, and the class coming in needs
+       a non-zero counter. The decision and the rotation never act on one
+       entry at one edge.
+     - the window's assertion that a removed class is not taken at the
+       same edge; case ``credit_to_removed``; the bench at 2, whose
+       scoreboard fails on a message sent twice
+     - specified

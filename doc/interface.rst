@@ -503,15 +503,23 @@ edge in the rules below, so the design must be too.
 
 The idle latency of a message is the number of edges from edge ``A+2`` (the
 read of its descriptor, edge 0) to the edge at which the macro captures the
-beat that holds its header. For a message that reaches an idle port (no flit
-in progress, ``tx_ready`` high, a credit of its class held) the design gives
-7 and the bound is 8. At ``LOOKAHEAD`` 2 the design gives 7 as well, and 8
-at worst when the message comes in by a rotation read one edge late, because
-at edge 0 a read of the first kind for a blocked class took the last free
-place. These figures at 2 hold while no other class of the channel holds a
-credit. When the other place holds an entry whose class has a credit, the
-message is read only after that entry's header is placed, and its latency
-can exceed 8. The busy latency is the same count for a message that
+beat that holds its header. It is defined for a message that reaches an idle
+port (no flit in progress, ``tx_ready`` high, a credit of its class held)
+and an idle queue (no other message of its channel queued or in the window).
+Its descriptor is then read at ``A+2`` at every ``LOOKAHEAD``, the design
+gives 7 and the bound is 8. A message that joins a queue holding other
+messages can be read later, because one read is made per cycle and, at 2,
+because the window may be full. At 2 a rotation read can come one edge late
+(8 edges in all) when a read of the first kind for a blocked class took the
+last free place at edge 0, and longer waits occur while the other place
+holds an entry whose class has a credit, since the message is read only
+once that entry's header is placed. For example, messages of classes 0
+(with a credit), 2 (without), 1 (with) and 0 again joining at four
+consecutive edges give the class 1 message 9 edges, because the class 0
+message takes the place freed by the first header and class 1 then comes in
+by rotation. Counted from its own
+read, a message reaches the macro 7 edges later when no other message takes
+its slot. The busy latency is the same count for a message that
 arrives while a flit of the other kind is in progress. With ``tx_ready``
 high, a cache/mem message among .io traffic waits at most 14 edges at an
 .io weight of 0 and ``15 + 8*(w-1)`` at a weight ``w`` of 1 or more,
