@@ -7,6 +7,8 @@ from dataclasses import dataclass, field
 from crc64 import crc64
 
 LOOKAHEAD = 5
+LOOKAHEAD_MIN = 2
+LOOKAHEAD_MAX = 6
 
 CHANNEL_NAMES = (".io", ".cache", ".mem")
 CLASS_INDICES = (0, 1, 2, 4, 5, 6, 8, 9, 10)
@@ -44,6 +46,18 @@ SETTLE_CYCLES = 48
 QUIET_CYCLES = 64
 CYCLE_LIMIT = 200000
 
+# Timed procedure
+IDLE_CYCLES = 16
+LINK_GAP = 64
+LINK_QUIET = 8
+LINK_UP_LEAD = 4
+GRANT_BEFORE_DOWN = 2
+RETURN_LEAD = 8
+
+# The macro drops every beat that it captures from 3 edges before the
+# partition samples lp_link_up low
+DROP_LEAD = 3
+
 
 class ModelError(Exception):
     pass
@@ -59,6 +73,10 @@ def header_byte(short, cls, images):
 
 def image_credits(images):
     return images + (images & 1)
+
+
+def class_limit(lookahead):
+    return max(1, lookahead - 2)
 
 
 # Test-data convention
@@ -158,6 +176,7 @@ class Message:
     data: list = field(default_factory=list)
     accepted: int = None
     read: int = None
+    reads: list = field(default_factory=list)
     header: int = None
     last: int = None
     returned: int = None
@@ -177,6 +196,26 @@ class Message:
 class Entry:
     message: Message
     visible: int
+
+
+@dataclass
+class Event:
+    edge: int
+    kind: str
+    channel: int = None
+    cls: int = None
+    number: int = None
+    how: str = None
+    removed_cls: int = None
+    removed_number: int = None
+    empty: bool = None
+    slot: int = None
+    flit: int = None
+    count: int = None
+
+    @property
+    def index(self):
+        return None if self.channel is None else class_index(self.channel, self.cls)
 
 
 @dataclass
@@ -227,13 +266,21 @@ class Queue:
     def window_size(self):
         return sum(len(entries) for entries in self.window)
 
+    def read_order(self):
+        return [(self.read_pointer + step) % 3 for step in range(3)]
+
+    def unread(self, cls):
+        return len(self.lists[cls]) - len(self.window[cls])
+
     # Choose the descriptor read from the state after the previous edge
-    def choose_read(self):
-        order = [(self.read_pointer + step) % 3 for step in range(3)]
+    def choose_read(self, credits):
+        if self.lookahead == 2:
+            return self.choose_rotating_read(credits)
+        order = self.read_order()
         unread = [len(self.lists[cls]) > len(self.window[cls]) for cls in range(3)]
         for cls in order:
             if unread[cls] and not self.window[cls]:
-                return cls
+                return (cls, "first", None)
 
         # A further entry of a class keeps one place free for every class
         # that holds none, so that a class whose messages arrive later
@@ -243,15 +290,38 @@ class Queue:
         if size + 1 + idle > self.lookahead:
             return None
         for cls in order:
-            if unread[cls] and len(self.window[cls]) < self.lookahead - 2:
-                return cls
+            if unread[cls] and len(self.window[cls]) < class_limit(self.lookahead):
+                return (cls, "further", None)
         return None
 
-    def read(self, cls, edge):
+    # At 2 a class holds one entry, so a full window holds two classes and
+    # the third can come in only by removing one of them.
+    def choose_rotating_read(self, credits):
+        order = self.read_order()
+        waiting = [cls for cls in order if self.lists[cls] and not self.window[cls]]
+        if self.window_size() < self.lookahead:
+            return (waiting[0], "first", None) if waiting else None
+        holders = [cls for cls in order if self.window[cls]]
+        if any(credits[cls] for cls in holders):
+            return None
+        for cls in waiting:
+            if credits[cls]:
+                return (cls, "rotation", holders[0])
+        return None
+
+    # The removed message stays at the front of its class list, so the next
+    # read of the class fetches it again.
+    def read(self, choice, edge):
+        cls, how, removed = choice
+        removed_message = None
+        if removed is not None:
+            removed_message = self.window[removed].pop().message
         message = self.lists[cls][len(self.window[cls])]
         message.read = edge
+        message.reads.append(edge)
         self.window[cls].append(Entry(message, edge + 2))
         self.read_pointer = (cls + 1) % 3
+        return message, removed_message
 
     def oldest(self, cls, edge):
         if self.window[cls] and self.window[cls][0].visible <= edge:
@@ -285,9 +355,10 @@ class Queue:
 class Port:
     def __init__(self, port=0, io_weight=2, lookahead=LOOKAHEAD, enable=True,
                  crd_timeout=32, crd_threshold=64):
-        if not 3 <= lookahead <= 6:
-            raise ModelError(f"LOOKAHEAD {lookahead} is outside 3 to 6")
+        if not LOOKAHEAD_MIN <= lookahead <= LOOKAHEAD_MAX:
+            raise ModelError(f"LOOKAHEAD {lookahead} is outside {LOOKAHEAD_MIN} to {LOOKAHEAD_MAX}")
         self.port = port
+        self.lookahead = lookahead
         self.enable = enable
         self.io_weight = io_weight
         self.crd_timeout = crd_timeout
@@ -316,20 +387,31 @@ class Port:
         self.messages = []
         self.flits = []
         self.returns = []
+        self.events = []
         self.stats = {"flits": 0, "filled": 0, "empty": 0, "stall": 0,
-                      "half_passes": 0, "slot0_passes": 0}
+                      "half_passes": 0, "slot0_passes": 0, "rotations": 0}
+
+    def record(self, edge, kind, **fields):
+        self.events.append(Event(edge, kind, **fields))
+
+    def channel_credits(self, channel):
+        return [self.lp_credits[class_index(channel, cls)] for cls in range(3)]
 
     # One rising edge of core_clk with the inputs sampled at it
     def clock(self, beat=None, lp_grant=None, rx_credit=None, tx_ready=True, link_up=True):
         self.edge += 1
         edge = self.edge
-        if self.link_up and not link_up:
-            raise ModelError("link-down is outside the model")
+        falling = self.link_up and not link_up
+        if falling:
+            self.check_link_down(edge)
+        elif link_up and not self.link_up:
+            self.record(edge, "link_up")
         self.link_up = link_up
 
         # Reads and the slot decision both see the state after the previous
         # edge, so the reads are chosen before the decision takes entries.
-        reads = [queue.choose_read() for queue in self.queues]
+        reads = [queue.choose_read(self.channel_credits(queue.channel)) for queue in self.queues]
+        was_empty = [[queue.unread(cls) == 0 for cls in range(3)] for queue in self.queues]
 
         # Start a flit or decide its next beat
         if self.flit is None:
@@ -343,13 +425,24 @@ class Port:
             self.decide_beat(edge)
 
         # Load the window
-        for queue, cls in zip(self.queues, reads):
-            if cls is not None:
-                queue.read(cls, edge)
+        for queue, choice in zip(self.queues, reads):
+            if choice is None:
+                continue
+            message, removed = queue.read(choice, edge)
+            if removed is not None:
+                self.stats["rotations"] += 1
+                self.record(edge, "removal", channel=queue.channel, cls=removed.cls,
+                            number=removed.number)
+            self.record(edge, "read", channel=queue.channel, cls=message.cls,
+                        number=message.number, how=choice[1],
+                        removed_cls=None if removed is None else removed.cls,
+                        removed_number=None if removed is None else removed.number)
 
         # Join class lists one edge after the last beat
         for message in [message for join, message in self.joins if join == edge]:
             self.queues[message.channel].lists[message.cls].append(message)
+            self.record(edge, "join", channel=message.channel, cls=message.cls,
+                        number=message.number, empty=was_empty[message.channel][message.cls])
         self.joins = [(join, message) for join, message in self.joins if join > edge]
 
         if beat is not None:
@@ -357,17 +450,34 @@ class Port:
 
         self.update_rx_credits(rx_credit, edge)
 
+        # Clear the link-partner counters on the link-down edge
+        if falling:
+            self.lp_credits = [0] * 16
+            self.record(edge, "link_down")
+
         # Count link-partner grants
         if lp_grant is not None:
             cls, count = lp_grant
             if cls not in CLASS_INDICES or not 1 <= count <= 15:
                 raise ModelError(f"bad link-partner grant {lp_grant}")
+            if not link_up:
+                raise ModelError(f"link-partner grant {lp_grant} while the link is down")
             self.lp_credits[cls] += count
             if self.lp_credits[cls] > LP_CREDIT_MAX:
                 raise ModelError(f"link-partner credits of class {cls} above {LP_CREDIT_MAX}")
+            self.record(edge, "grant", channel=cls >> 2, cls=cls & 3, count=count)
 
         self.release(edge)
         return edge
+
+    # A link-down is modelled only when no flit is open, in progress or still
+    # on its way to the macro, which would drop it (Pack rule 10).
+    def check_link_down(self, edge):
+        if self.flit is not None or any(self.open.values()):
+            raise ModelError(f"link-down at edge {edge} with a flit in progress is outside the model")
+        if self.flits and self.flits[-1].start + BEATS - 1 + CAPTURE_DELAY >= edge - DROP_LEAD:
+            raise ModelError(f"link-down at edge {edge} before the macro has taken flit "
+                             f"{self.flits[-1].number} is outside the model")
 
     # Ingress
     def accept(self, beat, edge):
@@ -511,6 +621,8 @@ class Port:
                 self.stats["half_passes"] += 1
                 continue
             queue.take(index & 3)
+            self.record(edge, "header", channel=message.channel, cls=message.cls,
+                        number=message.number, slot=slot, flit=self.flit.number)
             credits[index] -= 1
             self.lp_credits[index] -= 1
             self.lp_credits_min = min(self.lp_credits_min, self.lp_credits[index])
@@ -588,25 +700,153 @@ def run_directed(port, io_weight, credits, messages, lookahead=LOOKAHEAD, gaps=N
         model.clock()
     model.enable = True
 
-    # Run until no flit starts for a while
-    last_start = model.edge
-    started = len(model.flits)
-    while model.busy() or model.edge - last_start < QUIET_CYCLES:
-        model.clock()
-        if len(model.flits) != started:
-            started = len(model.flits)
-            last_start = model.edge
-        if model.edge > CYCLE_LIMIT:
-            raise ModelError(f"port {port} still sending after {CYCLE_LIMIT} cycles")
-
+    run_out(model)
     for edge, lane, channel, cls, count in model.returns:
         crossbar.give_back(channel, cls, count)
     return model
 
 
+# Run until no flit starts for a while
+def run_out(model, link_up=True):
+    last_start = model.edge
+    started = len(model.flits)
+    while model.busy() or model.edge - last_start < QUIET_CYCLES:
+        model.clock(link_up=link_up)
+        if len(model.flits) != started:
+            started = len(model.flits)
+            last_start = model.edge
+        if model.edge > CYCLE_LIMIT:
+            raise ModelError(f"port {model.port} still sending after {CYCLE_LIMIT} cycles")
+
+
+@dataclass
+class Step:
+    kind: str
+    values: tuple = ()
+    line: int = 0
+
+
+@dataclass
+class Schedule:
+    beats: dict
+    grants: dict
+    links: list
+    starts: dict
+    end: int
+
+
+# Edges of a timed case, counted from the case's edge 0
+def timed_schedule(port, steps):
+    cursor = 0
+    beats = {}
+    grants = {}
+    links = []
+    starts = {}
+    number = 0
+    link = True
+    earliest = 0
+    for step in steps:
+        where = f"line {step.line}"
+        if not link and step.kind != "linkup":
+            raise ModelError(f"{where}: only 'linkup' may follow 'linkdown'")
+        if step.kind in ("msg", "grant") and cursor < earliest:
+            raise ModelError(f"{where}: edge {cursor} is less than {LINK_UP_LEAD} edges after the link-up")
+        if step.kind == "msg":
+            channel, cls, images, short = step.values
+            starts[cursor] = (channel, cls, images, where)
+            data = test_message_images(port, number, cls, images, short)
+            for beat in message_beats(channel, cls, short, data):
+                beats[cursor] = beat
+                cursor += 1
+            number += 1
+        elif step.kind == "wait":
+            cursor += step.values[0]
+        elif step.kind == "grant":
+            if cursor in grants:
+                raise ModelError(f"{where}: second grant at edge {cursor}")
+            grants[cursor] = step.values
+        elif step.kind == "linkdown":
+            late = [edge for edge in grants if cursor - GRANT_BEFORE_DOWN < edge <= cursor]
+            if late:
+                raise ModelError(f"{where}: grant at edge {late[0]}, less than "
+                                 f"{GRANT_BEFORE_DOWN} edges before the link-down")
+            links.append((cursor, False))
+            link = False
+        elif step.kind == "linkup":
+            if link:
+                raise ModelError(f"{where}: 'linkup' without 'linkdown'")
+            cursor += LINK_GAP
+            links.append((cursor, True))
+            link = True
+            earliest = cursor + LINK_UP_LEAD
+        else:
+            raise ModelError(f"{where}: unknown step '{step.kind}'")
+    if not link:
+        raise ModelError("the case ends with the link down")
+    return Schedule(beats, grants, links, starts, cursor)
+
+
+# Timed procedure of a case
+def run_timed(port, io_weight, credits, steps, lookahead=LOOKAHEAD):
+    model = Port(port, io_weight=io_weight, lookahead=lookahead, enable=True)
+    crossbar = CrossbarCredits()
+    schedule = timed_schedule(port, steps)
+    returned = 0
+
+    # Bring the link up with the case credits, then idle
+    for index, count in sorted(credits.items()):
+        while count > 0:
+            grant = min(15, count)
+            model.clock(lp_grant=(index, grant))
+            count -= grant
+    for _ in range(IDLE_CYCLES):
+        model.clock()
+    model.origin = model.edge + 1
+
+    # Drive the case edge by edge. A message may use the crossbar credits of
+    # messages freed RETURN_LEAD edges before its first beat, which leaves
+    # the partition's return and the driver time to see it.
+    link = True
+    changes = dict(schedule.links)
+    for offset in range(schedule.end + 1):
+        link = changes.get(offset, link)
+        if offset in schedule.starts:
+            channel, cls, images, where = schedule.starts[offset]
+            while returned < len(model.returns) and \
+                    model.returns[returned][0] <= model.edge + 1 - RETURN_LEAD:
+                edge, lane, returned_channel, returned_cls, count = model.returns[returned]
+                crossbar.give_back(returned_channel, returned_cls, count)
+                returned += 1
+            try:
+                crossbar.send(channel, cls, images)
+            except ModelError as error:
+                raise ModelError(f"{where}: {error} at case edge {offset}")
+        model.clock(beat=schedule.beats.get(offset), lp_grant=schedule.grants.get(offset),
+                    link_up=link)
+
+    # The link-up edge cannot be timed from the case, so the window must be
+    # still by then
+    for down, up in zip(schedule.links[0::2], schedule.links[1::2]):
+        moving = [event for event in model.events
+                  if down[0] + LINK_QUIET <= event.edge - model.origin < up[0]
+                  and event.kind in ("read", "removal", "join", "header")]
+        if moving:
+            raise ModelError(f"{moving[0].kind} at case edge {moving[0].edge - model.origin}, "
+                             f"{LINK_QUIET} or more edges after the link-down")
+
+    run_out(model)
+    for edge, lane, channel, cls, count in model.returns[returned:]:
+        crossbar.give_back(channel, cls, count)
+    return model
+
+
+def case_edge(model, edge):
+    return edge - getattr(model, "origin", 0)
+
+
 # Idle and busy latency
-def idle_latency(channel=1, cls=0, images=1, short=1):
-    model = Port(0, enable=True)
+def idle_latency(channel=1, cls=0, images=1, short=1, lookahead=LOOKAHEAD):
+    model = Port(0, enable=True, lookahead=lookahead)
     model.clock(lp_grant=(class_index(channel, cls), 1))
     for _ in range(8):
         model.clock()
@@ -620,13 +860,13 @@ def idle_latency(channel=1, cls=0, images=1, short=1):
     return model.messages[0].latency
 
 
-def busy_latency(io_weight=1, positions=range(12)):
+def busy_latency(io_weight=1, positions=range(12), lookahead=LOOKAHEAD):
     """Worst latency of one .cache message among .io traffic that follows
     a cache/mem flit, over the arrival times of the .cache message."""
     worst = 0
     for position in positions:
         for gap in (0, 1):
-            model = Port(0, io_weight=io_weight, enable=True)
+            model = Port(0, io_weight=io_weight, enable=True, lookahead=lookahead)
             for index, count in ((0, 15), (1, 15), (4, 1), (8, 1)):
                 model.clock(lp_grant=(index, count))
 
@@ -651,9 +891,12 @@ def busy_latency(io_weight=1, positions=range(12)):
 
 
 if __name__ == "__main__":
-    print(f"arb_model: LOOKAHEAD {LOOKAHEAD}")
-    for channel in range(3):
-        print(f"arb_model: idle latency {CHANNEL_NAMES[channel]} {idle_latency(channel)} edges")
-    for weight in (0, 1, 2, 4):
-        print(f"arb_model: busy latency at .io weight {weight} {busy_latency(weight)} edges")
+    for lookahead in (LOOKAHEAD, 2):
+        print(f"arb_model: LOOKAHEAD {lookahead}")
+        for channel in range(3):
+            latency = idle_latency(channel, lookahead=lookahead)
+            print(f"arb_model: idle latency {CHANNEL_NAMES[channel]} {latency} edges")
+        for weight in (0, 1, 2, 4):
+            latency = busy_latency(weight, lookahead=lookahead)
+            print(f"arb_model: busy latency at .io weight {weight} {latency} edges")
     sys.exit(0)

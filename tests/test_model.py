@@ -79,18 +79,37 @@ def test_crossbar_credit_rounding_and_reserve():
     assert not may_send([10, 1, 0], [112, 10, 0], 1, 1)
 
 
+# Window sizes
+@pytest.mark.parametrize("lookahead", range(2, 7))
+def test_lookahead_accepted(lookahead):
+    model = arb_model.Port(0, lookahead=lookahead)
+    assert all(queue.lookahead == lookahead for queue in model.queues)
+
+
+@pytest.mark.parametrize("lookahead", [1, 7])
+def test_lookahead_refused(lookahead):
+    with pytest.raises(arb_model.ModelError):
+        arb_model.Port(0, lookahead=lookahead)
+
+
+def test_class_limit():
+    assert [arb_model.class_limit(lookahead) for lookahead in range(2, 7)] == [1, 1, 2, 3, 4]
+
+
 # Latency
+@pytest.mark.parametrize("lookahead", [5, 2])
 @pytest.mark.parametrize("channel", [0, 1, 2])
-def test_idle_latency(channel):
-    latency = arb_model.idle_latency(channel)
-    print(f"idle latency {arb_model.CHANNEL_NAMES[channel]}: {latency} edges")
+def test_idle_latency(channel, lookahead):
+    latency = arb_model.idle_latency(channel, lookahead=lookahead)
+    print(f"idle latency {arb_model.CHANNEL_NAMES[channel]} at LOOKAHEAD {lookahead}: {latency} edges")
     assert latency == 7
 
 
+@pytest.mark.parametrize("lookahead", [5, 2])
 @pytest.mark.parametrize("weight, expected", [(0, 14), (1, 15), (2, 23), (4, 39)])
-def test_busy_latency(weight, expected):
-    latency = arb_model.busy_latency(weight)
-    print(f"busy latency at .io weight {weight}: {latency} edges")
+def test_busy_latency(weight, expected, lookahead):
+    latency = arb_model.busy_latency(weight, lookahead=lookahead)
+    print(f"busy latency at .io weight {weight}, LOOKAHEAD {lookahead}: {latency} edges")
     assert latency == expected
 
 
@@ -117,15 +136,66 @@ def test_credit_threshold_makes_return_due_at_once():
     assert [flit.start for flit in model.flits] == [2]
 
 
+# Rules at LOOKAHEAD 2, restated from the state after the previous edge
+class RotationRules:
+    def __init__(self):
+        self.rotations = 0
+        self.first_reads = 0
+        self.removed_ages = []
+
+    def before(self, model):
+        self.seen = len(model.events)
+        self.state = []
+        for queue in model.queues:
+            held = {cls: queue.window[cls][0].message for cls in range(3) if queue.window[cls]}
+            waiting = {cls: queue.lists[cls][0].number for cls in range(3)
+                       if queue.lists[cls] and not queue.window[cls]}
+            self.state.append((held, waiting, model.channel_credits(queue.channel), queue.read_pointer))
+
+    def after(self, model):
+        edge = model.edge
+        events = model.events[self.seen:]
+        for channel, (held, waiting, credits, pointer) in enumerate(self.state):
+            order = [(pointer + step) % 3 for step in range(3)]
+            read = None
+            removal = None
+            if len(held) < 2:
+                read = next(((cls, waiting[cls]) for cls in order if cls in waiting), None)
+            elif not any(credits[cls] for cls in held):
+                incoming = [cls for cls in order if cls in waiting and credits[cls]]
+                if incoming:
+                    read = (incoming[0], waiting[incoming[0]])
+                    removed = next(cls for cls in order if cls in held)
+                    removal = (removed, held[removed].number)
+            reads = [(event.cls, event.number) for event in events
+                     if event.kind == "read" and event.channel == channel]
+            removals = [(event.cls, event.number) for event in events
+                        if event.kind == "removal" and event.channel == channel]
+            assert reads == ([read] if read else []), f"edge {edge} {arb_model.CHANNEL_NAMES[channel]} read"
+            assert removals == ([removal] if removal else []), f"edge {edge} removal"
+            if removal:
+                self.rotations += 1
+                self.removed_ages.append(edge - held[removal[0]].read)
+                queue = model.queues[channel]
+                assert not queue.window[removal[0]]
+                assert queue.lists[removal[0]][0].number == removal[1], "removed message not at the front"
+            elif read:
+                self.first_reads += 1
+            moved = (read[0] + 1) % 3 if read else pointer
+            assert model.queues[channel].read_pointer == moved, f"edge {edge} read pointer"
+
+
 # Random traffic
 class RandomRun:
-    def __init__(self, seed, cycles):
+    def __init__(self, seed, cycles, lookahead=arb_model.LOOKAHEAD, grant_rate=0.15):
         self.rng = random.Random(seed)
         rng = self.rng
         self.port_number = rng.randrange(4)
         self.model = arb_model.Port(
-            self.port_number, io_weight=rng.choice([0, 1, 2, 4]),
+            self.port_number, io_weight=rng.choice([0, 1, 2, 4]), lookahead=lookahead,
             crd_timeout=rng.choice([4, 16, 32]), crd_threshold=rng.choice([8, 64]))
+        self.grant_rate = grant_rate
+        self.rule_check = RotationRules() if lookahead == 2 else None
         self.crossbar = arb_model.CrossbarCredits()
         self.classes = rng.sample(arb_model.CLASS_INDICES, rng.randint(2, 9))
         self.load = rng.choice([0.3, 0.6, 1.0])
@@ -151,7 +221,7 @@ class RandomRun:
         beat = self.beats.pop(0) if self.beats else None
 
         grant = None
-        if sending and rng.random() < 0.15:
+        if sending and rng.random() < self.grant_rate:
             index = rng.choice(self.classes)
             count = rng.randint(1, 15)
             if model.lp_credits[index] + count <= arb_model.LP_CREDIT_MAX:
@@ -165,7 +235,7 @@ class RandomRun:
         tx_ready = rng.random() > 0.1
         if not tx_ready:
             self.tx_ready_low += 1
-        model.clock(beat=beat, lp_grant=grant, rx_credit=rx_credit, tx_ready=tx_ready)
+        self.step(beat=beat, lp_grant=grant, rx_credit=rx_credit, tx_ready=tx_ready)
 
         for edge, lane, channel, cls, count in model.returns[self.returned:]:
             self.crossbar.give_back(channel, cls, count)
@@ -175,8 +245,16 @@ class RandomRun:
             assert 0 <= queue.descriptors <= arb_model.DESCRIPTORS
             assert all(0 <= cells <= arb_model.CELLS_PER_HALF for cells in queue.cells)
             assert queue.window_size() <= queue.lookahead
-            assert all(len(entries) <= queue.lookahead - 2 for entries in queue.window)
+            limit = max(1, queue.lookahead - 2)
+            assert all(len(entries) <= limit for entries in queue.window)
         assert min(model.lp_credits) >= 0
+
+    def step(self, **inputs):
+        if self.rule_check is not None:
+            self.rule_check.before(self.model)
+        self.model.clock(**inputs)
+        if self.rule_check is not None:
+            self.rule_check.after(self.model)
 
     def run(self):
         for _ in range(self.cycles):
@@ -198,11 +276,11 @@ class RandomRun:
                 if model.lp_credits[index] < count and model.lp_credits[index] + 15 <= 255:
                     grant = (index, min(15, count))
                     break
-            model.clock(lp_grant=grant)
+            self.step(lp_grant=grant)
         else:
             pytest.fail("random run did not drain")
         for _ in range(8):
-            model.clock()
+            self.step()
         return model
 
 
@@ -313,23 +391,67 @@ def test_random_traffic(seed):
     assert len(model.messages) > 100
 
 
+@pytest.mark.parametrize("seed", range(8))
+def test_random_traffic_at_2(seed):
+    run = RandomRun(100 + seed, cycles=2000, lookahead=2, grant_rate=0.05)
+    model = run.run()
+    check_invariants(model, run.rx_given)
+    rules = run.rule_check
+    fill = model.stats["filled"] / max(1, model.stats["filled"] + model.stats["empty"])
+    print(f"seed {seed}: {len(model.messages)} messages, fill {fill:.0%}, {rules.first_reads} first reads, "
+          f"{rules.rotations} rotations, removed entries read {sorted(set(rules.removed_ages))} edges before")
+    assert rules.rotations == model.stats["rotations"]
+    assert len(model.messages) > 100
+
+
+# A rotation at r never removes the entry read at r-1, because that read moved
+# the read pointer past its class, so the other entry comes first
+def test_rotation_never_removes_newest_read():
+    ages = set()
+    rotations = 0
+    for seed in range(8):
+        run = RandomRun(200 + seed, cycles=1000, lookahead=2, grant_rate=0.04)
+        run.run()
+        ages |= set(run.rule_check.removed_ages)
+        rotations += run.rule_check.rotations
+    print(f"{rotations} rotations, removed entries read {sorted(ages)} edges before")
+    assert rotations > 100
+    assert min(ages) >= 2
+
+
 # Directed cases
-def case_models(name):
-    return cases.run_case(CASE_DIR / f"{name}.case")
+def case_models(name, lookahead=arb_model.LOOKAHEAD):
+    return cases.run_case(CASE_DIR / f"{name}.case", lookahead)
+
+
+DIRECTED = sorted(path for path in CASE_DIR.glob("*.case") if not cases.parse_case(path)[0]["timed"])
+TIMED = sorted(path for path in CASE_DIR.glob("*.case") if cases.parse_case(path)[0]["timed"])
 
 
 def test_directed_files_current():
     assert cases.main(["--check"]) == 0
 
 
-def test_check_fails_on_damaged_file(tmp_path):
-    shutil.copy(CASE_DIR / "io_alone.case", tmp_path)
-    shutil.copy(CASE_DIR / "io_alone.flits", tmp_path)
+@pytest.mark.parametrize("suffix", [".flits", ".la2.flits"])
+def test_check_fails_on_damaged_file(tmp_path, suffix):
+    for name in ("io_alone.case", "io_alone.flits", "io_alone.la2.flits"):
+        shutil.copy(CASE_DIR / name, tmp_path)
     assert cases.main(["--check", "--dir", str(tmp_path)]) == 0
-    target = tmp_path / "io_alone.flits"
+    target = tmp_path / f"io_alone{suffix}"
     lines = target.read_text().splitlines()
     lines[1] = lines[1][:-1] + ("0" if lines[1][-1] != "0" else "1")
     target.write_text("\n".join(lines) + "\n")
+    assert cases.main(["--check", "--dir", str(tmp_path)]) == 1
+
+
+def test_check_fails_on_damaged_start_edge(tmp_path):
+    for name in ("removal_join.case", "removal_join.flits", "removal_join.la2.flits"):
+        shutil.copy(CASE_DIR / name, tmp_path)
+    assert cases.main(["--check", "--dir", str(tmp_path)]) == 0
+    target = tmp_path / "removal_join.la2.flits"
+    text = target.read_text().replace("start 0 0 10\n", "start 0 0 11\n")
+    assert text != target.read_text()
+    target.write_text(text)
     assert cases.main(["--check", "--dir", str(tmp_path)]) == 1
 
 
@@ -337,16 +459,65 @@ def test_check_fails_on_missing_or_orphan_file(tmp_path):
     shutil.copy(CASE_DIR / "io_alone.case", tmp_path)
     assert cases.main(["--check", "--dir", str(tmp_path)]) == 1
     shutil.copy(CASE_DIR / "io_alone.flits", tmp_path / "io_alone.flits")
-    shutil.copy(CASE_DIR / "mem_alone.flits", tmp_path / "mem_alone.flits")
+    assert cases.main(["--check", "--dir", str(tmp_path)]) == 1
+    shutil.copy(CASE_DIR / "io_alone.la2.flits", tmp_path / "io_alone.la2.flits")
+    assert cases.main(["--check", "--dir", str(tmp_path)]) == 0
+    shutil.copy(CASE_DIR / "mem_alone.la2.flits", tmp_path / "mem_alone.la2.flits")
     assert cases.main(["--check", "--dir", str(tmp_path)]) == 1
 
 
 @pytest.mark.parametrize("line", [
     "msg 0 0 6 1", "msg 3 0 1 1", "credits 3 4", "weight 16", "port 4", "send 0 0 1 1", "msg 0 0 1",
+    "wait 3", "grant 0 1", "linkdown",
 ])
 def test_case_parser_rejects(tmp_path, line):
     (tmp_path / "bad.case").write_text(f"credits 0 4\n{line}\n")
     assert cases.main(["--dir", str(tmp_path)]) == 1
+
+
+@pytest.mark.parametrize("lines", [
+    "msg 0 0 1 1\ntimed",
+    "timed\ntimed",
+    "timed\nwait 0",
+    "timed\ngrant 3 1",
+    "timed\ngrant 0 16",
+    "timed\ngrant 0 1\ngrant 1 1",
+    "timed\nlinkup",
+    "timed\nlinkdown",
+    "timed\nlinkdown\nmsg 0 0 1 1\nlinkup",
+    "timed\ngrant 0 1\nwait 1\nlinkdown\nlinkup",
+    "timed\nlinkdown\nlinkup\nwait 3\ngrant 0 1",
+    "timed\nlinkdown\nlinkup\nmsg 0 0 1 1",
+    "timed\nmsg 0 0 1 1\nport 1\nlinkdown\nlinkup",
+])
+def test_timed_case_parser_rejects(tmp_path, lines):
+    (tmp_path / "bad.case").write_text(f"credits 0 4\n{lines}\n")
+    assert cases.main(["--dir", str(tmp_path)]) == 1
+
+
+def test_timed_case_accepts_edges_at_their_limits(tmp_path):
+    text = "timed\ncredits 0 4\ngrant 1 1\nwait 2\nlinkdown\nlinkup\nwait 4\ngrant 0 1\nmsg 0 0 1 1\n"
+    (tmp_path / "edge.case").write_text(text)
+    assert cases.main(["--dir", str(tmp_path)]) == 0
+
+
+def test_link_down_with_a_flit_in_flight_is_outside_the_model(tmp_path):
+    for wait in (5, 18):
+        text = f"timed\ncredits 0 4\nmsg 0 0 1 1\nwait {wait}\nlinkdown\nlinkup\n"
+        (tmp_path / "late.case").write_text(text)
+        with pytest.raises(cases.CaseError, match="outside the model"):
+            cases.run_case(tmp_path / "late.case")
+    (tmp_path / "late.case").write_text("timed\ncredits 0 4\nmsg 0 0 1 1\nwait 19\nlinkdown\nlinkup\n")
+    assert len(cases.run_case(tmp_path / "late.case")[0].flits) == 1
+
+
+def test_timed_case_counts_returned_crossbar_credits(tmp_path):
+    base = "timed\n" + "msg 0 0 1 1\n" * 30 + "msg 0 1 1 1\nmsg 0 2 1 1\ngrant 0 1\n"
+    (tmp_path / "soon.case").write_text(base + "wait 8\nmsg 0 0 1 1\n")
+    with pytest.raises(cases.CaseError, match="crossbar credits"):
+        cases.run_case(tmp_path / "soon.case")
+    (tmp_path / "later.case").write_text(base + "wait 40\nmsg 0 0 1 1\n")
+    assert len(cases.run_case(tmp_path / "later.case")[0].messages) == 33
 
 
 def test_case_over_crossbar_credits_rejected(tmp_path):
@@ -355,13 +526,15 @@ def test_case_over_crossbar_credits_rejected(tmp_path):
     assert cases.main(["--dir", str(tmp_path)]) == 1
 
 
-@pytest.mark.parametrize("path", sorted(CASE_DIR.glob("*.case")), ids=lambda path: path.stem)
-def test_directed_case_invariants(path):
-    for port, model in cases.run_case(path).items():
+@pytest.mark.parametrize("lookahead", [5, 2])
+@pytest.mark.parametrize("path", DIRECTED + TIMED, ids=lambda path: path.stem)
+def test_directed_case_invariants(path, lookahead):
+    for port, model in cases.run_case(path, lookahead).items():
         sent = [message for message in model.messages if message.header is not None]
         for message in sent:
             assert message.last is not None
         check_partial(model)
+        check_sent_once_in_order(model)
 
 
 def check_partial(model):
@@ -373,15 +546,48 @@ def check_partial(model):
                 assert entry[0].short and entry[1] == 0
 
 
-@pytest.mark.parametrize("path", sorted(CASE_DIR.glob("*.case")), ids=lambda path: path.stem)
-def test_directed_case_ignores_driver_timing(path):
+# Read the flits back: every header once, each class in message order, and
+# the class's unsent messages only after its last sent one
+def check_sent_once_in_order(model):
+    seen = []
+    for flit in model.flits:
+        for entry in flit.slots:
+            if entry is not None and entry[1] == 0:
+                seen.append(entry[0])
+    numbers = [message.number for message in seen]
+    assert len(numbers) == len(set(numbers)), "a message sent twice"
+    for index in arb_model.CLASS_INDICES:
+        sent = [message.number for message in seen if message.index == index]
+        assert sent == sorted(sent), f"class {index} out of order"
+        unsent = [message.number for message in model.messages
+                  if message.index == index and message.header is None]
+        assert not sent or not unsent or max(sent) < min(unsent)
+    headers = [event.number for event in model.events if event.kind == "header"]
+    assert sorted(headers) == sorted(numbers)
+
+
+@pytest.mark.parametrize("lookahead", [5, 2])
+@pytest.mark.parametrize("path", DIRECTED, ids=lambda path: path.stem)
+def test_directed_case_ignores_driver_timing(path, lookahead):
     rng = random.Random(path.stem)
     for port, settings in cases.parse_case(path).items():
-        arguments = (port, settings["weight"], settings["credits"], settings["messages"])
+        arguments = (port, settings["weight"], settings["credits"], settings["messages"], lookahead)
         plain = arb_model.run_directed(*arguments)
         spaced = arb_model.run_directed(*arguments, gaps=lambda number: rng.randint(0, 3),
                                         settle=40 + rng.randrange(60))
         assert [flit.hex() for flit in plain.flits] == [flit.hex() for flit in spaced.flits]
+
+
+# The timed cases depend on the exact edges, which the bench keeps to
+def test_timed_case_depends_on_its_edges(tmp_path):
+    text = (CASE_DIR / "removal_join.case").read_text()
+    moved = text.replace("msg 0 2 1 1\nmsg 0 0 2 1\n", "msg 0 2 1 1\nwait 1\nmsg 0 0 2 1\n", 1)
+    assert moved != text
+    (tmp_path / "moved.case").write_text(moved)
+    plain = case_models("removal_join", 2)[0]
+    shifted = cases.run_case(tmp_path / "moved.case", 2)[0]
+    starts = [flit.start - plain.origin for flit in plain.flits]
+    assert starts != [flit.start - shifted.origin for flit in shifted.flits]
 
 
 def kinds(model):
@@ -421,3 +627,215 @@ def test_directed_features_exercised():
     models = case_models("four_ports")
     assert sorted(models) == [0, 1, 2, 3]
     assert all(model.flits for model in models.values())
+
+
+# Timed cases: each hits its scenario at LOOKAHEAD 2, with the edges from
+# case edge 0
+def case_events(model, kind, channel=None):
+    return [event for event in model.events
+            if event.kind == kind and (channel is None or event.channel == channel)
+            and event.edge >= model.origin]
+
+
+def edge(model, event):
+    return event.edge - model.origin
+
+
+# The interface specification's example of a later read at 2: classes 0, 2
+# (no credit), 1 and 0 again join at consecutive edges
+@pytest.mark.parametrize("credits, latency", [(1, 9), (4, 11)])
+def test_later_read_example_at_2(tmp_path, credits, latency):
+    (tmp_path / "late.case").write_text(
+        f"timed\ncredits 0 {credits}\ncredits 1 4\nmsg 0 0 1 1\nmsg 0 2 1 1\nmsg 0 1 1 1\nmsg 0 0 1 1\n")
+    model = cases.run_case(tmp_path / "late.case", 2)[0]
+    message = model.messages[2]
+    measured = message.header + arb_model.CAPTURE_DELAY - (message.accepted + 2)
+    print(f"class 0 with {credits} credits: the class 1 message takes {measured} edges, "
+          f"read {[read - model.origin for read in message.reads]}")
+    assert measured == latency
+    assert [event.how for event in model.events if event.kind == "read" and event.number == 2] == \
+        ["rotation" if credits == 1 else "first"]
+
+
+@pytest.mark.parametrize("path", TIMED, ids=lambda path: path.stem)
+def test_timed_case_has_no_rotation_at_5(path):
+    for model in cases.run_case(path, 5).values():
+        assert model.stats["rotations"] == 0
+        assert all(len(message.reads) == 1 for message in model.messages if message.header is not None)
+
+
+def test_third_class_flows_by_rotation():
+    model = case_models("rotation_third_flows", 2)[0]
+    removals = case_events(model, "removal", 2)
+    flowing = [message for message in model.messages if message.index == 10]
+    print("removals at", [(edge(model, event), event.index) for event in removals])
+    assert [event.index for event in removals] == [8, 9, 8, 9]
+    assert all(message.header is not None for message in flowing)
+    rotation_reads = [event for event in case_events(model, "read", 2) if event.how == "rotation"]
+    assert [event.number for event in rotation_reads] == [message.number for message in flowing][:4]
+    assert [edge(model, event) for event in rotation_reads] == [edge(model, event) for event in removals]
+
+    # The fourth rotation removed class 1, which is read again after its credit and then sent
+    grant = [event for event in case_events(model, "grant") if event.index == 9][0]
+    removed = [message for message in model.messages if message.index == 9][0]
+    assert edge(model, grant) == edge(model, removals[3]) + 1
+    assert len(removed.reads) == 3 and removed.reads[-1] > grant.edge
+    assert removed.header == removed.reads[-1] + 2
+    assert all(message.header is None or message.header > model.origin + 80
+               for message in model.messages if message.index == 8)
+
+
+def test_credit_to_removed_class():
+    model = case_models("credit_to_removed", 2)[0]
+    removals = {event.channel: edge(model, event) for event in case_events(model, "removal")}
+    grants = {event.channel: edge(model, event) for event in case_events(model, "grant") if event.cls == 0}
+    headers = {event.channel: edge(model, event) for event in case_events(model, "header") if event.cls == 0}
+    print(f"removals {removals}, grants to class 0 {grants}, class 0 headers {headers}")
+
+    # .io: the credit at the removal edge, .mem: one edge later
+    assert removals[0] == grants[0] and removals[2] + 1 == grants[2]
+
+    # .cache: the credit one edge before stops the rotation, and the entry is sent at that edge
+    assert 1 not in removals
+    assert headers[1] == grants[1] + 1
+    joined = [edge(model, event) for event in case_events(model, "join", 1) if event.cls == 2]
+    assert joined == [grants[1]]
+
+    # The removed entry is read again and sent once, after the incoming class
+    for channel in (0, 2):
+        removed = [message for message in model.messages if message.channel == channel and message.cls == 0]
+        assert len(removed) == 1 and len(removed[0].reads) == 2
+        assert removed[0].header > removed[0].reads[1]
+
+
+def test_removal_joins():
+    model = case_models("removal_join", 2)[0]
+    removals = {event.channel: event for event in case_events(model, "removal")}
+    assert sorted(removals) == [0, 1, 2]
+    joins = {}
+    for event in case_events(model, "join"):
+        if event.cls == 0 and event.number not in [removal.number for removal in removals.values()]:
+            joins[event.channel] = event
+    print({channel: (edge(model, removals[channel]), edge(model, joins[channel]), joins[channel].empty)
+           for channel in joins})
+
+    # .io: the next message joins an empty list at the removal edge
+    assert edge(model, joins[0]) == edge(model, removals[0]) and joins[0].empty
+
+    # .cache: it joins one edge later, behind the removed message
+    assert edge(model, joins[1]) == edge(model, removals[1]) + 1 and not joins[1].empty
+
+    # .mem: it joined two edges before, so the list was not empty at the removal
+    assert edge(model, joins[2]) == edge(model, removals[2]) - 2
+
+    # The removed message still goes first in its class
+    for channel in (0, 1, 2):
+        first, second = [message for message in model.messages if message.channel == channel and message.cls == 0]
+        assert first.number == removals[channel].number
+        assert first.header < second.header
+
+
+def test_removal_beside_a_read_in_flight():
+    model = case_models("removal_read_in_flight", 2)[0]
+    removals = case_events(model, "removal")
+    assert [event.cls for event in removals] == [0, 1, 2]
+    for removal in removals:
+        reads = {event.cls: edge(model, event) for event in case_events(model, "read", removal.channel)
+                 if event.edge < removal.edge}
+        removed = edge(model, removal)
+        others = [cls for cls in reads if cls != removal.cls]
+        print(f"{arb_model.CHANNEL_NAMES[removal.channel]}: removal at {removed}, reads {reads}")
+        assert reads[removal.cls] == removed - 2
+        assert [reads[cls] for cls in others] == [removed - 1]
+
+
+def test_link_down_at_removal():
+    model = case_models("linkdown_removal", 2)[0]
+    downs = [edge(model, event) for event in case_events(model, "link_down")]
+    removals = {event.channel: edge(model, event) for event in case_events(model, "removal")
+                if edge(model, event) < downs[-1] + 2}
+    joins = {event.channel: edge(model, event) for event in case_events(model, "join") if event.cls == 2}
+    print(f"link-downs {downs}, removals {removals}, joins of class 2 {joins}")
+
+    # .io: the link falls at the removal edge, and the rotation still takes place
+    assert removals[0] == downs[0]
+
+    # .cache: it falls at the edge before, which clears the incoming class's counter
+    assert 1 not in removals and joins[1] == downs[1]
+
+    # .mem: it falls one edge after the removal, with the new read in flight
+    assert removals[2] + 1 == downs[2]
+
+    # Every message is sent once after the link comes back
+    ups = [edge(model, event) for event in case_events(model, "link_up")]
+    assert len(ups) == 3
+    assert all(message.header - model.origin > ups[-1] for message in model.messages)
+
+
+def test_rotations_with_every_record_in_use():
+    model = case_models("full_records_rotation", 2)[0]
+    removals = case_events(model, "removal", 1)
+    assert [event.cls for event in removals] == [0, 1]
+    held = {}
+    for event in removals:
+        accepted = [message for message in model.messages
+                    if message.accepted < event.edge and (message.returned is None or message.returned > event.edge)]
+        held[edge(model, event)] = len(accepted)
+    print(f"messages held in the .cache queue at each removal: {held}")
+    assert held[edge(model, removals[0])] == arb_model.DESCRIPTORS
+    for event in removals:
+        message = model.messages[event.number]
+        assert len(message.reads) == 2 and message.header > message.reads[1]
+
+
+@pytest.mark.parametrize("lookahead", [5, 2])
+def test_refill_of_a_full_queue(lookahead):
+    model = case_models("cell_refill", lookahead)[0]
+    sent, refill = model.messages[4], model.messages[32]
+    held = [message for message in model.messages[:32] if message.header is None or message.header > refill.accepted]
+    print(f"message 4 sent at case edge {sent.header - model.origin}, refill accepted at "
+          f"{refill.accepted - model.origin} with {len(held)} messages held")
+    assert sent.returned < refill.accepted - arb_model.RETURN_LEAD
+    assert len(held) == 31 and sum(message.images for message in held) == 124
+    assert all(message.header is not None for message in model.messages)
+
+
+# At LOOKAHEAD 2 one channel of short messages cannot always refill its
+# window before a flit boundary: each class holds one entry, two entries taken
+# in the last beats of a flit are replaced from the edge after at the
+# earliest, and the next flit starts an edge late although messages wait
+def flit_gaps(lookahead, seed, cycles=3000):
+    rng = random.Random(seed)
+    model = arb_model.Port(0, io_weight=2, lookahead=lookahead)
+    crossbar = arb_model.CrossbarCredits()
+    for index in (0, 1, 2):
+        for _ in range(8):
+            model.clock(lp_grant=(index, 15))
+    beats = []
+    returned = 0
+    for _ in range(cycles):
+        if not beats:
+            cls, images = rng.randrange(3), rng.choice([1, 1, 2])
+            if crossbar.may_send(0, cls, images):
+                crossbar.send(0, cls, images)
+                number = len(model.messages) + (1 if model.receiving else 0)
+                data = arb_model.test_message_images(0, number, cls, images, 1)
+                beats = arb_model.message_beats(0, cls, 1, data)
+        low = min((0, 1, 2), key=lambda index: model.lp_credits[index])
+        model.clock(beat=beats.pop(0) if beats else None,
+                    lp_grant=(low, 15) if model.lp_credits[low] < 200 else None)
+        for edge, lane, channel, cls, count in model.returns[returned:]:
+            crossbar.give_back(channel, cls, count)
+        returned = len(model.returns)
+    starts = [flit.start for flit in model.flits if flit.start > 300]
+    waiting = sum(len(messages) for queue in model.queues for messages in queue.lists)
+    return [later - earlier for earlier, later in zip(starts, starts[1:]) if later - earlier > 8], waiting
+
+
+def test_one_channel_of_headers_at_2_starts_late():
+    gaps_5, waiting_5 = flit_gaps(5, 1)
+    gaps_2, waiting_2 = flit_gaps(2, 1)
+    print(f"late flit starts: {len(gaps_5)} at 5 with {waiting_5} messages left, "
+          f"{len(gaps_2)} at 2 with {waiting_2} left")
+    assert gaps_5 == []
+    assert len(gaps_2) > 50 and set(gaps_2) == {9} and waiting_2 > 20
