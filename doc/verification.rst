@@ -11,6 +11,11 @@ partner's credits. A scoreboard decodes every flit and checks every message
 against what the crossbar sent. Each run ends with ``BENCH PASS``, or with
 ``BENCH FAIL`` and the reason on the first failure.
 
+The bench is compiled with the design's defines and takes ``LOOKAHEAD`` from
+``ARB_LOOKAHEAD`` as the RTL does, 5 when it is not defined. It never sets a
+parameter of the design. The same twelve runs pass at 5 and at 2, and only the
+directed cases depend on the value, through their expected flits.
+
 Testbench
 ---------
 
@@ -55,7 +60,9 @@ Test data
 ---------
 
 The image contents, the case files and the expected flit files follow the
-shared conventions of the reference model in model/. The crossbar driver
+shared conventions of the reference model in model/. At ``LOOKAHEAD`` 5 the
+bench reads ``NAME.flits`` and at 2 ``NAME.la2.flits``, and at any other value
+the cases run fails. The crossbar driver
 numbers the messages of each port in send order and builds every image from
 the port, the message number, the image index and the byte index. The header
 image also carries the descriptor byte, so the scoreboard finds the message
@@ -137,6 +144,12 @@ credit grants          one grant a cycle on ``lpp_crd_*`` while the link is
                        up, first the credits set for link-up, from the first
                        cycle after ``link_up`` rises, then any the bench
                        queues
+timed grants           a grant that the bench queues for a stated edge goes
+                       out at that edge, ahead of the others. One still
+                       queued after its edge, or due while the link is down,
+                       is a failure.
+link edges             the edges at which the model sees each link rise and
+                       fall, which the timed cases use
 ready hold             the bench can hold ``tx_ready`` low at any edge, or
                        from the capture of beat 0 of the Nth flit on, which
                        stops a port after exactly N flits
@@ -237,10 +250,12 @@ changes. The durations are wall-clock times in Verilator on one thread.
      - 0.1
    * - ``+test=cases``
      - Every directed case of tests/cases, byte for byte against its
-       ``.flits`` file, then 300 cycles with no further flit.
-     - DR-02, DR-03, DR-06
+       expected flits at the design's ``LOOKAHEAD``, then 300 cycles with no
+       further flit. The timed cases are also held to the edge of every
+       message, grant, link-down and flit (see Directed cases below).
+     - DR-02, DR-03, DR-06, WR-1 to WR-3
      -
-     - 0.4
+     - 1.0
    * - ``+test=registers``
      - Reset values, RW and RO registers, and the four counters of every
        port exactly. Single messages at idle ports, messages held behind
@@ -262,14 +277,17 @@ changes. The durations are wall-clock times in Verilator on one thread.
        stay up otherwise, that register values survive a fabric reset, and
        that every later message is delivered once. Then a core reset at 12
        offsets from the decision of beat 0 of a flit, so that every beat is
-       cut in every pipeline stage. Then 12 rounds that stop every port
+       cut in every pipeline stage. Then 24 rounds that stop every port
        after 1 to 4 flits of 5-image .io, .cache or .mem messages with full
        headers, which leaves a message open with as many images left, and
        take the links down to discard it while the crossbar sends into the
-       freed cells. Ends with the full-queue sequence of the credit run.
+       freed cells. The first 12 rounds send one class, the other 12 two
+       classes in turn, since at ``LOOKAHEAD`` 2 one class alone leaves only
+       2 or 4 images open. Ends with the full-queue sequence of the credit
+       run.
      - DR-05, DR-08, R2-4
      -
-     - 0.8
+     - 1.7
    * - ``+test=credits``
      - Receive credits at idle ports at timeouts of 8, 32, 100 and 255 and
        thresholds of 10 and 64, and all nine classes at once. A class
@@ -302,14 +320,14 @@ changes. The durations are wall-clock times in Verilator on one thread.
      - The reset run from the ordinary start state, with other phases.
      - DR-05, DR-08, R2-4
      -
-     - 0.7
+     - 1.2
    * - ``+test=credits +seed=6``
      - The credit run with other classes and sizes.
      - DR-01, DR-06, DR-07, R2-1 to R2-3
      -
      - 0.3
 
-The twelve runs take about 5 s together, after a build of two to four
+The twelve runs take about 8 s together, after a build of four to five
 minutes on a loaded machine. ``+seed=N`` reseeds the bench's
 random numbers, ``+io_weight=N`` sets the .io weight of every port,
 ``+window=N`` changes the workload's window, ``+case=NAME`` runs one directed
@@ -317,7 +335,7 @@ case and ``+trace_port=P`` prints every message sent to port P.
 
 The directed cases are listed by name in ``case_names`` in the top, because
 the bench cannot list a folder. A new case needs its name there as well as
-its ``.case`` and ``.flits`` files.
+its ``.case``, ``.flits`` and ``.la2.flits`` files.
 
 The idle and busy latencies are counted from the edge two after the
 acceptance of the message's last beat to the edge at which the macro
@@ -338,6 +356,108 @@ after its last beat to the decision of its last image. The counters are
 cleared and read while the port is quiet, so the exact edge of an access
 through the bridge does not matter.
 
+Directed cases
+--------------
+
+Every case starts from a core reset, with the credits of its ``credits``
+lines granted at link-up, and uses the case format and the two procedures of
+the reference model (model/README.rst). A case without ``timed`` follows the
+directed procedure: the ports are disabled, every message is sent, and the
+ports are enabled through CTRL. Its flits do not depend on the exact edges,
+which a register write through the bridge cannot give.
+
+A timed case fixes the edge of every beat, grant and link-down, which a
+rotation at ``LOOKAHEAD`` 2 needs. CTRL is written before the case starts,
+and case edge 0 lies 8 edges after a quiet, enabled port. The bench then
+keeps to these edges:
+
+- The crossbar driver accepts the first beat of each message at its case
+  edge, and the run fails when a message starts at another edge.
+- A grant goes to the macro model as a timed grant 2 edges before the
+  partition samples it, because the station registers ``lpp_crd_*`` once.
+- For a link-down at case edge ``L`` the bench asserts ``lane_rst_n`` 0.45 of
+  a cycle after edge ``L-4``. The macro model sees the link fall at ``L-3``,
+  which the run checks, and the partition 3 edges later, after the
+  synchronizer and the station.
+- After a link-up the case edges count from the edge at which the partition
+  samples ``lp_link_up`` high, 3 edges after the macro model sees the link
+  rise. It comes some 85 edges after the link-down.
+
+Besides the bytes of every flit, the run checks that the macro captures beat 0
+of each flit exactly 5 edges after the ``start`` edge of the expected file. A
+timed case may drop no flit. The model covers a link-down only when no flit is
+in progress or on its way to the macro, and ``linkdown_removal`` keeps to
+that, so its flits and edges are held to the model like the others. A
+link-down that cuts a flit is checked by the scoreboard alone, in the resets
+runs: every message is delivered exactly once and in class order, except
+those placed in a flit that the macro drops.
+
+The timed cases hit the following at ``LOOKAHEAD`` 2, shown by the model's
+events in tests/test_model.py (``python3 model/cases.py --events 2 NAME``
+prints them). Edges are case edges. At 5 the same cases make no rotation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - case
+     - scenario at ``LOOKAHEAD`` 2
+   * - rotation_third_flows
+     - Two blocked .mem classes with a third that flows. The first four
+       messages of class 2 each replace a blocked entry, at edges 11, 15, 19
+       and 27, and the class removed alternates (0, 1, 0, 1) as the read
+       pointer moves. A credit to class 1 at 28, one edge after the fourth
+       rotation removed it, has it read again at 30 and sent at 32, which
+       shows the entry chosen.
+   * - credit_to_removed
+     - A credit returned to the class just removed. On .io the removal of
+       class 0 and its grant both fall on edge 8, and on .mem the grant comes
+       one edge after the removal at 126. Each removed message is read again
+       and sent once, after the incoming class. On .cache the grant comes at
+       66, one edge before the rotation would, so the entry is not blocked,
+       no rotation takes place and the entry is sent at 67.
+   * - removal_join
+     - A removal at the edge where a message of the removed class joins an
+       empty list: on .io both at edge 8. On .cache the message joins one
+       edge after the removal at 66, behind the removed message, and on .mem
+       two edges before the removal at 125, so the list is not empty. In
+       each the removed message goes out first.
+   * - removal_read_in_flight
+     - The removed entry was read two edges before the removal and its
+       record landed at the edge before, while the other entry's read,
+       sampled at the edge before, is still in flight. Classes 0, 1 and 2
+       are removed in turn, at 4 (reads at 2 and 3), 57 (55, 56) and 110
+       (108, 109).
+   * - linkdown_removal
+     - Link-down while an entry is removed. On .io the link falls at the
+       removal edge 8 and the rotation still takes place. On .cache it falls
+       at 99, where the incoming class joins, and clears that class's
+       counter, so no rotation follows at 100. On .mem it falls at 192, one
+       edge after the removal, with the new read in flight. After the last
+       link-up the grants make two more rotations (267 and 273), and every
+       message goes out once, in class order.
+   * - full_records_rotation
+     - Rotations while every descriptor record of the channel is in use. 32
+       .cache messages hold all the channel's header credits, and at 2 a
+       record is freed only when its header is placed. The rotation at 32
+       removes class 0 with 32 records in use, the one at 36 removes class 1,
+       and both removed messages are read again (at 35 and 39) and sent once.
+       .mem messages pass the ingress meanwhile, so that a record written in
+       error would differ from the one it overwrites.
+
+``cell_refill`` is a timed case for both values. 32 .mem messages of 4
+images fill every cell of both halves, the fifth is sent, and once its
+credits are back a new message takes its two cells in each half in two
+consecutive beats. The search for the second free cell then meets a half
+whose only free cell lies in the third nibble of a block, and reading every
+cell back shows a wrong offer.
+
+A rotation at edge ``r`` cannot remove the entry read at ``r-1``. That read
+moved the read pointer to the class after it, so the other entry's class
+comes first, and a random test of the model over some 290 rotations finds
+none. ``removal_read_in_flight`` is therefore the nearest case to a removal
+of an entry whose read was sampled at the edge before that the rules allow.
+
 Running the bench
 -----------------
 
@@ -348,6 +468,9 @@ Build the bench once in Verilator and run it for each line of the table:
    verilator --binary --timing -Wno-fatal --top-module arb_tile_tb \
        -f tb/bench.f -Mdir build/bench/obj -o tb -j 2
    build/bench/obj/tb +test=workload +period_ns=0.941176
+
+For the derivative at 2 add ``-DARB_LOOKAHEAD=2`` to the build, as its design
+file does, and use another ``-Mdir``. The RTL and the bench then both take 2.
 
 The file list takes the clock-gate cell from the ASAP7 platform through
 ``$FLOW_HOME``. The team's four-state simulator takes the same file list,
@@ -360,17 +483,38 @@ bench.
 Figures
 -------
 
-================================ ===================== ============ ========
-figure                           run                   target       measured
-================================ ===================== ============ ========
-``port_bytes_per_kcycle``        workload              32,000       32,000
-``slot_fill_pct``                workload              reported     75
-``idle_latency_cycles``          idle_latency          at most 8    7
-``busy_latency_cycles``          busy_latency          at most 15   14
-throttled bytes per kcycle       throttle              29,800       30,080
-================================ ===================== ============ ========
+================================ ===================== ============ ====== ======
+figure                           run                   target       at 5   at 2
+================================ ===================== ============ ====== ======
+``port_bytes_per_kcycle``        workload              32,000       32,000 32,000
+``slot_fill_pct``                workload              reported     75     73
+``idle_latency_cycles``          idle_latency          at most 8    7      7
+``busy_latency_cycles``          busy_latency          at most 15   14     14
+throttled bytes per kcycle       throttle              29,800       30,080 30,080
+================================ ===================== ============ ====== ======
 
-The figures were measured on the RTL with ``LOOKAHEAD`` at 5.
+The figures at 5 come from sign-off's bench check of signoff/arb_port.toml and
+those at 2 from the same check of signoff/arb_port_la2.toml, both on the RTL
+with the window rotation. The throttled figure is printed by the throttle run
+of the bench built by hand, since sign-off reads no figure from it. The slot
+fill is the workload run's (``+test=workload``) at both values. It drops by
+only 2 points at 2, because the workload spreads its messages over all nine
+classes and a lone class, which holds one entry at 2, is rare. The
+bench built by hand in Verilator, without sign-off's random initial values,
+gives 74 at 2 and 75 at 5.
+
+At 2 one channel of short messages cannot always keep a flit starting every
+8 cycles. Each class holds one entry, and when the last beats of a flit take
+both entries of the only busy channel, their places are read again from the
+next edge, so the next flit starts one edge late although messages wait. The
+model shows it (``test_one_channel_of_headers_at_2_starts_late`` in
+tests/test_model.py: 133 late starts in some 2,700 cycles of .io messages of
+1 and 2 images at 2, none at 5). The workload run offers every channel and
+meets 32,000 at 2. The weights test with ``+seed=23`` does not: port 0, at
+an .io weight of 0, drains its .cache and .mem queues while every message
+within the crossbar driver's reach is an .io message waiting for crossbar
+credits, and then sends .io alone, at 31,914 bytes per 1,000 cycles. That run
+is not among the twelve, and it passes at 5.
 
 The idle latency is counted as the interface specification, section
 Pipeline, defines it. The scoreboard takes, for each message, the edge at
@@ -398,7 +542,8 @@ back-to-back transfers and each directed case. The reset and credit runs
 also count timed releases of the core reset, core resets at each of the 12
 offsets in a flit, discards on each channel with 1 to 4 images left and
 with the next image in either half, full and refilled queues, messages with
-idle cycles between them and the timeout return of every class.
+idle cycles between them and the timeout return of every class. The cases run
+also counts its timed link-downs (``case.link_down``).
 
 Checked by failing on purpose
 -----------------------------
@@ -420,6 +565,28 @@ FLITS not cleared by a write                    registers read after clear
 flits started while ``tx_ready`` is low         throttle  macro model's ready check
 ``cfg_enable`` ignored                          cases     flit too many
 =============================================== ========= ==========================
+
+The same was done at ``LOOKAHEAD`` 2 with copies of the RTL and of the
+expected files, each run with the bench built at 2.
+
+=============================================== ========= ==========================
+fault                                           run       first failure
+=============================================== ========= ==========================
+the removed entry chosen round robin from the   cases     flit bytes of
+class after the read pointer                              rotation_third_flows
+a removed message not put back at the front of  cases,    class order broken, credit
+its class list                                  credits,  return of the wrong
+                                                resets    message
+a ``start`` edge of an expected file one later  cases     flit reached the macro at
+                                                          the wrong edge
+a grant of credit_to_removed one edge earlier   cases     flit bytes
+the link-down of linkdown_removal one edge      cases     flit reached the macro at
+later                                                     the wrong edge
+=============================================== ========= ==========================
+
+The first fault passed every run until rotation_third_flows gave class 1 a
+credit one edge after the fourth rotation, since the class that a rotation
+removes shows in the flits only when that class is sent next.
 
 Sign-off's mutants check draws its own faults. The table gives the ones that
 the bench once missed, with a run that now catches each and its first
@@ -553,6 +720,52 @@ this, each from copies under the build folder, in Verilator:
 The trial test is not one of the bench's runs. Sign-off allows twelve runs,
 and the table of runs uses all of them.
 
+Coverage and mutants at LOOKAHEAD 2
+-----------------------------------
+
+Sign-off's bench, coverage and mutants checks of signoff/arb_port_la2.toml
+were run on the RTL with the window rotation and the bench built at 2. The
+rotation changed the RTL, so the draw is not the one at 5. The first run had
+the cases of the rotation but not full_records_rotation and cell_refill,
+which were written for its survivors.
+
+=================== ======= ======== ============= ===============
+run                 lines   branches all           control
+=================== ======= ======== ============= ===============
+at 2, first         100%    99.6%    27 of 30      20 of 20
+at 2, final         100%    99.6%    29 of 30      20 of 20
+at 5, same bench    99.7%   99.2%    28 of 30      20 of 20
+=================== ======= ======== ============= ===============
+
+The last row is signoff/arb_port.toml on the same RTL and bench. Its two
+survivors are the descriptor SRAM written at every edge and ``cell_left``
+held at 1 on a write, both described above.
+
+The branch not reached is the case in which a decision of the open
+message's kind continues it in neither slot (``slot_arbiter``, the update of
+the open message's cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - survivor of the first run
+     - what shows it now
+   * - the record SRAM of the .cache queue written at every edge
+     - full_records_rotation, in the cases run: "returns 4 image credits of
+       cache.response, message 1 cost 2". At 2 a record is freed only when
+       its header is placed, so a queue can hold 32 records, and a removed
+       message's record is read again. An extra write then lands on a record
+       in use. At 5 the fault stays hidden, for the reason given above.
+   * - the search for the second free cell of the high .mem half blind to
+       the third nibble of a block
+     - cell_refill, in the cases run: "image 1 of message 31 is ..., expected
+       ...". The fault offers the last cell of the block, which is in use,
+       when the only free cell after the one offered lies in that nibble.
+   * - ``cell_left`` of the .io queue held at 1 on a write
+     - nothing at the ports. This is the survivor at 5 as well, and only the
+       unit test of the message queue shows it, for the reason given above.
+
 Unit test of the message queue
 ------------------------------
 
@@ -585,6 +798,14 @@ Not tested
 - The round-robin and oldest-first choices of rules 2 and 5 are held to the
   model only in the directed cases. Random runs check order within a class,
   not the choice between classes.
+- At ``LOOKAHEAD`` 2 the rotation (which entry goes, which class comes in, and
+  at which edge) is held to the model only in the directed cases, since the
+  ports do not show a removal until the removed class is sent. Random runs at
+  2 check that every message is delivered once, in order within its class,
+  which a lost or misplaced removed message breaks.
+- The model covers a link-down only with no flit in progress or on its way to
+  the macro. A link-down that cuts a flit, at 2 as at 5, is checked by the
+  scoreboard alone.
 - The exact edge of a counter clear against an increment does not show at
   the ports, so the registers run checks the values within the few cycles
   of an access through the bridge.

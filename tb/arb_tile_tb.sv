@@ -486,48 +486,50 @@ module arb_tile_tb;
 
   // Stop each port after 1 to 4 flits of 5-image messages with full headers, which leaves a message open with
   // as many images left, and take the links down to discard it. The crossbar then sends into the freed cells
-  // while the rest of the queue still waits.
+  // while the rest of the queue still waits. The rounds run with one class, then with two in turn, because at
+  // LOOKAHEAD 2 one class holds a single entry and its messages leave only 2 or 4 images open.
   task automatic discard_rounds();
-    for (int chan = 0; chan < 3; chan++)
-      for (int round = 0; round < 4; round++) begin
-        int unsigned sessions [PORTS];
-        int guard;
-        bit held;
-        for (int p = 0; p < port_count; p++) begin
-          in_order[p] = 1'b1;
-          lphy_model_pkg::ready_hold_low[p] = 1'b1;
-          repeat (25)
-            send(p, chan, round % 3, 5, 1'b0);
-        end
-        cycles(100);
+    for (int classes = 1; classes <= 2; classes++)
+      for (int chan = 0; chan < 3; chan++)
+        for (int round = 0; round < 4; round++) begin
+          int unsigned sessions [PORTS];
+          int guard;
+          bit held;
+          for (int p = 0; p < port_count; p++) begin
+            in_order[p] = 1'b1;
+            lphy_model_pkg::ready_hold_low[p] = 1'b1;
+            for (int k = 0; k < 25; k++)
+              send(p, chan, (round + k % classes) % 3, 5, 1'b0);
+          end
+          cycles(100);
 
-        // Release tx_ready for the chosen number of flits
-        for (int p = 0; p < port_count; p++) begin
-          lphy_model_pkg::flits_before_hold[p] = (p + round) % 4 + 1;
-          lphy_model_pkg::ready_hold_low[p] = 1'b0;
-        end
-        guard = 0;
-        do begin
-          cycles(1);
-          held = 1'b1;
+          // Release tx_ready for the chosen number of flits
+          for (int p = 0; p < port_count; p++) begin
+            lphy_model_pkg::flits_before_hold[p] = (p + round) % 4 + 1;
+            lphy_model_pkg::ready_hold_low[p] = 1'b0;
+          end
+          guard = 0;
+          do begin
+            cycles(1);
+            held = 1'b1;
+            for (int p = 0; p < port_count; p++)
+              held &= lphy_model_pkg::ready_hold_low[p];
+            guard++;
+            if (guard > 500)
+              fail("ports never stopped after their flits");
+          end while (!held);
+          cycles(60);
+
+          // Take the links down and send the rest
+          sessions = lphy_model_pkg::session;
+          reset_pulse(1'b0, 1'b0, 1'b1, "lane_for_discard");
           for (int p = 0; p < port_count; p++)
-            held &= lphy_model_pkg::ready_hold_low[p];
-          guard++;
-          if (guard > 500)
-            fail("ports never stopped after their flits");
-        end while (!held);
-        cycles(60);
-
-        // Take the links down and send the rest
-        sessions = lphy_model_pkg::session;
-        reset_pulse(1'b0, 1'b0, 1'b1, "lane_for_discard");
-        for (int p = 0; p < port_count; p++)
-          lphy_model_pkg::ready_hold_low[p] = 1'b0;
-        relink(sessions, 1'b1);
-        settle("discard round");
-        drops_allowed = 1'b0;
-        check_crossbar_credits("discard round");
-      end
+            lphy_model_pkg::ready_hold_low[p] = 1'b0;
+          relink(sessions, 1'b1);
+          settle("discard round");
+          drops_allowed = 1'b0;
+          check_crossbar_credits("discard round");
+        end
   endtask
 
   // Workload and link-rate throttle
@@ -791,17 +793,36 @@ module arb_tile_tb;
 
   // Directed cases
 
-  string case_names [$] = '{"blocked_class", "cache_alone", "continue_across_io", "four_ports", "half_rule",
-                            "io_alone", "mem_alone", "one_class_headers", "slot0_short",
-                            "two_channel_headers", "two_classes_blocked", "weight_0", "weight_1",
-                            "weight_2", "weight_4", "write_then_header", "write_then_header_one_class"};
+  string case_names [$] = '{"blocked_class", "cache_alone", "cell_refill", "continue_across_io", "credit_to_removed",
+                            "four_ports", "full_records_rotation", "half_rule", "io_alone", "linkdown_removal",
+                            "mem_alone", "one_class_headers", "removal_join", "removal_read_in_flight",
+                            "rotation_third_flows", "slot0_short", "two_channel_headers", "two_classes_blocked",
+                            "weight_0", "weight_1", "weight_2", "weight_4", "write_then_header",
+                            "write_then_header_one_class"};
+
+  // Timed procedure. A link-up moves the case's edge count on by LINK_GAP. The macro drives a grant GRANT_LEAD
+  // edges before the partition samples it (one station), and samples a falling link_up LINK_LEAD edges before the
+  // partition does (the synchronizer and a station).
+  localparam int LINK_GAP = 64;
+  localparam int GRANT_LEAD = 2;
+  localparam int LINK_LEAD = 3;
+  localparam int CAPTURE_DELAY = 5;
+  localparam int START_LEAD = 8;
+
+  typedef enum int {STEP_MSG, STEP_WAIT, STEP_GRANT, STEP_LINKDOWN, STEP_LINKUP} step_kind_t;
 
   typedef struct {
-    int chan;
-    int class_code;
-    int images;
-    bit short_form;
-  } case_message_t;
+    step_kind_t kind;
+    int         a;
+    int         b;
+    int         c;
+    int         d;
+  } case_step_t;
+
+  case_step_t      case_steps [PORTS][$];
+  longint unsigned planned_first [PORTS][$];
+  longint unsigned segment_from [PORTS][$];
+  longint signed   segment_base [PORTS][$];
 
   // Strip a comment and line end
   function automatic string clean(string line);
@@ -822,20 +843,96 @@ module arb_tile_tb;
     return text;
   endfunction
 
+  // Map a case edge to a bench edge
+  function automatic longint unsigned bench_edge(int p, longint unsigned case_edge);
+    longint signed base;
+    base = segment_base[index2(p)][0];
+    for (int k = 0; k < segment_from[index2(p)].size(); k++)
+      if (segment_from[index2(p)][k] <= case_edge)
+        base = segment_base[index2(p)][k];
+    return longint'(case_edge) + base;
+  endfunction
+
+  // Drive one port's timed case from bench edge start
+  task automatic walk_case(int p, longint unsigned start);
+    longint unsigned cursor;
+    longint signed base;
+    cursor = 0;
+    base = longint'(start);
+    segment_from[index2(p)].delete();
+    segment_base[index2(p)].delete();
+    planned_first[index2(p)].delete();
+    segment_from[index2(p)].push_back(0);
+    segment_base[index2(p)].push_back(base);
+    for (int k = 0; k < case_steps[index2(p)].size(); k++) begin
+      case_step_t step;
+      step = case_steps[index2(p)][k];
+      case (step.kind)
+        STEP_MSG: begin
+          planned_first[index2(p)].push_back(longint'(cursor) + base);
+          send(p, step.a, step.b, step.c, 1'(step.d), longint'(cursor) + base);
+          cursor += longint'((step.c + 1) / 2);
+        end
+        STEP_WAIT:
+          cursor += longint'(step.a);
+        STEP_GRANT:
+          lphy_model_pkg::timed_grants[index2(p)].push_back('{edge_number: longint'(cursor) + base - GRANT_LEAD,
+                                                              class_index: 4'(step.a), count: 4'(step.b)});
+        STEP_LINKDOWN: begin
+          longint unsigned fall;
+
+          // Take the link down between the edges before the macro's edge fall
+          fall = longint'(cursor) + base - LINK_LEAD;
+          if (core_edge + 1 >= fall)
+            fail($sformatf("case link-down at edge %0d comes too late, at edge %0d", fall, core_edge));
+          do
+            @(posedge core_clk);
+          while (core_edge != fall - 1);
+          #(period_ns * 0.45);
+          u_clocks.assert_lane();
+          #(RESET_NS);
+          u_clocks.release_lane();
+          if (lphy_model_pkg::link_fall_edge[p] != fall)
+            fail($sformatf("port %0d macro saw the link fall at edge %0d, %0d planned", p,
+                           lphy_model_pkg::link_fall_edge[p], fall));
+          hit("case.link_down");
+        end
+        default: begin
+          int guard;
+          guard = 0;
+          while (!lphy_model_pkg::link_state[p] || lphy_model_pkg::link_rise_edge[p] <= lphy_model_pkg::link_fall_edge[p]) begin
+            cycles(1);
+            guard++;
+            if (guard > 4000)
+              fail($sformatf("port %0d link never came back in a case", p));
+          end
+          cursor += LINK_GAP;
+          base = longint'(lphy_model_pkg::link_rise_edge[p]) + LINK_LEAD - longint'(cursor);
+          segment_from[index2(p)].push_back(cursor);
+          segment_base[index2(p)].push_back(base);
+          $display("bench: port %0d link up again at edge %0d, case edge %0d", p,
+                   lphy_model_pkg::link_rise_edge[p] + LINK_LEAD, cursor);
+        end
+      endcase
+    end
+  endtask
+
   task automatic run_case(string name);
     int file, line_number, port, weight [PORTS];
     int credits [PORTS][CLASS_SLOTS];
-    case_message_t messages [PORTS][$];
     flit_t expected [PORTS][$];
+    longint unsigned expected_start [PORTS][$];
+    bit timed;
     string line, path;
-    longint unsigned last_beat;
 
     // Read the case
     for (int p = 0; p < port_count; p++) begin
       weight[p] = 2;
+      case_steps[index2(p)].delete();
       for (int index = 0; index < class_slots; index++)
         credits[p][index] = 0;
     end
+    timed = 1'b0;
     path = {"tests/cases/", name, ".case"};
     file = $fopen(path, "r");
     if (file == 0)
@@ -856,9 +953,11 @@ module arb_tile_tb;
 
       // Scan only the fields that the command has, since a short line ends some scans with EOF
       count = 0;
-      if (command == "port" || command == "weight")
+      if (command == "timed" || command == "linkdown" || command == "linkup")
+        count = 1;
+      else if (command == "port" || command == "weight" || command == "wait")
         count = $sscanf(text, "%s %d", command, a);
-      else if (command == "credits")
+      else if (command == "credits" || command == "grant")
         count = $sscanf(text, "%s %d %d", command, a, b);
       else if (command == "msg")
         count = $sscanf(text, "%s %d %d %d %d", command, a, b, c, d);
@@ -869,33 +968,57 @@ module arb_tile_tb;
       else if (command == "credits" && count == 3 && valid_class(a))
         credits[port][a] = b;
       else if (command == "msg" && count == 5)
-        messages[index2(port)].push_back('{chan: a, class_code: b, images: c, short_form: 1'(d)});
+        case_steps[index2(port)].push_back('{kind: STEP_MSG, a: a, b: b, c: c, d: d});
+      else if (command == "timed" && count == 1)
+        timed = 1'b1;
+      else if (command == "wait" && count == 2 && timed && a > 0)
+        case_steps[index2(port)].push_back('{kind: STEP_WAIT, a: a, b: 0, c: 0, d: 0});
+      else if (command == "grant" && count == 3 && timed && valid_class(a) && b > 0 && b < 16)
+        case_steps[index2(port)].push_back('{kind: STEP_GRANT, a: a, b: b, c: 0, d: 0});
+      else if (command == "linkdown" && timed)
+        case_steps[index2(port)].push_back('{kind: STEP_LINKDOWN, a: 0, b: 0, c: 0, d: 0});
+      else if (command == "linkup" && timed)
+        case_steps[index2(port)].push_back('{kind: STEP_LINKUP, a: 0, b: 0, c: 0, d: 0});
       else
         fail($sformatf("%s:%0d: cannot read '%s'", path, line_number, text));
     end
     $fclose(file);
-    $display("bench: case %s: %0d, %0d, %0d and %0d messages on ports 0 to 3", name, messages[0].size(),
-             messages[1].size(), messages[2].size(), messages[3].size());
+    $display("bench: case %s%s: %0d, %0d, %0d and %0d steps on ports 0 to 3", name, choose(timed, " (timed)", ""),
+             case_steps[0].size(), case_steps[1].size(), case_steps[2].size(), case_steps[3].size());
 
-    // Read the expected flits
-    path = {"tests/cases/", name, ".flits"};
+    // Read the expected flits of this LOOKAHEAD
+    if (LOOKAHEAD == 5)
+      path = {"tests/cases/", name, ".flits"};
+    else if (LOOKAHEAD == 2)
+      path = {"tests/cases/", name, ".la2.flits"};
+    else
+      fail($sformatf("no expected flits at LOOKAHEAD %0d", LOOKAHEAD));
     file = $fopen(path, "r");
     if (file == 0)
       fail($sformatf("cannot open %s", path));
     line_number = 0;
     while (!$feof(file)) begin
-      string text, hex;
+      string text, hex, command;
       int p, k, count;
+      longint unsigned start;
       flit_t flit;
       line = "";
       if ($fgets(line, file) == 0)
         break;
       line_number++;
       text = clean(line);
+      command = "";
+      if ($sscanf(text, "%s", command) != 1 || command == "")
+        continue;
+      if (command == "start") begin
+        count = $sscanf(text, "start %d %d %d", p, k, start);
+        if (count != 3 || !timed || p < 0 || p >= PORTS || k != expected_start[index2(p)].size())
+          fail($sformatf("%s:%0d: cannot read the line", path, line_number));
+        expected_start[index2(p)].push_back(start);
+        continue;
+      end
       hex = "";
       count = $sscanf(text, "flit %d %d %s", p, k, hex);
-      if (count <= 0 && text.len() == 0)
-        continue;
       if (count != 3 || hex.len() != 500 || p < 0 || p >= PORTS || k != expected[index2(p)].size())
         fail($sformatf("%s:%0d: cannot read the line", path, line_number));
       flit = '0;
@@ -904,8 +1027,13 @@ module arb_tile_tb;
       expected[index2(p)].push_back(flit);
     end
     $fclose(file);
+    if (timed)
+      for (int p = 0; p < port_count; p++)
+        if (expected_start[index2(p)].size() != expected[index2(p)].size())
+          fail($sformatf("%s: port %0d has %0d flits and %0d start edges", path, p, expected[index2(p)].size(),
+                         expected_start[index2(p)].size()));
 
-    // Reset, disable the ports, bring the links up with the case credits
+    // Reset, bring the links up with the case credits, the ports enabled only in the timed procedure
     for (int p = 0; p < port_count; p++) begin
       for (int index = 0; index < class_slots; index++) begin
         u_partner.returning[p][index] = 1'b0;
@@ -917,7 +1045,7 @@ module arb_tile_tb;
     u_clocks.pulse(1'b1, 1'b0, 1'b0, RESET_NS);
     cycles(4);
     for (int p = 0; p < port_count; p++)
-      set_ctrl(p, 1'b0, weight[p], 32, 64);
+      set_ctrl(p, timed, weight[p], 32, 64);
     wait_links();
     wait_grants();
     cycles(32);
@@ -927,20 +1055,35 @@ module arb_tile_tb;
       next_number[p] = 0;
       in_order[p] = 1'b1;
       u_scoreboard.kept[index2(p)].delete();
+      u_scoreboard.kept_edges[index2(p)].delete();
     end
     u_scoreboard.keep_flits = 1'b1;
 
-    // Send the messages, then enable the ports
-    for (int p = 0; p < port_count; p++)
-      for (int k = 0; k < messages[index2(p)].size(); k++)
-        send(p, messages[index2(p)][k].chan, messages[index2(p)][k].class_code, messages[index2(p)][k].images,
-             messages[index2(p)][k].short_form);
-    while (!drivers_idle())
-      cycles(1);
-    last_beat = core_edge;
-    cycles(48);
-    for (int p = 0; p < port_count; p++)
-      set_ctrl(p, 1'b1, weight[p], 32, 64);
+    if (timed) begin
+      longint unsigned start;
+
+      // A later link-up grants only what the case gives
+      for (int p = 0; p < port_count; p++)
+        for (int index = 0; index < class_slots; index++)
+          if (valid_class(index))
+            u_partner.set_start_credits(p, index, 0);
+      start = core_edge + START_LEAD;
+      $display("bench: case edge 0 is edge %0d", start);
+      for (int p = 0; p < port_count; p++)
+        walk_case(p, start);
+    end else begin
+
+      // Send the messages, then enable the ports
+      for (int p = 0; p < port_count; p++)
+        for (int k = 0; k < case_steps[index2(p)].size(); k++)
+          send(p, case_steps[index2(p)][k].a, case_steps[index2(p)][k].b, case_steps[index2(p)][k].c,
+               1'(case_steps[index2(p)][k].d));
+      while (!drivers_idle())
+        cycles(1);
+      cycles(48);
+      for (int p = 0; p < port_count; p++)
+        set_ctrl(p, 1'b1, weight[p], 32, 64);
+    end
 
     // Compare, then watch for extra flits
     for (int p = 0; p < port_count; p++) begin
@@ -969,9 +1112,26 @@ module arb_tile_tb;
                            got[8*i +: 8], want[8*i +: 8]));
       end
     end
+
+    // Check the edges of a timed case
+    if (timed)
+      for (int p = 0; p < port_count; p++) begin
+        for (int n = 0; n < planned_first[index2(p)].size(); n++)
+          if (!u_scoreboard.messages[index2(p)].exists(n)
+              || u_scoreboard.messages[index2(p)][n].info.first_edge != planned_first[index2(p)][n])
+            fail($sformatf("case %s: port %0d message %0d did not start at edge %0d", name, p, n,
+                           planned_first[index2(p)][n]));
+        for (int k = 0; k < expected_start[index2(p)].size(); k++) begin
+          longint unsigned due;
+          due = bench_edge(p, expected_start[index2(p)][k]) + CAPTURE_DELAY;
+          if (u_scoreboard.kept_edges[index2(p)][k] != due)
+            fail($sformatf("case %s: port %0d flit %0d reached the macro at edge %0d, %0d expected (case edge %0d)",
+                           name, p, k, u_scoreboard.kept_edges[index2(p)][k], due, expected_start[index2(p)][k]));
+        end
+      end
     u_scoreboard.keep_flits = 1'b0;
-    $display("bench: case %s passed, %0d flits", name, expected[0].size() + expected[1].size()
-             + expected[2].size() + expected[3].size());
+    $display("bench: case %s passed at LOOKAHEAD %0d, %0d flits", name, LOOKAHEAD,
+             expected[0].size() + expected[1].size() + expected[2].size() + expected[3].size());
     hit($sformatf("case.%s", name));
   endtask
 
@@ -986,6 +1146,8 @@ module arb_tile_tb;
     end
     foreach (case_names[k]) begin
       u_coverage.expect_bin($sformatf("case.%s", case_names[k]));
+      if (case_names[k] == "linkdown_removal")
+        u_coverage.expect_bin("case.link_down");
       run_case(case_names[k]);
     end
 

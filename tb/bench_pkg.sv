@@ -5,6 +5,13 @@ package bench_pkg;
   localparam int PORTS = 4;
   localparam int CLASS_SLOTS = 16;
 
+  // Window size of the design, from the same define as the RTL's default
+`ifdef ARB_LOOKAHEAD
+  localparam int LOOKAHEAD = `ARB_LOOKAHEAD;
+`else
+  localparam int LOOKAHEAD = 5;
+`endif
+
   // Flit kinds
   localparam logic [1:0] KIND_IO = 2'd1;
   localparam logic [1:0] KIND_CACHE_MEM = 2'd2;

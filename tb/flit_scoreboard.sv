@@ -64,6 +64,7 @@ module flit_scoreboard (
   // Flits and credit fields kept for tests
   bit              keep_flits = 1'b0;
   flit_t           kept [PORTS][$];
+  longint unsigned kept_edges [PORTS][$];
   field_event_t    field_events [PORTS][$];
 
   // Totals
@@ -454,8 +455,10 @@ module flit_scoreboard (
         fail($sformatf("port %0d flit at edge %0d dropped by the macro", p, edges[0]));
     end else begin
       lane_expected[index2(p)].push_back(flit);
-      if (keep_flits)
+      if (keep_flits) begin
         kept[index2(p)].push_back(flit);
+        kept_edges[index2(p)].push_back(edges[0]);
+      end
     end
     decode(p, flit, beats, dropped, edges, group[index2(p)][0].session);
     group[index2(p)].delete();

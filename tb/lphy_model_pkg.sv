@@ -13,6 +13,13 @@ package lphy_model_pkg;
     logic [3:0] count;
   } grant_t;
 
+  // Grant driven at a stated edge
+  typedef struct packed {
+    longint unsigned edge_number;
+    logic [3:0]      class_index;
+    logic [3:0]      count;
+  } timed_grant_t;
+
   typedef struct packed {
     logic [1:0]      port;
     longint unsigned edge_number;
@@ -63,6 +70,7 @@ package lphy_model_pkg;
   // Credits to grant, from the bench
   grant_t grant_queue [PORTS][$];
   grant_t link_up_grants [PORTS][$];
+  timed_grant_t timed_grants [PORTS][$];
 
   // Records for the bench
   capture_t captures [$];
@@ -73,6 +81,8 @@ package lphy_model_pkg;
   // State for the bench
   longint unsigned core_edge = 0;
   bit link_state [PORTS] = '{default: 1'b0};
+  longint unsigned link_rise_edge [PORTS] = '{default: 0};
+  longint unsigned link_fall_edge [PORTS] = '{default: 0};
   int unsigned session [PORTS] = '{default: 0};
   int unsigned buffer_level [PORTS] = '{default: 0};
   int unsigned grants_left [PORTS] = '{default: 0};

@@ -150,10 +150,12 @@ module lphy_quad (
       if (link_now && !link_seen[p]) begin
         session[p]++;
         session_grants[port_index(p)] = link_up_grants[port_index(p)];
+        link_rise_edge[p] = edge_count;
       end
       if (!link_now && link_seen[p]) begin
         flit_spoilt[p] = (beats_held[p] != 0);
         session_grants[port_index(p)].delete();
+        link_fall_edge[p] = edge_count;
       end
       link_seen[p] = link_now;
       link_state[p] = link_now;
@@ -230,8 +232,21 @@ module lphy_quad (
       tx_ready[p] <= ready_next;
       ready_history[p][edge_count % HISTORY] = ready_next;
 
-      // Grant link-partner credits
-      if (link_now && (session_grants[port_index(p)].size() != 0 || grant_queue[port_index(p)].size() != 0)) begin
+      // Grant link-partner credits, a timed grant at its own edge
+      if (timed_grants[port_index(p)].size() != 0 && timed_grants[port_index(p)][0].edge_number < edge_count)
+        report($sformatf("port %0d timed grant for edge %0d still queued at edge %0d", p,
+                         timed_grants[port_index(p)][0].edge_number, edge_count));
+      if (timed_grants[port_index(p)].size() != 0 && timed_grants[port_index(p)][0].edge_number == edge_count) begin
+        timed_grant_t timed;
+        timed = timed_grants[port_index(p)].pop_front();
+        if (!link_now)
+          report($sformatf("port %0d timed grant at edge %0d while the link is down", p, edge_count));
+        crd_valid[p] <= 1'b1;
+        crd_class[p] <= timed.class_index;
+        crd_count[p] <= timed.count;
+        grants.push_back('{port: 2'(p), edge_number: edge_count, session: session[p],
+                           class_index: timed.class_index, count: timed.count});
+      end else if (link_now && (session_grants[port_index(p)].size() != 0 || grant_queue[port_index(p)].size() != 0)) begin
         grant_t grant;
         if (session_grants[port_index(p)].size() != 0)
           grant = session_grants[port_index(p)].pop_front();
@@ -245,7 +260,8 @@ module lphy_quad (
       end else begin
         crd_valid[p] <= 1'b0;
       end
-      grants_left[p] = session_grants[port_index(p)].size() + grant_queue[port_index(p)].size();
+      grants_left[p] = session_grants[port_index(p)].size() + grant_queue[port_index(p)].size()
+                       + timed_grants[port_index(p)].size();
     end
     edge_count++;
     core_edge = edge_count;
