@@ -514,7 +514,7 @@ because the window may be full. At 2 a rotation read can come one edge late
 last free place at edge 0, and longer waits occur while the other place
 holds an entry whose class has a credit, since the message is read only
 once that entry's header is placed. For example, messages of classes 0
-(with a credit), 2 (without), 1 (with) and 0 again joining at four
+(with one credit), 2 (without), 1 (with) and 0 again joining at four
 consecutive edges give the class 1 message 9 edges, because the class 0
 message takes the place freed by the first header and class 1 then comes in
 by rotation. Counted from its own
@@ -529,5 +529,9 @@ of one class sends at most one header per beat, because it makes one
 descriptor read per cycle. A class alone holds ``max(1, LOOKAHEAD-2)``
 entries, and a taken entry is replaced three edges later at the earliest, so
 one header per beat needs ``LOOKAHEAD`` of 5 or more. At 2 and 3 a class
-alone places at most one header every three beats. Its slot fill is
-therefore lower, while a port still moves one flit every 8 cycles.
+alone places at most one header every three beats, so its slot fill is
+lower. At 2 a channel that carries only messages of one or two images can
+also leave its window empty at a flit boundary, and the next flit then
+starts one edge late. The bench measured 31,914 bytes per 1,000 cycles in
+such a run (``+test=weights +seed=23``, not among the sign-off runs), against
+32,000 at 5, which is still above the link's rate of 30,118.
