@@ -15,6 +15,22 @@ arb_port,setup_slack_ns,0.02102
 arb_port,synth_cells,23319
 arb_port,timed_endpoints,15412
 arb_port,wire_length_um,314781
+arb_port_la2,bench_busy_latency_cycles,14
+arb_port_la2,bench_idle_latency_cycles,7
+arb_port_la2,bench_port_bytes_per_kcycle,32000
+arb_port_la2,bench_slot_fill_pct,73
+arb_port_la2,cell_area_um2,3657.28
+arb_port_la2,core_area_um2,12850.8
+arb_port_la2,die_area_um2,12916.7
+arb_port_la2,excepted_endpoints,0
+arb_port_la2,exceptions,2
+arb_port_la2,hold_slack_ns,0.017073
+arb_port_la2,period_ns,0.941176
+arb_port_la2,power_mw,47.6376
+arb_port_la2,setup_slack_ns,0.038061
+arb_port_la2,synth_cells,22422
+arb_port_la2,timed_endpoints,13978
+arb_port_la2,wire_length_um,301690
 arb_tile,bench_busy_latency_cycles,14
 arb_tile,bench_idle_latency_cycles,7
 arb_tile,bench_port_bytes_per_kcycle,32000
@@ -32,3 +48,20 @@ arb_tile,setup_slack_ns,0.012823
 arb_tile,synth_cells,5599
 arb_tile,timed_endpoints,14444
 arb_tile,wire_length_um,200965
+arb_tile_la2,bench_busy_latency_cycles,14
+arb_tile_la2,bench_idle_latency_cycles,7
+arb_tile_la2,bench_port_bytes_per_kcycle,32000
+arb_tile_la2,bench_slot_fill_pct,73
+arb_tile_la2,cell_area_um2,1380.7
+arb_tile_la2,core_area_um2,52371.2
+arb_tile_la2,die_area_um2,70943.7
+arb_tile_la2,excepted_endpoints,410
+arb_tile_la2,exceptions,34
+arb_tile_la2,hold_slack_ns,0.009854
+arb_tile_la2,max_delays_ns,11.9412
+arb_tile_la2,period_ns,0.941176
+arb_tile_la2,power_mw,257.554
+arb_tile_la2,setup_slack_ns,0.026218
+arb_tile_la2,synth_cells,5612
+arb_tile_la2,timed_endpoints,14444
+arb_tile_la2,wire_length_um,200530
