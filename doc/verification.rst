@@ -445,6 +445,15 @@ prints them). Edges are case edges. At 5 the same cases make no rotation.
        .mem messages pass the ingress meanwhile, so that a record written in
        error would differ from the one it overwrites.
 
+   * - rotation_port2
+     - Rotations on port 2, where the tile's sign-off draws mutants of the
+       window and the queue that the other cases, all on port 0, cannot
+       reach. On .io the class coming in (1) comes first from the read
+       pointer, ahead of the removed class 2, at edge 8. On .cache the
+       removal of class 1 at 45 leaves its list empty with no message
+       joining, so the removed entry becomes the tail. Both removed
+       messages are read again and sent once.
+
 ``cell_refill`` is a timed case for both values. 32 .mem messages of 4
 images fill every cell of both halves, the fifth is sent, and once its
 credits are back a new message takes its two cells in each half in two

@@ -424,8 +424,12 @@ def case_models(name, lookahead=arb_model.LOOKAHEAD):
     return cases.run_case(CASE_DIR / f"{name}.case", lookahead)
 
 
-DIRECTED = sorted(path for path in CASE_DIR.glob("*.case") if not cases.parse_case(path)[0]["timed"])
-TIMED = sorted(path for path in CASE_DIR.glob("*.case") if cases.parse_case(path)[0]["timed"])
+def is_timed(path):
+    return any(port["timed"] for port in cases.parse_case(path).values())
+
+
+DIRECTED = sorted(path for path in CASE_DIR.glob("*.case") if not is_timed(path))
+TIMED = sorted(path for path in CASE_DIR.glob("*.case") if is_timed(path))
 
 
 def test_directed_files_current():
@@ -747,6 +751,27 @@ def test_removal_beside_a_read_in_flight():
         print(f"{arb_model.CHANNEL_NAMES[removal.channel]}: removal at {removed}, reads {reads}")
         assert reads[removal.cls] == removed - 2
         assert [reads[cls] for cls in others] == [removed - 1]
+
+
+def test_rotation_on_port_2():
+    model = case_models("rotation_port2", 2)[2]
+    removals = case_events(model, "removal")
+    reads = case_events(model, "read")
+    print("removals", [(event.channel, event.cls, edge(model, event)) for event in removals])
+    assert [(event.channel, event.cls) for event in removals] == [(0, 2), (1, 1)]
+    for removal in removals:
+        rotation = [event for event in reads if event.edge == removal.edge and event.channel == removal.channel]
+        assert [event.how for event in rotation] == ["rotation"]
+
+        # In .io the class coming in comes first from the pointer, ahead of the removed class
+        assert rotation[0].cls == {0: 1, 1: 2}[removal.channel]
+
+        # Nothing of the removed class joins at the removal edge, and its message goes once
+        assert not [event for event in case_events(model, "join", removal.channel)
+                    if event.edge == removal.edge and event.cls == removal.cls]
+        headers = [event for event in case_events(model, "header", removal.channel) if event.number == removal.number]
+        assert len(headers) == 1 and headers[0].edge > removal.edge
+    assert all(message.last is not None for message in model.messages)
 
 
 def test_link_down_at_removal():
