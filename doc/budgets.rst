@@ -135,3 +135,14 @@ entries of ``signoff/arb_port.toml``, and the flat timing of the tile with
 both levels' parasitics shows whether the top keeps to its side. If the top
 moves a station, or the north strip grows, rework the tables above and change
 the constraints and the sign-off entries together.
+
+The derivative at LOOKAHEAD 2
+-----------------------------
+
+The partition at ``LOOKAHEAD`` 2 has the same pins, outline, pin places and
+constraints as at 5, and its sign-off configuration carries the same
+``[[timing.port]]`` entries, so the budgets above apply unchanged. Its whole
+sign-off met them (runs/la2_derivative.rst): setup +38.1 ps at SS and hold
++17.1 ps at FF over every path, ports included, with the registers on port
+paths within 12.3 ps of the mean arrival. The partition has 22,422 cells
+after synthesis and 27,805 after layout, and fills 53.3% of the core.

@@ -78,3 +78,8 @@ tile_signoff_s4a,arb_tile,signoff,27.2,0,11.7,0,1,70944,6566ac5,whole run (make 
 tile_eco_s4b,arb_tile,eco,19.3,0,11.9,0,0,,89be166,M6 pair over the spine's lowest rows; routed from M2 up; ECO resized 7 cells from 5.6 ps
 port_signoff_v1,arb_port,signoff,21.0,0,16.2,,0,12917,7b20628,release run (make signoff from a clean clone) SIGNOFF PASS; --release SIGNOFF PASS; drop 0.46% VDD and 0.59% VSS
 tile_signoff_v1,arb_tile,signoff,12.8,0,11.6,0,0,70944,7b20628,release run SIGNOFF PASS (30 checks); --release SIGNOFF PASS; drop 1.05% VDD and 0.87% VSS; summed 1.35% at the worst partition cell
+port_synth_la2_1,arb_port,synthesis,,,,,,,a1c8a59,LOOKAHEAD 2: 22782 cells; warnings of class vectors read past their end
+port_route_la2_1,arb_port,route,23.5,0,18.4,,0,6850,f2d3917,LOOKAHEAD 2: 22422 cells synthesized; 27805 placed; 53.3% routed
+tile_eco_la2_1,arb_tile,eco,22.3,0,10.1,0,0,,f2d3917,on the partition at LOOKAHEAD 2 of port_route_la2_1
+port_signoff_la2_1,arb_port,signoff,38.1,0,17.1,,0,12917,29ac54b,whole run with --record SIGNOFF PASS (28 checks); drop 0.39% VDD and 0.62% VSS; mutants 29 of 30 and 20 of 20
+tile_signoff_la2_1,arb_tile,signoff,26.2,0,9.9,0,0,70944,29ac54b,whole run with --record SIGNOFF PASS (29 checks); drop 1.16% VDD and 1.00% VSS; mutants 29 of 30 and 17 of 20

@@ -94,9 +94,40 @@ in the table above was compared with that run and agrees. `make handoff`
 built and read back every view in the same clone. No item is open; the known
 limits above stay as written.
 
-RTL freeze: the RTL in rtl/ is frozen at commit a4884ec, and nothing in
-rtl/ has changed since. Every later change is to the testbench, the flow,
-the views, the constraints or the documents.
+RTL freeze: the RTL of release 1.0 was frozen at commit a4884ec. Release
+1.1 changes frozen RTL (rtl/port/window.sv, msg_queue.sv, lookahead.sv,
+slot_arbiter.sv and arb_port.sv), because the requirements accept
+`LOOKAHEAD` from 2 to 6 and release 1.0 supported only 3 to 6 (design
+review, row R2-2). Every change of logic sits under a `LOOKAHEAD == 2`
+generate, and the partition's netlist at 5 is identical to release 1.0's
+and proved equal to it by the equivalence checker (`make release-eq`,
+tools/notes_release_eq.rst). The tile's RTL has not changed. The RTL is
+frozen again at commit f2d3917.
+
+## Release 1.1
+
+Release 1.1 adds the derivative at `LOOKAHEAD` = 2, in which the
+look-ahead window rotates: when both places of a channel's window hold
+entries whose classes have no link-partner credit, a class with a credit
+and a queued message replaces one of them, and the removed message goes
+back to the front of its class list (the interface specification, section
+Pipeline timing, rule 2). The released configuration stays at 5 and is
+unchanged. The release adds:
+
+- the rotation in the RTL, under `LOOKAHEAD == 2` generates, and the proof
+  that the netlist at 5 equals release 1.0's;
+- the rules at 2 in the specification and the interface, review rows WR-1
+  to WR-3 (doc/design_review.rst), and a Murphi model of the window at 2
+  with its list pointers, which `make model-fails` shows finding ten
+  planted faults, release 1.0's rule at 2 among them;
+- the reference model at 2, timed directed cases with expected flits at 2
+  and 5, and the bench at 2, which CI runs beside the bench at 5;
+- signoff/arb_port_la2.toml and signoff/arb_tile_la2.toml, built by `make
+  signoff-la2` into build/la2 in release 1.0's outlines
+  (runs/la2_derivative.rst);
+- `make python-packages`, release 1.0 named by its commit, and the macro's
+  pads stated as the tile's assumption in the tile's floorplan and the
+  integration notes.
 
 ## Use
 
