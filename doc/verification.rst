@@ -750,6 +750,23 @@ The last row is signoff/arb_port.toml on the same RTL and bench. Its two
 survivors are the descriptor SRAM written at every edge and ``cell_left``
 held at 1 on a write, both described above.
 
+The tile's draw at 2 (signoff/arb_tile_la2.toml) differs from the
+partition's, because it picks mutants in every copy. Its first whole run
+left four of 20 control mutants: the two that survive at 5 as well (the
+reset of ``beat_loaded`` and ``beat_sop`` stuck at 1 in ``ingress``), the
+window's set of held classes with one bit inverted and the queue's tail
+update on a removal with the class comparison inverted, both in
+``u_port2``, where no case rotated. The case rotation_port2 was written for
+the last two, and the next run of bench, coverage and mutants (on commit
+8aa0457) caught the held-class mutant: 30 of 30 and 17 of 20. The tail
+mutant survives, and no test can catch it. When a removed message's list is
+empty and nothing joins it at that edge, the message was the last one
+written to its class, so the tail already holds its index and the update
+writes the value that is there. The inverted comparison also rewrites the
+tails of the other empty lists, which no read uses before a write sets them
+again. The sign-off's proof of this did not finish within its time, so the
+mutant is counted as a survivor.
+
 The branch not reached is the case in which a decision of the open
 message's kind continues it in neither slot (``slot_arbiter``, the update of
 the open message's cells).

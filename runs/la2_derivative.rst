@@ -58,3 +58,35 @@ in ``u_port2``, where no case made a rotation. The case rotation_port2 was
 written for them (doc/verification.rst). The own checks on these layouts gave
 every level within the SLVT share (2.2% in the partition, 4.1% in the top's
 own cells) and 50.2 ps as the worst macro-pin slack.
+
+Wire over the macro
+-------------------
+
+The project's floorplan check of the tile at 2 failed on its over-macro
+part, while sign-off's routing check passed:
+
+::
+
+    check_tile_floorplan: over-macro  FAIL 378448 shapes of 13461 routed nets read, 5 below M7 over the macro, ...
+    check_tile_floorplan:   net net2076: M6 shape over the macro at (329.468, 24.000) to (373.344, 24.032)
+
+The net is the top's scan link into ``u_port2``'s ``scan_in[7]``. The
+router ran it on M6 for 44 um along the macro's north edge, inside the band
+that the flow leaves open on M1 to M6 so that the macro's pins on M5 can be
+reached. The macro has no signal pin on M6, so the band serves no purpose
+there. The floorplan now blocks M6 over the whole macro and keeps the bands
+on M1 to M5 only. Rebuilt from the floorplan on, both configurations pass
+the check:
+
+============================= ============ ============
+tile after ECO                at 5         at 2
+============================= ============ ============
+setup at SS, before the fix   +19.3 ps     +22.3 ps
+setup at SS, after            +16.1 ps     +29.5 ps
+hold at FF, before            +11.9 ps     +10.1 ps
+hold at FF, after             +12.5 ps     +14.5 ps
+wires below M7 over the macro 0            0 (5 before)
+============================= ============ ============
+
+The tile at 5 therefore changes from release 1.0's layout in its routing,
+and its figures are those of the release run of 1.1.

@@ -83,3 +83,5 @@ port_route_la2_1,arb_port,route,23.5,0,18.4,,0,6850,f2d3917,LOOKAHEAD 2: 22422 c
 tile_eco_la2_1,arb_tile,eco,22.3,0,10.1,0,0,,f2d3917,on the partition at LOOKAHEAD 2 of port_route_la2_1
 port_signoff_la2_1,arb_port,signoff,38.1,0,17.1,,0,12917,29ac54b,whole run with --record SIGNOFF PASS (28 checks); drop 0.39% VDD and 0.62% VSS; mutants 29 of 30 and 20 of 20
 tile_signoff_la2_1,arb_tile,signoff,26.2,0,9.9,0,0,70944,29ac54b,whole run with --record SIGNOFF PASS (29 checks); drop 1.16% VDD and 1.00% VSS; mutants 29 of 30 and 17 of 20
+tile_eco_la2_2,arb_tile,eco,29.5,0,14.5,0,0,,d088b01,M6 blocked over the whole macro; the floorplan check's over-macro part passes (5 shapes of the scan link into u_port2 before)
+tile_eco_m6,arb_tile,eco,16.1,0,12.5,0,0,,d088b01,LOOKAHEAD 5 with M6 blocked over the whole macro; floorplan check passes

@@ -131,8 +131,9 @@ set halo_y1 [um [expr {$lphy_y + $lphy_height + $halo}]]
 create_blockage -region "$halo_x0 0 $halo_x1 $halo_y1"
 
 # Keep our signals off the macro below M7
-# The blockage stops short of the pin bands on its north and south edges, where the
-# macro's own obstructions already clear the pins.
+# On M1 to M5 the blockage stops short of the pin bands on its north and south edges, where
+# the macro's own obstructions already clear the pins. The macro has no signal pin on M6, so
+# M6 is blocked over the whole macro, or the router runs wires along the edges in the bands.
 set band 0
 foreach mterm [$lphy_master getMTerms] {
   foreach mpin [$mterm getMPins] {
@@ -146,10 +147,12 @@ foreach mterm [$lphy_master getMTerms] {
 }
 set band [expr {$band + [to_dbu 0.2]}]
 set lphy_box [$lphy getBBox]
-foreach layer {M1 M2 M3 M4 M5 M6} {
+foreach layer {M1 M2 M3 M4 M5} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     [$lphy_box xMin] [expr {[$lphy_box yMin] + $band}] [$lphy_box xMax] [expr {[$lphy_box yMax] - $band}]
 }
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+  [$lphy_box xMin] [$lphy_box yMin] [$lphy_box xMax] [$lphy_box yMax]
 
 # Rows in the spine and the north strip only
 # Channels, margins and the strips beside the macro take no cells: rows there would be
