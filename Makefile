@@ -78,6 +78,28 @@ unit-test-fails:
 	@grep -q "UNIT FAIL half 0 offers cell 63, which still holds" $(UNIT_BUILD)/fault.log
 	@echo "unit: the test rejects the queue with the free-cell fault, as it must"
 
+# Every accepted LOOKAHEAD elaborates
+# The lint run builds the partition at each value; a value of 0 must be refused.
+LOOKAHEAD_VALUES = 2 3 4 5 6
+ELABORATE_BUILD = build/elaborate
+elaborate_one = mkdir -p $(ELABORATE_BUILD); verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+	-Wno-TIMESCALEMOD -DARB_LOOKAHEAD=$(1) --top-module arb_port $(PORT_RTL) views/regfile/fakeregfile_64x64.v \
+	views/regfile/fakeregfile_32x46.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	> $(ELABORATE_BUILD)/lookahead_$(1).log 2>&1
+
+.PHONY: elaborate elaborate-fails
+elaborate:
+	@for value in $(LOOKAHEAD_VALUES); do \
+		if $(call elaborate_one,$$value); then echo "elaborate: LOOKAHEAD $$value elaborates"; \
+		else grep "%Error" $(ELABORATE_BUILD)/lookahead_$$value.log | head -n 5; \
+			echo "elaborate: LOOKAHEAD $$value does not elaborate"; exit 1; fi; \
+	done
+
+elaborate-fails:
+	@if $(call elaborate_one,0); then echo "elaborate: LOOKAHEAD 0 elaborated"; exit 1; fi
+	@grep -m 1 "%Error" $(ELABORATE_BUILD)/lookahead_0.log
+	@echo "elaborate: LOOKAHEAD 0 is refused, as it must be"
+
 # Sign-off groups that need only the sources
 .PHONY: signoff-quick-port signoff-quick-tile
 signoff-quick-port:

@@ -7,6 +7,8 @@ steps=(
   "model-test"
   "cases-check"
   "unit-test"
+  "elaborate"
+  "elaborate-fails"
   "unit-test-fails"
   "doc-check"
   "doc-check-fails"

@@ -168,7 +168,7 @@ signoff-quick-port-la2` and `make signoff-quick-tile-la2` run the bench at
 and reads each back once; `make handoff-fails` shows the read-back refusing
 damaged views.
 
-Other targets: `make model` (Murphi models, outside CI), `make cases`
+Other targets: `make model` (Murphi models, outside CI) and `make model-fails` (the models' planted faults), `make elaborate` (the partition at every `LOOKAHEAD` from 2 to 6, in CI), `make release-eq` (the netlist at 5 against release 1.0's), `make cases`
 (expected flits from the reference model), `make unit-test`, `make
 port-place` and the stages after it, `make tile-place` to `make tile-eco`, `make port-sources` and `make
 tile-sources` (the feed points of both levels from the tile's grid), `make
