@@ -90,3 +90,23 @@ wires below M7 over the macro 0            0 (5 before)
 
 The tile at 5 therefore changes from release 1.0's layout in its routing,
 and its figures are those of the release run of 1.1.
+
+Unconnected driver in the flat timing
+-------------------------------------
+
+The first release run of 1.1 (commit e6a5891) ended with both levels SIGNOFF
+PASS, but the project's flat timing failed before it timed anything:
+
+::
+
+    flat: SS Warning 101: flat_timing.tcl line 1, object 'NULL' not found.
+    flat: fault: 2 faults in the SS log .../flat/sta_ss.log
+
+The tile routed with M6 blocked over the macro has two full adders of the
+register counters whose carry output timing repair left unconnected, having
+rebuilt that function in another cell. The flat timing's count of drivers
+without parasitics asked the timer for the loads of their net, which is
+NULL, and the timer warned. The check now counts such a driver as one
+without a load, as it counts spare register-file outputs. On the same
+layout it then passed, with 12.5 ps as the top's worst hold at FF. Its
+failing inputs are run again in the release run.

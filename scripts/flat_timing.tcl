@@ -62,9 +62,10 @@ foreach line [split $annotation \n] {
   if {$section eq "partial"} { incr partial; continue }
   set pin [get_pins -quiet $name]
   if {![llength $pin]} { incr unannotated; continue }
+  # A driver whose output the layout left unconnected has the net NULL and no load.
   set net [get_nets -quiet -of_objects $pin]
   set loads 0
-  if {[llength $net]} {
+  if {[llength $net] && $net ne "NULL"} {
     foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
       if {![get_property $load is_hierarchical]} { incr loads }
     }
