@@ -52,16 +52,16 @@ arb_tile_la2,bench_busy_latency_cycles,14
 arb_tile_la2,bench_idle_latency_cycles,7
 arb_tile_la2,bench_port_bytes_per_kcycle,32000
 arb_tile_la2,bench_slot_fill_pct,73
-arb_tile_la2,cell_area_um2,1380.7
+arb_tile_la2,cell_area_um2,1453.7
 arb_tile_la2,core_area_um2,52371.2
 arb_tile_la2,die_area_um2,70943.7
 arb_tile_la2,excepted_endpoints,410
 arb_tile_la2,exceptions,34
-arb_tile_la2,hold_slack_ns,0.009854
+arb_tile_la2,hold_slack_ns,0.01394
 arb_tile_la2,max_delays_ns,11.9412
 arb_tile_la2,period_ns,0.941176
 arb_tile_la2,power_mw,257.554
-arb_tile_la2,setup_slack_ns,0.026218
+arb_tile_la2,setup_slack_ns,0.025805
 arb_tile_la2,synth_cells,5612
 arb_tile_la2,timed_endpoints,14444
-arb_tile_la2,wire_length_um,200530
+arb_tile_la2,wire_length_um,203175
