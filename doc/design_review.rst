@@ -349,7 +349,7 @@ plan, made in sign-off's bench check at both levels.
        model-fails``, in which the model with release 1.0's queue loses a
        message; cases ``removal_join`` and ``removal_read_in_flight``; the
        bench at 2
-     - specified
+     - passes
    * - WR-2
      - At ``LOOKAHEAD`` 2 all three .io classes have credits, entries of
        classes 0 and 1 wait out a cache/mem flit, and a message of class 2
@@ -362,7 +362,7 @@ plan, made in sign-off's bench check at both levels.
        an entry.
      - the window's assertion that no read of the first kind is made into a
        full window, in every bench run at 2
-     - specified
+     - passes
    * - WR-3
      - The plan called an entry blocked when its class lacked credits for
        every image of the message, but the link partner's counter is
@@ -377,4 +377,4 @@ plan, made in sign-off's bench check at both levels.
      - the window's assertion that a removed class is not taken at the
        same edge; case ``credit_to_removed``; the bench at 2, whose
        scoreboard fails on a message sent twice
-     - specified
+     - passes

@@ -85,3 +85,8 @@ port_signoff_la2_1,arb_port,signoff,38.1,0,17.1,,0,12917,29ac54b,whole run with 
 tile_signoff_la2_1,arb_tile,signoff,26.2,0,9.9,0,0,70944,29ac54b,whole run with --record SIGNOFF PASS (29 checks); drop 1.16% VDD and 1.00% VSS; mutants 29 of 30 and 17 of 20
 tile_eco_la2_2,arb_tile,eco,29.5,0,14.5,0,0,,d088b01,M6 blocked over the whole macro; the floorplan check's over-macro part passes (5 shapes of the scan link into u_port2 before)
 tile_eco_m6,arb_tile,eco,16.1,0,12.5,0,0,,d088b01,LOOKAHEAD 5 with M6 blocked over the whole macro; floorplan check passes
+port_signoff_v11,arb_port,signoff,21.0,0,16.2,,0,12917,0cb049d,release run 1.1 at LOOKAHEAD 5 (make signoff SIGNOFF_RELEASE=1 from a clean clone) SIGNOFF PASS (29 checks); drop 0.46% VDD and 0.59% VSS
+tile_signoff_v11,arb_tile,signoff,15.3,0,12.4,0,0,70944,0cb049d,release run 1.1 at 5 SIGNOFF PASS (30 checks); drop 1.01% VDD and 0.99% VSS; flat +13.0 ps and +12.5 ps; every own check passed
+tile_signoff_la2_v11a,arb_tile,signoff,25.8,0,13.9,0,0,70944,0cb049d,release run at 2: SIGNOFF FAIL on the record check alone (cell area 1453.7 against 1380.7 recorded before the M6 change)
+port_signoff_la2_v11,arb_port,signoff,38.1,0,17.1,,0,12917,87e2559,release run 1.1 at LOOKAHEAD 2 (make signoff-la2 SIGNOFF_RELEASE=1 from a clean clone) SIGNOFF PASS (29 checks); drop 0.39% VDD and 0.62% VSS
+tile_signoff_la2_v11,arb_tile,signoff,25.8,0,13.9,0,0,70944,87e2559,release run 1.1 at 2 SIGNOFF PASS (30 checks); drop 1.09% VDD and 1.02% VSS; flat +23.9 ps and +14.3 ps; every own check passed

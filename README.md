@@ -13,63 +13,111 @@ interface and an AHB-Lite register slave (`arb_tile`).
 
 The routed partition is in doc/images/arb_port_layout.png.
 
-Status: both levels end SIGNOFF PASS in their whole sign-off runs, and every
-project check passes. The figures below come from the release run, `make
-signoff` from a clean clone of the release commit, 7b20628, with an empty
-build folder (see Release 1.0). A figure marked *estimate* rests on the register
+Status: release 1.1 is signed off. Both levels end SIGNOFF PASS in their
+whole sign-off runs with the release bars, at `LOOKAHEAD` = 5 (the released
+configuration) and at 2 (the derivative), and every project check passes.
+The figures below come from the release run of commit 0cb049d, `make
+signoff` and `make signoff-la2` from a clean clone with an empty build
+folder (see Release 1.1). A figure marked *estimate* rests on the register
 files' typical-only views or on the partition's abstract, as the row says.
 
 ## Targets and results
 
+At `LOOKAHEAD` = 5:
+
 | target | required | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 941.176 ps | partition +21.0 ps, top +12.8 ps routed (*estimate*: register files typical-only; the top's on the partition's abstract) | sign-off slack |
-| hold at FF | met | partition +16.2 ps, top +11.6 ps routed (*estimate*, as above) | sign-off slack |
-| flat timing, four placements | met | setup +13.0 ps at SS, hold +11.9 ps at FF, 0 failing endpoints (*estimate*: register files typical-only) | `make own-flat-timing` |
-| partition size | about 23,000 cells | 23,309 synthesized with `LOOKAHEAD` = 5 | sign-off size, runs/arb_port_lookahead.rst |
-| top's own size | about 14,000 cells | 5,599 synthesized; 11,039 placed with port buffers, scan and taps; 98,831 logic cells in all levels | sign-off size |
+| core clock at SS, 0.63 V, 100 C | 941.176 ps | partition +21.0 ps, top +15.3 ps routed (*estimate*: register files typical-only; the top's on the partition's abstract) | sign-off slack |
+| hold at FF | met | partition +16.2 ps, top +12.4 ps routed (*estimate*, as above) | sign-off slack |
+| flat timing, four placements | met | setup +13.0 ps at SS, hold +12.5 ps at FF, 0 failing endpoints (*estimate*: register files typical-only) | `make own-flat-timing` |
+| partition size | about 23,000 cells | 23,319 synthesized with `LOOKAHEAD` = 5 | sign-off size, runs/arb_port_lookahead.rst |
+| top's own size | about 14,000 cells | 5,599 synthesized; 10,832 placed with port buffers, scan and taps; 98,831 logic cells in all levels | sign-off size |
 | partition utilization | 54% | 54.8% routed (cells, taps and SRAMs over the core) | sign-off figures |
 | die area | at most 12,920 um² partition, 70,950 um² tile | partition 122.040 x 105.840 um (12,917 um²), tile 619.704 x 114.480 um (70,944 um²) | sign-off goal die_area_um2 |
 | floorplan of the tile | halo, channels, orientations, pin edges, layers | every part passes; channels 8.424 um, no cell in the halo, no wire below M7 over the macro | `make own-tile-floorplan` |
-| SLVT share | at most 28% | partition 2.6%, top 5.5%, tile 2.9% | `make own-vt` |
+| SLVT share | at most 28% | partition 2.6%, top 2.6%, tile 2.6% | `make own-vt` |
 | router violations, DRC, LVS | 0, stock-block classes only | 0 at both levels; DRC and LVS pass at both levels | sign-off routing, drc, lvs |
-| macro pins at SS and FF | data sheet, earliest output 0 ps at FF | setup and hold met, worst 33.0 ps (FF hold into a station) | `make own-macro-pins` |
-| macro clock lead | 160 ps | 165.1 ps at SS, 87.1 ps at FF (only reported) | flow's clock-tree stage |
+| macro pins at SS and FF | data sheet, earliest output 0 ps at FF | setup and hold met, worst 38.0 ps | `make own-macro-pins` |
+| macro clock lead | 160 ps | 162.5 ps at SS, 85.5 ps at FF (only reported) | flow's clock-tree stage |
 | throughput | 32,000 bytes per 1,000 cycles | 32,000 | bench run workload, sign-off goal |
 | idle latency | at most 8 cycles | 7 (from the descriptor read to the macro's capture of the header beat) | bench run idle_latency, sign-off goal |
 | busy latency | stated | 14 | bench run busy_latency |
 | slot fill | reported | 75% | bench run workload |
-| coverage | 90% lines and branches | partition 99.7% and 99.2%, tile 99.8% and 99.3% | sign-off coverage |
+| coverage | 90% lines and branches | partition 99.7% and 99.2%, tile 99.8% and 99.4% | sign-off coverage |
 | mutants | sign-off's bars | partition 28 of 30 and 20 of 20, tile 30 of 30 and 18 of 20 | sign-off mutants |
 | static IR drop, partition share | 0.8% | VDD 0.46%, VSS 0.59% (*estimate*: register files at the limits' power) | sign-off ir |
-| static IR drop, top share | 1.7% | 1.05% VDD and 0.87% VSS at the worst top cell; 0.73% and 0.75% at the worst landing and 0.31% and 0.60% at the macro's worst pin (flow's analysis; sign-off's joined macro node 0.17% and 0.18%) (*estimate*: the partitions' current from their abstract's pins and their own run's power) | sign-off ir, `make tile-drop` |
+| static IR drop, top share | 1.7% | 1.01% VDD and 0.99% VSS at the worst top cell; 0.73% at the worst landing and 0.31% and 0.60% at the macro's worst pin (flow's analysis) (*estimate*: the partitions' current from their abstract's pins and their own run's power) | sign-off ir, `make tile-drop` |
 | summed drop of both levels | 2.5% | 1.19% VDD and 1.35% VSS at the worst partition cell; 0.31% and 0.60% at the macro's pins (*estimate*, as above) | `make own-ir-sum` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29 checks); tile SIGNOFF PASS (30 checks) | build/signoff/NAME/report.json, runs/signoff.csv |
+| netlist against release 1.0 | equal | identical, and proved equal register by register | `make release-eq` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29 checks); tile SIGNOFF PASS (30 checks), both with `--release` | build/signoff/NAME/report.json, runs/signoff.csv |
+
+At `LOOKAHEAD` = 2, the derivative, in the same outlines (runs/la2_derivative.rst):
+
+| target | required | measured | from |
+|---|---|---|---|
+| core clock at SS | 941.176 ps | partition +38.1 ps, top +25.8 ps routed (*estimate*, as at 5) | sign-off slack |
+| hold at FF | met | partition +17.1 ps, top +13.9 ps routed (*estimate*, as at 5) | sign-off slack |
+| flat timing, four placements | met | setup +23.9 ps at SS, hold +14.3 ps at FF, 0 failing endpoints (*estimate*) | `make la2-own-flat-timing` |
+| partition size | about 23,000 cells, `LOOKAHEAD` 2 to 6 accepted | 22,422 synthesized (2,805 registers); 27,805 placed | sign-off size |
+| partition utilization | 54% planned | 53.3% routed in release 1.0's outline | sign-off figures |
+| partition budgets | the budget document's | met at both corners and in both modes | sign-off slack, doc/budgets.rst |
+| floorplan of the tile | as at 5 | every part passes | `make la2-own-tile-floorplan` |
+| SLVT share | at most 28% | partition 2.2%, top 4.6%, tile 2.4% | `make la2-own-vt` |
+| macro pins at SS and FF | data sheet | met, worst 55.0 ps | `make la2-own-macro-pins` |
+| throughput | 32,000 bytes per 1,000 cycles | 32,000 | bench run workload |
+| idle latency | at most 8 cycles | 7 | bench run idle_latency |
+| slot fill | drops at 2 | 73%, against 75% at 5 | bench run workload at each value |
+| coverage | 90% lines and branches | partition 100% and 99.6%, tile 100% and 99.7% | sign-off coverage |
+| mutants | sign-off's bars | partition 29 of 30 and 20 of 20, tile 30 of 30 and 17 of 20 | sign-off mutants |
+| static IR drop | 0.8% partition, 1.7% top, 2.5% summed | partition 0.39% and 0.62%, top 1.09% and 1.02%, summed 1.11% VDD and 1.37% VSS (*estimate*) | sign-off ir, `make la2-own-ir-sum` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29 checks); tile SIGNOFF PASS (30 checks), both with `--release` | build/la2/signoff/NAME/report.json, runs/signoff.csv |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the reference model and
-directed cases (model/, tests/cases/), the Murphi models (`make model`), the
-full RTL of both levels (rtl/), the self-checking testbench (tb/, twelve
-runs), the message queue's unit test (tests/unit/), constraints by mode
-(constraints/), the flow of both levels to GDS with the tile's ECO stage
-(flow/, tools/), the project's own checks (scripts/), the hand-off views
-(`make handoff`), the integration notes (doc/integration.rst), and CI with
-coverage and mutants at both levels. The tile's drop was closed at its
-cause (runs/arb_tile_drop_closure.rst): the partition's abstract carries its
-supply pins at the landings of the top's grid, M8 and M9 carry 2.0 um straps
-every 7.2 um, and the tile is fed from a regular bump array and the macro's
-own pads (doc/floorplan_tile.rst, sections Feed points and Sizing).
+directed cases (model/, tests/cases/), the Murphi models (`make model`,
+`make model-fails`), the full RTL of both levels (rtl/) with the window
+rotation at `LOOKAHEAD` = 2, the self-checking testbench (tb/, twelve runs
+at 5 and at 2), the message queue's unit test (tests/unit/), constraints by
+mode (constraints/), the flow of both levels to GDS with the tile's ECO
+stage (flow/, tools/), the derivative at 2 built and signed off by the same
+flow, the project's own checks (scripts/), the hand-off views (`make
+handoff`), the integration notes (doc/integration.rst), and CI with the
+bench at both values and coverage and mutants of both levels at 5. The tile's
+drop was closed at its cause (runs/arb_tile_drop_closure.rst): the
+partition's abstract carries its supply pins at the landings of the top's
+grid, M8 and M9 carry 2.0 um straps every 7.2 um, and the tile is fed from a
+regular bump array and the macro's own pads, which are the tile's
+assumption (doc/floorplan_tile.rst, sections Feed points and Sizing).
 
 Open: nothing is on the pending list (signoff/pending is empty). Known
 limits, each written down where it belongs:
 
 - The partition's mutant that holds the queue's `cell_left` at 1 on a write
-  survives the bench. It matters only when a half is written again at the
-  next edge after its last free cell, which needs 65 images of one half
-  held or credited against a limit of 64, so no stimulus within the credits
-  shows it. The queue's unit test, which drives the queue directly, catches
-  it (doc/verification.rst).
+  survives the bench at 5 and at 2. It matters only when a half is written
+  again at the next edge after its last free cell, which needs 65 images of
+  one half held or credited against a limit of 64, so no stimulus within the
+  credits shows it. The queue's unit test, which drives the queue directly,
+  catches it (doc/verification.rst).
+- At 2 the tile's draw keeps a survivor in the queue's tail update on a
+  removal. The update writes the value already there whenever it acts, so
+  no test can show it; sign-off's proof of that did not finish in its time
+  (doc/verification.rst, Coverage and mutants at LOOKAHEAD 2).
+- At 2 a channel that carries only messages of one or two images can leave
+  its window empty at a flit boundary, so the next flit starts one edge
+  late: 31,914 bytes per 1,000 cycles in the bench's `+test=weights
+  +seed=23`, which is not a sign-off run, against the link's 30,118. The
+  workload run meets 32,000 (the interface specification, section Pipeline
+  timing).
+- The idle latency of 8 cycles or less holds for a message that reaches an
+  idle port and an idle queue, as the requirements state it. At 2 a message
+  that joins a queue holding other messages can wait longer for its read
+  (9 edges in the interface specification's example).
+- Of the five directed cases asked for at 2, "removal of an entry whose
+  read was sampled at the edge before" cannot occur: that read has just
+  moved the round-robin pointer past the entry's class, so the other entry
+  is always removed. The Murphi model asserts this. removal_read_in_flight
+  removes an entry beside another whose read was sampled at the edge before.
 - The lane outputs of the macro keep 230 ps as their earliest change in
   every view, as the data sheet gives only the latest; the PHY team must
   state an earlier one (doc/integration.rst, PHY team obligations).
@@ -128,6 +176,24 @@ unchanged. The release adds:
 - `make python-packages`, release 1.0 named by its commit, and the macro's
   pads stated as the tile's assumption in the tile's floorplan and the
   integration notes.
+
+The layout of the tile changed once for both values: M6 is blocked over the
+whole macro, because the router had run a scan link along the macro's north
+edge at 2, which the tile's floorplan check refused (runs/la2_derivative.rst).
+
+Release 1.1 is commit 87e2559. Its release run (runs/signoff_release_1_1.rst)
+was `make signoff SIGNOFF_RELEASE=1` and `make signoff-la2
+SIGNOFF_RELEASE=1`, each from a clean clone with an empty build folder, so
+that each level's whole sign-off ran with the release bars:
+
+- at 5, from commit 0cb049d, which differs from 87e2559 only in the recorded
+  figures of the tile at 2: `arb_port` SIGNOFF PASS (29 checks), `arb_tile`
+  SIGNOFF PASS (30 checks), and every own check passed, the proof against
+  release 1.0 among them;
+- at 2, from commit 87e2559: `arb_port_la2` SIGNOFF PASS (29 checks), `arb_tile_la2` SIGNOFF PASS (30 checks), and every own check that takes a build passed.
+
+Every figure in the tables above was taken from these runs. The hand-off
+views were not built again for 1.1.
 
 ## Use
 
