@@ -26,6 +26,7 @@ include scripts/floorplan.mk
 include tools/handoff.mk
 include tools/drop.mk
 include tools/release_eq.mk
+include scripts/eco.mk
 
 .PHONY: help
 help:
