@@ -6,9 +6,11 @@ can show, in ordinary operation, at limits and mode changes, and in the
 budgets. Rows DR-01 to DR-13 come from the first reading, rows R2-1 to R2-5
 from a second one, rows R3-1 to R3-8 from the project's own work on the
 models, the RTL and the layout, rows B1 to B3 from a reading of the drop
-budgets after the first full pass, and rows WR-1 to WR-3 from a reading of
-the window rotation that release 1.1 adds at ``LOOKAHEAD`` 2. Each row gives the failing case, the fix that the
-specification now contains, and the run that must show the fix at work.
+budgets after the first full pass, rows WR-1 to WR-3 from a reading of
+the window rotation that release 1.1 adds at ``LOOKAHEAD`` 2, and rows CR-1
+to CR-7 from a reading of the plan for release 1.2's credit-return ECO. Each
+row gives the failing case, the fix that the specification now contains, and
+the run that must show the fix at work.
 
 The state is "passes" when the run that covers the row has been made on the
 current design and passed, "specified" when the fix is written in the
@@ -378,3 +380,91 @@ plan, made in sign-off's bench check at both levels.
        same edge; case ``credit_to_removed``; the bench at 2, whose
        scoreboard fails on a message sent twice
      - passes
+   * - CR-1
+     - The tile's database does not change in the ECO, so its final layout
+       and its frozen start would be one file, and sign-off's frozen check
+       stops on a start that is the final layout itself. The tile's run then
+       fails, and its goals of nothing added, moved or rerouted get no
+       figure.
+     - serious
+     - The frozen start of each ECO configuration is the released database,
+       built by make, and the final layout is a different file written from
+       it. The tile's configuration takes the patched copy's design
+       description, so that sign-off compares the partition run that belongs
+       to it.
+     - the frozen check of ``arb_tile_crd_due``, which must run and report
+       no change
+     - specified
+   * - CR-2
+     - The released ``crd_return`` registers only ``due``, the OR of the
+       next-state terms. Applying the due test to the registered count and
+       age needs eighteen 8-bit comparators ahead of the pick, about 200 to
+       330 cells against a goal of 150, and five or six logic levels on the
+       path into ``due``, where no start cell may move to repair it.
+     - serious
+     - The patch registers the nine next-state terms as a vector
+       (``due_class``) beside ``due``, with the same reset. The pick's
+       request is that vector while ``due`` is set, and the holding classes
+       otherwise. The ECO stage finds the nine terms by function in the
+       routed netlist before it edits anything, and the goals follow from
+       what it finds. The new registers join a scan chain.
+     - equivalence of ``arb_port_crd_due`` against the resynthesized patched
+       RTL, its frozen figures against the goals, its timing, and the scan
+       shift simulation, which must trace the new registers
+     - specified
+   * - CR-3
+     - The first plan named classes 0 to 9, but classes 3 and 7 are not
+       used. The case reader refuses them, the model raises an error and the
+       RTL drops them. The plan also claimed that the change saves flits,
+       though every count not yet due times out later in a flit of its own.
+     - minor
+     - The failing case uses the eight classes 0, 1, 2, 4, 5, 6, 8 and 9, and
+       the plan claims only that the class that needs its credits goes first.
+     - the directed case of the ECO, which release 1.1's RTL fails and the
+       ECO passes
+     - specified
+   * - CR-4
+     - At an idle port with a timeout of 32, classes 0, 1, 2 and 4 receive a
+       credit each at edges s to s+3, with the pointer at class 0. Their
+       fields are taken at s+41, s+49, s+57 and s+65, so class 4 leaves at
+       timeout + 30, against the stated bound of timeout + 24.
+     - minor
+     - The interface specification gives timeout + 24 edges only for a class
+       that alone is due, and timeout + 85 in general, under both rules.
+     - the interface specification, section Receive credits, and the
+       credits run of the bench
+     - specified
+   * - CR-5
+     - The ECO's directed case exists only in the patched copy, so a bench
+       that reads its cases from the project's root fails under the ECO's
+       configuration with "cannot open".
+     - minor
+     - The testbench takes its case folder from a plusarg, which the ECO's
+       design description sets to the copy's folder.
+     - the bench of ``arb_port_crd_due`` in CI
+     - specified
+   * - CR-6
+     - Every receive-credit test runs at idle ports, where a flit starts only
+       because a return is due, so every field is taken with a due class. A
+       patch whose request is the due vector alone passes every planned
+       check.
+     - minor
+     - A bench check with messages flowing and no class due, in which a
+       class below the threshold and the timeout comes back in its
+       round-robin turn.
+     - the ECO's bench check of both arms of the rule, seen to fail once on
+       a copy whose request is the due vector alone
+     - specified
+   * - CR-7
+     - An incremental route also moves neighbouring nets and clock trunks,
+       so the frozen check's count of rerouted nets is not bounded by the
+       patch, and a moved trunk shifts the partition's insertion delay, to
+       which the frozen tile's tree is balanced.
+     - minor
+     - Only the patch's nets are routed, with every other net held, and that
+       wiring is spliced into the database. The partition's clock latencies
+       in the old and new timing views are compared before the tile is run.
+       The goal for rerouted nets is 100.
+     - the frozen figure ``nets_rerouted`` of ``arb_port_crd_due`` and the
+       latency comparison of the timing views
+     - specified
