@@ -20,3 +20,48 @@ eco-crd-due-src-fails:
 	@tail -n 3 $(ECO_CRD_BUILD)/stale/copy.log
 	@grep -q "rtl.patch does not apply cleanly" $(ECO_CRD_BUILD)/stale/copy.log
 	@echo "eco: the copy refuses a stale patch, as it must"
+
+# Patched testbench against other RTL
+# $(1): folder of the copy, $(2): the RTL patch that it takes, none for release 1.1's RTL. Every other patch of
+# the ECO is applied, so the bench, model and cases are the ECO's own.
+ECO_CRD_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+eco_crd_bench = rm -rf $(1); mkdir -p $(1)/eco; \
+	for patch in $(ECO_CRD)/*.patch; do [ "$$patch" = $(ECO_CRD)/rtl.patch ] || cp $$patch $(1)/eco/; done; \
+	$(if $(2),cp $(2) $(1)/eco/rtl.patch;) \
+	python3 scripts/eco_copy.py --eco $(1)/eco --out $(1)/src > $(1)/copy.log 2>&1 \
+		|| { cat $(1)/copy.log; echo "eco: the copy in $(1) failed"; exit 1; }; \
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		print("\n".join(sys.argv[2:] + design["files"] + design["bench"]["files"]))' $(1)/src/designs/arb_port.json \
+		$(OWN_REGFILES) $(ECO_CRD_CELLS) > $(1)/files.f; \
+	echo "eco: building the bench in $(1)"; \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
+		-j 4 --MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module arb_tile_tb --Mdir $(1)/obj -o bench \
+		-f $(1)/files.f > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; echo "eco: the bench in $(1) did not build"; exit 1; }
+
+# A bench run that must fail, with the line that names the fault
+# $(1): folder of the copy, $(2): plusargs, $(3): the line that the log must hold
+eco_crd_expect_fail = echo "eco: running $(2)"; \
+	if $(1)/obj/bench $(2) +period_ns=0.941176 > $(1)/run.log 2>&1; then tail -n 5 $(1)/run.log; \
+		echo "eco: the bench passed in $(1)"; exit 1; fi; \
+	grep -m 1 "BENCH FAIL" $(1)/run.log; \
+	grep -q "$(3)" $(1)/run.log || { tail -n 12 $(1)/run.log; echo "eco: the bench failed, but not on the fault"; exit 1; }
+
+.PHONY: eco-crd-due-released-fails eco-crd-due-request-fails
+
+# Release 1.1's RTL fails the ECO's case
+ECO_CRD_RELEASED = $(ECO_CRD_BUILD)/released
+eco-crd-due-released-fails:
+	@$(call eco_crd_bench,$(ECO_CRD_RELEASED))
+	@$(call eco_crd_expect_fail,$(ECO_CRD_RELEASED),+test=cases +case=due_class_first +cases=$(ECO_CRD_RELEASED)/src/tests/cases,BENCH FAIL case due_class_first: port 0 flit 0 byte 240 is 10$(comma) expected 0a)
+	@echo "eco: release 1.1's RTL fails the case due_class_first, as it must"
+
+# RTL whose request is the due vector alone fails the round-robin arm of the field's rule
+ECO_CRD_REQUEST = $(ECO_CRD_BUILD)/due_only
+eco-crd-due-request-fails:
+	@mkdir -p $(ECO_CRD_BUILD)
+	@sed 's/^+  assign request = due ? due_class : holds;/+  assign request = due_class;/' $(ECO_CRD)/rtl.patch \
+		> $(ECO_CRD_BUILD)/due_only.rtl.patch
+	@if cmp -s $(ECO_CRD)/rtl.patch $(ECO_CRD_BUILD)/due_only.rtl.patch; then echo "eco: the request line to change was not found"; exit 1; fi
+	@$(call eco_crd_bench,$(ECO_CRD_REQUEST),$(ECO_CRD_BUILD)/due_only.rtl.patch)
+	@$(call eco_crd_expect_fail,$(ECO_CRD_REQUEST),+test=credits,BENCH FAIL threshold: port [0-3] field at edge [0-9]* is 000f)
+	@echo "eco: RTL that picks among the due classes alone fails the round-robin arm, as it must"
