@@ -411,10 +411,13 @@ unless messages join it (the interface specification, section Pack rules, rules
 2 and 9).
 
 Every flit of either kind returns one class's count, chosen round robin over
-the classes that hold any, and a port starts a flit at every boundary while a
-return is due. The credits of a class are therefore returned within nine
-flits of the moment they become due, because at most eight other classes can
-be ahead of them. With ``tx_ready`` high, the link up and the port enabled,
+the classes that hold any. In the credit-return ECO of release 1.2, which the
+``LOOKAHEAD`` 5 configuration takes, the choice is among the due classes alone
+while any return is due, so that a class at its threshold goes out in the next
+field instead of waiting behind classes that are not due. A port starts a flit
+at every boundary while a return is due. Under either rule the credits of a
+class are therefore returned within nine flits of the moment they become due,
+because at most eight other classes can be chosen ahead of them. With ``tx_ready`` high, the link up and the port enabled,
 credits that arrive at edge ``a`` reach the macro by edge ``a +
 cfg_crd_timeout + 85``. That is the timeout, up to 8 edges to the next
 boundary for each of the nine flits (72), and 12 edges from the decision of
