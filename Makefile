@@ -27,6 +27,8 @@ include tools/handoff.mk
 include tools/drop.mk
 include tools/release_eq.mk
 include scripts/eco.mk
+include tools/eco_crd_due.mk
+include tools/eco_crd_due_eq.mk
 
 .PHONY: help
 help:
@@ -116,6 +118,11 @@ signoff-quick-port-la2:
 
 signoff-quick-tile-la2:
 	$(SIGNOFF) run signoff/arb_tile_la2.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/quick_arb_tile_la2
+
+# The bench of the credit-return ECO on the patched copy (make eco-crd-due-src)
+.PHONY: signoff-quick-port-crd-due
+signoff-quick-port-crd-due:
+	$(SIGNOFF) run signoff/arb_port_crd_due.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/quick_arb_port_crd_due
 
 # Python packages of the own checks and tests
 # The scripts that KLayout runs (klayout -r) import its own klayout module, so it is not among them.

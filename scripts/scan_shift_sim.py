@@ -2,6 +2,7 @@
 # Scan shift simulation
 
 import argparse
+import fnmatch
 import os
 import re
 import shlex
@@ -778,6 +779,8 @@ def main():
     parser.add_argument("--damage", choices=("cut", "gate"), help="write a damaged copy of the netlist and stop")
     parser.add_argument("--damage-chain", type=int, default=3)
     parser.add_argument("--damaged", help="where the damaged copy goes")
+    parser.add_argument("--require", action="append", default=[], metavar="PATTERN",
+                        help="registers (glob) that must all be on traced chains; a pattern that matches none fails")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -824,6 +827,19 @@ def main():
     connectivity = Connectivity(top, bus_pins)
     chains, faults, left_off = trace_chains(connectivity, blocks, directions)
     faults += check_scan_enables(connectivity, chains)
+    traced = {segment.name for chain in chains.values() for segment in chain["segments"] if segment.kind == "flop"}
+    for pattern in args.require:
+        wanted = [instance.name for instance in top.instances
+                  if re.match(r"(DFF|SDF)", instance.cell) and fnmatch.fnmatchcase(instance.name, pattern)]
+        if not wanted:
+            faults.append(f"required registers {pattern}: none in the netlist")
+            continue
+        missing = [name for name in wanted if name not in traced]
+        if missing:
+            faults.append(f"required registers {pattern}: {len(missing)} of {len(wanted)} on no traced chain, "
+                          f"among them {', '.join(missing[:3])}")
+        else:
+            print(f"scan: all {len(wanted)} registers {pattern} are on traced chains")
     if left_off:
         faults.append(f"{len(left_off)} scan flops are on no chain, among them {', '.join(left_off[:3])}")
     plain = [instance.name for instance in top.instances if re.match(r"DFF", instance.cell)]
