@@ -175,12 +175,16 @@ $(ECO_CRD_STAMPS)/view_straps.sha: $(ECO_CRD_PORT)/7_eco.odb $(ECO_CRD_FLOW)/abs
 	@$(eco_crd_stamp)
 $(ECO_CRD_VIEWS)/arb_port_straps.lef: $(ECO_CRD_STAMPS)/view_straps.sha
 	@$(call eco_crd_run,abstract_lef,$(ECO_CRD_LAYOUT) $(ECO_CRD_FLOW)/abstract.tcl,$@)
+# The pins are written in the released abstract's order, which the database read from DEF does not keep, so
+# that the abstract on which the frozen tile was routed and this one compare byte for byte.
 $(ECO_CRD_STAMPS)/view_lef.sha: $(ECO_CRD_VIEWS)/arb_port_straps.lef signoff/arb_port.sources.toml scripts/abstract_supply_pins.py \
 	eco-crd-due-force
-	@$(eco_crd_stamp)
+	@$(call eco_crd_stamp,$(call eco_crd_released,$(PORT_VIEWS)/arb_port.lef))
 $(ECO_CRD_VIEWS)/arb_port.lef: $(ECO_CRD_STAMPS)/view_lef.sha
-	python3 scripts/abstract_supply_pins.py $(ECO_CRD_VIEWS)/arb_port_straps.lef --sources signoff/arb_port.sources.toml --out $@ \
-		|| { rm -f $@; exit 1; }
+	python3 scripts/abstract_supply_pins.py $(ECO_CRD_VIEWS)/arb_port_straps.lef --sources signoff/arb_port.sources.toml \
+		--order-of $(PORT_VIEWS)/arb_port.lef --out $@ || { rm -f $@; exit 1; }
+	@if cmp -s $@ $(PORT_VIEWS)/arb_port.lef; then echo "eco: the abstract equals the released one byte for byte"; \
+		else echo "eco: the abstract differs from the released one"; fi
 $(ECO_CRD_STAMPS)/view_lib_%.sha: $(ECO_CRD_PORT)/7_eco.odb $(ECO_CRD_PORT)/7_eco.spef $(ECO_CRD_FLOW)/abstract.tcl \
 	$(ECO_CRD_VIEWS)/arb_port.abstract.sdc $(PORT_SETUP) eco-crd-due-force
 	@$(eco_crd_stamp)

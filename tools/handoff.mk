@@ -12,9 +12,11 @@ HANDOFF_LPHY = $(HANDOFF)/lphy_quad
 HANDOFF_REGFILE = $(HANDOFF)/regfile
 HANDOFF_REGFILES = fakeregfile_64x64 fakeregfile_32x46
 
-# Last stage of each level, from which its GDS is merged
-HANDOFF_PORT_STAGE = $(PORT_BUILD)/6_route
+# Last stage of each level, from which its GDS is merged, and the views written with it
+HANDOFF_PORT_STAGE ?= $(PORT_BUILD)/6_route
 HANDOFF_TILE_STAGE ?= $(TILE_BUILD)/7_eco
+HANDOFF_PORT_VIEWS ?= $(PORT_VIEWS)
+HANDOFF_TILE_GDS ?= $(TILE_GDS)
 
 # Copies of views that the flow has already written
 # $(1): file in the hand-off folder, $(2): source
@@ -24,10 +26,10 @@ $(1): $(2)
 	cp $$< $$@
 endef
 HANDOFF_COPIES = \
-	$(HANDOFF_PORT)/arb_port.gds=$(PORT_VIEWS)/arb_port.gds \
-	$(HANDOFF_PORT)/arb_port.lef=$(PORT_VIEWS)/arb_port.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PORT)/arb_port_$(corner).lib=$(PORT_VIEWS)/arb_port_$(corner).lib) \
-	$(HANDOFF_TILE)/arb_tile.gds=$(TILE_GDS) \
+	$(HANDOFF_PORT)/arb_port.gds=$(HANDOFF_PORT_VIEWS)/arb_port.gds \
+	$(HANDOFF_PORT)/arb_port.lef=$(HANDOFF_PORT_VIEWS)/arb_port.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PORT)/arb_port_$(corner).lib=$(HANDOFF_PORT_VIEWS)/arb_port_$(corner).lib) \
+	$(HANDOFF_TILE)/arb_tile.gds=$(HANDOFF_TILE_GDS) \
 	$(foreach level,arb_port arb_tile,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level).$(mode).sdc=constraints/$(level).$(mode).sdc)) \
 	$(foreach view,$(TILE_LPHY_VIEWS),$(HANDOFF_LPHY)/$(notdir $(view))=$(view)) \
 	$(foreach model,$(HANDOFF_REGFILES),$(HANDOFF_REGFILE)/$(model).v=views/regfile/$(model).v)
@@ -69,10 +71,25 @@ $(HANDOFF_TILE)/arb_tile.lef $(HANDOFF_TILE)/arb_tile.v &: $(HANDOFF_TILE_STAGE)
 	python3 scripts/abstract_supply_pins.py $(HANDOFF_WORK)/arb_tile_straps.lef --sources signoff/arb_tile.sources.toml \
 		--layer M9 --join 1.6 --height 1.6 --out $(HANDOFF_TILE)/arb_tile.lef
 $(HANDOFF_TILE)/arb_tile_%.lib: $(HANDOFF_TILE_STAGE).def flow/arb_tile/abstract.tcl $(HANDOFF_WORK)/arb_tile.abstract.sdc \
-		$(TILE_LPHY)/lphy_quad_%.lib $(PORT_VIEWS)/arb_port_%.lib
+		$(TILE_LPHY)/lphy_quad_%.lib $(HANDOFF_PORT_VIEWS)/arb_port_%.lib
 	@$(call handoff_run,tile_timing_$*,TILE_STAGE_IN=$(HANDOFF_TILE_STAGE).odb TILE_VIEW=$* TILE_VIEW_DIR=$(HANDOFF_TILE) \
 		TILE_ABSTRACT_SDC=$(HANDOFF_WORK)/arb_tile.abstract.sdc $(TILE_LAYOUT) flow/arb_tile/abstract.tcl)
 	@grep -h "^\[WARNING" $(HANDOFF_LOGS)/tile_timing_$*.log | sort | uniq -c
+
+# The credit-return ECO's configuration at LOOKAHEAD 5
+# make handoff builds it after the released one, into a folder of its own. The partition is the
+# ECO's and the tile keeps release 1.1's layout (tools/eco_crd_due_tile.mk).
+HANDOFF_CRD_DUE = $(ECO_CRD_TILE_ASIDE) HANDOFF=$(ECO_CRD_BUILD)/handoff HANDOFF_WORK=$(ECO_CRD_BUILD)/handoff_work \
+	HANDOFF_PORT_VIEWS=$(ECO_CRD_TILE_PORT_VIEWS) HANDOFF_PORT_STAGE=$(ECO_CRD_TILE_PORT_STAGE) \
+	HANDOFF_TILE_STAGE=$(ECO_CRD_TILE)/7_eco HANDOFF_TILE_GDS=$(ECO_CRD_TILE_GDS) HANDOFF_CONFIGURATION=crd_due
+
+# Title and opening of each configuration's notes
+HANDOFF_CONFIGURATION ?= released
+handoff_notes_released =
+handoff_notes_crd_due = --title "Bandama-ARB hand-off views of the credit-return ECO" --about "These are the views of \
+	the credit-return ECO of release 1.2 at LOOKAHEAD 5, which make handoff writes into $(HANDOFF) after those of the \
+	released configuration. The partition is the ECO's, and the tile keeps the routed layout of release 1.1 with the \
+	ECO's partition in its four places."
 
 HANDOFF_FILES = $(foreach pair,$(HANDOFF_COPIES),$(firstword $(subst =, ,$(pair)))) \
 	$(HANDOFF_PORT)/arb_port.v $(HANDOFF_PORT)/arb_port.spef $(HANDOFF_PORT)/arb_port_budgets.csv \
@@ -110,9 +127,17 @@ handoff_read = mkdir -p $(HANDOFF_LOGS); echo "handoff: reading $(1)"; log=$(HAN
 	if grep -E '\[ERROR|^Error|%Error|%Warning|\[WARNING' $$log | grep -v -E "$(HANDOFF_HARMLESS)" > $$log.unexpected; then \
 		cat $$log.unexpected; echo "handoff: $(1) loaded with the errors or warnings above, log in $$log"; exit 1; fi
 
-.PHONY: handoff handoff-read handoff-fails
-handoff: handoff-read
-	@python3 scripts/handoff_notes.py --folder $(HANDOFF) --doc doc/integration.rst --logs $(HANDOFF_LOGS)
+.PHONY: handoff handoff-views handoff-crd-due handoff-read handoff-fails
+# The ECO is made at LOOKAHEAD 5 alone, so the derivative's hand-off leaves it out.
+handoff: handoff-views
+	$(if $(filter arb_tile,$(TILE_LEVEL)),@$(MAKE) --no-print-directory handoff-crd-due)
+
+handoff-crd-due:
+	@$(MAKE) --no-print-directory $(HANDOFF_CRD_DUE) handoff-views
+
+handoff-views: handoff-read
+	@python3 scripts/handoff_notes.py --folder $(HANDOFF) --doc doc/integration.rst --logs $(HANDOFF_LOGS) \
+		$(handoff_notes_$(HANDOFF_CONFIGURATION))
 	@echo "handoff: every view in $(HANDOFF) read back"
 
 handoff-read: $(HANDOFF_FILES)
