@@ -117,6 +117,46 @@ def pin_text(net, shapes, indent, layer):
     return text
 
 
+def pin_blocks(lines):
+    """Spans of every pin of the macro, [(name, first, last)], last being the END line."""
+    blocks = []
+    index = 0
+    while index < len(lines):
+        match = re.match(r"^\s*PIN\s+(\S+)\s*$", lines[index])
+        if match:
+            name = match.group(1)
+            for end in range(index + 1, len(lines)):
+                if lines[end].strip() == f"END {name}":
+                    blocks.append((name, index, end))
+                    index = end
+                    break
+            else:
+                fail(f"pin {name} has no END line")
+        index += 1
+    return blocks
+
+
+def order_like(lines, reference):
+    """The pins of lines in the order of the reference abstract, which must have the same pins."""
+    if not reference.is_file():
+        fail(f"no reference abstract {reference}")
+    wanted = [name for name, _, _ in pin_blocks(reference.read_text().splitlines())]
+    blocks = pin_blocks(lines)
+    have = [name for name, _, _ in blocks]
+    if sorted(wanted) != sorted(have):
+        extra = sorted(set(have) - set(wanted))[:3]
+        missing = sorted(set(wanted) - set(have))[:3]
+        fail(f"the pins differ from {reference}: extra {extra}, missing {missing}")
+    text = {name: lines[first:last + 1] for name, first, last in blocks}
+    head = lines[:blocks[0][1]]
+    tail = lines[blocks[-1][2] + 1:]
+    between = [line for (_, _, last), (_, first, _) in zip(blocks, blocks[1:]) for line in lines[last + 1:first]]
+    if any(line.strip() for line in between):
+        fail("the abstract holds other statements between its pins")
+    say(f"pins written in the order of {reference}")
+    return head + [line for name in wanted for line in text[name]] + tail
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", type=Path, help="abstract with the supply straps as pins")
@@ -124,6 +164,7 @@ def main():
     parser.add_argument("--layer", default="M5", help="layer of the feed points and straps")
     parser.add_argument("--height", type=float, default=0.288, help="length of a shape beyond its points, um")
     parser.add_argument("--join", type=float, default=0.0, help="join points on one strap this close, um")
+    parser.add_argument("--order-of", type=Path, help="abstract whose pin order the output takes")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -153,6 +194,8 @@ def main():
         out += pin_text(net, replaced[net], indent, args.layer)
         index = last + 1
     out += lines[index:]
+    if args.order_of:
+        out = order_like(out, args.order_of)
     args.out.write_text("\n".join(out) + "\n")
     say(f"wrote {args.out}")
     return 0

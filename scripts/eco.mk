@@ -65,3 +65,16 @@ eco-crd-due-request-fails:
 	@$(call eco_crd_bench,$(ECO_CRD_REQUEST),$(ECO_CRD_BUILD)/due_only.rtl.patch)
 	@$(call eco_crd_expect_fail,$(ECO_CRD_REQUEST),+test=credits,BENCH FAIL threshold: port [0-3] field at edge [0-9]* is 000f)
 	@echo "eco: RTL that picks among the due classes alone fails the round-robin arm, as it must"
+
+# The abstract's pins must be those of the released abstract to take its order
+.PHONY: eco-crd-due-lef-order-fails
+eco-crd-due-lef-order-fails:
+	@mkdir -p $(ECO_CRD_BUILD)/lef_order
+	@sed 's/PIN tx_ready$$/PIN tx_ready_renamed/; s/END tx_ready$$/END tx_ready_renamed/' $(PORT_VIEWS)/arb_port.lef > $(ECO_CRD_BUILD)/lef_order/renamed.lef
+	@if cmp -s $(PORT_VIEWS)/arb_port.lef $(ECO_CRD_BUILD)/lef_order/renamed.lef; then echo "eco: the pin to rename was not found"; exit 1; fi
+	@if python3 scripts/abstract_supply_pins.py $(ECO_CRD_BUILD)/arb_port/views/arb_port_straps.lef --sources signoff/arb_port.sources.toml \
+		--order-of $(ECO_CRD_BUILD)/lef_order/renamed.lef --out $(ECO_CRD_BUILD)/lef_order/out.lef > $(ECO_CRD_BUILD)/lef_order/run.log 2>&1; then \
+		cat $(ECO_CRD_BUILD)/lef_order/run.log; echo "eco: the abstract took the order of one with other pins"; exit 1; fi
+	@tail -n 1 $(ECO_CRD_BUILD)/lef_order/run.log
+	@grep -q "the pins differ from .*renamed.lef: extra \['tx_ready'\], missing \['tx_ready_renamed'\]" $(ECO_CRD_BUILD)/lef_order/run.log
+	@echo "eco: the abstract refuses the order of one with other pins, as it must"

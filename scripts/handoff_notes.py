@@ -7,6 +7,7 @@ import hashlib
 import pathlib
 import subprocess
 import sys
+import textwrap
 
 SECTION = "Hand-off views"
 
@@ -47,6 +48,8 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--doc", required=True)
     parser.add_argument("--logs", required=True)
+    parser.add_argument("--title", default="Bandama-ARB hand-off views")
+    parser.add_argument("--about", help="paragraph that opens the notes, ahead of the section")
     arguments = parser.parse_args()
     folder = pathlib.Path(arguments.folder)
     notes = folder / "NOTES.rst"
@@ -76,8 +79,11 @@ def main():
         return 1
 
     stamp = datetime.datetime.now().strftime("%Y-%m-%d %H:%M")
-    title = "Bandama-ARB hand-off views"
-    text = [title, "=" * len(title), "", body, "", "Files", "-----", "",
+    title = arguments.title
+    text = [title, "=" * len(title), ""]
+    if arguments.about:
+        text += [textwrap.fill(" ".join(arguments.about.split()), 78), ""]
+    text += [body, "", "Files", "-----", "",
             f"Built by make handoff on {stamp} from revision {revision()}.", "", table(rows), "",
             "Read-back", "---------", "", "The read-back sessions of that run printed these lines.", "", "::", ""]
     text += [f"  {line}" for line in lines]

@@ -76,6 +76,7 @@ OWN_SIGNOFF ?= $(SIGNOFF_OUT)
 OWN_PORT_RUN = $(OWN_SIGNOFF)/$(PORT_LEVEL)
 OWN_TILE_RUN = $(OWN_SIGNOFF)/$(TILE_LEVEL)
 OWN_FLAT ?= build/flat
+OWN_FLAT_THREADS ?= 4
 OWN_PORT_SPEF = $(OWN_PORT_DEF:.def=.spef)
 OWN_FLAT_TILE_SPEF = $(OWN_TILE_DEF:.def=.spef)
 OWN_FLAT_LIBS = $(OWN_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib $(OWN_PLATFORM)/lib/NLDM/fakeregfile_32x46.lib \
@@ -84,7 +85,7 @@ own_flat_timing = python3 scripts/flat_timing.py --port-netlist $(OWN_PORT_NETLI
 	--tile-def $(OWN_TILE_DEF) --tile-spef $(OWN_FLAT_TILE_SPEF) --tile-stamp $(OWN_TILE_BUILD)/stamps/route.sha \
 	--port-lef $(OWN_PORT_BUILD)/views/arb_port.lef $(addprefix --lef ,$(OWN_LEFS)) \
 	--sdc constraints/arb_tile.func.sdc --platform $(OWN_PLATFORM) $(addprefix --macro-lib ,$(OWN_FLAT_LIBS)) \
-	--signoff-port $(OWN_PORT_RUN) --signoff-tile $(OWN_TILE_RUN) --threads 4
+	--signoff-port $(OWN_PORT_RUN) --signoff-tile $(OWN_TILE_RUN) --threads $(OWN_FLAT_THREADS)
 
 own-flat-timing:
 	$(own_flat_timing) --out $(OWN_FLAT)
