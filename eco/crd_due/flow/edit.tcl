@@ -91,9 +91,12 @@ foreach move $eco_rewire {
 
 # Add the registers beside their next-state gates
 set registers {}
+# The database keeps the brackets of a register's name escaped, as reading the released DEF left them,
+# so the new names are escaped alike to reach the DEF and its parasitics as the released registers do.
 foreach register $eco_registers {
   set master [$db findMaster [dict get $register master]]
-  set inst [odb::dbInst_create $block $master [dict get $register name]]
+  set name [string map [list {[} {\[} {]} {\]}] [dict get $register name]]
+  set inst [odb::dbInst_create $block $master $name]
   join_pin $inst D [net_named [dict get $register d]]
   join_pin $inst QN [net_named [dict get $register qn]]
   dict set patch_nets [dict get $register d] 1
