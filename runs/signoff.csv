@@ -15,6 +15,22 @@ arb_port,setup_slack_ns,0.02102
 arb_port,synth_cells,23319
 arb_port,timed_endpoints,15412
 arb_port,wire_length_um,314781
+arb_port_crd_due,bench_busy_latency_cycles,14
+arb_port_crd_due,bench_idle_latency_cycles,7
+arb_port_crd_due,bench_port_bytes_per_kcycle,32000
+arb_port_crd_due,bench_slot_fill_pct,75
+arb_port_crd_due,cell_area_um2,3858.45
+arb_port_crd_due,core_area_um2,12850.8
+arb_port_crd_due,die_area_um2,12916.7
+arb_port_crd_due,excepted_endpoints,0
+arb_port_crd_due,exceptions,2
+arb_port_crd_due,hold_slack_ns,0.016948
+arb_port_crd_due,period_ns,0.941176
+arb_port_crd_due,power_mw,48.0262
+arb_port_crd_due,setup_slack_ns,0.021021
+arb_port_crd_due,synth_cells,23127
+arb_port_crd_due,timed_endpoints,15448
+arb_port_crd_due,wire_length_um,315250
 arb_port_la2,bench_busy_latency_cycles,14
 arb_port_la2,bench_idle_latency_cycles,7
 arb_port_la2,bench_port_bytes_per_kcycle,32000
