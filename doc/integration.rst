@@ -21,6 +21,13 @@ every file and the lines that the read-back printed. The folder is built, not
 kept under version control, so take it from the run of the release that you
 integrate.
 
+The same command then writes the views of release 1.2's credit-return ECO
+into ``build/crd_due/handoff/``, with the same files and read-back. Its
+partition is the ECO's layout, and its tile is release 1.1's routed tile
+holding that partition. The ECO keeps the partition's pins and outline, so
+its abstract equals the released one byte for byte. Take this folder if you
+integrate release 1.2.
+
 Each level has a folder of its own, ``arb_tile/`` and ``arb_port/``, with the
 level's name in place of ``LEVEL`` below.
 

@@ -792,6 +792,47 @@ the open message's cells).
      - nothing at the ports. This is the survivor at 5 as well, and only the
        unit test of the message queue shows it, for the reason given above.
 
+Credit-return ECO (release 1.2)
+-------------------------------
+
+The ECO's bench is the testbench with the ECO's patch (eco/crd_due/tb.patch),
+built on the patched copy of the sources (``make eco-crd-due-src``). It takes
+its case folder from ``+cases=DIR``, which the copy's design description
+sets to the copy's own cases, and it adds two checks.
+
+- The directed case ``due_class_first``: classes 0, 1, 2, 4, 5, 6, 8 and 9
+  hold one credit each, none due, with the pointer at class 0, and class 10
+  then reaches ``cfg_crd_threshold``. The ECO returns class 10 in the first
+  field. Release 1.1's RTL returns class 0 there, and class 10 in the ninth
+  field, 64 edges later, so it fails the case
+  (``make eco-crd-due-released-fails``)::
+
+      BENCH FAIL case due_class_first: port 0 flit 0 byte 240 is 10, expected 0a
+
+- In ``+test=credits``, the fields of a port with messages flowing are
+  predicted exactly from the pointer, the threshold and the timeout (about
+  42 fields a port). One class that alone is due must come back in the next
+  field, ahead of the classes that only hold credits, and with none due each
+  holding class must come back in its round-robin turn. RTL whose request is
+  the due vector alone returns nothing while none is due and fails the
+  second arm (``make eco-crd-due-request-fails``)::
+
+      BENCH FAIL threshold: port 0 field at edge 4244 is 000f, 0010 expected (pointer at io.posted, ...)
+
+Both failing targets run in CI, as does the ECO's bench in sign-off
+(``make signoff-quick-port-crd-due``). The whole run of
+signoff/arb_port_crd_due.toml on commit 5be9e0b gave these figures.
+
+=================== ======= ======== ============= ===============
+run                 lines   branches all           control
+=================== ======= ======== ============= ===============
+ECO, at 5           99.7%   99.2%    28 of 30      20 of 20
+=================== ======= ======== ============= ===============
+
+The two survivors are those of release 1.1 at 5: ``cell_left`` of the .io
+queue held at 1 on a write, and the descriptor SRAM of the .cache queue
+written at every edge, both described above.
+
 Unit test of the message queue
 ------------------------------
 

@@ -64,6 +64,23 @@ arb_tile,setup_slack_ns,0.012823
 arb_tile,synth_cells,5599
 arb_tile,timed_endpoints,14444
 arb_tile,wire_length_um,200965
+arb_tile_crd_due,bench_busy_latency_cycles,14
+arb_tile_crd_due,bench_idle_latency_cycles,7
+arb_tile_crd_due,bench_port_bytes_per_kcycle,32000
+arb_tile_crd_due,bench_slot_fill_pct,75
+arb_tile_crd_due,cell_area_um2,1456.47
+arb_tile_crd_due,core_area_um2,52371.2
+arb_tile_crd_due,die_area_um2,70943.7
+arb_tile_crd_due,excepted_endpoints,410
+arb_tile_crd_due,exceptions,34
+arb_tile_crd_due,hold_slack_ns,0.012351
+arb_tile_crd_due,max_delays_ns,11.9412
+arb_tile_crd_due,period_ns,0.941176
+arb_tile_crd_due,power_mw,259.566
+arb_tile_crd_due,setup_slack_ns,0.008335
+arb_tile_crd_due,synth_cells,5599
+arb_tile_crd_due,timed_endpoints,14444
+arb_tile_crd_due,wire_length_um,201555
 arb_tile_la2,bench_busy_latency_cycles,14
 arb_tile_la2,bench_idle_latency_cycles,7
 arb_tile_la2,bench_port_bytes_per_kcycle,32000
