@@ -90,3 +90,7 @@ tile_signoff_v11,arb_tile,signoff,15.3,0,12.4,0,0,70944,0cb049d,release run 1.1 
 tile_signoff_la2_v11a,arb_tile,signoff,25.8,0,13.9,0,0,70944,0cb049d,release run at 2: SIGNOFF FAIL on the record check alone (cell area 1453.7 against 1380.7 recorded before the M6 change)
 port_signoff_la2_v11,arb_port,signoff,38.1,0,17.1,,0,12917,87e2559,release run 1.1 at LOOKAHEAD 2 (make signoff-la2 SIGNOFF_RELEASE=1 from a clean clone) SIGNOFF PASS (29 checks); drop 0.39% VDD and 0.62% VSS
 tile_signoff_la2_v11,arb_tile,signoff,25.8,0,13.9,0,0,70944,87e2559,release run 1.1 at 2 SIGNOFF PASS (30 checks); drop 1.09% VDD and 1.02% VSS; flat +23.9 ps and +14.3 ps; every own check passed
+eco_crd_port_1,arb_port_crd_due,eco,-22.5,-41.6,15.9,,0,12917,6cbb5b4,credit-return ECO with plain request muxes: 43 cells added; 0 moved; 97 nets rerouted; setup missed on count to due through class 4's holds gate and the mux (sign-off --only on the working tree before that commit; runs/eco_credit_return.rst)
+eco_crd_port_2,arb_port_crd_due,eco,21.0,0,15.6,,0,12917,6cbb5b4,request muxes folded into the holds gates and ~due buffered beside due: 49 cells added; 0 moved; 123 nets rerouted (sign-off --only)
+eco_crd_port_signoff,arb_port_crd_due,signoff,21.0,0,16.9,,0,12917,5be9e0b,whole run with the new registers' names escaped: SIGNOFF FAIL on equivalence alone (84 CRC registers undecided; pending as a fault of the command since 4855e31); drop 0.59%
+eco_crd_tile_signoff,arb_tile_crd_due,signoff,8.3,0,12.4,0,0,70944,4855e31,whole run: SIGNOFF OPEN on the check of the levels alone; frozen 0 changes; flat +12.3 ps and +12.5 ps; summed drop 1.19% VDD and 1.35% VSS
