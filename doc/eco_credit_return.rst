@@ -140,3 +140,44 @@ releases 11 start nets whose M1 or M2 wires cross a new register and 5 that
 run within 0.1 um of a pin-access conflict between two patch nets. A first
 patch with plain muxes rerouted 97 nets, but missed setup by 22.5 ps at SS
 (runs/eco_credit_return.rst).
+
+Sign-off
+--------
+
+Each level of the ECO has a configuration of its own, which includes the
+level's locked limits and has a frozen table.
+
+====================== ============================== ============================
+                       ``arb_port_crd_due``           ``arb_tile_crd_due``
+====================== ============================== ============================
+design description     the patched copy's partition   the patched copy's tile
+final layout           ``build/crd_due/arb_port``     ``build/crd_due/arb_tile``
+frozen start           release 1.1's routed partition release 1.1's routed tile
+kept                   ports, pins, pin order,        everything
+                       outline, placement
+goals                  as in section Goals            nothing added, moved or
+                                                      rerouted
+equivalence reference  the patched RTL, resynthesized the tile's released netlist
+====================== ============================== ============================
+
+The frozen start of each level is an ``.odb`` that OpenROAD writes from the
+released level's DEF (``make eco-crd-due-start``, ``make
+eco-crd-due-tile``). Sign-off reads the start with OpenROAD, which refuses
+the router's own database because its schema is newer. The tile's final
+layout is the released database written again to a file of its own, so
+that the frozen check compares two files. The tile's configuration takes
+the patched copy's design description and the partition's ECO run, which
+its check of the levels reads.
+
+``make signoff`` runs both configurations after the released levels, and
+then the ECO's own checks: the proof of the ECO's netlist against the
+patched RTL, the failing inputs of the term search, the patch plan, the scan
+and latency checks and the abstract's pin order, and every project check on
+the patched tile.
+
+Sign-off's equivalence check leaves the partition's CRC registers undecided
+against the resynthesized RTL, because synthesis built the CRC's parity
+trees anew once the credit-return field arrived later. This stands in
+signoff/pending as a fault of the command, with eqcheck's proof
+(``make eco-crd-due-eqcheck``) in its place, and the tile's check of the
+levels is open for that reason alone.
