@@ -70,9 +70,10 @@ run, all of them CRC state (``u_flit_datapath.crc_state``) or CRC bits of
 The layout keeps release 1.1's CRC, but resynthesis of the patched RTL built
 the CRC's parity trees anew, because the credit-return field, which enters
 the CRC, now arrives later. The check's SAT engine cannot match parity
-trees of different shape. Two further attempts left the same 84
-registers: the run with ``patience = 4``, and a resynthesis that took the
-released run's operator choices (20 of 39 operators were built as told).
+trees of different shape. Three further attempts did not close it. The
+run with ``patience = 4`` and a resynthesis that took the released run's
+operator choices (20 of 39 operators were built as told) left the same 84
+registers, and a resynthesis with provable rewrites alone left 192.
 eqcheck proves the ECO's netlist equal to the patched RTL in about 20 s,
 with the resynthesis stages as hints (``make eco-crd-due-eqcheck``), and
 refuses a netlist with two classes' terms swapped

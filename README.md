@@ -137,7 +137,8 @@ check stands in for each:
   ECO's layout keeps release 1.1's CRC, while resynthesis of the patched
   RTL built the CRC's parity trees anew, and the check's SAT engine does not
   match parity trees of different shape. A run with `patience = 4` and a
-  resynthesis with the released run's operator choices left the same 84.
+  resynthesis with the released run's operator choices left the same 84,
+  and a resynthesis with provable rewrites alone left 192.
   eqcheck proves the ECO's netlist equal to the patched RTL in about 20 s,
   and refuses it with two classes' terms swapped (`make eco-crd-due-eqcheck`,
   `make eco-crd-due-eqcheck-fails`). The check of the ECO's RTL against the
