@@ -94,3 +94,7 @@ eco_crd_port_1,arb_port_crd_due,eco,-22.5,-41.6,15.9,,0,12917,6cbb5b4,credit-ret
 eco_crd_port_2,arb_port_crd_due,eco,21.0,0,15.6,,0,12917,6cbb5b4,request muxes folded into the holds gates and ~due buffered beside due: 49 cells added; 0 moved; 123 nets rerouted (sign-off --only)
 eco_crd_port_signoff,arb_port_crd_due,signoff,21.0,0,16.9,,0,12917,5be9e0b,whole run with the new registers' names escaped: SIGNOFF FAIL on equivalence alone (84 CRC registers undecided; pending as a fault of the command since 4855e31); drop 0.59%
 eco_crd_tile_signoff,arb_tile_crd_due,signoff,8.3,0,12.4,0,0,70944,4855e31,whole run: SIGNOFF OPEN on the check of the levels alone; frozen 0 changes; flat +12.3 ps and +12.5 ps; summed drop 1.19% VDD and 1.35% VSS
+port_signoff_v12,arb_port,signoff,21.0,0,16.2,,0,12917,4461336,release run 1.2 (make signoff SIGNOFF_RELEASE=1 from a clean clone) SIGNOFF PASS (29 checks); figures of release 1.1
+tile_signoff_v12,arb_tile,signoff,15.3,0,12.4,0,0,70944,4461336,release run 1.2 SIGNOFF PASS (30 checks); every own check passed
+eco_crd_port_signoff_v12,arb_port_crd_due,signoff,21.0,0,16.9,,0,12917,4461336,release run 1.2 with the release bars: SIGNOFF FAIL on equivalence alone (pending as a fault of the command); 29 checks passed
+eco_crd_tile_signoff_v12,arb_tile_crd_due,signoff,8.3,0,12.4,0,0,70944,4461336,release run 1.2 with the release bars: SIGNOFF FAIL on the check of the levels alone (follows from the partition's item); 30 checks passed; every own check of the ECO passed

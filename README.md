@@ -301,13 +301,25 @@ The tile's setup falls because the partition's `sts_flit` output, which
 feeds the tile's flit counter, now comes 7 ps later in the partition's
 views (a clock leaf that the new registers joined).
 
-Verdicts: the whole runs above gave `arb_port_crd_due` SIGNOFF OPEN on
-equivalence alone and `arb_tile_crd_due` SIGNOFF OPEN on its check of the
-levels alone (both pending as faults of the command), and every project
-check on the patched tile passed. `make handoff` built and read back the
-views of the released configuration in build/handoff and of the ECO's in
-build/crd_due/handoff. The release is therefore not signed off. Its release
-run is recorded in runs/signoff_release_1_2.rst.
+Release 1.2 is commit 4461336. Its release run (runs/signoff_release_1_2.rst)
+was `make signoff SIGNOFF_RELEASE=1` from a clean clone with an empty build
+folder, after `make python-packages`, in 79 minutes:
+
+- `arb_port` SIGNOFF PASS (29 checks) and `arb_tile` SIGNOFF PASS (30
+  checks), with release 1.1's figures, and every own check of the released
+  levels passed, the proof against release 1.0 among them;
+- `arb_port_crd_due` SIGNOFF FAIL on equivalence alone (29 checks passed)
+  and `arb_tile_crd_due` SIGNOFF FAIL on its check of the levels alone (30
+  passed). Under the release bars nothing may be open; without them the
+  whole runs of both ended SIGNOFF OPEN on these pending items;
+- every own check of the ECO passed, eqcheck's proof of the ECO's netlist
+  and every check on the patched tile among them.
+
+`make handoff` built and read back the views of the released configuration
+in build/handoff and of the ECO's in build/crd_due/handoff, in the build
+folder of the whole runs. The ECO of release 1.2 is therefore not signed
+off. The figures of the third table and of this section agree with the
+release run.
 
 ## Use
 
