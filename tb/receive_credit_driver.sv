@@ -33,10 +33,13 @@ module receive_credit_driver #(
     bit give;
     give = 1'b0;
 
-    // Give directed credits, then random ones
+    // Give directed credits, each at its edge if it has one, then random ones
     if (!core_in_reset && core_edge > core_release_edge + SETTLE) begin
-      if (receive_requests[PORT].size() != 0) begin
+      if (receive_requests[PORT].size() != 0 && receive_requests[PORT][0].edge_number <= core_edge + 1) begin
         credit = receive_requests[PORT].pop_front();
+        if (credit.edge_number != 0 && credit.edge_number != core_edge + 1)
+          fail($sformatf("port %0d receive credit planned for edge %0d given at edge %0d", PORT,
+                         credit.edge_number, core_edge + 1));
         give = 1'b1;
       end else if (receive_rate[PORT] != 0 && $urandom_range(99) < receive_rate[PORT]) begin
         credit.class_index = 4'(random_class());

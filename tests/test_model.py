@@ -185,6 +185,41 @@ class RotationRules:
             assert model.queues[channel].read_pointer == moved, f"edge {edge} read pointer"
 
 
+# Rule 9, restated from the state after the previous edge: while any class is
+# due the field's class is chosen round robin over the due classes, otherwise
+# over the classes that hold any
+class CreditRules:
+    def __init__(self):
+        self.fields = 0
+        self.due_first = 0
+        self.turns = 0
+
+    def before(self, model):
+        self.taking = model.flit is not None and model.beat == arb_model.BEATS - 1
+        self.counts = list(model.rx_credits)
+        self.pointer = model.rx_pointer
+        self.holders = [index for index in arb_model.CLASS_INDICES if model.rx_credits[index]]
+        self.due = [index for index in self.holders
+                    if model.rx_age[index] >= model.crd_timeout or model.rx_credits[index] >= model.crd_threshold]
+        self.flit = model.flit
+
+    def first_from_pointer(self, request):
+        later = [index for index in request if index >= self.pointer]
+        return (later or request or [arb_model.NO_CLASS])[0]
+
+    def after(self, model):
+        if not self.taking:
+            return
+        index = self.first_from_pointer(self.due or self.holders)
+        count = self.counts[index] if index != arb_model.NO_CLASS else 0
+        assert self.flit.credit_field == index | (count << 4), f"edge {model.edge} credit field"
+        self.fields += 1
+        if self.due and index != self.first_from_pointer(self.holders):
+            self.due_first += 1
+        if self.holders and not self.due:
+            self.turns += 1
+
+
 # Random traffic
 class RandomRun:
     def __init__(self, seed, cycles, lookahead=arb_model.LOOKAHEAD, grant_rate=0.15):
@@ -196,6 +231,7 @@ class RandomRun:
             crd_timeout=rng.choice([4, 16, 32]), crd_threshold=rng.choice([8, 64]))
         self.grant_rate = grant_rate
         self.rule_check = RotationRules() if lookahead == 2 else None
+        self.credit_check = CreditRules()
         self.crossbar = arb_model.CrossbarCredits()
         self.classes = rng.sample(arb_model.CLASS_INDICES, rng.randint(2, 9))
         self.load = rng.choice([0.3, 0.6, 1.0])
@@ -252,7 +288,9 @@ class RandomRun:
     def step(self, **inputs):
         if self.rule_check is not None:
             self.rule_check.before(self.model)
+        self.credit_check.before(self.model)
         self.model.clock(**inputs)
+        self.credit_check.after(self.model)
         if self.rule_check is not None:
             self.rule_check.after(self.model)
 
@@ -404,6 +442,21 @@ def test_random_traffic_at_2(seed):
     assert len(model.messages) > 100
 
 
+# Both arms of rule 9 are met in random traffic, and a due class often goes
+# ahead of a holding class that the pointer reaches first
+def test_credit_field_rule_in_random_traffic():
+    fields = due_first = turns = 0
+    for seed in range(8):
+        run = RandomRun(300 + seed, cycles=2000)
+        run.run()
+        fields += run.credit_check.fields
+        due_first += run.credit_check.due_first
+        turns += run.credit_check.turns
+    print(f"{fields} credit fields, {due_first} with a due class ahead of the pointer's holder, "
+          f"{turns} with none due")
+    assert due_first >= 10 and turns > 100
+
+
 # A rotation at r never removes the entry read at r-1, because that read moved
 # the read pointer past its class, so the other entry comes first
 def test_rotation_never_removes_newest_read():
@@ -472,7 +525,7 @@ def test_check_fails_on_missing_or_orphan_file(tmp_path):
 
 @pytest.mark.parametrize("line", [
     "msg 0 0 6 1", "msg 3 0 1 1", "credits 3 4", "weight 16", "port 4", "send 0 0 1 1", "msg 0 0 1",
-    "wait 3", "grant 0 1", "linkdown",
+    "wait 3", "grant 0 1", "credit 0 1", "linkdown",
 ])
 def test_case_parser_rejects(tmp_path, line):
     (tmp_path / "bad.case").write_text(f"credits 0 4\n{line}\n")
@@ -486,6 +539,10 @@ def test_case_parser_rejects(tmp_path, line):
     "timed\ngrant 3 1",
     "timed\ngrant 0 16",
     "timed\ngrant 0 1\ngrant 1 1",
+    "timed\ncredit 3 1",
+    "timed\ncredit 0 16",
+    "timed\ncredit 0 0",
+    "timed\ncredit 0 1\ncredit 1 1",
     "timed\nlinkup",
     "timed\nlinkdown",
     "timed\nlinkdown\nmsg 0 0 1 1\nlinkup",
@@ -542,9 +599,13 @@ def test_directed_case_invariants(path, lookahead):
 
 
 def check_partial(model):
+    returns = [event.index | (event.count << 4) for event in model.events if event.kind == "return"]
+    fields = [int.from_bytes(flit.data[240:242], "little") for flit in model.flits]
+    assert [field for field in fields if field != arb_model.NO_CLASS] == returns
+    if not any(event.kind == "receive" for event in model.events):
+        assert not returns
     for flit in model.flits:
         assert flit.data is not None
-        assert int.from_bytes(flit.data[240:242], "little") == arb_model.NO_CLASS
         for slot, entry in enumerate(flit.slots):
             if slot == 0 and entry is not None:
                 assert entry[0].short and entry[1] == 0
@@ -864,3 +925,28 @@ def test_one_channel_of_headers_at_2_starts_late():
           f"{len(gaps_2)} at 2 with {waiting_2} left")
     assert gaps_5 == []
     assert len(gaps_2) > 50 and set(gaps_2) == {9} and waiting_2 > 20
+
+
+# The class that reaches the threshold goes out in the flit that its due
+# return starts, ahead of eight holding classes from the pointer at class 0
+def test_due_class_first():
+    model = case_models("due_class_first")[0]
+    receives = case_events(model, "receive")
+    returns = case_events(model, "return")
+    reached = max(edge(model, event) for event in receives if event.index == 10)
+    held = {event.index for event in receives if event.index != 10}
+    print(f"class 10 at the threshold at case edge {reached}, returns",
+          [(edge(model, event), event.index, event.count) for event in returns])
+    assert sorted(held) == [0, 1, 2, 4, 5, 6, 8, 9]
+    assert sum(event.count for event in receives if event.index == 10) == model.crd_threshold
+    assert max(edge(model, event) for event in receives if event.index != 10) - reached < model.crd_timeout
+    first = model.flits[0]
+    assert first.start - model.origin == reached + 1 and not any(first.slots)
+    assert (returns[0].index, returns[0].count) == (10, 64)
+    assert edge(model, returns[0]) == first.start - model.origin + arb_model.BEATS - 1
+    assert [event.index for event in returns[1:]] == [0, 1, 2, 4, 5, 6, 8, 9]
+
+    # The others go once their timeout makes them due
+    for event in returns[1:]:
+        given = [receive for receive in receives if receive.index == event.index][0]
+        assert edge(model, event) - edge(model, given) > model.crd_timeout
