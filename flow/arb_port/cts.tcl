@@ -18,6 +18,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 
+# Keep the spare flops, which are sinks of the tree by now
+keep_spare_flops
+
 # Read the constraints again
 # Port budgets count from the mean arrival of the tree, which exists only now.
 set ::clock_tree_built 1

@@ -43,6 +43,15 @@ check_placement -verbose
 remove_region crc_stage
 global_connect
 
+# Add the spare groups
+# They come after the chains and the scan_en tree, so that neither takes them.
+set spare_points [spare_lattice [list 0 0 $die_width $die_height] {*}$spare_pitch {*}$spare_offset $spare_edge_margin]
+if {[llength $spare_points] != $spare_groups} {
+  stage_error "the spare lattice has [llength $spare_points] points in the standard-cell area, not $spare_groups"
+}
+make_spares $spare_points [lrepeat $spare_groups core_clk]
+check_placement -verbose
+
 # Stop on a fault that a later stage can't mend
 check_macros
 check_supplies

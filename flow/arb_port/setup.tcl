@@ -60,6 +60,15 @@ set scan_chains 8
 set scan_cell_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_excluded_patterns {*sync*.first*}
 
+# Spare cells
+# Twenty groups on a lattice of 20.34 x 21.06 um, the points of which that fall in the
+# standard-cell area, clear of the 5 um pin band.
+set spare_groups 20
+set spare_pitch {20.34 21.06}
+set spare_offset {9.15 11.85}
+set spare_edge_margin 5.0
+set spare_distance_max 36.0
+
 # Placement
 set crc_registers {u_flit_datapath.tx_data* u_flit_datapath.crc_state* u_flit_datapath.crc_tail*}
 set crc_region {84.0 18.0 121.5 88.0}
