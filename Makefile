@@ -26,10 +26,7 @@ include scripts/floorplan.mk
 include tools/handoff.mk
 include tools/drop.mk
 include tools/release_eq.mk
-include scripts/eco.mk
-include tools/eco_crd_due.mk
-include tools/eco_crd_due_eq.mk
-include tools/eco_crd_due_tile.mk
+include scripts/rule_fails.mk
 
 .PHONY: help
 help:
@@ -37,8 +34,7 @@ help:
 	@echo "make model       the Murphi models of the credit and packing protocol"
 	@echo "make model-fails each planted fault of the models is found"
 	@echo "make cases       expected flits of the directed cases, from the reference model"
-	@echo "make signoff     every level from RTL to GDS, the credit-return ECO, then the sign-off of each level"
-	@echo "make signoff-crd-due  the credit-return ECO's levels and checks alone"
+	@echo "make signoff     every level from RTL to GDS, then the sign-off of each level"
 	@echo "make views       every level routed, with the partition's abstract and the tile's feed points"
 	@echo "make handoff     the hand-off views of both levels, read back, in build/handoff"
 	@echo "make views-la2   both levels of the LOOKAHEAD 2 derivative routed, in build/la2"
@@ -121,11 +117,6 @@ signoff-quick-port-la2:
 signoff-quick-tile-la2:
 	$(SIGNOFF) run signoff/arb_tile_la2.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/quick_arb_tile_la2
 
-# The bench of the credit-return ECO on the patched copy (make eco-crd-due-src)
-.PHONY: signoff-quick-port-crd-due
-signoff-quick-port-crd-due:
-	$(SIGNOFF) run signoff/arb_port_crd_due.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/quick_arb_port_crd_due
-
 # Python packages of the own checks and tests
 # The scripts that KLayout runs (klayout -r) import its own klayout module, so it is not among them.
 PYTHON_PACKAGES = numpy scipy pytest docutils
@@ -160,17 +151,15 @@ views:
 	$(MAKE) --no-print-directory tile-route tile-eco tile-gds tile-sources-check port-sources-check
 
 # Every step runs even when one before it fails, and the target fails if any did.
-# The ECO of release 1.2 follows the released levels (SIGNOFF_ECO), except at LOOKAHEAD 2.
 # A level passes only on the SIGNOFF PASS line at the end of its log, because an open run exits 0 too.
 # SIGNOFF_RELEASE=1 runs each level with the release bars instead.
 SIGNOFF_LEVELS = $(PORT_LEVEL) $(TILE_LEVEL)
 SIGNOFF_WHOLE_CORES ?= 8
 SIGNOFF_RELEASE ?=
 SIGNOFF_VARS ?=
-SIGNOFF_ECO ?= crd-due
 OWN_SIGNOFF_CHECKS = signoff-verdict-fails unit-test own-scan own-xcheck own-vt own-macro-pins own-flat-timing \
 	own-ir-sum own-tile-floorplan own-fail-tests own-fail-tile-floorplan release-eq release-eq-fails
-signoff: views $(if $(SIGNOFF_ECO),crd-due-views)
+signoff: views
 	@mkdir -p $(SIGNOFF_OUT); failed=""; verdicts=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 		$(SIGNOFF) run $(if $(filter 1,$(SIGNOFF_RELEASE)),--release) $(SIGNOFF_VARS) signoff/$$level.toml -j $(SIGNOFF_WHOLE_CORES) \
@@ -183,7 +172,6 @@ signoff: views $(if $(SIGNOFF_ECO),crd-due-views)
 	done; \
 	for check in $(OWN_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	echo "signoff: $$verdicts"; \
-	if [ -n "$(SIGNOFF_ECO)" ]; then $(crd_due_make) signoff-crd-due-levels || failed="$$failed $(SIGNOFF_ECO)"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
 	echo "signoff: every level SIGNOFF PASS and every own check passed"
 
@@ -212,7 +200,7 @@ LA2_SETTINGS = PORT_BUILD=$(LA2_BUILD)/arb_port TILE_BUILD=$(LA2_BUILD)/arb_tile
 	PORT_DESIGN=designs/arb_port_la2.json TILE_DESIGN=design_la2.json PORT_LEVEL=arb_port_la2 TILE_LEVEL=arb_tile_la2 \
 	SIGNOFF_OUT=$(LA2_BUILD)/signoff SIGNOFF_VARS="-D la2=$(LA2_BUILD)" OWN_BUILD=$(LA2_BUILD)/own \
 	OWN_FLAT=$(LA2_BUILD)/flat TILE_FLOORPLAN_OUT=$(LA2_BUILD)/tile_floorplan HANDOFF=$(LA2_BUILD)/handoff \
-	HANDOFF_WORK=$(LA2_BUILD)/handoff_work OWN_SIGNOFF_CHECKS="$(LA2_OWN_CHECKS)" SIGNOFF_ECO=
+	HANDOFF_WORK=$(LA2_BUILD)/handoff_work OWN_SIGNOFF_CHECKS="$(LA2_OWN_CHECKS)"
 
 .PHONY: views-la2 signoff-la2
 views-la2 signoff-la2: %-la2:
@@ -220,55 +208,3 @@ views-la2 signoff-la2: %-la2:
 
 la2-%:
 	$(MAKE) --no-print-directory $(LA2_SETTINGS) $*
-
-# Credit-return ECO at LOOKAHEAD 5 (release 1.2)
-# The tile keeps release 1.1's layout and holds the ECO's partition (tools/eco_crd_due_tile.mk).
-# make crd-due-TARGET runs an own check on that pair, with its outputs under build/crd_due, and
-# needs the patched copy of the sources (make eco-crd-due-src), whose design the RTL checks read.
-CRD_DUE_PORT_LEVEL ?= arb_port_crd_due
-CRD_DUE_TILE_LEVEL ?= arb_tile_crd_due
-CRD_DUE_OWN = $(ECO_CRD_BUILD)/own
-CRD_DUE_OWN_CHECKS = signoff-verdict-fails own-scan own-xcheck own-vt own-macro-pins own-flat-timing own-ir-sum \
-	own-tile-floorplan
-CRD_DUE_SETTINGS = $(HANDOFF_CRD_DUE) TILE_DESIGN=$(ECO_CRD_SRC)/design.json PORT_LEVEL=$(CRD_DUE_PORT_LEVEL) \
-	TILE_LEVEL=$(CRD_DUE_TILE_LEVEL) OWN_PORT_BUILD=$(ECO_CRD_TILE_PORT) OWN_TILE_BUILD=$(ECO_CRD_TILE) \
-	OWN_BUILD=$(CRD_DUE_OWN) OWN_FLAT=$(ECO_CRD_BUILD)/flat TILE_DROP_STAGE=$(ECO_CRD_TILE)/7_eco \
-	TILE_FLOORPLAN_DEF=$(ECO_CRD_TILE)/7_eco.def TILE_FLOORPLAN_OUT=$(CRD_DUE_OWN)/tile_floorplan \
-	OWN_SIGNOFF_CHECKS="$(CRD_DUE_OWN_CHECKS)"
-
-crd-due-%:
-	@test -f $(ECO_CRD_SRC)/design.json || { echo "crd-due: no patched copy in $(ECO_CRD_SRC); run make eco-crd-due-src"; exit 1; }
-	$(MAKE) --no-print-directory $(CRD_DUE_SETTINGS) $*
-
-# Sign-off of the ECO: the partition, then the tile on it, then the own checks on the pair
-# The tile's run is pointed at the partition's run of this sign-off, whose report the check of
-# the levels reads. As in make signoff, every step runs, and only SIGNOFF PASS passes a level.
-CRD_DUE_VIEWS = eco-crd-due eco-crd-due-tile
-crd_due_signoff = $(SIGNOFF) run $(if $(filter 1,$(SIGNOFF_RELEASE)),--release) $(SIGNOFF_VARS) $(2) signoff/$(1).toml \
-		-j $(SIGNOFF_WHOLE_CORES) --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log; \
-	status=$${PIPESTATUS[0]}; verdict=$$(python3 scripts/signoff_verdict.py $(SIGNOFF_OUT)/$(1).log $(1)); passed=$$?; \
-	if [ $$status -ne 0 ]; then echo "signoff: the $(1) run exited with $$status"; passed=1; fi; \
-	if [ $$passed -ne 0 ]; then failed="$$failed $(1)"; fi; \
-	verdicts="$$verdicts$${verdicts:+, }$$verdict"
-# The own checks' make is named through a variable, so that make -n prints the sign-off line and does
-# not run it, as it runs every line that names the MAKE variable.
-crd_due_own_make = $(MAKE) --no-print-directory $(CRD_DUE_SETTINGS)
-crd_due_make = $(MAKE) --no-print-directory
-CRD_DUE_ECO_CHECKS = eco-crd-due-eqcheck eco-crd-due-fails eco-crd-due-eqcheck-fails eco-crd-due-lef-order-fails \
-	eco-crd-due-src-fails eco-crd-due-released-fails eco-crd-due-request-fails
-.PHONY: crd-due-views signoff-crd-due signoff-crd-due-levels
-crd-due-views: views
-	$(MAKE) --no-print-directory $(CRD_DUE_VIEWS)
-
-signoff-crd-due: crd-due-views
-	$(crd_due_make) signoff-crd-due-levels
-
-signoff-crd-due-levels:
-	@mkdir -p $(SIGNOFF_OUT); failed=""; verdicts=""; \
-	$(call crd_due_signoff,$(CRD_DUE_PORT_LEVEL),); \
-	$(call crd_due_signoff,$(CRD_DUE_TILE_LEVEL),-D port_run=$(SIGNOFF_OUT)/$(CRD_DUE_PORT_LEVEL)); \
-	for check in $(CRD_DUE_ECO_CHECKS); do $(crd_due_make) $$check || failed="$$failed $$check"; done; \
-	for check in $(CRD_DUE_OWN_CHECKS); do $(crd_due_own_make) $$check || failed="$$failed crd-due-$$check"; done; \
-	echo "signoff: $$verdicts"; \
-	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels of the ECO SIGNOFF PASS and every own check on the patched tile passed"

@@ -17,11 +17,8 @@ steps=(
   "signoff-quick-tile"
   "signoff-quick-port-la2"
   "signoff-quick-tile-la2"
-  "eco-crd-due-src"
-  "eco-crd-due-src-fails"
-  "signoff-quick-port-crd-due"
-  "eco-crd-due-released-fails"
-  "eco-crd-due-request-fails"
+  "rule-released-fails"
+  "rule-request-fails"
   "ci-port"
   "ci-tile-early"
 )
