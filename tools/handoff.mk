@@ -76,20 +76,9 @@ $(HANDOFF_TILE)/arb_tile_%.lib: $(HANDOFF_TILE_STAGE).def flow/arb_tile/abstract
 		TILE_ABSTRACT_SDC=$(HANDOFF_WORK)/arb_tile.abstract.sdc $(TILE_LAYOUT) flow/arb_tile/abstract.tcl)
 	@grep -h "^\[WARNING" $(HANDOFF_LOGS)/tile_timing_$*.log | sort | uniq -c
 
-# The credit-return ECO's configuration at LOOKAHEAD 5
-# make handoff builds it after the released one, into a folder of its own. The partition is the
-# ECO's and the tile keeps release 1.1's layout (tools/eco_crd_due_tile.mk).
-HANDOFF_CRD_DUE = $(ECO_CRD_TILE_ASIDE) HANDOFF=$(ECO_CRD_BUILD)/handoff HANDOFF_WORK=$(ECO_CRD_BUILD)/handoff_work \
-	HANDOFF_PORT_VIEWS=$(ECO_CRD_TILE_PORT_VIEWS) HANDOFF_PORT_STAGE=$(ECO_CRD_TILE_PORT_STAGE) \
-	HANDOFF_TILE_STAGE=$(ECO_CRD_TILE)/7_eco HANDOFF_TILE_GDS=$(ECO_CRD_TILE_GDS) HANDOFF_CONFIGURATION=crd_due
-
 # Title and opening of each configuration's notes
 HANDOFF_CONFIGURATION ?= released
 handoff_notes_released =
-handoff_notes_crd_due = --title "Bandama-ARB hand-off views of the credit-return ECO" --about "These are the views of \
-	the credit-return ECO of release 1.2 at LOOKAHEAD 5, which make handoff writes into $(HANDOFF) after those of the \
-	released configuration. The partition is the ECO's, and the tile keeps the routed layout of release 1.1 with the \
-	ECO's partition in its four places."
 
 HANDOFF_FILES = $(foreach pair,$(HANDOFF_COPIES),$(firstword $(subst =, ,$(pair)))) \
 	$(HANDOFF_PORT)/arb_port.v $(HANDOFF_PORT)/arb_port.spef $(HANDOFF_PORT)/arb_port_budgets.csv \
@@ -127,13 +116,8 @@ handoff_read = mkdir -p $(HANDOFF_LOGS); echo "handoff: reading $(1)"; log=$(HAN
 	if grep -E '\[ERROR|^Error|%Error|%Warning|\[WARNING' $$log | grep -v -E "$(HANDOFF_HARMLESS)" > $$log.unexpected; then \
 		cat $$log.unexpected; echo "handoff: $(1) loaded with the errors or warnings above, log in $$log"; exit 1; fi
 
-.PHONY: handoff handoff-views handoff-crd-due handoff-read handoff-fails
-# The ECO is made at LOOKAHEAD 5 alone, so the derivative's hand-off leaves it out.
+.PHONY: handoff handoff-views handoff-read handoff-fails
 handoff: handoff-views
-	$(if $(filter arb_tile,$(TILE_LEVEL)),@$(MAKE) --no-print-directory handoff-crd-due)
-
-handoff-crd-due:
-	@$(MAKE) --no-print-directory $(HANDOFF_CRD_DUE) handoff-views
 
 handoff-views: handoff-read
 	@python3 scripts/handoff_notes.py --folder $(HANDOFF) --doc doc/integration.rst --logs $(HANDOFF_LOGS) \
