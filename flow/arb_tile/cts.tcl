@@ -1,6 +1,7 @@
 # Tile clock tree
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib spares.tcl]
 set reports $build/reports
 
 # Take lane_clk off the macro while the tree is built
@@ -19,6 +20,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R B
 $lane_clock_pin connect $lane_clock_net
 set_dont_touch [get_nets [$lane_clock_net getName]]
 report_clock_skew > $reports/cts_skew.rpt
+
+# Keep the spare flops, which are sinks of the trees by now
+keep_spare_flops
 
 # Read the constraints again
 # Port budgets count from the mean arrival of the tree, which exists only now.

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] .. lib regions.tcl]
+source [file join [file dirname [info script]] .. lib spares.tcl]
 set reports $build/reports
 file mkdir $reports
 
@@ -129,6 +130,56 @@ estimate_parasitics -placement
 repair_timing -setup
 puts "place: [buffer_bare_ports] ports buffered again after repair"
 detailed_placement
+check_placement -verbose
+
+# Add the spare groups
+# They come after the chains and the scan_en tree, so that neither takes them.
+set spare_points {}
+lassign $spare_spine_lattice columns rows
+set spine_width [expr {($spine_rows_x1 - $spine_rows_x0) / double($dbu)}]
+set spine_height [expr {($spine_rows_y1 - $spine_rows_y0) / double($dbu)}]
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    lappend spare_points [list [expr {$spine_rows_x0 / double($dbu) + ($column + 0.5) * $spine_width / $columns}] \
+      [expr {$spine_rows_y0 / double($dbu) + ($row + 0.5) * $spine_height / $rows}]]
+  }
+}
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+for {set group 0} {$group < $spare_strip_groups} {incr group} {
+  lappend spare_points [list [expr {($group + 0.5) * $die_width / $spare_strip_groups}] $strip_y]
+}
+foreach point $spare_points {
+  if {![spare_point_free {*}$point $spare_edge_margin]} {
+    error "place: spare point [format {%.2f %.2f} {*}$point] is not in the standard-cell area"
+  }
+}
+
+# Put fab_clk on the spine groups nearest the slave
+set slave_x 0.0
+set slave_y 0.0
+set slave_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_ahb.* [$inst getName]]} {
+    lassign [centre $inst] x y
+    set slave_x [expr {$slave_x + $x / double($dbu)}]
+    set slave_y [expr {$slave_y + $y / double($dbu)}]
+    incr slave_cells
+  }
+}
+if {!$slave_cells} { error "place: no cell of the AHB-Lite slave u_ahb" }
+set slave_x [expr {$slave_x / $slave_cells}]
+set slave_y [expr {$slave_y / $slave_cells}]
+set by_distance {}
+for {set index 0} {$index < $columns * $rows} {incr index} {
+  lassign [lindex $spare_points $index] x y
+  lappend by_distance [list $index [expr {hypot($x - $slave_x, $y - $slave_y)}]]
+}
+set spare_clocks [lrepeat [llength $spare_points] core_clk]
+foreach entry [lrange [lsort -real -index 1 $by_distance] 0 [expr {$spare_fab_groups - 1}]] {
+  lset spare_clocks [lindex $entry 0] fab_clk
+}
+puts "place: the slave's cells centre on [format {%.1f %.1f} $slave_x $slave_y] um"
+make_spares $spare_points $spare_clocks
 check_placement -verbose
 
 # Placed timing at SS

@@ -133,6 +133,15 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Spare cells
+# Four groups on a 2 x 2 lattice over the spine's rows and four along the north strip, one over
+# each partition. The two spine groups nearest the AHB-Lite slave take fab_clk.
+set spare_strip_groups 4
+set spare_spine_lattice {2 2}
+set spare_fab_groups 2
+set spare_edge_margin 1.08
+set spare_distance_max 90.0
+
 # Repair margins
 set hold_margin 10
 
