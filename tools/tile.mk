@@ -15,7 +15,7 @@ TILE_PORT_LIB = $(wildcard $(TILE_PORT_VIEWS)/arb_port_ss.lib)
 TILE_SDC_FUNC = constraints/arb_tile.func.sdc
 TILE_SDC_SHIFT = constraints/arb_tile.shift.sdc
 TILE_SETUP = flow/arb_tile/setup.tcl
-TILE_SCAN = flow/arb_tile/scan.tcl flow/lib/scan.tcl
+TILE_SCAN = flow/arb_tile/scan.tcl flow/lib/scan.tcl flow/lib/regions.tcl flow/lib/spares.tcl
 TILE_PORT_GDS = $(TILE_PORT_VIEWS)/arb_port.gds
 TILE_STAMPS = $(TILE_BUILD)/stamps
 TILE_LOGS = $(TILE_BUILD)/logs
@@ -102,7 +102,7 @@ $(TILE_STAMPS)/pdn.sha: $(TILE_BUILD)/2_floorplan.def flow/arb_tile/pdn.tcl $(TI
 	@$(tile_stamp)
 $(TILE_STAMPS)/place.sha: $(TILE_BUILD)/3_pdn.def flow/arb_tile/place.tcl $(TILE_SCAN) $(TILE_SETUP) $(TILE_SDC_FUNC) tile-force
 	@$(tile_stamp)
-$(TILE_STAMPS)/cts.sha: $(TILE_BUILD)/4_place.def flow/arb_tile/cts.tcl $(TILE_SETUP) $(TILE_SDC_FUNC) tile-force
+$(TILE_STAMPS)/cts.sha: $(TILE_BUILD)/4_place.def flow/arb_tile/cts.tcl flow/lib/spares.tcl $(TILE_SETUP) $(TILE_SDC_FUNC) tile-force
 	@$(tile_stamp)
 $(TILE_STAMPS)/groute.sha: $(TILE_BUILD)/5_cts.def flow/arb_tile/groute.tcl $(TILE_SETUP) $(TILE_SDC_FUNC) tile-force
 	@$(tile_stamp)
