@@ -158,7 +158,8 @@ SIGNOFF_WHOLE_CORES ?= 8
 SIGNOFF_RELEASE ?=
 SIGNOFF_VARS ?=
 OWN_SIGNOFF_CHECKS = signoff-verdict-fails unit-test own-scan own-xcheck own-vt own-macro-pins own-flat-timing \
-	own-ir-sum own-tile-floorplan own-fail-tests own-fail-tile-floorplan release-eq release-eq-fails
+	own-ir-sum own-tile-floorplan own-fail-tests own-fail-tile-floorplan own-port-spares tile-check-spares-fails \
+	release-eq release-eq-fails
 signoff: views
 	@mkdir -p $(SIGNOFF_OUT); failed=""; verdicts=""; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -195,7 +196,7 @@ signoff-verdict-fails:
 # make la2-TARGET runs any target of the flow or the own checks on the derivative.
 LA2_BUILD ?= build/la2
 LA2_OWN_CHECKS = signoff-verdict-fails own-scan own-xcheck own-vt own-macro-pins own-flat-timing own-ir-sum \
-	own-tile-floorplan
+	own-tile-floorplan own-port-spares tile-check-spares-fails
 LA2_SETTINGS = PORT_BUILD=$(LA2_BUILD)/arb_port TILE_BUILD=$(LA2_BUILD)/arb_tile \
 	PORT_DESIGN=designs/arb_port_la2.json TILE_DESIGN=design_la2.json PORT_LEVEL=arb_port_la2 TILE_LEVEL=arb_tile_la2 \
 	SIGNOFF_OUT=$(LA2_BUILD)/signoff SIGNOFF_VARS="-D la2=$(LA2_BUILD)" OWN_BUILD=$(LA2_BUILD)/own \

@@ -8,13 +8,15 @@ import os
 import re
 import sys
 
+import check_spares
+
 GRID = 0.432
 SITE = 0.054
 MIRROR_OFFSET = 0.216
 EDGE_PIN_LAYER = "M5"
 EDGE = 0.5
 LAYERS = ["M1", "M2", "M3", "M4", "M5"]
-CHECKS = ["grid", "utilization", "keepouts", "pins", "macros", "chains", "layers"]
+CHECKS = ["grid", "utilization", "keepouts", "pins", "macros", "chains", "layers", "spares"]
 DATA_SRAM = "fakeregfile_64x64"
 DESCRIPTOR_SRAM = "fakeregfile_32x46"
 FACING_EAST = {"FN", "S"}
@@ -84,6 +86,7 @@ def section(text, name):
 
 class Def:
     def __init__(self, path):
+        self.path = path
         with open(path) as stream:
             text = stream.read()
         units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
@@ -361,6 +364,8 @@ def check_chains(layout, settings, sizes, report):
     excluded = settings["scan_excluded_patterns"].split()
     passing = ("BUF", "INV", "HB", "CKINV")
     scan_flops = {name for name, entry in layout.components.items() if entry["master"].startswith("SDFH")}
+    spares = {name for name in scan_flops if fnmatch.fnmatchcase(name, "spare_*")}
+    scan_flops -= spares
     seen = set()
     lengths = []
 
@@ -416,7 +421,7 @@ def check_chains(layout, settings, sizes, report):
     missing = scan_flops - seen
     if missing:
         report(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
-    return f"{len(lengths)} chains of {', '.join(str(length) for length in lengths)} flops"
+    return f"{len(lengths)} chains of {', '.join(str(length) for length in lengths)} flops, {len(spares)} spare flops left out"
 
 
 def check_layers(layout, settings, sizes, report):
@@ -438,11 +443,32 @@ def check_layers(layout, settings, sizes, report):
     return f"pins and wires on {', '.join(used)}"
 
 
+def check_spares_part(layout, settings, sizes, report):
+    missing = [name for name in ("spare_groups", "spare_distance_max") if name not in settings]
+    if missing:
+        raise Failed(f"the flow's settings give no {', '.join(missing)}")
+    groups = int(settings["spare_groups"])
+    return check_spares.check(layout.path, cell_lefs(), groups, {"core_clk": groups},
+                              float(settings["spare_distance_max"]), report)
+
+
+def cell_lefs():
+    platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
+    lefs = [os.path.join(platform, "lef", name) for name in (
+        "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_64x64.lef", "fakeregfile_32x46.lef")]
+    missing = [path for path in lefs if not os.path.exists(path)]
+    if missing:
+        raise Failed(f"no LEF at {missing[0]}; set PLATFORM_DIR or FLOW_HOME")
+    return lefs
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="placed DEF")
     parser.add_argument("--settings", default="flow/arb_port/setup.tcl", help="the flow's settings")
     parser.add_argument("--only", default=",".join(CHECKS), help="comma-separated checks: " + ", ".join(CHECKS))
+    parser.add_argument("--spare-distance-max", type=float, help="bound in um in place of the flow's spare_distance_max")
     arguments = parser.parse_args()
     chosen = arguments.only.split(",")
     unknown = [name for name in chosen if name not in CHECKS]
@@ -452,24 +478,23 @@ def main():
     faults = []
     try:
         settings = read_settings(arguments.settings)
-        platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
-        lefs = [os.path.join(platform, "lef", name) for name in (
-            "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-            "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_64x64.lef", "fakeregfile_32x46.lef")]
-        missing = [path for path in lefs if not os.path.exists(path)]
-        if missing:
-            raise Failed(f"no LEF at {missing[0]}; set PLATFORM_DIR or FLOW_HOME")
-        sizes = read_lef_sizes(lefs)
+        if arguments.spare_distance_max is not None:
+            settings["spare_distance_max"] = str(arguments.spare_distance_max)
+        sizes = read_lef_sizes(cell_lefs())
         print(f"check_floorplan: reading {arguments.layout}", flush=True)
         layout = Def(arguments.layout)
         for name in chosen:
             found = []
-            summary = globals()[f"check_{name}"](layout, settings, sizes, found.append)
+            part = check_spares_part if name == "spares" else globals()[f"check_{name}"]
+            summary = part(layout, settings, sizes, found.append)
+            summary, details = summary if isinstance(summary, tuple) else (summary, [])
             print(f"check_floorplan: {name:12s} {'ok  ' if not found else 'FAIL'} {summary}", flush=True)
             for fault in found:
                 print(f"check_floorplan:   {fault}")
+            for line in details:
+                print(f"check_floorplan:     {line}")
             faults.extend(found)
-    except (Failed, OSError, ValueError, KeyError, IndexError, TypeError) as error:
+    except (Failed, check_spares.Failed, OSError, ValueError, KeyError, IndexError, TypeError) as error:
         print(f"check_floorplan: cannot check: {error}")
         print("check_floorplan: FAIL")
         return 1

@@ -2,8 +2,11 @@
 """Floorplan check of the placed or routed arb_tile."""
 
 import argparse
+import functools
 import re
 import sys
+
+import check_spares
 
 GRID = 0.432
 HALO = 5.0
@@ -16,7 +19,7 @@ DEF_ORIENTATION = {"R0": "N", "MY": "FN"}
 BELOW_M7 = {"M1", "M2", "M3", "M4", "M5", "M6"}
 OVER_PARTITION = {"M6", "M7"}
 AHB_PINS = 86
-CHECKS = ["halo", "over-macro", "partitions", "channels", "pins", "layers"]
+CHECKS = ["halo", "over-macro", "partitions", "channels", "pins", "layers", "spares"]
 
 # The routing blockages over the macro stop this far short of its north and south edges, to
 # leave its pin bands open. A wire there is pin access only on a net of the macro's.
@@ -671,11 +674,21 @@ def check_layers(layout, report):
             f"{stubs} landing on the net's own partition pin (deepest {layout.um(deepest):.3f} um into the box)")
 
 
+def check_spares_part(layout, report, lefs, groups, clocks, distance_max):
+    if not distance_max:
+        raise Failed("no --spare-distance-max given")
+    return check_spares.check(layout.path, lefs, groups, check_spares.clock_counts(clocks), float(distance_max), report)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF of the tile")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell, macro and partition LEFs")
     parser.add_argument("--only", default=",".join(CHECKS), help="comma-separated checks: " + ", ".join(CHECKS))
+    parser.add_argument("--spare-groups", type=int, help="spare groups expected (spares)")
+    parser.add_argument("--spare-clock", action="append", metavar="NAME=COUNT",
+                        help="spare flops expected on a clock port, once for each clock (spares)")
+    parser.add_argument("--spare-distance-max", help="bound on the distance from a cell to a spare, in um (spares)")
     arguments = parser.parse_args()
     chosen = arguments.only.split(",")
     unknown = [name for name in chosen if name not in CHECKS]
@@ -692,17 +705,25 @@ def main():
         print(f"check_tile_floorplan: cannot check: {error}")
         print("check_tile_floorplan: FAIL")
         return 1
+    spares = functools.partial(check_spares_part, lefs=arguments.lef, groups=arguments.spare_groups,
+                               clocks=arguments.spare_clock, distance_max=arguments.spare_distance_max)
     for name in chosen:
         found = []
+        details = []
+        part = spares if name == "spares" else globals()[f"check_{name.replace('-', '_')}"]
         try:
-            summary = globals()[f"check_{name.replace('-', '_')}"](layout, found.append)
-        except (Failed, ValueError, KeyError, IndexError, TypeError, ZeroDivisionError) as error:
+            summary = part(layout, found.append)
+        except (Failed, check_spares.Failed, ValueError, KeyError, IndexError, TypeError, ZeroDivisionError) as error:
             found.append(f"cannot check: {error}")
             summary = "did not run"
+        if isinstance(summary, tuple):
+            summary, details = summary
         status = "FAIL" if found else "N/A " if summary.startswith("n/a") else "PASS"
         print(f"check_tile_floorplan: {name:11s} {status} {summary}", flush=True)
         for fault in found:
             print(f"check_tile_floorplan:   {fault}")
+        for line in details:
+            print(f"check_tile_floorplan:     {line}")
         if found:
             failed.append(name)
     print(f"check_tile_floorplan: {'PASS' if not failed else 'FAIL in ' + ', '.join(failed)}")

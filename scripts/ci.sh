@@ -20,6 +20,7 @@ steps=(
   "rule-released-fails"
   "rule-request-fails"
   "ci-port"
+  "port-check-spares-fails"
   "ci-tile-early"
 )
 

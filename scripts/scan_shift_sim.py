@@ -323,6 +323,12 @@ def is_scan_flop(cell):
     return cell.startswith("SDF")
 
 
+def spare_flops(module):
+    # Spare flops stay off the chains until a fix takes one into use, so they are left out.
+    return [instance.name for instance in module.instances
+            if is_scan_flop(instance.cell) and fnmatch.fnmatchcase(instance.name, "spare_*")]
+
+
 def passes_through(cell):
     # Buffers, hold buffers and inverters carry a chain on, an inverter with its inversion.
     if re.match(r"(BUF|HB\d)", cell):
@@ -471,8 +477,9 @@ def trace_chains(connectivity, blocks, directions):
             source += f" through {', '.join(through)}"
         faults.append(f"{port} is driven by {source}, not by a chain")
 
+    spares = set(spare_flops(module))
     left_off = [instance.name for instance in module.instances
-                if is_scan_flop(instance.cell) and instance.name not in on_chain]
+                if is_scan_flop(instance.cell) and instance.name not in on_chain and instance.name not in spares]
     return chains, faults, left_off
 
 
@@ -816,7 +823,8 @@ def main():
                 print(f"scan: {name}: {fault}")
             fail(f"block {name} does not trace cleanly, so check it on its own first")
         blocks[name] = {f"chain[{index}]": chain for index, chain in chains.items()}
-        print(f"scan: block {name}: {len(chains)} chains of {', '.join(str(c['length']) for c in chains.values())} flops")
+        print(f"scan: block {name}: {len(chains)} chains of {', '.join(str(c['length']) for c in chains.values())} flops, "
+              f"{len(spare_flops(module))} spare flops left out")
 
     if args.damage:
         if not args.damaged:
@@ -826,6 +834,7 @@ def main():
 
     connectivity = Connectivity(top, bus_pins)
     chains, faults, left_off = trace_chains(connectivity, blocks, directions)
+    print(f"scan: {len(spare_flops(top))} spare flops of {top.name} left out")
     faults += check_scan_enables(connectivity, chains)
     traced = {segment.name for chain in chains.values() for segment in chain["segments"] if segment.kind == "flop"}
     for pattern in args.require:
