@@ -68,6 +68,8 @@ proc spare_lattice {box pitch_x pitch_y offset_x offset_y edge_margin} {
 }
 
 # Make one group at a point, with its inputs on its own tie cell and its flop on a clock
+# The tie net is spare_NN_low, because a net may not share the name of the tie cell spare_NN_tie
+# in the netlist that sign-off reads.
 # The cells are set down in two rows round the point and legalized afterwards. Supplies and ties
 # are connected here, before any cell is set dont_touch, because the database refuses to connect
 # a pin of a dont_touch instance and global connection skips such instances.
@@ -77,7 +79,7 @@ proc spare_group {index x y clock} {
   set prefix [format spare_%02d $index]
   set clock_net [$block findNet $clock]
   if {$clock_net eq "NULL"} { error "spares: no clock net $clock" }
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set start [spare_um [expr {$x - $::spare_reach_x}]]
@@ -143,7 +145,7 @@ proc make_spares {points clocks} {
     }
   }
   foreach net [$block getNets] {
-    if {[string match spare_*_tie [$net getName]]} { $net setDoNotTouch 1 }
+    if {[string match spare_*_low [$net getName]]} { $net setDoNotTouch 1 }
   }
   puts "spares: [llength $spares] cells in $index groups, $gates gates and the tie nets kept"
 }
