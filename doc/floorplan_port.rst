@@ -213,6 +213,71 @@ come out next to the scan pins on the south edge. Flops whose names match
 neighbouring scan pins, under BUFx12 branches, each for 16 leaves. The test
 enable of every clock gate is on ``scan_en`` too.
 
+Spare cells
+-----------
+
+The partition carries 20 groups of spare cells, so that a later fix of the
+function can be made in metal alone and the base layers stay as released.
+They are not logic added for size. They serve no function until such an ECO
+uses them, and they are not counted among the synthesized cells. Each group
+holds eleven cells of the R flavour in the smallest sizes that the flow
+allows:
+
+=================== ===== ===========================================
+cell                count use
+=================== ===== ===========================================
+SDFHx1              1     a register, clocked from ``core_clk``
+NAND2x1, NOR2x1     2 + 2 two-input logic
+INVx1, BUFx2        1 + 1 inversion and a short repeater
+XOR2x1              1     parity, as in the CRC trees
+AOI22x1, OAI22x1    1 + 1 a two-way select or an and-or term
+TIELOx1             1     holds every input of the group
+=================== ===== ===========================================
+
+A group is 4.968 um of row and covers 1.341 um2, so the 20 groups take
+26.8 um2, 0.21% of the 12,851 um2 core. The cells are named
+``spare_NN_FUNCTION`` (``spare_07_xor2``), and the tie net of a group is
+``spare_NN_low``.
+
+The groups stand on a lattice of 20.34 x 21.06 um, a sixth of the die's
+width and a fifth of the core's height, with its first point at 9.15 um and
+11.85 um. Of its 36 points in the die, 20 fall in the standard-cell area:
+the three rows of six in the band between the SRAM rows (32.91, 53.97 and
+75.03 um up), and one point each in the control area at the east end, north
+and south of the band (110.85 um across). The rest lie in an SRAM, its halo
+or a channel between a pair, or within the 5 um pin band at the die's edge,
+and the flow drops them. The flow stops unless exactly 20 points remain.
+
+Every cell in the band lies within half a lattice diagonal of a point,
+14.6 um. The farthest cells are the input buffers at the south ends of the
+SRAM channels, up to 32.6 um below the first band row and up to 9 um beside
+it, which gives 33.9 um. The legalization moves a group's cells by up to
+3.4 um from their point. The bound is therefore 36 um, the straight distance
+between cell centres from any standard cell to the nearest spare of each
+function.
+
+The spares are added at the end of placement, after the chains and the
+``scan_en`` tree, so that neither takes them, and before the clock tree.
+Every other cell is held while they are legalized. Their supplies and their
+tie connections are made first, and then the gates and tie nets are kept
+from repair, because the database refuses to connect a pin of a kept cell
+and global connection skips it. The flops stay free through the clock tree,
+which takes them as sinks and balances them with the rest, and are kept
+from the timing repair that follows. An ECO that uses a spare flop therefore
+shifts no insertion delay. Every output is left open, and no spare is on a
+chain.
+
+=================================== ============ ============
+figure                              LOOKAHEAD 5  LOOKAHEAD 2
+=================================== ============ ============
+utilization at placement, spares in 53.6%        52.4%
+farthest cell from a spare          34.4 um      33.9 um
+utilization routed                  see below    see below
+=================================== ============ ============
+
+The figures at placement are the floorplan check's on the placed databases
+of the layout runs at commit f9c5dc3.
+
 Congestion
 ----------
 

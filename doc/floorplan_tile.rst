@@ -397,6 +397,44 @@ first pass with the cut pins, old feed          3.68%          2.04%
 M8 and M9 2.0 um every 7.2 um, bump array       0.72%          0.74%
 =============================================== ============== ==============
 
+Spare cells
+-----------
+
+The top carries 8 groups of spare cells, each the partition's group of
+eleven cells (see the partition's floorplan, section Spare cells), so that a
+later fix of the top's function can be made in metal alone. They are not
+logic added for size and are not counted among the synthesized cells. The
+8 groups cover 10.7 um2.
+
+The groups stand on a lattice of two columns over the spine, 54.65 um apart
+at a quarter and three quarters of the spine's rows (282.53 um and
+337.18 um). Three rows lie in the spine's rows, at a sixth, a half and five
+sixths of their height (42.5, 68.7 and 94.9 um up), and the fourth on the
+north strip's centre line above them. The two groups nearest the centre of
+the AHB-Lite slave's cells take ``fab_clk``, so that a fix in the slave
+finds a register of its own clock and no flop has to move from one tree to
+the other. The other six take ``core_clk``. No group lies in the macro's
+halo, a channel between partitions or the pin margin, and the flow stops on
+a point that is not in a row.
+
+The groups stay near the spine because every spare flop is a sink of its
+clock tree. A first arrangement put four of the groups along the whole north
+strip, one over each partition, and the flops out there took the
+``core_clk`` tree 980 um further (3,449 um of tree wire against 4,428 um,
+layout runs at 2, runs/release_2_0.rst).
+
+Cells in the spine lie within 30.3 um of a group, half the diagonal of a
+lattice cell of 54.65 x 26.2 um. The farthest standard cells are the port
+buffers at the west and east ends of the north strip, up to 280.5 um from the
+nearest strip group. With the legalization's displacement the bound is
+290 um, the straight distance between cell centres from any standard cell to
+the nearest spare of each function. A fix at a far port buffer therefore
+needs a long wire along the strip on M6 or M7.
+
+The order of creation is the partition's: after the chains and the
+``scan_en`` tree, before the clock tree, with supplies and ties connected
+before the gates are kept, and the flops kept only once both trees hold them.
+
 Floorplan check
 ---------------
 

@@ -144,9 +144,8 @@ for {set row 0} {$row < $rows} {incr row} {
       [expr {$spine_rows_y0 / double($dbu) + ($row + 0.5) * $spine_height / $rows}]]
   }
 }
-set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
-for {set group 0} {$group < $spare_strip_groups} {incr group} {
-  lappend spare_points [list [expr {($group + 0.5) * $die_width / $spare_strip_groups}] $strip_y]
+for {set column 0} {$column < $columns} {incr column} {
+  lappend spare_points [list [expr {$spine_rows_x0 / double($dbu) + ($column + 0.5) * $spine_width / $columns}] $strip_y]
 }
 foreach point $spare_points {
   if {![spare_point_free {*}$point $spare_edge_margin]} {
@@ -154,7 +153,7 @@ foreach point $spare_points {
   }
 }
 
-# Put fab_clk on the spine groups nearest the slave
+# Put fab_clk on the groups nearest the slave
 set slave_x 0.0
 set slave_y 0.0
 set slave_cells 0
@@ -170,7 +169,7 @@ if {!$slave_cells} { error "place: no cell of the AHB-Lite slave u_ahb" }
 set slave_x [expr {$slave_x / $slave_cells}]
 set slave_y [expr {$slave_y / $slave_cells}]
 set by_distance {}
-for {set index 0} {$index < $columns * $rows} {incr index} {
+for {set index 0} {$index < [llength $spare_points]} {incr index} {
   lassign [lindex $spare_points $index] x y
   lappend by_distance [list $index [expr {hypot($x - $slave_x, $y - $slave_y)}]]
 }

@@ -134,13 +134,12 @@ proc free_scan_enable {} {
 }
 
 # Spare cells
-# Four groups on a 2 x 2 lattice over the spine's rows and four along the north strip, one over
-# each partition. The two spine groups nearest the AHB-Lite slave take fab_clk.
-set spare_strip_groups 4
-set spare_spine_lattice {2 2}
+# Eight groups on a lattice of two columns over the spine: three rows in the spine's rows and one
+# in the north strip above them. The two groups nearest the AHB-Lite slave take fab_clk.
+set spare_spine_lattice {2 3}
 set spare_fab_groups 2
 set spare_edge_margin 1.08
-set spare_distance_max 90.0
+set spare_distance_max 290.0
 
 # Repair margins
 set hold_margin 10
