@@ -68,9 +68,12 @@ spares_bad_removed = /^    - spare_03_xor2 /d; s/ ( spare_03_xor2 [A-Za-z0-9]* )
 spares_bad_open = s/ ( spare_05_aoi22 B2 )//
 
 # Edit the DEF, run the spare part on it and look for the line that names the fault
+# The unedited DEF must pass first, or a bad input would fail for another reason.
 # $(1): level, $(2): case, $(3): DEF, $(4): check, $(5): output folder, $(6): the line that the log must hold
 spares_fails = mkdir -p $(5); bad=$(5)/bad_$(2); \
 	echo "$(1) spares: $(2)"; \
+	$(4) --only spares --def $(3) > $(5)/good.log 2>&1 || { cat $(5)/good.log; \
+		echo "$(1) spares: the spare check fails $(3) itself, so a bad input proves nothing"; exit 1; }; \
 	sed '$(spares_bad_$(2))' $(3) > $$bad.def || exit 1; \
 	if cmp -s $(3) $$bad.def; then echo "$(1) spares: the edit $(2) left $(3) as it was"; exit 1; fi; \
 	if $(4) --only spares --def $$bad.def > $$bad.log 2>&1; then cat $$bad.log; \

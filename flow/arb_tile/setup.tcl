@@ -126,6 +126,10 @@ proc keep_spine_edges {} {
 }
 keep_spine_edges
 
+# Keep the spare cells, which the DEF read above does not mark
+source [file join $root flow lib spares.tcl]
+puts "setup: [keep_spares [info exists ::clock_tree_built]] spare cells kept"
+
 # Time the scan paths in the flow
 # The functional constraints hold scan_en at 0, which leaves the shift paths out of hold repair.
 # The flow frees it after each reading of the constraints, and sign-off's two modes hold it.

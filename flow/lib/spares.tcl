@@ -161,3 +161,21 @@ proc keep_spare_flops {} {
   }
   puts "spares: $kept flops kept"
 }
+
+# Keep the spares again in a session that read a DEF, which does not carry dont_touch
+# The flops are kept only once the clock tree holds them.
+proc keep_spares {with_flops} {
+  set block [ord::get_db_block]
+  set kept 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {[string match *_flop $name] && !$with_flops} continue
+    $inst setDoNotTouch 1
+    incr kept
+  }
+  foreach net [$block getNets] {
+    if {[string match spare_*_low [$net getName]]} { $net setDoNotTouch 1 }
+  }
+  return $kept
+}
