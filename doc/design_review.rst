@@ -7,16 +7,20 @@ budgets. Rows DR-01 to DR-13 come from the first reading, rows R2-1 to R2-5
 from a second one, rows R3-1 to R3-8 from the project's own work on the
 models, the RTL and the layout, rows B1 to B3 from a reading of the drop
 budgets after the first full pass, rows WR-1 to WR-3 from a reading of
-the window rotation that release 1.1 adds at ``LOOKAHEAD`` 2, and rows CR-1
-to CR-7 from a reading of the plan for release 1.2's credit-return ECO. Each
-row gives the failing case, the fix that the specification now contains, and
-the run that must show the fix at work.
+the window rotation that release 1.1 adds at ``LOOKAHEAD`` 2, rows CR-1
+to CR-7 from a reading of the plan for release 1.2's credit-return ECO, and
+rows SB-1 to SB-6 from a review of the plan for release 2.0 (section Second
+base). Each row gives the failing case, the fix that the specification now
+contains, and the run that must show the fix at work.
 
 The state is "passes" when the run that covers the row has been made on the
 current design and passed, "specified" when the fix is written in the
 specification and its run has not yet been made, and "open" when the fix is
-not yet complete. The bench runs named here are those of the verification
-plan, made in sign-off's bench check at both levels.
+not yet complete. "Open, run pending" means that the fix is in the flow or
+the RTL and the run that covers it has not yet been made on it, and "written"
+that the fix is a statement of the documents, which no run covers. The bench
+runs named here are those of the verification plan, made in sign-off's bench
+check at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -392,9 +396,9 @@ plan, made in sign-off's bench check at both levels.
        it. The tile's configuration takes the patched copy's design
        description, so that sign-off compares the partition run that belongs
        to it.
-     - the frozen check of ``arb_tile_crd_due``, which must run and report
-       no change
-     - passes
+     - the frozen check of release 1.2's tile configuration, which release
+       1.2 (commit 4461336) builds. Release 2.0 makes no ECO layout.
+     - passes in release 1.2
    * - CR-2
      - The released ``crd_return`` registers only ``due``, the OR of the
        next-state terms. Applying the due test to the registered count and
@@ -402,18 +406,18 @@ plan, made in sign-off's bench check at both levels.
        330 cells against a goal of 150, and five or six logic levels on the
        path into ``due``, where no start cell may move to repair it.
      - serious
-     - The patch registers the nine next-state terms as a vector
+     - ``crd_return`` registers the nine next-state terms as a vector
        (``due_class``) beside ``due``, with the same reset. The pick's
        request is that vector while ``due`` is set, and the holding classes
-       otherwise. The ECO stage finds the nine terms by function in the
-       routed netlist before it edits anything, and the goals follow from
-       what it finds. The new registers join a scan chain.
-     - equivalence of ``arb_port_crd_due`` against the resynthesized patched
-       RTL, its frozen figures against the goals, its timing, and the scan
-       shift simulation, which must trace the new registers
-     - open: every part passes but sign-off's equivalence, which leaves
-       the CRC registers undecided (signoff/pending, a fault of the
-       command); eqcheck proves the netlist equal to the patched RTL
+       otherwise. Release 1.2 made this as an ECO on the routed partition.
+       Release 2.0 has it in the RTL, so synthesis builds the registers and
+       the flow stitches them like any other.
+     - sign-off's equivalence of the partition built from the RTL that
+       holds the rule, which now closes the item that release 1.2 left
+       undecided; ``make release-eq`` against release 1.2's patched RTL and
+       ``make release-eq-fails``; the scan shift simulation, which traces
+       the new registers with the rest
+     - open until the sign-off run
    * - CR-3
      - The first plan named classes 0 to 9, but classes 3 and 7 are not
        used. The case reader refuses them, the model raises an error and the
@@ -422,8 +426,8 @@ plan, made in sign-off's bench check at both levels.
      - minor
      - The failing case uses the eight classes 0, 1, 2, 4, 5, 6, 8 and 9, and
        the plan claims only that the class that needs its credits goes first.
-     - the directed case of the ECO, which release 1.1's RTL fails and the
-       ECO passes
+     - the case ``due_class_first`` in the bench's cases run at 5 and at 2,
+       and ``make rule-released-fails``, in which release 1.1's rule fails it
      - passes
    * - CR-4
      - At an idle port with a timeout of 32, classes 0, 1, 2 and 4 receive a
@@ -443,7 +447,8 @@ plan, made in sign-off's bench check at both levels.
      - minor
      - The testbench takes its case folder from a plusarg, which the ECO's
        design description sets to the copy's folder.
-     - the bench of ``arb_port_crd_due`` in CI
+     - ``make rule-released-fails`` in CI, which names the case folder with
+       the plusarg
      - passes
    * - CR-6
      - Every receive-credit test runs at idle ports, where a flit starts only
@@ -454,8 +459,9 @@ plan, made in sign-off's bench check at both levels.
      - A bench check with messages flowing and no class due, in which a
        class below the threshold and the timeout comes back in its
        round-robin turn.
-     - the ECO's bench check of both arms of the rule, seen to fail once on
-       a copy whose request is the due vector alone
+     - the bench's check of both arms of the rule in the credits run, and
+       ``make rule-request-fails`` in CI, in which a request of the due
+       vector alone fails it
      - passes
    * - CR-7
      - An incremental route also moves neighbouring nets and clock trunks,
@@ -467,8 +473,119 @@ plan, made in sign-off's bench check at both levels.
        wiring is spliced into the database. The partition's clock latencies
        in the old and new timing views are compared before the tile is run.
        The plan set the goal for rerouted nets at 100.
-     - the frozen figure ``nets_rerouted`` of ``arb_port_crd_due`` and the
-       latency comparison of the timing views
-     - passes: 123 nets rerouted, against a goal of 125 that the patch's
-       count set (the plan's 100 is missed, the credit-return ECO document,
-       section Goals), and the latency within 4.8 ps
+     - the frozen figure ``nets_rerouted`` of release 1.2's partition
+       configuration and the latency comparison of its timing views, which
+       release 1.2 (commit 4461336) builds. Release 2.0 makes no ECO layout.
+     - passes in release 1.2: 123 nets rerouted, against a goal of 125 that
+       the patch's count set (the plan's 100 is missed), and the latency
+       within 4.8 ps
+
+Second base
+-----------
+
+Release 2.0 brings the credit-return rule into the RTL and adds spare cells
+to both levels (the specification and the floorplan documents). Its plan was
+reviewed against the requirements and the released scripts, and rows SB-1 to
+SB-6 record what the review found. The results below are those of the
+checks at commit abfc7bd on the partition's placed and routed layouts at both
+values and on the routed tile at 5. The tile at 2 has no routed layout yet,
+and release 2.0 has not yet been signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - SB-1
+     - The chains part of the floorplan check reports every scan flop on no
+       chain, and the scan shift simulation stops at one, so the 20 spare
+       flops of the partition and the 8 of the tile fail both. Spares that
+       exist when the chains are stitched by location are taken into them,
+       and a spare whose scan enable is tied low then breaks its chain in
+       shift mode.
+     - serious
+     - Spares are made after scan stitching and the ``scan_en`` tree, and
+       every spare is named ``spare_*``. The chains part of the floorplan
+       check and the scan shift simulation leave out that prefix and
+       nothing else, and the spare check holds the opposite rule for
+       unused spares: no spare flop on a chain.
+     - the spare check on the placed and routed DEFs of both levels
+       (``make port-check-floorplan``, ``own-port-spares``,
+       ``own-tile-floorplan``), the scan shift simulation (``make
+       own-scan``), and the failing inputs ``make port-check-spares-fails``
+       and ``tile-check-spares-fails``
+     - partition passes at 5 and 2: 8 chains traced, 20 spare flops left
+       out, both failing inputs rejected. Tile at 5: the scan shift
+       simulation passes with 8 spare flops left out, and the spare part
+       fails (see SB-2). Tile at 2 open, run pending.
+   * - SB-2
+     - The database refuses to connect or disconnect a pin of a dont_touch
+       instance, so spares kept from the moment they are made stop the
+       clock tree when it moves a spare flop's clock pin to a leaf net.
+       Global connection also skips such instances, so their supply pins
+       stay open and the supply check stops placement.
+     - serious
+     - The spare procedures (flow/lib/spares.tcl) connect supplies and ties
+       first, then keep the gates and the tie nets. The flops stay free
+       through the clock tree, which takes them as sinks, and
+       ``keep_spare_flops`` keeps them before timing repair, which would
+       otherwise change or remove them. An ECO lifts the keep on each spare
+       that it uses.
+     - the layout runs of both levels at both values, and the spare check's
+       count of each function on the routed DEFs
+     - partition passes at 5 and 2: 220 cells and 20 flops kept, 20 of
+       each function on the routed DEF. Tile at 5 open: its clock-tree
+       stage adds 136 tie cells behind the spare tie nets, named
+       ``spare_NN_FUNCTION_K``, which the spare part refuses. Tile at 2
+       open, run pending.
+   * - SB-3
+     - The first budget of a group, two scan flops and ten other cells,
+       covers 1.71 um2, so 30 groups take 0.40% of the partition's core.
+       The released 54.8% routed means about 53.6% at placement, which the
+       spares would raise above the floorplan check's 54%. The next legal
+       width, 122.472 um, breaks the die-area goal of 12,920 um2.
+     - serious
+     - One flop in a group of eleven cells (1.34 um2), and 20 groups in the
+       partition (26.8 um2, 0.21% of the core). The outline stays 122.040 x
+       105.840 um, and the die-area goal does not change.
+     - the floorplan check's utilization at placement, with the spares in
+       (53.6% at 5 and 52.4% at 2 in the flow's placement log, and the same
+       from the check's own count), and sign-off's die-area goal
+     - floorplan check passes at 5 and 2; die area open, run pending
+   * - SB-4
+     - With every spare flop of the tile on ``core_clk``, a fix in the
+       AHB-Lite slave that needs a ``fab_clk`` register has to move a spare
+       flop to the other tree, which changes the sinks of both trees and
+       shifts their insertion delay.
+     - minor
+     - Two of the tile's eight groups, the ones nearest the slave, have
+       their flop on ``fab_clk``.
+     - the tile's spare check, which counts 6 spare flops on ``core_clk``
+       and 2 on ``fab_clk``
+     - open: the routed tile at 5 counts 6 and 2, but its spare part fails
+       (SB-2). Tile at 2 open, run pending.
+   * - SB-5
+     - CI ran the ECO's make targets, which leave the trunk with it. Two of
+       them were the only tests that show the case ``due_class_first``
+       catching release 1.1's rule and the bench catching a request of the
+       due classes alone.
+     - minor
+     - The ECO's steps leave CI. The two failing inputs stay on the trunk as
+       patches in tests/, and CI runs them.
+     - the CI steps ``rule-released-fails`` and ``rule-request-fails``
+     - passes
+   * - SB-6
+     - About 220 spare cells in the partition and 88 in the tile serve no
+       function until an ECO uses them, against the requirement that every
+       cell serves the function.
+     - minor
+     - Spares are not logic added for size. They serve later fixes of the
+       function and are not counted among the synthesized cells.
+     - the partition and tile floorplans, sections Spare cells, which give
+       their reason and count
+     - written

@@ -20,8 +20,5 @@ CXL switch tile, built in ASAP7 at 1.0625 GHz. These documents describe it.
   the credit and packing protocol.
 - The `design review <design_review.rst>`_ lists the review findings, their
   fixes and the runs that cover them.
-- The `credit-return ECO <eco_credit_return.rst>`_ describes release 1.2's
-  change of the credit-return pick and how it is made on the released
-  layout.
 - The `integration notes <integration.rst>`_ list the hand-off views and what
   the chip team, the crossbar and the PHY team must provide.

@@ -21,12 +21,9 @@ every file and the lines that the read-back printed. The folder is built, not
 kept under version control, so take it from the run of the release that you
 integrate.
 
-The same command then writes the views of release 1.2's credit-return ECO
-into ``build/crd_due/handoff/``, with the same files and read-back. Its
-partition is the ECO's layout, and its tile is release 1.1's routed tile
-holding that partition. The ECO keeps the partition's pins and outline, so
-its abstract equals the released one byte for byte. Take this folder if you
-integrate release 1.2.
+The command builds one configuration. For the derivative at ``LOOKAHEAD``
+2, ``make la2-handoff`` writes the same files into ``build/la2/handoff/``.
+The views of release 1.2 are built from that release (commit 4461336).
 
 Each level has a folder of its own, ``arb_tile/`` and ``arb_port/``, with the
 level's name in place of ``LEVEL`` below.
@@ -347,8 +344,9 @@ Scan chains
 
 The tile has ten scan chains, each on one clock. Every flop of both levels
 is a scan flop except the first stages of the synchronizers and the reset
-synchronizers. Every scan flop has only an inverting output, so a chain
-inverts the shifted data when it holds an odd number of flops.
+synchronizers. The spare flops are scan flops on no chain (section Spare
+cells). Every scan flop has only an inverting output, so a chain inverts the
+shifted data when it holds an odd number of flops.
 
 ======= =========== ======================================= ====== =======
 chain   shift clock path                                    flops  inverts
@@ -390,6 +388,68 @@ clock-domain crossings                   the functional bound of 941.176 ps
 Every input is driven by a BUFx4 and every output loads 10 fF, with 28 ps
 of setup and 8 ps of hold uncertainty. The constraints hold ``scan_en`` at
 1, so its own switching is not timed.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later fix of the function
+can be made as a metal-only ECO that keeps the base layers as they are. Each
+group holds eleven cells of the R flavour, named ``spare_NN_FUNCTION``
+(``spare_07_xor2``), with every input on the group's own tie net
+``spare_NN_low`` and every output open.
+
+=================== ============ ==============================================
+function            cell         note
+=================== ============ ==============================================
+``flop``            SDFHx1       scan flop with only a QN output, on a clock
+``nand2_0``,        NAND2x1
+``nand2_1``
+``nor2_0``,         NOR2x1
+``nor2_1``
+``inv``             INVx1
+``buf``             BUFx2
+``xor2``            XOR2x1
+``aoi22``           AOI22x1
+``oai22``           OAI22x1
+``tie``             TIELOx1      drives ``spare_NN_low``
+=================== ============ ==============================================
+
+============ ====== =========================================================
+level        groups flops
+============ ====== =========================================================
+``arb_port`` 20     all on ``core_clk``
+``arb_tile`` 8      6 on ``core_clk``, and 2 on ``fab_clk``, in the two
+                    groups nearest the AHB-Lite slave
+============ ====== =========================================================
+
+The floorplan documents give the places of the groups and the farthest
+distance from any cell to a spare of each function. The gates, the tie nets
+and the flops are kept (dont_touch), so that no repair changes them. The
+flops are sinks of their clock tree, so one taken into use shifts no
+insertion delay. A fix inside ``arb_port`` changes all four copies, because
+the tile places one layout four times.
+
+To use a spare:
+
+1. Lift dont_touch on each spare that you use.
+2. Disconnect the inputs that you use from the group's tie net
+   ``spare_NN_low``. Inputs that you leave unused stay on it.
+3. Connect the spare to the nets of the fix.
+4. Route the changed nets only. The base layers stay as they are.
+
+A spare flop that you use must join a chain of its own clock. Take its SI
+from the QN output of the chain's previous flop, and drive the SI of the
+next flop from its QN. SDFHx1 has only QN, so the chain inverts there as it
+does at every other link, and adding one flop changes whether the whole
+chain inverts (section Scan chains). Connect its SE to the nearest leaf of
+the ``scan_en`` tree. The scan shift simulation and the chains part of the
+partition's floorplan check then trace it, because they leave out
+``spare_*`` only among the flops that must be on a chain.
+
+The spare check holds every spare to the rules of an unused one, so lower
+its counts by the spares used in the ECO's own configuration. Note that the
+check has no way yet to name a spare as used, so the ECO must add one or
+the check reports the used spare's inputs and outputs.
 
 Power
 -----

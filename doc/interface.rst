@@ -150,15 +150,11 @@ model's output.
    waited ``cfg_crd_timeout`` cycles or have reached ``cfg_crd_threshold``.
    The port then starts a cache/mem flit even when no message is waiting,
    and messages may join it. Every flit's credit-return field carries the
-   whole accumulated count of one class, chosen round robin over the class
-   indices in ascending order. The pointer moves to the class after the one
-   returned. Which classes take part depends on the release:
-
-   * Release 1.1: the classes that hold any credits.
-   * Release 1.2, the credit-return ECO of the ``LOOKAHEAD`` 5
-     configuration: while any class's return is due, only the classes whose
-     return is due. While none is due, the classes that hold any credits, as
-     in release 1.1.
+   whole accumulated count of one class. While any class's return is due,
+   that class is chosen round robin among the due classes. While none is
+   due, it is chosen round robin among all classes that hold credits. The
+   round robin runs over the class indices in ascending order, and the
+   pointer moves to the class after the one returned.
 
    The field is taken at the decision of beat 7 from the accumulators as
    they stand before that edge, and the class returned is cleared at that
@@ -168,8 +164,14 @@ model's output.
    edge at which that credit adds and grows by one at each later edge. The
    decision at edge ``t`` sees a class's return due when, after edge
    ``t-1``, its age has reached ``cfg_crd_timeout`` or its count has reached
-   ``cfg_crd_threshold``. The ECO's choice among the due classes uses the
-   same test, class by class, at the same decision.
+   ``cfg_crd_threshold``. ``crd_return`` registers this test for each class
+   as ``due_class``, beside ``due``, which is their OR, so the choice among
+   the due classes and the start of the flit use the same test at the same
+   decision.
+
+   Releases 1.0 to 1.1 chose the class round robin over all classes that
+   hold credits, due or not. Release 1.2 had the present rule as an ECO at
+   ``LOOKAHEAD`` 5 only.
 10. On the falling edge of ``lp_link_up`` the remainder of a partly sent
     message is discarded, its storage freed and its crossbar credits
     returned, so that the first message on a new link starts with its
@@ -220,27 +222,26 @@ never holds more than 4095 credits of one class for return. A count of 0
 is never sent.
 
 The bounds below hold with ``cfg_crd_timeout`` and ``cfg_crd_threshold`` not
-0, ``tx_ready`` high, the link up and the port enabled, under both rules of
-Pack rule 9. They count edges from the edge that samples the credit to the
-edge at which the macro captures beat 7 of the flit that returns it.
+0, ``tx_ready`` high, the link up and the port enabled. They count edges
+from the edge that samples the credit to the edge at which the macro
+captures beat 7 of the flit that returns it.
 
 * In general a credit is returned within ``cfg_crd_timeout`` plus 85 edges.
   Once its class is due, a flit starts at every boundary, and at most eight
   other classes are chosen ahead of it. The specification, section
   Credit-only flit, derives the figure.
-* The bound of ``cfg_crd_timeout`` plus 24 edges holds only for a class that
-  goes out in the first field taken once it is due. With the ECO's rule
-  that is every class that alone is due. With the released rule it is only a
-  class that alone holds credits, because a class that alone is due still
-  waits behind every holding class that the pointer reaches first.
+* A class that goes out in the first field taken once it is due is returned
+  within ``cfg_crd_timeout`` plus 24 edges. Because the due classes are
+  chosen first, that holds for every class that alone is due, however many
+  other classes hold credits.
 
 If you credit several classes close together, only the general bound
 applies. For example, at an idle port with a timeout of 32, classes 0, 1, 2
 and 4 are each sampled with one credit at edges ``s`` to ``s+3``, with the
-pointer at class 0. None is due before the first times out, so both rules
-take the four fields at the decisions of edges ``s+41``, ``s+49``, ``s+57``
-and ``s+65``, and the macro captures them 5 edges later. Class 4 therefore
-reaches the macro 67 edges after its credit, 35 edges past the timeout.
+pointer at class 0. All four are due by the first field, so they go out in
+turn, at the decisions of edges ``s+41``, ``s+49``, ``s+57`` and ``s+65``,
+and the macro captures them 5 edges later. Class 4 therefore reaches the
+macro 67 edges after its credit, 35 edges past the timeout.
 
 Port arb_port
 -------------

@@ -150,9 +150,12 @@ boundary and start a second flit with nothing in it.
 class, with an age counter each. It tells the arbiter when a return is due (the
 interface specification, section Pack rules, rule 9) and, for every flit,
 chooses the class whose whole count goes into the field, round robin over the
-class indices in ascending order. The chosen accumulator is cleared at the edge
-at which the field is taken. Credits that arrive in the same cycle stay in the
-accumulator for a later flit.
+class indices in ascending order. The due test of each class is registered as
+``due_class`` beside ``due``, with the same reset. The pick's request is
+``due_class`` while ``due`` is set and the classes that hold credits
+otherwise, which costs one mux level ahead of the pick. The chosen accumulator
+is cleared at the edge at which the field is taken. Credits that arrive in the
+same cycle stay in the accumulator for a later flit.
 
 Tile arb_tile
 -------------
@@ -410,19 +413,18 @@ empty, and that flit carries only the header, the credit field and the CRC
 unless messages join it (the interface specification, section Pack rules, rules
 2 and 9).
 
-Every flit of either kind returns one class's count, chosen round robin over
-the classes that hold any. In the credit-return ECO of release 1.2, which the
-``LOOKAHEAD`` 5 configuration takes, the choice is among the due classes alone
-while any return is due, so that a class at its threshold goes out in the next
-field instead of waiting behind classes that are not due. A port starts a flit
-at every boundary while a return is due. Under either rule the credits of a
-class are therefore returned within nine flits of the moment they become due,
-because at most eight other classes can be chosen ahead of them. With ``tx_ready`` high, the link up and the port enabled,
-credits that arrive at edge ``a`` reach the macro by edge ``a +
-cfg_crd_timeout + 85``. That is the timeout, up to 8 edges to the next
-boundary for each of the nine flits (72), and 12 edges from the decision of
-beat 0 of the last one to the capture of its beat 7 at the macro, with one
-edge for the due decision. The credits run checks this bound.
+Every flit of either kind returns one class's count. While any return is due
+the class is chosen round robin among the due classes alone, so that a class
+at its threshold goes out in the next field instead of waiting behind classes
+that are not due. While none is due it is chosen round robin among the classes
+that hold any. A port starts a flit at every boundary while a return is due,
+so the credits of a class are returned within nine flits of the moment they
+become due, because at most eight other classes can be chosen ahead of them.
+With ``tx_ready`` high, the link up and the port enabled, credits that arrive
+at edge ``a`` reach the macro by edge ``a + cfg_crd_timeout + 85``. That is
+the timeout, up to 8 edges to the next boundary for each of the nine flits
+(72), and 12 edges from the decision of beat 0 of the last one to the capture
+of its beat 7 at the macro, with one edge for the due decision. The credits run checks this bound.
 
 Latency
 -------
@@ -806,7 +808,8 @@ through ``u_port0``, ``u_port1``, ``u_port2`` and ``u_port3`` in that order to
 copies are one netlist, each top chain has four segments of equal length.
 Chain 8 holds the top's core_clk registers and chain 9 its fab_clk registers,
 so no chain changes clock. The first stage of every synchronizer stays off the
-chains.
+chains, and so do the spare flops (``spare_*``) until an ECO takes one into use
+(the integration notes, section Spare cells).
 
 In shift mode every clock runs at 10 ns and ``scan_en`` is held at 1. The test
 enable of every clock gate is tied to ``scan_en``, so that every gated

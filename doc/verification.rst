@@ -253,7 +253,7 @@ changes. The durations are wall-clock times in Verilator on one thread.
        expected flits at the design's ``LOOKAHEAD``, then 300 cycles with no
        further flit. The timed cases are also held to the edge of every
        message, grant, link-down and flit (see Directed cases below).
-     - DR-02, DR-03, DR-06, WR-1 to WR-3
+     - DR-02, DR-03, DR-06, WR-1 to WR-3, CR-3
      -
      - 1.0
    * - ``+test=registers``
@@ -296,12 +296,14 @@ changes. The durations are wall-clock times in Verilator on one thread.
        link-up, all used. A message beside one and two blocked classes, and
        1-image messages among 5-image messages of a blocked class. Each of
        the nine classes alone at timeouts of 200, 100, 65 and 40 on ports 0
-       to 3, returned exactly 14 edges after the timeout. Messages to
+       to 3, returned exactly 14 edges after the timeout. Every field of
+       every port with messages flowing, against both arms of Pack rule 9
+       (section Credit-return rule). Messages to
        disabled ports with random idle cycles between them. Then every
        queue filled with 32 messages of 4 images, which use every crossbar
        credit and every cell, and emptied one message of each channel at a
        time while the crossbar refills its cells.
-     - DR-01, DR-06, DR-07, R2-1 to R2-3
+     - DR-01, DR-06, DR-07, R2-1 to R2-3, CR-4, CR-6
      -
      - 0.4
    * - ``+test=weights +seed=2``
@@ -792,46 +794,100 @@ the open message's cells).
      - nothing at the ports. This is the survivor at 5 as well, and only the
        unit test of the message queue shows it, for the reason given above.
 
-Credit-return ECO (release 1.2)
--------------------------------
+Credit-return rule
+------------------
 
-The ECO's bench is the testbench with the ECO's patch (eco/crd_due/tb.patch),
-built on the patched copy of the sources (``make eco-crd-due-src``). It takes
-its case folder from ``+cases=DIR``, which the copy's design description
-sets to the copy's own cases, and it adds two checks.
+Pack rule 9 chooses the due classes first and the holding classes only while
+none is due. The bench holds the design to both arms at both ``LOOKAHEAD``
+values.
 
-- The directed case ``due_class_first``: classes 0, 1, 2, 4, 5, 6, 8 and 9
-  hold one credit each, none due, with the pointer at class 0, and class 10
-  then reaches ``cfg_crd_threshold``. The ECO returns class 10 in the first
-  field. Release 1.1's RTL returns class 0 there, and class 10 in the ninth
-  field, 64 edges later, so it fails the case
-  (``make eco-crd-due-released-fails``)::
+- The timed case ``due_class_first``, with expected flits at 5 and at 2:
+  classes 0, 1, 2, 4, 5, 6, 8 and 9 hold one credit each, none due, with the
+  pointer at class 0, and class 10 then reaches ``cfg_crd_threshold``. Class
+  10 must come back in the first field. Release 1.1's rule returns class 0
+  there, and class 10 in the ninth field, 64 edges later.
+- In ``+test=credits``, the fields of every port with messages flowing are
+  predicted exactly from the pointer, the threshold and the timeout (about
+  42 fields a port). A class that alone is due must come back in the next
+  field, ahead of the classes that only hold credits, and with none due each
+  holding class must come back in its round-robin turn. The coverage bins
+  ``credits.rule.due_first`` and ``credits.rule.turn`` must both be reached.
+
+Each check is seen to fail on a patch in tests/. The target copies rtl/,
+applies the patch, builds the trunk's bench on the copy and runs it, and it
+passes only when the bench fails on the expected line. A patch that needs
+fuzz or an offset is refused, because it no longer fits the trunk's RTL. CI
+runs both targets.
+
+- ``make rule-released-fails`` applies tests/crd_return_released.patch,
+  which turns the rule back into release 1.1's. The cases run of
+  ``due_class_first`` must fail::
 
       BENCH FAIL case due_class_first: port 0 flit 0 byte 240 is 10, expected 0a
 
-- In ``+test=credits``, the fields of a port with messages flowing are
-  predicted exactly from the pointer, the threshold and the timeout (about
-  42 fields a port). One class that alone is due must come back in the next
-  field, ahead of the classes that only hold credits, and with none due each
-  holding class must come back in its round-robin turn. RTL whose request is
-  the due vector alone returns nothing while none is due and fails the
-  second arm (``make eco-crd-due-request-fails``)::
+- ``make rule-request-fails`` applies tests/crd_return_due_only.patch,
+  whose request is the due classes alone. It returns nothing while none is
+  due, so the credits run must fail the round-robin arm::
 
       BENCH FAIL threshold: port 0 field at edge 4244 is 000f, 0010 expected (pointer at io.posted, ...)
 
-Both failing targets run in CI, as does the ECO's bench in sign-off
-(``make signoff-quick-port-crd-due``). The whole run of
-signoff/arb_port_crd_due.toml on commit 5be9e0b gave these figures.
+Release 1.2 made the same rule as an ECO at ``LOOKAHEAD`` 5, and ``make
+release-eq`` proves the trunk equal to it. It checks out release 1.2 (commit
+4461336), applies that commit's RTL patch to its rtl/ with no fuzz or offset,
+and synthesizes the result with the commit's own script and settings. The
+trunk's partition at 5 is synthesized in the same way, and the equivalence
+checker proves the two netlists equal register by register. ``make
+release-eq-fails`` runs the same proof on release 1.1's RTL, the same commit
+without the patch, which must be found not equivalent. Both run in ``make
+signoff``. The netlist at 2 has no released counterpart, so the bench and
+the cases alone hold it to the rule.
 
-=================== ======= ======== ============= ===============
-run                 lines   branches all           control
-=================== ======= ======== ============= ===============
-ECO, at 5           99.7%   99.2%    28 of 30      20 of 20
-=================== ======= ======== ============= ===============
+The trunk's bench, built by hand in Verilator at 5 and at 2, passes the case
+and the credits run at both values, and both failing targets fail as they
+must. Release 1.2's configuration, run whole on commit 5be9e0b with the same
+RTL and bench at 5, gave 99.7% of lines, 99.2% of branches and 28 of 30 and
+20 of 20 mutants caught. Its two survivors are those of release 1.1 at 5,
+both described above. Sign-off's coverage and mutants checks have not yet
+been run on the trunk.
 
-The two survivors are those of release 1.1 at 5: ``cell_left`` of the .io
-queue held at 1 on a write, and the descriptor SRAM of the .cache queue
-written at every edge, both described above.
+Spare cells and scan checks
+---------------------------
+
+Both floorplan checks have a spare part (scripts/check_spares.py), which
+holds every unused spare on the placed or routed DEF:
+
+- each function of every group present, placed and of its own cell, and
+  the spare flops counted on each clock
+- every input on a tie cell, and no output with a load
+- no spare flop on a chain, so its scan input and enable stay tied
+- the farthest distance from a standard cell to the nearest spare of each
+  function within the level's bound
+
+The partition's check takes its counts and bound from the flow's settings.
+The tile's takes them as make options: 8 groups, 6 flops on ``core_clk``
+and 2 on ``fab_clk``, and the bound of the tile's flow.
+
+=============================== ============================== ==============
+target                          DEF                            run in
+=============================== ============================== ==============
+``port-check-floorplan``        placed partition, whole check  CI
+``port-check-spares-fails``     placed partition, two faults   CI
+``own-port-spares``             routed partition, spares and   ``make
+                                chains                         signoff``
+``own-tile-floorplan``          routed tile, whole check       ``make
+                                                               signoff``
+``tile-check-spares-fails``     routed tile, two faults        ``make
+                                                               signoff``
+=============================== ============================== ==============
+
+``make signoff-la2`` runs the last three on the derivative at 2. Each
+failing input edits the level's DEF twice, once removing
+``spare_03_xor2`` and once taking pin B2 of ``spare_05_aoi22`` off its tie
+net, and the spare part must fail on the fault that it names.
+
+The project's scan checks, the chains part of the partition's floorplan
+check and the scan shift simulation, leave out the flops named ``spare_*``
+and nothing else. Every other scan flop must still be on a chain.
 
 Unit test of the message queue
 ------------------------------

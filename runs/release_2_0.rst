@@ -1,0 +1,88 @@
+Second base: layouts with the rule in the RTL and spare cells
+=============================================================
+
+Both configurations were laid out again from the trunk, with the
+credit-return rule in rtl/ (commit 8f536bc) and the spare groups of both
+levels, in release 1.1's outlines. The flow ran from synthesis to the tile's
+ECO stage at commits 9929753 (partition) and abfc7bd (tile), in the main
+build folder, and not from a clean clone. No release run has been made yet.
+
+Partition
+---------
+
+The partition closed at both values. Its placement at 5 came out worse
+than release 1.1's (-29.7 ps against +27.9 ps, 446 gcell edges over capacity
+against 213), on CRC paths behind a string of five INVx1 rebuffers that the
+placement's repair left. The clock tree's repair removed them.
+
+===================== ============= ============= =============
+stage                 1.1 at 5      2.0 at 5      2.0 at 2
+===================== ============= ============= =============
+placement setup       +27.9 ps      -29.7 ps      -2.1 ps
+placement overflow    213           446           60
+clock tree setup      --            +8.3 ps       +17.4 ps
+routed setup (flow)   +10.4 ps      +20.1 ps      +31.2 ps
+routed hold (flow)    +16.2 ps      +18.3 ps      +17.9 ps
+router violations     0             0             0
+utilization, placed   53.4%         53.6%         52.4%
+utilization, routed   54.8%         55.4%         53.6%
+===================== ============= ============= =============
+
+Utilization is the floorplan check's, over cells, taps and SRAMs. The 20
+spare groups take 0.21% of the core. The rest of the rise at 5 comes from
+the repair of the worse placement.
+
+The first sign-off run on the partition stopped in its crossing check, as
+the netlist reader refused a net and a cell of the same name::
+
+    ERROR: Cannot add cell `\spare_00_tie' because a signal with the same name
+    was already created
+
+Each group's tie net is now ``spare_NN_low`` (commit 9929753).
+
+Tile
+----
+
+The tile's first layouts at both values stopped before detailed routing,
+whose gate is a setup slack of -20 ps on the global routes:
+
+===================== ============= ============= ============= =============
+stage                 1.1 at 5      2.0 at 5,     2.0 at 2,     2.0 at 5,
+                                    strip groups  strip groups  spine groups
+===================== ============= ============= ============= =============
+clock tree setup      -20.1 ps      -82.9 ps      -228.6 ps     -67.8 ps
+global route setup    +4.0 ps       -43.8 ps      -56.0 ps      -12.3 ps
+routed setup (flow)   --            --            --            +6.8 ps
+after the ECO stage   --            --            --            +15.3 ps
+core_clk tree wire    3,255 um      3,802 um      4,428 um      3,411 um
+===================== ============= ============= ============= =============
+
+The first arrangement placed four of the eight groups along the whole north
+strip, one over each partition. Their flops are sinks of ``core_clk`` up to
+230 um from the spine, and the tree grew by about 1,000 um of wire to reach
+them. With all eight groups on a lattice over the spine and the strip
+above it, the tree at 2 took 3,449 um and the global-route setup at 2 went
+from -56.0 to -36.7 ps. At 5 the tile then routed with 0 router violations
+and +15.3 ps after the ECO stage (flow figures).
+
+The tile at 2 is still open. Its one failing endpoint at global route is a
+clock gate's enable::
+
+    u_core_reset.rst_sync_n  clock 562.2 ps
+    u_port3/tx_valid         1166.9 ps  (431.5 ps through the partition)
+    u_station3.u_data_gate.u_cell/ENA  1324.7 ps
+    clock at the gate        384.5 ps + 941.2 ps    slack -36.7 ps
+
+The partition meets its own budget on this arc by +149.7 ps (input delay
+210 ps, output delay 150 ps). The tile's tree clocks the station's clock
+gate 178 ps ahead of the registers that launch the path, which takes more
+than the budget leaves. The arc through the partition is also longer than
+in release 1.1 (about 300 ps at the smallest load in its view against
+205 ps). This was not worked further in this run.
+
+What was not run
+----------------
+
+The tile at 2 has no routed database, so its sign-off, hand-off views, flat
+timing and summed drop were not run. No release run from a clean clone was
+made.
