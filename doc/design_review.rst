@@ -417,7 +417,8 @@ check at both levels.
        undecided; ``make release-eq`` against release 1.2's patched RTL and
        ``make release-eq-fails``; the scan shift simulation, which traces
        the new registers with the rest
-     - open until the sign-off run
+     - passes: sign-off's equivalence of the partition at 5 and at 2 in
+       the whole runs of release 2.0's layouts, and ``make release-eq``
    * - CR-3
      - The first plan named classes 0 to 9, but classes 3 and 7 are not
        used. The case reader refuses them, the model raises an error and the
@@ -520,9 +521,10 @@ and release 2.0 has not yet been signed off.
        own-scan``), and the failing inputs ``make port-check-spares-fails``
        and ``tile-check-spares-fails``
      - partition passes at 5 and 2: 8 chains traced, 20 spare flops left
-       out, both failing inputs rejected. Tile at 5: the scan shift
-       simulation passes with 8 spare flops left out, and the spare part
-       fails (see SB-2). Tile at 2 open, run pending.
+       out, both failing inputs rejected. Tile at 5 passes: the spare part
+       on the routed tile and the scan shift simulation with 8 spare flops
+       left out. Tile at 2 open: it has no routed database
+       (signoff/pending).
    * - SB-2
      - The database refuses to connect or disconnect a pin of a dont_touch
        instance, so spares kept from the moment they are made stop the
@@ -539,10 +541,11 @@ and release 2.0 has not yet been signed off.
      - the layout runs of both levels at both values, and the spare check's
        count of each function on the routed DEFs
      - partition passes at 5 and 2: 220 cells and 20 flops kept, 20 of
-       each function on the routed DEF. Tile at 5 open: its clock-tree
-       stage adds 136 tie cells behind the spare tie nets, named
-       ``spare_NN_FUNCTION_K``, which the spare part refuses. Tile at 2
-       open, run pending.
+       each function on the routed DEF. Tile at 5 passes, 8 of each
+       function, once the tile's stages that read a DEF keep the spares
+       again: the first run lost the keep in the DEF, and the clock-tree
+       stage gave every spare input a tie cell of its own (136 added),
+       which the spare part refused. Tile at 2 open (signoff/pending).
    * - SB-3
      - The first budget of a group, two scan flops and ten other cells,
        covers 1.71 um2, so 30 groups take 0.40% of the partition's core.
@@ -556,7 +559,8 @@ and release 2.0 has not yet been signed off.
      - the floorplan check's utilization at placement, with the spares in
        (53.6% at 5 and 52.4% at 2 in the flow's placement log, and the same
        from the check's own count), and sign-off's die-area goal
-     - floorplan check passes at 5 and 2; die area open, run pending
+     - floorplan check passes at 5 and 2; sign-off's die-area goal passes
+       on both partitions (12,917 um2)
    * - SB-4
      - With every spare flop of the tile on ``core_clk``, a fix in the
        AHB-Lite slave that needs a ``fab_clk`` register has to move a spare
@@ -567,8 +571,8 @@ and release 2.0 has not yet been signed off.
        their flop on ``fab_clk``.
      - the tile's spare check, which counts 6 spare flops on ``core_clk``
        and 2 on ``fab_clk``
-     - open: the routed tile at 5 counts 6 and 2, but its spare part fails
-       (SB-2). Tile at 2 open, run pending.
+     - passes at 5: the routed tile counts 6 on ``core_clk`` and 2 on
+       ``fab_clk``. Tile at 2 open (signoff/pending).
    * - SB-5
      - CI ran the ECO's make targets, which leave the trunk with it. Two of
        them were the only tests that show the case ``due_class_first``
