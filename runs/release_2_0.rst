@@ -4,7 +4,7 @@ Second base: layouts with the rule in the RTL and spare cells
 Both configurations were laid out again from the trunk, with the
 credit-return rule in rtl/ (commit 8f536bc) and the spare groups of both
 levels, in release 1.1's outlines. The flow ran from synthesis to the tile's
-ECO stage at commits 9929753 (partition) and abfc7bd (tile), in the main
+ECO stage at commits 9929753 (partition) and f6a89ff (tile), in the main
 build folder, and not from a clean clone. No release run has been made yet.
 
 Partition
@@ -65,13 +65,27 @@ above it, the tree at 2 took 3,449 um and the global-route setup at 2 went
 from -56.0 to -36.7 ps. At 5 the tile then routed with 0 router violations
 and +15.3 ps after the ECO stage (flow figures).
 
+That routed tile failed its spare check. The tile's stages pass a DEF from
+one to the next, which does not carry dont_touch, so the clock-tree stage
+saw free tie cells and gave every spare input one of its own::
+
+    [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 136
+
+Every tile stage now keeps the spares again after reading its DEF (commit
+f6a89ff), and the resizer leaves them (RSZ-9918, "left so"). The tile at 5
+then routed at +12.9 ps and ended at +15.9 ps after the ECO stage, and its
+spare check passes. The failing-input targets of the spare check had passed
+on the faulty DEF too, because they never ran the check on the unedited
+DEF; they now do. At 2 the same run gave -32.9 ps at global route on the
+same endpoint.
+
 The tile at 2 is still open. Its one failing endpoint at global route is a
 clock gate's enable::
 
     u_core_reset.rst_sync_n  clock 562.2 ps
     u_port3/tx_valid         1166.9 ps  (431.5 ps through the partition)
     u_station3.u_data_gate.u_cell/ENA  1324.7 ps
-    clock at the gate        384.5 ps + 941.2 ps    slack -36.7 ps
+    clock at the gate        384.5 ps + 941.2 ps    slack -36.7 ps (-32.9 ps in the last run)
 
 The partition meets its own budget on this arc by +149.7 ps (input delay
 210 ps, output delay 150 ps). The tile's tree clocks the station's clock
@@ -79,6 +93,27 @@ gate 178 ps ahead of the registers that launch the path, which takes more
 than the budget leaves. The arc through the partition is also longer than
 in release 1.1 (about 300 ps at the smallest load in its view against
 205 ps). This was not worked further in this run.
+
+Sign-off at 5 and at 2
+----------------------
+
+Whole runs with ``--record``, without the release bars, in the main build:
+
+============== ============================ ========== ==========
+level          verdict                      setup      hold
+============== ============================ ========== ==========
+arb_port       SIGNOFF PASS (28 checks)     +34.2 ps   +16.4 ps
+arb_port_la2   SIGNOFF PASS (28 checks)     +44.7 ps   +17.6 ps
+arb_tile       SIGNOFF PASS (29 checks)     +21.4 ps   +10.5 ps
+============== ============================ ========== ==========
+
+The tile's first run ended SIGNOFF FAIL on its check of the levels alone::
+
+    fail arb_port: no run of its own has judged this GDS
+
+The partition's stages had run again (the spare procedures changed) and
+written its GDS anew after its run. Its run was made again on that GDS, and
+the tile's after it.
 
 What was not run
 ----------------

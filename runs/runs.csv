@@ -98,3 +98,16 @@ port_signoff_v12,arb_port,signoff,21.0,0,16.2,,0,12917,4461336,release run 1.2 (
 tile_signoff_v12,arb_tile,signoff,15.3,0,12.4,0,0,70944,4461336,release run 1.2 SIGNOFF PASS (30 checks); every own check passed
 eco_crd_port_signoff_v12,arb_port_crd_due,signoff,21.0,0,16.9,,0,12917,4461336,release run 1.2 with the release bars: SIGNOFF FAIL on equivalence alone (pending as a fault of the command); 29 checks passed
 eco_crd_tile_signoff_v12,arb_tile_crd_due,signoff,8.3,0,12.4,0,0,70944,4461336,release run 1.2 with the release bars: SIGNOFF FAIL on the check of the levels alone (follows from the partition's item); 30 checks passed; every own check of the ECO passed
+port_place_20,arb_port,place,-29.7,-59.5,29.0,446,,,f9c5dc3,release 2.0 at 5: rule in the RTL and 20 spare groups; CRC paths behind five INVx1 rebuffers; 53.6% (runs/release_2_0.rst)
+port_route_20,arb_port,route,20.1,0,18.3,305,0,,9929753,release 2.0 at 5: flow figures after the tree's repair; spare tie nets named spare_NN_low
+port_signoff_20,arb_port,signoff,34.2,0,16.4,,0,12917,9929753,release 2.0 at 5: whole run with --record SIGNOFF PASS (28 checks); drop 0.62%; 55.4% routed
+port_place_la2_20,arb_port,place,-2.1,-2.1,28.8,60,,,f9c5dc3,release 2.0 at 2: rule in the RTL and 20 spare groups; 52.4%
+port_route_la2_20,arb_port,route,31.2,0,17.9,49,0,,9929753,release 2.0 at 2: flow figures
+port_signoff_la2_20,arb_port,signoff,44.7,0,17.6,,0,12917,9929753,release 2.0 at 2: whole run with --record SIGNOFF PASS (28 checks); drop 0.60%; 53.6% routed
+tile_groute_20a,arb_tile,groute,-43.8,-396.7,28.4,0,,,f9c5dc3,release 2.0 at 5 with four spare groups along the north strip: core_clk tree 3802 um; detailed routing not started
+tile_groute_la2_20a,arb_tile,groute,-56.0,-88.9,26.9,0,,,f9c5dc3,release 2.0 at 2 with four spare groups along the north strip: core_clk tree 4428 um; detailed routing not started
+tile_groute_la2_20b,arb_tile,groute,-36.7,-36.7,29.2,0,,,abfc7bd,release 2.0 at 2 with every spare group over the spine: core_clk tree 3449 um; one clock-gate enable fails
+tile_route_20b,arb_tile,eco,15.3,0,31.0,0,0,,abfc7bd,release 2.0 at 5 with every spare group over the spine; routed; spare check refused 136 tie cells added behind the spare tie nets
+tile_groute_la2_20c,arb_tile,groute,-32.9,-32.9,28.4,0,,,f6a89ff,release 2.0 at 2 with the spares kept in every stage: the same clock-gate enable fails (signoff/pending)
+tile_route_20c,arb_tile,eco,15.9,0,31.1,0,0,,f6a89ff,release 2.0 at 5 with the spares kept in every stage: routed +12.9 ps and +15.9 ps after the ECO stage; spare check passes
+tile_signoff_20,arb_tile,signoff,21.4,0,10.5,,0,70944,f6a89ff,release 2.0 at 5: whole run with --record SIGNOFF PASS (29 checks) after the partition's run on the same GDS; the first run failed levels because the partition's GDS had been written again after its run

@@ -3,18 +3,18 @@ arb_port,bench_busy_latency_cycles,14
 arb_port,bench_idle_latency_cycles,7
 arb_port,bench_port_bytes_per_kcycle,32000
 arb_port,bench_slot_fill_pct,75
-arb_port,cell_area_um2,3850.8
+arb_port,cell_area_um2,3923.42
 arb_port,core_area_um2,12850.8
 arb_port,die_area_um2,12916.7
 arb_port,excepted_endpoints,0
 arb_port,exceptions,2
-arb_port,hold_slack_ns,0.016168
+arb_port,hold_slack_ns,0.01636
 arb_port,period_ns,0.941176
-arb_port,power_mw,47.8836
-arb_port,setup_slack_ns,0.02102
-arb_port,synth_cells,23319
-arb_port,timed_endpoints,15412
-arb_port,wire_length_um,314781
+arb_port,power_mw,48.2216
+arb_port,setup_slack_ns,0.034159
+arb_port,synth_cells,23127
+arb_port,timed_endpoints,15448
+arb_port,wire_length_um,322530
 arb_port_crd_due,bench_busy_latency_cycles,14
 arb_port_crd_due,bench_idle_latency_cycles,7
 arb_port_crd_due,bench_port_bytes_per_kcycle,32000
@@ -35,35 +35,35 @@ arb_port_la2,bench_busy_latency_cycles,14
 arb_port_la2,bench_idle_latency_cycles,7
 arb_port_la2,bench_port_bytes_per_kcycle,32000
 arb_port_la2,bench_slot_fill_pct,73
-arb_port_la2,cell_area_um2,3657.28
+arb_port_la2,cell_area_um2,3690.42
 arb_port_la2,core_area_um2,12850.8
 arb_port_la2,die_area_um2,12916.7
 arb_port_la2,excepted_endpoints,0
 arb_port_la2,exceptions,2
-arb_port_la2,hold_slack_ns,0.017073
+arb_port_la2,hold_slack_ns,0.017616
 arb_port_la2,period_ns,0.941176
-arb_port_la2,power_mw,47.6376
-arb_port_la2,setup_slack_ns,0.038061
-arb_port_la2,synth_cells,22422
-arb_port_la2,timed_endpoints,13978
-arb_port_la2,wire_length_um,301690
+arb_port_la2,power_mw,47.6872
+arb_port_la2,setup_slack_ns,0.044723
+arb_port_la2,synth_cells,22686
+arb_port_la2,timed_endpoints,14014
+arb_port_la2,wire_length_um,300956
 arb_tile,bench_busy_latency_cycles,14
 arb_tile,bench_idle_latency_cycles,7
 arb_tile,bench_port_bytes_per_kcycle,32000
 arb_tile,bench_slot_fill_pct,75
-arb_tile,cell_area_um2,1477.03
+arb_tile,cell_area_um2,1459.62
 arb_tile,core_area_um2,52371.2
 arb_tile,die_area_um2,70943.7
 arb_tile,excepted_endpoints,410
 arb_tile,exceptions,34
-arb_tile,hold_slack_ns,0.011648
+arb_tile,hold_slack_ns,0.010533
 arb_tile,max_delays_ns,11.9412
 arb_tile,period_ns,0.941176
-arb_tile,power_mw,258.95
-arb_tile,setup_slack_ns,0.012823
-arb_tile,synth_cells,5599
+arb_tile,power_mw,260.084
+arb_tile,setup_slack_ns,0.02138
+arb_tile,synth_cells,5624
 arb_tile,timed_endpoints,14444
-arb_tile,wire_length_um,200965
+arb_tile,wire_length_um,199527
 arb_tile_crd_due,bench_busy_latency_cycles,14
 arb_tile_crd_due,bench_idle_latency_cycles,7
 arb_tile_crd_due,bench_port_bytes_per_kcycle,32000
