@@ -13,21 +13,19 @@ interface and an AHB-Lite register slave (`arb_tile`).
 
 The routed partition is in doc/images/arb_port_layout.png.
 
-Status: release 1.2 adds the credit-return ECO to the `LOOKAHEAD` = 5
-configuration, made on release 1.1's routed layouts (see Release 1.2). The
-released levels of 1.1 stay signed off: at 5 and at 2 both levels end
-SIGNOFF PASS in their whole sign-off runs with the release bars, and every
-project check passes. The ECO is not signed off. Its partition and its tile
-end SIGNOFF OPEN, each on one item that signoff/pending lists as a fault of
-the sign-off command: the equivalence check leaves the partition's CRC
-registers undecided against the resynthesized RTL, where eqcheck proves the
-ECO's netlist equal to the patched RTL, and the tile's check of the levels
-follows from that. Every other check of both ECO levels and every project
-check on the patched tile passes. The figures of the first two tables come
-from the release run of 1.1 (commit 0cb049d, see Release 1.1), and those of
-the third from the whole runs named there. A figure marked *estimate* rests
-on the register files' typical-only views or on the partition's abstract,
-as the row says.
+Status: the trunk is the work toward release 2.0, the second base. The
+credit-return rule of release 1.2 is now in the RTL at both `LOOKAHEAD`
+values, and both levels carry spare cells for later fixes in metal alone
+(see Release 2.0). Release 2.0 is not yet released or signed off. At 5
+the partition and the tile end SIGNOFF PASS in their whole runs, and every
+project check on them passes. At 2 the partition ends SIGNOFF PASS, and the
+tile is open: its global route misses setup by 32.9 ps on one endpoint, so
+the flow does not start its detailed routing (signoff/pending).
+The last release is 1.2 (commit 4461336), whose released levels are those of
+1.1. The figures of the first two tables come from the release run of 1.1
+(commit 0cb049d, see Release 1.1), and those of the third from this trunk's
+whole runs named there. A figure marked *estimate* rests on the register
+files' typical-only views or on the partition's abstract, as the row says.
 
 ## Targets and results
 
@@ -80,30 +78,28 @@ At `LOOKAHEAD` = 2, the derivative, in the same outlines (runs/la2_derivative.rs
 | static IR drop | 0.8% partition, 1.7% top, 2.5% summed | partition 0.39% and 0.62%, top 1.09% and 1.02%, summed 1.11% VDD and 1.37% VSS (*estimate*) | sign-off ir, `make la2-own-ir-sum` |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29 checks); tile SIGNOFF PASS (30 checks), both with `--release` | build/la2/signoff/NAME/report.json, runs/signoff.csv |
 
-With the credit-return ECO of release 1.2, at `LOOKAHEAD` = 5, on release
-1.1's routed layouts (whole runs of signoff/arb_port_crd_due.toml on commit
-5be9e0b and of signoff/arb_tile_crd_due.toml on commit 4855e31, and the own
-checks after them; runs/eco_credit_return.rst):
+The trunk toward release 2.0, with the rule in the RTL and the spare cells
+(whole sign-off runs in the main build at commit f6a89ff, not from a clean
+clone; runs/release_2_0.rst):
 
 | target | required | measured | from |
 |---|---|---|---|
-| credit-return rule | a due class first | case due_class_first: class 10 in the first field; release 1.1 returns class 0 there and class 10 in the ninth field | ECO bench, `make eco-crd-due-released-fails` |
-| both arms of the rule | tested with messages flowing | pass; RTL that picks among the due classes alone fails the round-robin arm | ECO bench `+test=credits`, `make eco-crd-due-request-fails` |
-| cells added | at most 150 | 49 (9 registers, 8 folded request gates, 17 muxes and gates, select buffers) | sign-off frozen |
-| cells moved | none | 0 moved, 0 removed, 0 resized | sign-off frozen |
-| nets rerouted | 100 in the plan, 125 set from the patch's count | 123 (doc/eco_credit_return.rst, Goals) | sign-off frozen |
-| tile unchanged | nothing added, moved or rerouted | 0 of each; DEF and netlist equal to release 1.1's byte for byte | sign-off frozen of the tile |
-| partition setup at SS | met | +21.0 ps (1.1: +21.0 ps) (*estimate*, as above) | sign-off slack |
-| partition hold at FF | met | +16.9 ps (1.1: +16.2 ps) (*estimate*) | sign-off slack |
-| top setup and hold | met | +8.3 ps and +12.4 ps (1.1: +15.3 and +12.4 ps) (*estimate*: on the partition's abstract) | sign-off slack of the tile |
-| flat timing, four placements | met | setup +12.3 ps at SS, hold +12.5 ps at FF, 0 failing (1.1: +13.0 and +12.5 ps) (*estimate*) | `make crd-due-own-flat-timing` |
-| clock latency of the partition's views | within 5 ps of 1.1's | +4.80 ps at most | `make eco-crd-due-latency` |
-| scan | new registers on a chain | 8 chains of the partition and 10 of the tile shift; the nine new registers are traced | `make eco-crd-due-scan`, `make crd-due-own-scan` |
-| equivalence | proved against the resynthesized patched RTL | sign-off's check leaves 84 CRC registers undecided (pending, tool); eqcheck proves the netlist equal to the patched RTL | sign-off equiv, `make eco-crd-due-eqcheck` |
-| macro pins, SLVT, X after reset, floorplan | as at 5 | macro pins 38.0 ps; SLVT 2.7%; pass; pass | `make crd-due-own-*` |
-| summed drop | 2.5% | 1.19% VDD and 1.35% VSS (*estimate*); partition 0.59% | `make crd-due-own-ir-sum`, sign-off ir |
-| coverage, mutants | sign-off's bars | 99.7% and 99.2%; 28 of 30 and 20 of 20 | sign-off coverage and mutants |
-| sign-off | SIGNOFF PASS at both levels | partition and tile SIGNOFF OPEN, each on one pending item of the command | build/signoff/NAME/report.json |
+| credit-return rule | a due class first | case due_class_first passes at 5 and at 2; release 1.1's rule and a request of the due classes alone fail | bench, `make rule-released-fails`, `make rule-request-fails` |
+| netlist against release 1.2's patched RTL | equal | proved equal at 5; release 1.1's RTL refused | `make release-eq`, `make release-eq-fails` |
+| partition setup at SS | met | +34.2 ps at 5, +44.7 ps at 2 (1.1: +21.0 and +38.1 ps; 1.2's ECO: +21.0 ps) (*estimate*: register files typical-only) | sign-off slack |
+| partition hold at FF | met | +16.4 ps at 5, +17.6 ps at 2 (1.1: +16.2 and +17.1 ps; 1.2's ECO: +16.9 ps) (*estimate*) | sign-off slack |
+| tile setup and hold | met | at 5 +21.4 ps and +10.5 ps (1.1: +15.3 and +12.4 ps; 1.2's ECO: +8.3 and +12.4 ps) (*estimate*: on the partition's abstract); at 2 open, no routed tile | sign-off slack |
+| flat timing, four placements | met | at 5 setup +17.2 ps at SS, hold +2.7 ps at FF, 0 failing endpoints (1.1: +13.0 and +12.5 ps) (*estimate*); at 2 not run | `make own-flat-timing` |
+| SLVT share | at most 28% | partition 7.1%, top 4.3%, tile 6.9% at 5 (1.1: 2.6% each) | `make own-vt` |
+| macro pins at SS and FF | data sheet | met at 5, worst 47.2 ps (1.1: 38.0 ps) | `make own-macro-pins` |
+| static IR drop | 0.8% partition, 1.7% top, 2.5% summed | partition 0.62% at 5 and 0.60% at 2, top 0.97% at 5, summed at 5 1.21% VDD and 1.38% VSS (*estimate*) | sign-off ir, `make own-ir-sum` |
+| synthesized and placed cells | about 23,000 in the partition | partition 23,127 and 29,740 at 5, 22,686 and 28,134 at 2 (1.1: 23,319 and 29,064; 22,422 and 27,805); tile at 5 5,624 synthesized, 10,778 placed, 98,088 logic cells in all levels | sign-off size |
+| spare cells | 20 groups in the partition, 8 in the tile | 220 cells in each partition, 88 in the tile (6 flops on `core_clk`, 2 on `fab_clk`); farthest standard cell 34.4 um from a spare of each function in the partition (bound 36 um), 274.3 um in the tile (bound 290 um) | floorplan checks, spare part |
+| utilization | 54%, under 54% at placement | partition 53.6% at 5 and 52.4% at 2 at placement, 55.4% and 53.6% routed (1.1: 54.8% and 53.3% routed) | floorplan check, sign-off |
+| power | reported | partition 48.2 mW at 5, 47.7 mW at 2 (1.1: 47.9 and 47.6 mW; 1.2's ECO: 48.0 mW); tile at 5 260.1 mW (1.1: 259.0 mW) (*estimate*) | sign-off power_mw |
+| partition clock latency and skew | reported | 258 ps and 22.0 ps at 5, 258 ps and 32.8 ps at 2 (1.1: 272 and 28.7 ps, 257 and 27.1 ps; 1.2's ECO: 273 and 30.6 ps) | sign-off clocks |
+| coverage, mutants | sign-off's bars | partition 99.7% and 99.2%, 28 of 30 at 5; 100% and 99.6%, 29 of 30 at 2; survivors as in 1.1 | sign-off coverage, mutants |
+| sign-off | SIGNOFF PASS at every level with the release bars | partition SIGNOFF PASS at 5 and at 2 (28 checks, whole runs without the release bars); tile at 5 SIGNOFF PASS (29 checks); tile at 2 open | build/signoff, build/la2/signoff |
 
 ## What is closed and what is open
 
@@ -122,34 +118,39 @@ partition's abstract carries its supply pins at the landings of the top's
 grid, M8 and M9 carry 2.0 um straps every 7.2 um, and the tile is fed from a
 regular bump array and the macro's own pads, which are the tile's
 assumption (doc/floorplan_tile.rst, sections Feed points and Sizing).
-Release 1.2 adds the credit-return ECO (eco/crd_due/, its make includes in
-tools/ and its document doc/eco_credit_return.rst): the patches of RTL,
-model, cases and testbench applied to a copy, the scripted stage on the
-released partition, the tile on the patched partition, both configurations,
-their hand-off views and the ECO's bench in CI.
+Release 1.2's ECO and its configurations left the trunk when its rule
+went into the RTL; commit 4461336 builds them. For release 2.0 the trunk
+adds the rule in rtl/, model/, tests/cases/ and tb/ at both values, its two
+failing inputs as patches in tests/ (`make rule-released-fails`, `make
+rule-request-fails`, in CI), the proof against release 1.2's patched RTL
+(`make release-eq`), the spare cells of both levels (flow/lib/spares.tcl),
+their check in both floorplan checks (scripts/check_spares.py, `make
+port-check-spares-fails` in CI, `make tile-check-spares-fails` and `make
+own-port-spares` in `make signoff`), and review rows SB-1 to SB-6
+(doc/design_review.rst). The RTL is frozen again at commit 8f536bc, with the
+bench passing at both values.
 
-Open: the ECO of release 1.2 is not signed off. signoff/pending lists two
-items, each as a fault of the sign-off command, and the project's smallest
-check stands in for each:
+Open, each in signoff/pending where it is a sign-off item:
 
-- `arb_port_crd_due:equiv`: the equivalence check leaves 84 of 3,168
-  registers undecided, all of them CRC state or CRC bits of the flit. The
-  ECO's layout keeps release 1.1's CRC, while resynthesis of the patched
-  RTL built the CRC's parity trees anew, and the check's SAT engine does not
-  match parity trees of different shape. A run with `patience = 4` and a
-  resynthesis with the released run's operator choices left the same 84,
-  and a resynthesis with provable rewrites alone left 192.
-  eqcheck proves the ECO's netlist equal to the patched RTL in about 20 s,
-  and refuses it with two classes' terms swapped (`make eco-crd-due-eqcheck`,
-  `make eco-crd-due-eqcheck-fails`). The check of the ECO's RTL against the
-  layout passes, resting on random cycles for the CRC, as in release 1.1.
-- `arb_tile_crd_due:levels`: it follows from the item above, because the
-  tile's check of the levels needs the partition's ECO run to pass.
+- `tile-la2-route`: the tile at `LOOKAHEAD` = 2 has no routed database.
+  Its global route misses setup by 32.9 ps at SS on one endpoint, the
+  enable of `u_station3`'s clock gate, reached from the core reset's
+  synchronizer through `u_port3`'s arc from `core_rst_n` to `tx_valid`. The
+  tree clocks that gate 178 ps ahead of the launching register, while the
+  partition meets its own budget on the arc by +149.7 ps. The flow starts
+  detailed routing only within 20 ps, so the tile's sign-off, flat timing,
+  summed drop and hand-off views at 2 were not run. Three layouts tried it
+  (-56.0, -36.7 and -32.9 ps; runs/release_2_0.rst), none aimed at that
+  gate.
+- Release 2.0 has had no release run from a clean clone, and its hand-off
+  views at 2 were not built (at 5 `make handoff` built and read back every
+  view).
+- The layout pictures are drawn from release 2.0's layouts at 5, but the
+  spare cells are not marked in them: the layout tool highlights a
+  selection only in a GUI session, and its GUI, run without a display,
+  did not write the image.
 
-The ECO's goal for rerouted nets is 125 and not the plan's 100: the request
-mux had to be folded into the holds gates to meet setup, which reads 35 more
-nets (doc/eco_credit_return.rst, Goals). Known limits, each written down
-where it belongs:
+Known limits, each written down where it belongs:
 
 - The partition's mutant that holds the queue's `cell_left` at 1 on a write
   survives the bench at 5 and at 2. It matters only when a half is written
@@ -318,8 +319,43 @@ folder, after `make python-packages`, in 79 minutes:
 `make handoff` built and read back the views of the released configuration
 in build/handoff and of the ECO's in build/crd_due/handoff, in the build
 folder of the whole runs. The ECO of release 1.2 is therefore not signed
-off. The figures of the third table and of this section agree with the
-release run.
+off. The figures of this section agree with the release run.
+
+The ECO's patches, scripts, sign-off configurations and make targets are no
+longer on the trunk, whose RTL holds the rule. To build release 1.2, clone
+commit 4461336 and run `make python-packages` and then `make signoff` (with
+`SIGNOFF_RELEASE=1` for the release bars) there. Releases 1.0 and 1.1 are
+built the same way from commits 7b20628 and 87e2559, with `make signoff` and
+`make signoff-la2`.
+
+## Release 2.0 (in progress)
+
+Release 2.0 is the second base. It brings release 1.2's rule into the RTL
+at both values, so that the newest function is laid out and signed off from
+its own RTL, and it adds spare cells at both levels, so that a later fix can
+keep the base layers. It is built from the trunk in release 1.1's outlines,
+pins, floorplan, clocks, budgets and scan.
+
+- rtl/port/crd_return.sv registers `due_class` beside `due`, with the same
+  reset, and requests `due ? due_class : holds`. This changes frozen RTL
+  because release 1.1's rule fails the case `due_class_first` (design
+  review, CR rows); the model, the case, its flits at 2 and 5 and the bench
+  are release 1.2's patches applied exactly.
+- The partition has 20 groups of eleven spare cells on a 20.34 x 21.06 um
+  lattice, the top 8 groups over the spine and the strip above it, two of
+  them on `fab_clk` near the AHB-Lite slave (doc/floorplan_port.rst and
+  doc/floorplan_tile.rst, sections Spare cells; doc/integration.rst, section
+  Spare cells).
+
+The layouts of both configurations were made again from the trunk
+(runs/release_2_0.rst). At 5 both levels routed, and the partition at 5 and
+at 2 ended SIGNOFF PASS in whole runs with `--record`, without the release
+bars, and every project check on the levels at 5 passed (`make own-*`,
+the spare checks, the proof against release 1.2's patched RTL and each
+check's failing input). The tile at 2 is open (see What is closed and what
+is open). No
+release run has been made, so release 2.0 is not released, and the trunk's
+figures in the third table are those of the whole runs in the main build.
 
 ## Use
 
@@ -333,12 +369,13 @@ The test command, which CI runs:
 
     make ci
 
-`make signoff` rebuilds every level from RTL to GDS, the ECO included, runs
-the whole sign-off of the partition and then of the tile, then the project's
-own checks (the verdict reader, the queue's unit test, scan shift, X after
+`make signoff` rebuilds every level from RTL to GDS, runs the whole
+sign-off of the partition and then of the tile, then the project's own
+checks (the verdict reader, the queue's unit test, scan shift, X after
 reset, SLVT share, macro pins, flat timing, the summed drop, the tile's
-floorplan, and each check's failing input), and then the same for the ECO's
-partition and tile with the ECO's own checks. A level passes only on its
+floorplan with its spares, the routed partition's spares and chains, the
+proof against release 1.2's patched RTL, and each check's failing input).
+A level passes only on its
 `SIGNOFF PASS` line,
 and the last lines name each level's verdict and every step that failed.
 For a release run, `make signoff SIGNOFF_RELEASE=1` runs each level's
@@ -359,22 +396,15 @@ signoff-quick-port-la2` and `make signoff-quick-tile-la2` run the bench at
 2, as CI does.
 
 `make handoff` builds the hand-off views of both levels into build/handoff
-and reads each back once, and then those of the credit-return ECO into
-build/crd_due/handoff; `make handoff-fails` shows the read-back refusing
+and reads each back once; `make la2-handoff` does the same at 2; `make handoff-fails` shows the read-back refusing
 damaged views.
 
-The credit-return ECO: `make eco-crd-due-src` makes the patched copy,
-`make eco-crd-due` builds the ECO's partition from the released one
-(resynthesis of the copy, the term search, the layout edit, the patch route,
-the final layout, its views and checks), and `make eco-crd-due-tile` writes
-the tile again with the ECO's partition. `make signoff` runs the ECO's two
-configurations after the released levels, and `make signoff-crd-due` runs
-them alone. `make crd-due-TARGET` runs an own check on the patched tile,
-and `make eco-crd-due-fails`, `make eco-crd-due-eqcheck-fails` and `make
-eco-crd-due-lef-order-fails` show the ECO's own checks failing on bad
-inputs. `make signoff-quick-port-crd-due` runs the ECO's bench, as CI does.
+The credit-return rule's failing inputs: `make rule-released-fails` and
+`make rule-request-fails` apply each patch of tests/ to a copy of rtl/ and
+run the bench, which must fail; CI runs both. The spare check's failing
+inputs: `make port-check-spares-fails` and `make tile-check-spares-fails`.
 
-Other targets: `make model` (Murphi models, outside CI) and `make model-fails` (the models' planted faults), `make elaborate` (the partition at every `LOOKAHEAD` from 2 to 6, in CI), `make release-eq` (the netlist at 5 against release 1.0's), `make cases`
+Other targets: `make model` (Murphi models, outside CI) and `make model-fails` (the models' planted faults), `make elaborate` (the partition at every `LOOKAHEAD` from 2 to 6, in CI), `make release-eq` (the netlist at 5 against release 1.2's patched RTL), `make cases`
 (expected flits from the reference model), `make unit-test`, `make
 port-place` and the stages after it, `make tile-place` to `make tile-eco`, `make port-sources` and `make
 tile-sources` (the feed points of both levels from the tile's grid), `make
