@@ -161,7 +161,14 @@ the wire between the buffer and the pin crosses the inner partition on M6
 with no cell on it. About 300 nets of each outer partition are treated so.
 The placement script fixes these buffers before global placement and keeps
 their wires from repair, which would otherwise buffer them in the north strip
-and lead them round the partition. The partition's output loads (22 fF in its
+and lead them round the partition. It puts each buffer on the free site
+nearest its place itself, walking inward from the edge in the rows above and
+below. Left to the legalizer together with every unplaced cell of the top, a
+few buffers went 10 to 43 um from their pins at both ``LOOKAHEAD`` values;
+at 2, ``u_port3``'s ``tx_valid`` buffer stood 35 um away in the north strip,
+and its path to the clock gate of ``u_station3`` missed setup at global route.
+Pins below the spine's lowest row (the macro's blockage) take that row, up to
+26 um below their level. The partition's output loads (22 fF in its
 constraints) are chosen for this wire of about 130 um.
 
 The core reset synchronizer is held to the spine's centre during global

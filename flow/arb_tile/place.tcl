@@ -44,6 +44,78 @@ set spine_rows_y1 [tcl::mathfunc::max {*}$tops]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set edge_gap [expr {round(0.54 * $dbu)}]
 set edge_buffers 0
+set edge_targets {}
+
+# Put each spine edge buffer on the free site nearest its pin, and fix it there
+# Left to the legalizer together with every unplaced cell of the top, a few of them went 10 to
+# 43 um from their pins, u_port3's tx_valid buffer 35 um into the north strip. Each buffer
+# takes the free site that is nearest (in x plus y) to its place at the spine's edge, level
+# with its pin, walking inward from the edge in the rows above and below. Targets are
+# {instance x pin_centre_y step}, in database units, step 1 inward to the east, -1 to the west.
+proc legalize_edge_buffers {targets spine_box} {
+  set block [ord::get_db_block]
+  lassign $spine_box x0 y0 x1 y1
+  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} continue
+    lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+  if {![llength $rows]} { error "place: no row in the spine for the edge buffers" }
+  # What the rows already hold: fixed cells and placement blockages
+  set taken [dict create]
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} { lappend obstacles [$inst getBBox] }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} { lappend obstacles [$blockage getBBox] }
+  }
+  foreach row $rows {
+    lassign $row row_y0 row_y1
+    set intervals {}
+    foreach box $obstacles {
+      if {[$box yMax] > $row_y0 && [$box yMin] < $row_y1} { lappend intervals [list [$box xMin] [$box xMax]] }
+    }
+    dict set taken $row_y0 $intervals
+  }
+  set moved_most 0
+  foreach target [lsort -integer -index 2 $targets] {
+    lassign $target inst target_x pin_y step
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    foreach row $rows {
+      lassign $row row_y0 row_y1 row_x0 row_x1 orient site
+      set dy [expr {abs(($row_y0 + $row_y1) / 2 - $pin_y)}]
+      if {[llength $best] && $dy >= [lindex $best 0]} continue
+      set k [expr {$step > 0 ? int(ceil(($target_x - $row_x0) / double($site))) : int(floor(($target_x - $row_x0) / double($site)))}]
+      while 1 {
+        set x [expr {$row_x0 + $k * $site}]
+        set dx [expr {abs($x - $target_x)}]
+        if {$dx > $reach || $x < $row_x0 || $x + $width > $row_x1} break
+        if {[llength $best] && $dx + $dy >= [lindex $best 0]} break
+        set free 1
+        foreach interval [dict get $taken $row_y0] {
+          if {[lindex $interval 0] < $x + $width && [lindex $interval 1] > $x} { set free 0; break }
+        }
+        if {$free} {
+          set best [list [expr {$dx + $dy}] $x $row_y0 $orient]
+          break
+        }
+        incr k $step
+      }
+    }
+    if {![llength $best]} { error "place: no free site within 20 um for [$inst getName]" }
+    lassign $best cost x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    dict lappend taken $y [list $x [expr {$x + $width}]]
+    set moved_most [expr {max($moved_most, $cost)}]
+  }
+  puts "place: [llength $targets] edge buffers on free sites, the farthest [format %.2f [expr {$moved_most / double([$block getDbUnitsPerMicron])}]] um (x plus y) from its place"
+}
 
 # Inputs of the outer partitions are driven over the inner ones by a strong buffer
 # A BUFx4 took 93 ps over the 115 um to u_port3, and eight such inputs missed setup by up to 27 ps.
@@ -68,9 +140,18 @@ foreach name {u_port0 u_port3} {
       insert_buffer -load_pins [get_pins $name/[[$iterm getMTerm] getName]] -buffer_cell $edge_input_cell \
         -location $location -buffer_name spine_edge -net_name spine_edge_net
     }
+    # The pin's net now joins the partition and its buffer alone
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getInst] ne $inst} {
+        set buffer [$other getInst]
+        set buffer_x [expr {$east ? $spine_rows_x0 + $edge_gap : $spine_rows_x1 - $edge_gap - [[$buffer getMaster] getWidth]}]
+        lappend edge_targets [list $buffer $buffer_x [expr {([$pin yMin] + [$pin yMax]) / 2}] [expr {$east ? 1 : -1}]]
+      }
+    }
     incr edge_buffers
   }
 }
+legalize_edge_buffers $edge_targets [list $spine_rows_x0 $spine_rows_y0 $spine_rows_x1 $spine_rows_y1]
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match spine_edge* [$inst getName]]} { $inst setPlacementStatus LOCKED }
