@@ -9,8 +9,12 @@ read_lef $::env(TILE_LPHY_VIEWS)/lphy_quad.lef
 read_lef $::env(TILE_PORT_VIEWS)/arb_port.lef
 read_def $::env(TILE_STAGE_IN)
 
+# Mark the spare groups with boxes on M9, which the supply straps leave free once hidden
+source [file join [file dirname [info script]] .. lib marks.tcl]
+puts "picture: [mark_spares M9 3.0] spare groups marked"
+
 # Draw the whole die about 1000 pixels wide
-# The supply straps would cover the cells and the signal wires, so only M8 and M9 of the grid show.
+# The supply straps would cover the cells and the signal wires, so the grid is hidden.
 set die [[ord::get_db_block] getDieArea]
 set resolution [expr {[$die dx] / 1000.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
 set options {}
