@@ -96,7 +96,7 @@ port-pictures: $(PORT_BUILD)/4_place.def
 	@ls $(PORT_BUILD)/reports/*.png
 
 # Picture of the routed partition for the documents
-doc/images/arb_port_layout.png: $(PORT_BUILD)/6_route.def flow/arb_port/layout_picture.tcl
+doc/images/arb_port_layout.png: $(PORT_BUILD)/6_route.def flow/arb_port/layout_picture.tcl flow/lib/marks.tcl
 	@mkdir -p $(@D)
 	@$(call port_run,layout_picture,PORT_PICTURE_FILE=$(abspath $@) $(PORT_PICTURE) flow/arb_port/layout_picture.tcl)
 .PHONY: port-layout-picture

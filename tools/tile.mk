@@ -193,7 +193,7 @@ $(TILE_GDS): $(TILE_STAMPS)/gds.sha
 TILE_PICTURE = doc/images/arb_tile_layout.png
 .PHONY: tile-gds tile-picture
 tile-gds: $(TILE_GDS)
-tile-picture: $(TILE_BUILD)/7_eco.def flow/arb_tile/picture.tcl
+tile-picture: $(TILE_BUILD)/7_eco.def flow/arb_tile/picture.tcl flow/lib/marks.tcl
 	@mkdir -p $(dir $(TILE_PICTURE))
 	@$(call tile_run,picture,TILE_PICTURE=$(TILE_PICTURE) TILE_STAGE_IN=$(TILE_BUILD)/7_eco.def $(TILE_OPENROAD) flow/arb_tile/picture.tcl)
 	@grep -h "^picture:" $(TILE_LOGS)/picture.log
