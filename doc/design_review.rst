@@ -489,8 +489,8 @@ to both levels (the specification and the floorplan documents). Its plan was
 reviewed against the requirements and the released scripts, and rows SB-1 to
 SB-6 record what the review found. The results below are those of the
 checks at commit abfc7bd on the partition's placed and routed layouts at both
-values and on the routed tile at 5. The tile at 2 has no routed layout yet,
-and release 2.0 has not yet been signed off.
+values and on the routed tile at 5, and at commit a5d4c61 on the routed tile
+at 2 (runs/release_2_0.rst), all in the main build folder.
 
 .. list-table::
    :header-rows: 1
@@ -523,8 +523,9 @@ and release 2.0 has not yet been signed off.
      - partition passes at 5 and 2: 8 chains traced, 20 spare flops left
        out, both failing inputs rejected. Tile at 5 passes: the spare part
        on the routed tile and the scan shift simulation with 8 spare flops
-       left out. Tile at 2 open: it has no routed database
-       (signoff/pending).
+       left out. Tile at 2 passes (commit a5d4c61): the spare part on the
+       routed tile and the scan shift simulation, 10 chains, with 8 spare
+       flops left out.
    * - SB-2
      - The database refuses to connect or disconnect a pin of a dont_touch
        instance, so spares kept from the moment they are made stop the
@@ -545,7 +546,8 @@ and release 2.0 has not yet been signed off.
        function, once the tile's stages that read a DEF keep the spares
        again: the first run lost the keep in the DEF, and the clock-tree
        stage gave every spare input a tie cell of its own (136 added),
-       which the spare part refused. Tile at 2 open (signoff/pending).
+       which the spare part refused. Tile at 2 passes, 8 of each function
+       (commit a5d4c61).
    * - SB-3
      - The first budget of a group, two scan flops and ten other cells,
        covers 1.71 um2, so 30 groups take 0.40% of the partition's core.
@@ -572,7 +574,7 @@ and release 2.0 has not yet been signed off.
      - the tile's spare check, which counts 6 spare flops on ``core_clk``
        and 2 on ``fab_clk``
      - passes at 5: the routed tile counts 6 on ``core_clk`` and 2 on
-       ``fab_clk``. Tile at 2 open (signoff/pending).
+       ``fab_clk``. Passes at 2 alike (commit a5d4c61).
    * - SB-5
      - CI ran the ECO's make targets, which leave the trunk with it. Two of
        them were the only tests that show the case ``due_class_first``

@@ -79,8 +79,8 @@ on the faulty DEF too, because they never ran the check on the unedited
 DEF; they now do. At 2 the same run gave -32.9 ps at global route on the
 same endpoint.
 
-The tile at 2 is still open. Its one failing endpoint at global route is a
-clock gate's enable::
+The tile at 2 stayed open through these three layouts. Its one failing
+endpoint at global route was a clock gate's enable::
 
     u_core_reset.rst_sync_n  clock 562.2 ps
     u_port3/tx_valid         1166.9 ps  (431.5 ps through the partition)
@@ -92,7 +92,52 @@ The partition meets its own budget on this arc by +149.7 ps (input delay
 gate 178 ps ahead of the registers that launch the path, which takes more
 than the budget leaves. The arc through the partition is also longer than
 in release 1.1 (about 300 ps at the smallest load in its view against
-205 ps). This was not worked further in this run.
+205 ps).
+
+The edge buffer of tx_valid
+---------------------------
+
+The path's 127 ps in ``spine_edge2026``, a BUFx4 driving 3 fF, was the wire
+ahead of it: the buffer stood at (321.9, 113.4) um, in the north strip,
+while its place is the spine's east edge level with ``u_port3``'s pin,
+(363.0, 78.2) um. The partition's pin then drove 33.5 fF, and the net went
+on from the strip down to the clock gate at (351.3, 41.3) um. The placement
+script inserts each edge buffer at its place and then legalizes every
+unplaced cell of the top at once, and that step moved a few of the 594 edge
+buffers far (read from each level's placed database, x plus y from the
+pin's level):
+
+=========================== ============= =============
+edge buffers                at 5          at 2
+=========================== ============= =============
+more than 2 um off          46            41
+more than 10 um off         16            8
+farthest                    42.7 um       43.1 um
+=========================== ============= =============
+
+The pins below the spine's lowest row account for up to 26 um of these; the
+rest were moved by the legalizer. The placement script now puts each edge
+buffer on the free site nearest its place itself, fixed before the other
+cells are legalized (commit a5d4c61). The farthest is then 2.7 um off at 2
+and 26.3 um at 5, the latter a pin below the lowest row. The flow's
+figures:
+
+===================== ============= ============= ============= =============
+stage                 2.0 at 5,     2.0 at 5,     2.0 at 2,     2.0 at 2,
+                      before        edge fixed    before        edge fixed
+===================== ============= ============= ============= =============
+placement setup       --            -34.3 ps      --            -23.3 ps
+clock tree setup      --            -60.9 ps      --            -71.7 ps
+global route setup    -13.4 ps      -7.6 ps       -32.9 ps      +12.0 ps
+routed setup          +12.9 ps      +6.5 ps       --            +28.3 ps
+after the ECO stage   +15.9 ps      +15.2 ps      --            +28.3 ps
+router violations     0             0             --            0
+===================== ============= ============= ============= =============
+
+A dash in the first and third columns marks a figure whose log the later
+run overwrote before it was read; at 2 the earlier layout never routed. The
+ECO stage at 2 found nothing to repair. The tile at 2 is routed and closed
+in the flow.
 
 Sign-off at 5 and at 2
 ----------------------

@@ -51,19 +51,19 @@ arb_tile,bench_busy_latency_cycles,14
 arb_tile,bench_idle_latency_cycles,7
 arb_tile,bench_port_bytes_per_kcycle,32000
 arb_tile,bench_slot_fill_pct,75
-arb_tile,cell_area_um2,1459.62
+arb_tile,cell_area_um2,1454.65
 arb_tile,core_area_um2,52371.2
 arb_tile,die_area_um2,70943.7
 arb_tile,excepted_endpoints,410
 arb_tile,exceptions,34
-arb_tile,hold_slack_ns,0.010533
+arb_tile,hold_slack_ns,0.009931
 arb_tile,max_delays_ns,11.9412
 arb_tile,period_ns,0.941176
 arb_tile,power_mw,260.084
-arb_tile,setup_slack_ns,0.02138
+arb_tile,setup_slack_ns,0.016344
 arb_tile,synth_cells,5624
 arb_tile,timed_endpoints,14444
-arb_tile,wire_length_um,199527
+arb_tile,wire_length_um,199635
 arb_tile_crd_due,bench_busy_latency_cycles,14
 arb_tile_crd_due,bench_idle_latency_cycles,7
 arb_tile_crd_due,bench_port_bytes_per_kcycle,32000
@@ -85,16 +85,16 @@ arb_tile_la2,bench_busy_latency_cycles,14
 arb_tile_la2,bench_idle_latency_cycles,7
 arb_tile_la2,bench_port_bytes_per_kcycle,32000
 arb_tile_la2,bench_slot_fill_pct,73
-arb_tile_la2,cell_area_um2,1453.7
+arb_tile_la2,cell_area_um2,1499.1
 arb_tile_la2,core_area_um2,52371.2
 arb_tile_la2,die_area_um2,70943.7
 arb_tile_la2,excepted_endpoints,410
 arb_tile_la2,exceptions,34
-arb_tile_la2,hold_slack_ns,0.01394
+arb_tile_la2,hold_slack_ns,0.011827
 arb_tile_la2,max_delays_ns,11.9412
 arb_tile_la2,period_ns,0.941176
-arb_tile_la2,power_mw,257.554
-arb_tile_la2,setup_slack_ns,0.025805
-arb_tile_la2,synth_cells,5612
+arb_tile_la2,power_mw,258.441
+arb_tile_la2,setup_slack_ns,0.026051
+arb_tile_la2,synth_cells,5610
 arb_tile_la2,timed_endpoints,14444
-arb_tile_la2,wire_length_um,203175
+arb_tile_la2,wire_length_um,202659
