@@ -455,6 +455,14 @@ prints them). Edges are case edges. At 5 the same cases make no rotation.
        removal of class 1 at 45 leaves its list empty with no message
        joining, so the removed entry becomes the tail. Both removed
        messages are read again and sent once.
+   * - rotation_port3
+     - Two rotations on port 3 that remove .io class 1, once from each
+       place of the window: at edge 8 from the first place (classes 1 and 2
+       read in that order, class 0 coming in), and at 121 from the second
+       (class 2 with a credit reads first and leaves, class 0 without one
+       takes its place, so the pointer stands at class 1, and class 2 comes
+       in again). Written for a survivor of the tile's draw at 2, the
+       removal of class 1 blind in one place of port 3's .io window.
 
 ``cell_refill`` is a timed case for both values. 32 .mem messages of 4
 images fill every cell of both halves, the fifth is sent, and once its
@@ -768,6 +776,20 @@ writes the value that is there. The inverted comparison also rewrites the
 tails of the other empty lists, which no read uses before a write sets them
 again. The sign-off's proof of this did not finish within its time, so the
 mutant is counted as a survivor.
+
+Release 2.0's RTL changes the draw. Its first whole run of the tile at 2
+(the main build, commit a5d4c61) caught 29 of 30 and 17 of 20. Besides the
+tail mutant and the reset of ``beat_loaded``, it left one new survivor:
+bit 1 (class 1) of ``remove_pick & entry_is[j]`` stuck at 0 in the .io
+window of ``u_port3``, so that a rotation that removes class 1 from one of
+the two places finds no place to fill. No case rotated on port 3. The case
+rotation_port3 removes class 1 from each place in turn. The fault was put
+into a copy of the RTL by hand, once for each place, and the bench at 2 run
+on the case with Verilator: it failed in both, on the window's own
+assertion, and with the assertions taken out on the flits ("port 3 sent 4
+of 5 flits" with the first place blind, "io.posted message 2 sent before
+message 5" with the second). The unchanged RTL passes the case at 2 and at
+5. The release run's mutants check gives the draw's count with the case.
 
 The branch not reached is the case in which a decision of the open
 message's kind continues it in neither slot (``slot_arbiter``, the update of

@@ -797,7 +797,7 @@ module arb_tile_tb;
   string case_names [$] = '{"blocked_class", "cache_alone", "cell_refill", "continue_across_io", "credit_to_removed",
                             "due_class_first", "four_ports", "full_records_rotation", "half_rule", "io_alone", "linkdown_removal",
                             "mem_alone", "one_class_headers", "removal_join", "removal_read_in_flight",
-                            "rotation_port2", "rotation_third_flows", "slot0_short", "two_channel_headers", "two_classes_blocked",
+                            "rotation_port2", "rotation_port3", "rotation_third_flows", "slot0_short", "two_channel_headers", "two_classes_blocked",
                             "weight_0", "weight_1", "weight_2", "weight_4", "write_then_header",
                             "write_then_header_one_class"};
 

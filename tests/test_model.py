@@ -950,3 +950,26 @@ def test_due_class_first():
     for event in returns[1:]:
         given = [receive for receive in receives if receive.index == event.index][0]
         assert edge(model, event) - edge(model, given) > model.crd_timeout
+
+
+def test_rotation_on_port_3():
+    model = case_models("rotation_port3", 2)[3]
+    removals = case_events(model, "removal")
+    reads = case_events(model, "read")
+    print("removals", [(event.channel, event.cls, edge(model, event)) for event in removals])
+    assert [(event.channel, event.cls) for event in removals] == [(0, 1), (0, 1)]
+
+    # The first removal takes class 1 from the first place, read before class 2; the second
+    # from the second place, read after class 2 and before class 0 refilled the first
+    first, second = [edge(model, event) for event in removals]
+    io_reads = [(event.cls, edge(model, event), event.how) for event in reads if event.channel == 0]
+    before_first = [cls for cls, at, how in io_reads if at < first]
+    assert before_first == [1, 2]
+    before_second = [cls for cls, at, how in io_reads if first < at < second and how == "first"]
+    assert before_second[-3:] == [2, 1, 0]
+    for removal in removals:
+        rotation = [event for event in reads if event.edge == removal.edge and event.channel == 0]
+        assert [event.how for event in rotation] == ["rotation"]
+        headers = [event for event in case_events(model, "header", 0) if event.number == removal.number]
+        assert len(headers) == 1 and headers[0].edge > removal.edge
+    assert all(message.last is not None for message in model.messages)
