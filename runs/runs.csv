@@ -111,3 +111,8 @@ tile_route_20b,arb_tile,eco,15.3,0,31.0,0,0,,abfc7bd,release 2.0 at 5 with every
 tile_groute_la2_20c,arb_tile,groute,-32.9,-32.9,28.4,0,,,f6a89ff,release 2.0 at 2 with the spares kept in every stage: the same clock-gate enable fails (signoff/pending)
 tile_route_20c,arb_tile,eco,15.9,0,31.1,0,0,,f6a89ff,release 2.0 at 5 with the spares kept in every stage: routed +12.9 ps and +15.9 ps after the ECO stage; spare check passes
 tile_signoff_20,arb_tile,signoff,21.4,0,10.5,,0,70944,f6a89ff,release 2.0 at 5: whole run with --record SIGNOFF PASS (29 checks) after the partition's run on the same GDS; the first run failed levels because the partition's GDS had been written again after its run
+tile_groute_la2_20d,arb_tile,groute,12.0,0,31.6,0,,,a5d4c61,release 2.0 at 2 with each spine edge buffer on the free site nearest its place: the tx_valid buffer of u_port3 had stood 35 um off in the north strip
+tile_route_la2_20d,arb_tile,eco,28.3,0,31.2,0,0,,a5d4c61,release 2.0 at 2 routed for the first time; the ECO stage repaired nothing
+tile_route_20d,arb_tile,eco,15.2,0,31.4,0,0,,a5d4c61,release 2.0 at 5 with the edge buffers fixed: global route -7.6 ps (was -13.4); routed +6.5 ps and +15.2 ps after the ECO stage
+tile_signoff_la2_20d,arb_tile,signoff,26.1,0,11.8,,0,70944,a5d4c61,release 2.0 at 2: whole run with --record SIGNOFF PASS (29 checks) after arb_port_la2's run on the same GDS
+tile_signoff_20d,arb_tile,signoff,16.3,0,9.9,,0,70944,a5d4c61,release 2.0 at 5: whole run with --record SIGNOFF PASS (29 checks) after arb_port's run on the same GDS
