@@ -789,7 +789,11 @@ on the case with Verilator: it failed in both, on the window's own
 assertion, and with the assertions taken out on the flits ("port 3 sent 4
 of 5 flits" with the first place blind, "io.posted message 2 sent before
 message 5" with the second). The unchanged RTL passes the case at 2 and at
-5. The release run's mutants check gives the draw's count with the case.
+5. Sign-off's bench and mutants checks on the tile at 2 with the case
+(``--only lock,design,bench,mutants`` in the main build, commit 86322cc)
+then caught 30 of 30 and 17 of 20. The three left are the tail mutant, the
+reset of ``beat_loaded`` and ``beat_sop`` stuck at 1 in ``ingress``, all
+described above.
 
 The branch not reached is the case in which a decision of the open
 message's kind continues it in neither slot (``slot_arbiter``, the update of
