@@ -490,7 +490,9 @@ reviewed against the requirements and the released scripts, and rows SB-1 to
 SB-6 record what the review found. The results below are those of the
 checks at commit abfc7bd on the partition's placed and routed layouts at both
 values and on the routed tile at 5, and at commit a5d4c61 on the routed tile
-at 2 (runs/release_2_0.rst), all in the main build folder.
+at 2 (runs/release_2_0.rst), all in the main build folder. The release run
+of commit ff415f4, from a clean clone, passed every check that the rows
+name, at both levels and both values (runs/signoff_release_2_0.rst).
 
 .. list-table::
    :header-rows: 1

@@ -4,8 +4,9 @@ Second base: layouts with the rule in the RTL and spare cells
 Both configurations were laid out again from the trunk, with the
 credit-return rule in rtl/ (commit 8f536bc) and the spare groups of both
 levels, in release 1.1's outlines. The flow ran from synthesis to the tile's
-ECO stage at commits 9929753 (partition) and f6a89ff (tile), in the main
-build folder, and not from a clean clone. No release run has been made yet.
+ECO stage at commits 9929753 (partition) and f6a89ff (tile), and the tile
+again at a5d4c61, in the main build folder. The release run from a clean
+clone followed (runs/signoff_release_2_0.rst).
 
 Partition
 ---------
@@ -142,15 +143,21 @@ in the flow.
 Sign-off at 5 and at 2
 ----------------------
 
-Whole runs with ``--record``, without the release bars, in the main build:
+Whole runs with ``--record``, without the release bars, in the main build.
+The first three came before the edge buffers were fixed, the last two after
+(commit a5d4c61). Before each of the last two, the partition ran again on
+its rewritten GDS with the same figures (``arb_port_la2`` with ``--record``,
+28 checks; ``arb_port`` without it, 29 checks with the record check):
 
-============== ============================ ========== ==========
-level          verdict                      setup      hold
-============== ============================ ========== ==========
-arb_port       SIGNOFF PASS (28 checks)     +34.2 ps   +16.4 ps
-arb_port_la2   SIGNOFF PASS (28 checks)     +44.7 ps   +17.6 ps
-arb_tile       SIGNOFF PASS (29 checks)     +21.4 ps   +10.5 ps
-============== ============================ ========== ==========
+============== ============================ ========== ========== ========
+level          verdict                      setup      hold       commit
+============== ============================ ========== ========== ========
+arb_port       SIGNOFF PASS (28 checks)     +34.2 ps   +16.4 ps   9929753
+arb_port_la2   SIGNOFF PASS (28 checks)     +44.7 ps   +17.6 ps   9929753
+arb_tile       SIGNOFF PASS (29 checks)     +21.4 ps   +10.5 ps   f6a89ff
+arb_tile_la2   SIGNOFF PASS (29 checks)     +26.1 ps   +11.8 ps   a5d4c61
+arb_tile       SIGNOFF PASS (29 checks)     +16.3 ps   +9.9 ps    a5d4c61
+============== ============================ ========== ========== ========
 
 The tile's first run ended SIGNOFF FAIL on its check of the levels alone::
 
@@ -158,11 +165,15 @@ The tile's first run ended SIGNOFF FAIL on its check of the levels alone::
 
 The partition's stages had run again (the spare procedures changed) and
 written its GDS anew after its run. Its run was made again on that GDS, and
-the tile's after it.
+the tile's after it. The GDS differs from run to run in its header alone:
+the partition's routed DEF at 2 was the same byte for byte after its stages
+ran again.
 
-What was not run
-----------------
+The own checks on the tile at 2 in the main build all passed: flat timing
++28.6 ps setup at SS and +11.9 ps hold at FF with 0 failing endpoints, the
+summed drop 1.20% VDD and 1.35% VSS, scan shift of 10 chains with the spare
+flops left out, X after reset, SLVT 4.9% in the tile, macro pins 40.9 ps,
+the tile's floorplan with its spares and the spare check's failing inputs.
+``make la2-handoff`` and ``make handoff`` built and read back every view.
 
-The tile at 2 has no routed database, so its sign-off, hand-off views, flat
-timing and summed drop were not run. No release run from a clean clone was
-made.
+The release run is recorded in runs/signoff_release_2_0.rst.

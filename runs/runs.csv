@@ -116,3 +116,5 @@ tile_route_la2_20d,arb_tile,eco,28.3,0,31.2,0,0,,a5d4c61,release 2.0 at 2 routed
 tile_route_20d,arb_tile,eco,15.2,0,31.4,0,0,,a5d4c61,release 2.0 at 5 with the edge buffers fixed: global route -7.6 ps (was -13.4); routed +6.5 ps and +15.2 ps after the ECO stage
 tile_signoff_la2_20d,arb_tile,signoff,26.1,0,11.8,,0,70944,a5d4c61,release 2.0 at 2: whole run with --record SIGNOFF PASS (29 checks) after arb_port_la2's run on the same GDS
 tile_signoff_20d,arb_tile,signoff,16.3,0,9.9,,0,70944,a5d4c61,release 2.0 at 5: whole run with --record SIGNOFF PASS (29 checks) after arb_port's run on the same GDS
+release_20_la5,arb_tile,signoff,16.3,0,9.9,,0,70944,ff415f4,release 2.0 run at 5 from a clean clone with the release bars: arb_port SIGNOFF PASS (29 checks; +34.2/+16.4 ps) and arb_tile SIGNOFF PASS (30 checks); every own check passed; flat +16.0/+3.5 ps
+release_20_la2,arb_tile,signoff,26.1,0,11.8,,0,70944,ff415f4,release 2.0 run at 2 in the same clone: arb_port_la2 SIGNOFF PASS (29 checks; +44.7/+17.6 ps) and arb_tile_la2 SIGNOFF PASS (30 checks); every own check passed; flat +28.6/+11.9 ps

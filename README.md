@@ -9,159 +9,126 @@ logical-PHY macro. The tile places one hardened port partition (`arb_port`,
 15 SRAMs) four times around a spine that holds the stations, the macro
 interface and an AHB-Lite register slave (`arb_tile`).
 
-![Routed tile arb_tile: four partitions, the spine and the macro at the south edge](doc/images/arb_tile_layout.png)
+![Routed tile arb_tile: four partitions, the spine and the macro at the south edge; the olive boxes over the spine are the spare groups](doc/images/arb_tile_layout.png)
 
-The routed partition is in doc/images/arb_port_layout.png.
+The routed partition, with its 20 spare groups as olive boxes, is in
+doc/images/arb_port_layout.png. Both pictures were drawn (commit 530004d)
+from the layouts at `LOOKAHEAD` = 5 that the release run rebuilt with the
+same figures.
 
-Status: the trunk is the work toward release 2.0, the second base. The
-credit-return rule of release 1.2 is now in the RTL at both `LOOKAHEAD`
+Status: release 2.0, the second base, is commit ff415f4. The
+credit-return rule of release 1.2 is in the RTL at both `LOOKAHEAD`
 values, and both levels carry spare cells for later fixes in metal alone
-(see Release 2.0). Release 2.0 is not yet released or signed off. At 5
-the partition and the tile end SIGNOFF PASS in their whole runs, and every
-project check on them passes. At 2 the partition ends SIGNOFF PASS, and the
-tile is open: its global route misses setup by 32.9 ps on one endpoint, so
-the flow does not start its detailed routing (signoff/pending).
-The last release is 1.2 (commit 4461336), whose released levels are those of
-1.1. The figures of the first two tables come from the release run of 1.1
-(commit 0cb049d, see Release 1.1), and those of the third from this trunk's
-whole runs named there. A figure marked *estimate* rests on the register
-files' typical-only views or on the partition's abstract, as the row says.
+(see Release 2.0). Its release run, from a clean clone with an empty build
+folder and the release bars, ended SIGNOFF PASS at both levels at 5 and at
+2, and every own check passed. No item is open in signoff/pending. The
+figures of the tables below come from that run (runs/signoff_release_2_0.rst),
+with release 1.1's in brackets. A figure marked *estimate* rests on the
+register files' typical-only views or on the partition's abstract, as the
+row says.
 
 ## Targets and results
 
 At `LOOKAHEAD` = 5:
 
-| target | required | measured | from |
+| target | required | measured (release 1.1) | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 941.176 ps | partition +21.0 ps, top +15.3 ps routed (*estimate*: register files typical-only; the top's on the partition's abstract) | sign-off slack |
-| hold at FF | met | partition +16.2 ps, top +12.4 ps routed (*estimate*, as above) | sign-off slack |
-| flat timing, four placements | met | setup +13.0 ps at SS, hold +12.5 ps at FF, 0 failing endpoints (*estimate*: register files typical-only) | `make own-flat-timing` |
-| partition size | about 23,000 cells | 23,319 synthesized with `LOOKAHEAD` = 5 | sign-off size, runs/arb_port_lookahead.rst |
-| top's own size | about 14,000 cells | 5,599 synthesized; 10,832 placed with port buffers, scan and taps; 98,831 logic cells in all levels | sign-off size |
-| partition utilization | 54% | 54.8% routed (cells, taps and SRAMs over the core) | sign-off figures |
-| die area | at most 12,920 um² partition, 70,950 um² tile | partition 122.040 x 105.840 um (12,917 um²), tile 619.704 x 114.480 um (70,944 um²) | sign-off goal die_area_um2 |
-| floorplan of the tile | halo, channels, orientations, pin edges, layers | every part passes; channels 8.424 um, no cell in the halo, no wire below M7 over the macro | `make own-tile-floorplan` |
-| SLVT share | at most 28% | partition 2.6%, top 2.6%, tile 2.6% | `make own-vt` |
+| credit-return rule | a due class first | case due_class_first passes; release 1.1's rule and a request of the due classes alone fail | bench, `make rule-released-fails`, `make rule-request-fails` |
+| core clock at SS, 0.63 V, 100 C | 941.176 ps | partition +34.2 ps (+21.0), top +16.3 ps (+15.3) routed (*estimate*: register files typical-only; the top's on the partition's abstract) | sign-off slack |
+| hold at FF | met | partition +16.4 ps (+16.2), top +9.9 ps (+12.4) routed (*estimate*, as above) | sign-off slack |
+| flat timing, four placements | met | setup +16.0 ps (+13.0) at SS, hold +3.5 ps (+12.5) at FF, 0 failing endpoints (*estimate*: register files typical-only) | `make own-flat-timing` |
+| partition size | about 23,000 cells | 23,127 (23,319) synthesized, 29,740 (29,064) placed | sign-off size and placement |
+| top's own size | about 14,000 cells | 5,624 (5,599) synthesized; 10,696 (10,832) placed with port buffers, scan, spares and taps; 98,088 (98,831) logic cells in all levels | sign-off size |
+| spare cells | 20 groups in the partition, 8 in the top | 220 cells in each partition, 88 in the top (6 flops on `core_clk`, 2 on `fab_clk`); farthest standard cell from a spare of each function 34.4 um in the partition (bound 36 um), 274.3 um in the tile (bound 290 um) | floorplan checks, spare part |
+| partition utilization | 54%, under 54% at placement | 53.6% (53.4%) placed, 55.4% (54.8%) routed (cells, taps and SRAMs over the core) | floorplan check, sign-off figures |
+| die area | at most 12,920 um² partition, 70,950 um² tile | partition 122.040 x 105.840 um (12,917 um²), tile 619.704 x 114.480 um (70,944 um²), both as in 1.1 | sign-off goal die_area_um2 |
+| floorplan of the tile | halo, channels, orientations, pin edges, layers, spares | every part passes; channels 8.424 um, no cell in the halo, no wire below M7 over the macro | `make own-tile-floorplan` |
+| SLVT share | at most 28% | partition 7.1% (2.6%), top 5.4% (2.6%), tile 7.0% (2.6%) | `make own-vt` |
 | router violations, DRC, LVS | 0, stock-block classes only | 0 at both levels; DRC and LVS pass at both levels | sign-off routing, drc, lvs |
-| macro pins at SS and FF | data sheet, earliest output 0 ps at FF | setup and hold met, worst 38.0 ps | `make own-macro-pins` |
-| macro clock lead | 160 ps | 162.5 ps at SS, 85.5 ps at FF (only reported) | flow's clock-tree stage |
+| macro pins at SS and FF | data sheet, earliest output 0 ps at FF | setup and hold met, worst 49.0 ps (38.0 ps) | `make own-macro-pins` |
 | throughput | 32,000 bytes per 1,000 cycles | 32,000 | bench run workload, sign-off goal |
 | idle latency | at most 8 cycles | 7 (from the descriptor read to the macro's capture of the header beat) | bench run idle_latency, sign-off goal |
 | busy latency | stated | 14 | bench run busy_latency |
 | slot fill | reported | 75% | bench run workload |
 | coverage | 90% lines and branches | partition 99.7% and 99.2%, tile 99.8% and 99.4% | sign-off coverage |
-| mutants | sign-off's bars | partition 28 of 30 and 20 of 20, tile 30 of 30 and 18 of 20 | sign-off mutants |
-| static IR drop, partition share | 0.8% | VDD 0.46%, VSS 0.59% (*estimate*: register files at the limits' power) | sign-off ir |
-| static IR drop, top share | 1.7% | 1.01% VDD and 0.99% VSS at the worst top cell; 0.73% at the worst landing and 0.31% and 0.60% at the macro's worst pin (flow's analysis) (*estimate*: the partitions' current from their abstract's pins and their own run's power) | sign-off ir, `make tile-drop` |
-| summed drop of both levels | 2.5% | 1.19% VDD and 1.35% VSS at the worst partition cell; 0.31% and 0.60% at the macro's pins (*estimate*, as above) | `make own-ir-sum` |
-| netlist against release 1.0 | equal | identical, and proved equal register by register | `make release-eq` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29 checks); tile SIGNOFF PASS (30 checks), both with `--release` | build/signoff/NAME/report.json, runs/signoff.csv |
+| mutants | sign-off's bars | partition 28 of 30 and 20 of 20, tile 30 of 30 and 18 of 20 (as in 1.1) | sign-off mutants |
+| power | reported | partition 48.2 mW (47.9), tile 260.1 mW (259.0) (*estimate*) | sign-off power_mw |
+| partition clock latency and skew | reported | 258 ps (272) and 22.0 ps (28.7) | sign-off clocks |
+| static IR drop, partition share | 0.8% | VDD 0.47%, VSS 0.62% (0.46% and 0.59%) (*estimate*: register files at the limits' power) | sign-off ir |
+| static IR drop, top share | 1.7% | 1.06% VDD and 0.99% VSS (1.01% and 0.99%) at the worst top cell (*estimate*: the partitions' current from their abstract's pins and their own run's power) | sign-off ir |
+| summed drop of both levels | 2.5% | 1.21% VDD and 1.38% VSS (1.19% and 1.35%) at the worst partition cell; 0.31% and 0.60% at the macro's pins (*estimate*, as above) | `make own-ir-sum` |
+| netlist against release 1.2's patched RTL | equal | proved equal; release 1.1's RTL refused | `make release-eq`, `make release-eq-fails` |
+| sign-off | SIGNOFF PASS at both levels with the release bars | partition SIGNOFF PASS (29 checks); tile SIGNOFF PASS (30 checks) | build/signoff/NAME/report.json, runs/signoff.csv |
 
-At `LOOKAHEAD` = 2, the derivative, in the same outlines (runs/la2_derivative.rst):
+At `LOOKAHEAD` = 2, the derivative, in the same outlines:
 
-| target | required | measured | from |
+| target | required | measured (release 1.1) | from |
 |---|---|---|---|
-| core clock at SS | 941.176 ps | partition +38.1 ps, top +25.8 ps routed (*estimate*, as at 5) | sign-off slack |
-| hold at FF | met | partition +17.1 ps, top +13.9 ps routed (*estimate*, as at 5) | sign-off slack |
-| flat timing, four placements | met | setup +23.9 ps at SS, hold +14.3 ps at FF, 0 failing endpoints (*estimate*) | `make la2-own-flat-timing` |
-| partition size | about 23,000 cells, `LOOKAHEAD` 2 to 6 accepted | 22,422 synthesized (2,805 registers); 27,805 placed | sign-off size |
-| partition utilization | 54% planned | 53.3% routed in release 1.0's outline | sign-off figures |
+| credit-return rule | a due class first | case due_class_first passes | bench |
+| core clock at SS | 941.176 ps | partition +44.7 ps (+38.1), top +26.1 ps (+25.8) routed (*estimate*, as at 5) | sign-off slack |
+| hold at FF | met | partition +17.6 ps (+17.1), top +11.8 ps (+13.9) routed (*estimate*, as at 5) | sign-off slack |
+| flat timing, four placements | met | setup +28.6 ps (+23.9) at SS, hold +11.9 ps (+14.3) at FF, 0 failing endpoints (*estimate*) | `make la2-own-flat-timing` |
+| partition size | about 23,000 cells, `LOOKAHEAD` 2 to 6 accepted | 22,686 (22,422) synthesized; 28,134 (27,805) placed | sign-off size and placement |
+| top's own size | reported | 5,610 synthesized, 11,148 placed; 96,310 logic cells in all levels | sign-off size |
+| spare cells | as at 5 | as at 5; farthest standard cell 34.2 um from a spare of each function in the partition (bound 36 um), 275.0 um in the tile (bound 290 um) | floorplan checks, spare part |
+| partition utilization | 54%, under 54% at placement | 52.4% placed, 53.6% (53.3%) routed | floorplan check, sign-off figures |
 | partition budgets | the budget document's | met at both corners and in both modes | sign-off slack, doc/budgets.rst |
 | floorplan of the tile | as at 5 | every part passes | `make la2-own-tile-floorplan` |
-| SLVT share | at most 28% | partition 2.2%, top 4.6%, tile 2.4% | `make la2-own-vt` |
-| macro pins at SS and FF | data sheet | met, worst 55.0 ps | `make la2-own-macro-pins` |
+| SLVT share | at most 28% | partition 4.9% (2.2%), top 5.0% (4.6%), tile 4.9% (2.4%) | `make la2-own-vt` |
+| macro pins at SS and FF | data sheet | met, worst 40.9 ps (55.0 ps) | `make la2-own-macro-pins` |
 | throughput | 32,000 bytes per 1,000 cycles | 32,000 | bench run workload |
 | idle latency | at most 8 cycles | 7 | bench run idle_latency |
 | slot fill | drops at 2 | 73%, against 75% at 5 | bench run workload at each value |
 | coverage | 90% lines and branches | partition 100% and 99.6%, tile 100% and 99.7% | sign-off coverage |
-| mutants | sign-off's bars | partition 29 of 30 and 20 of 20, tile 30 of 30 and 17 of 20 | sign-off mutants |
-| static IR drop | 0.8% partition, 1.7% top, 2.5% summed | partition 0.39% and 0.62%, top 1.09% and 1.02%, summed 1.11% VDD and 1.37% VSS (*estimate*) | sign-off ir, `make la2-own-ir-sum` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29 checks); tile SIGNOFF PASS (30 checks), both with `--release` | build/la2/signoff/NAME/report.json, runs/signoff.csv |
-
-The trunk toward release 2.0, with the rule in the RTL and the spare cells
-(whole sign-off runs in the main build at commit f6a89ff, not from a clean
-clone; runs/release_2_0.rst):
-
-| target | required | measured | from |
-|---|---|---|---|
-| credit-return rule | a due class first | case due_class_first passes at 5 and at 2; release 1.1's rule and a request of the due classes alone fail | bench, `make rule-released-fails`, `make rule-request-fails` |
-| netlist against release 1.2's patched RTL | equal | proved equal at 5; release 1.1's RTL refused | `make release-eq`, `make release-eq-fails` |
-| partition setup at SS | met | +34.2 ps at 5, +44.7 ps at 2 (1.1: +21.0 and +38.1 ps; 1.2's ECO: +21.0 ps) (*estimate*: register files typical-only) | sign-off slack |
-| partition hold at FF | met | +16.4 ps at 5, +17.6 ps at 2 (1.1: +16.2 and +17.1 ps; 1.2's ECO: +16.9 ps) (*estimate*) | sign-off slack |
-| tile setup and hold | met | at 5 +21.4 ps and +10.5 ps (1.1: +15.3 and +12.4 ps; 1.2's ECO: +8.3 and +12.4 ps) (*estimate*: on the partition's abstract); at 2 open, no routed tile | sign-off slack |
-| flat timing, four placements | met | at 5 setup +17.2 ps at SS, hold +2.7 ps at FF, 0 failing endpoints (1.1: +13.0 and +12.5 ps) (*estimate*); at 2 not run | `make own-flat-timing` |
-| SLVT share | at most 28% | partition 7.1%, top 4.3%, tile 6.9% at 5 (1.1: 2.6% each) | `make own-vt` |
-| macro pins at SS and FF | data sheet | met at 5, worst 47.2 ps (1.1: 38.0 ps) | `make own-macro-pins` |
-| static IR drop | 0.8% partition, 1.7% top, 2.5% summed | partition 0.62% at 5 and 0.60% at 2, top 0.97% at 5, summed at 5 1.21% VDD and 1.38% VSS (*estimate*) | sign-off ir, `make own-ir-sum` |
-| synthesized and placed cells | about 23,000 in the partition | partition 23,127 and 29,740 at 5, 22,686 and 28,134 at 2 (1.1: 23,319 and 29,064; 22,422 and 27,805); tile at 5 5,624 synthesized, 10,778 placed, 98,088 logic cells in all levels | sign-off size |
-| spare cells | 20 groups in the partition, 8 in the tile | 220 cells in each partition, 88 in the tile (6 flops on `core_clk`, 2 on `fab_clk`); farthest standard cell 34.4 um from a spare of each function in the partition (bound 36 um), 274.3 um in the tile (bound 290 um) | floorplan checks, spare part |
-| utilization | 54%, under 54% at placement | partition 53.6% at 5 and 52.4% at 2 at placement, 55.4% and 53.6% routed (1.1: 54.8% and 53.3% routed) | floorplan check, sign-off |
-| power | reported | partition 48.2 mW at 5, 47.7 mW at 2 (1.1: 47.9 and 47.6 mW; 1.2's ECO: 48.0 mW); tile at 5 260.1 mW (1.1: 259.0 mW) (*estimate*) | sign-off power_mw |
-| partition clock latency and skew | reported | 258 ps and 22.0 ps at 5, 258 ps and 32.8 ps at 2 (1.1: 272 and 28.7 ps, 257 and 27.1 ps; 1.2's ECO: 273 and 30.6 ps) | sign-off clocks |
-| coverage, mutants | sign-off's bars | partition 99.7% and 99.2%, 28 of 30 at 5; 100% and 99.6%, 29 of 30 at 2; survivors as in 1.1 | sign-off coverage, mutants |
-| sign-off | SIGNOFF PASS at every level with the release bars | partition SIGNOFF PASS at 5 and at 2 (28 checks, whole runs without the release bars); tile at 5 SIGNOFF PASS (29 checks); tile at 2 open | build/signoff, build/la2/signoff |
+| mutants | sign-off's bars | partition 29 of 30 and 20 of 20, tile 30 of 30 and 17 of 20 (30 of 30 and 17 of 20) | sign-off mutants |
+| power | reported | partition 47.7 mW (47.6), tile 258.4 mW (257.6) (*estimate*) | sign-off power_mw |
+| partition clock latency and skew | reported | 258 ps (257) and 32.8 ps (27.1) | sign-off clocks |
+| static IR drop | 0.8% partition, 1.7% top, 2.5% summed | partition 0.47% and 0.60%, top 1.04% and 0.92%, summed 1.20% VDD and 1.35% VSS (1.11% and 1.37%) (*estimate*) | sign-off ir, `make la2-own-ir-sum` |
+| sign-off | SIGNOFF PASS at both levels with the release bars | partition SIGNOFF PASS (29 checks); tile SIGNOFF PASS (30 checks) | build/la2/signoff/NAME/report.json, runs/signoff.csv |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the reference model and
 directed cases (model/, tests/cases/), the Murphi models (`make model`,
 `make model-fails`), the full RTL of both levels (rtl/) with the window
-rotation at `LOOKAHEAD` = 2, the self-checking testbench (tb/, twelve runs
-at 5 and at 2), the message queue's unit test (tests/unit/), constraints by
-mode (constraints/), the flow of both levels to GDS with the tile's ECO
-stage (flow/, tools/), the derivative at 2 built and signed off by the same
-flow, the project's own checks (scripts/), the hand-off views (`make
-handoff`), the integration notes (doc/integration.rst), and CI with the
-bench at both values and coverage and mutants of both levels at 5. The tile's
-drop was closed at its cause (runs/arb_tile_drop_closure.rst): the
-partition's abstract carries its supply pins at the landings of the top's
-grid, M8 and M9 carry 2.0 um straps every 7.2 um, and the tile is fed from a
-regular bump array and the macro's own pads, which are the tile's
-assumption (doc/floorplan_tile.rst, sections Feed points and Sizing).
-Release 1.2's ECO and its configurations left the trunk when its rule
-went into the RTL; commit 4461336 builds them. For release 2.0 the trunk
-adds the rule in rtl/, model/, tests/cases/ and tb/ at both values, its two
-failing inputs as patches in tests/ (`make rule-released-fails`, `make
-rule-request-fails`, in CI), the proof against release 1.2's patched RTL
-(`make release-eq`), the spare cells of both levels (flow/lib/spares.tcl),
-their check in both floorplan checks (scripts/check_spares.py, `make
-port-check-spares-fails` in CI, `make tile-check-spares-fails` and `make
-own-port-spares` in `make signoff`), and review rows SB-1 to SB-6
-(doc/design_review.rst). The RTL is frozen again at commit 8f536bc, with the
+rotation at `LOOKAHEAD` = 2 and the credit-return rule with due classes
+first, the self-checking testbench (tb/, twelve runs at 5 and at 2), the
+message queue's unit test (tests/unit/), constraints by mode
+(constraints/), the flow of both levels to GDS with the tile's ECO stage and
+the spare cells of both levels (flow/, tools/), the derivative at 2 built
+and signed off by the same flow, the project's own checks (scripts/), the
+hand-off views (`make handoff`, `make la2-handoff`), the integration notes
+(doc/integration.rst), and CI with the bench at both values, coverage and
+mutants of both levels at 5, the rule's failing inputs and the partition's
+spare check. The tile's drop was closed at its cause
+(runs/arb_tile_drop_closure.rst): the partition's abstract carries its
+supply pins at the landings of the top's grid, M8 and M9 carry 2.0 um straps
+every 7.2 um, and the tile is fed from a regular bump array and the macro's
+own pads, which are the tile's assumption (doc/floorplan_tile.rst, sections
+Feed points and Sizing). Release 2.0 closed every item of its plan
+(Release 2.0 below). The RTL is frozen again at commit 8f536bc, with the
 bench passing at both values.
 
-Open, each in signoff/pending where it is a sign-off item:
-
-- `tile-la2-route`: the tile at `LOOKAHEAD` = 2 has no routed database.
-  Its global route misses setup by 32.9 ps at SS on one endpoint, the
-  enable of `u_station3`'s clock gate, reached from the core reset's
-  synchronizer through `u_port3`'s arc from `core_rst_n` to `tx_valid`. The
-  tree clocks that gate 178 ps ahead of the launching register, while the
-  partition meets its own budget on the arc by +149.7 ps. The flow starts
-  detailed routing only within 20 ps, so the tile's sign-off, flat timing,
-  summed drop and hand-off views at 2 were not run. Three layouts tried it
-  (-56.0, -36.7 and -32.9 ps; runs/release_2_0.rst), none aimed at that
-  gate.
-- Release 2.0 has had no release run from a clean clone, and its hand-off
-  views at 2 were not built (at 5 `make handoff` built and read back every
-  view).
-- The layout pictures are drawn from release 2.0's layouts at 5, but the
-  spare cells are not marked in them: the layout tool highlights a
-  selection only in a GUI session, and its GUI, run without a display,
-  did not write the image.
+Open: nothing in signoff/pending. The tile at 2, open until commit
+a5d4c61, closed when the placement script put the spine's edge buffers on
+their own sites (runs/release_2_0.rst, section The edge buffer of tx_valid).
 
 Known limits, each written down where it belongs:
 
+- Flat hold at FF at 5 is +3.5 ps (release 1.1: +12.5 ps), on paths from
+  the crossbar's inputs into the partitions' ingress registers. It is met,
+  with a thin margin.
 - The partition's mutant that holds the queue's `cell_left` at 1 on a write
   survives the bench at 5 and at 2. It matters only when a half is written
   again at the next edge after its last free cell, which needs 65 images of
   one half held or credited against a limit of 64, so no stimulus within the
   credits shows it. The queue's unit test, which drives the queue directly,
   catches it (doc/verification.rst).
-- At 2 the tile's draw keeps a survivor in the queue's tail update on a
-  removal. The update writes the value already there whenever it acts, so
-  no test can show it; sign-off's proof of that did not finish in its time
-  (doc/verification.rst, Coverage and mutants at LOOKAHEAD 2).
+- The tile's draw keeps survivors that no test can show: the reset of
+  `beat_loaded` and `beat_sop` stuck at 1 in `ingress` at both values, and
+  at 2 the queue's tail update on a removal, which writes the value already
+  there whenever it acts; sign-off's proof of that did not finish in its
+  time (doc/verification.rst, Coverage and mutants at LOOKAHEAD 2).
 - At 2 a channel that carries only messages of one or two images can leave
   its window empty at a flit boundary, so the next flit starts one edge
   late: 31,914 bytes per 1,000 cycles in the bench's `+test=weights
@@ -197,7 +164,8 @@ The release run is `make signoff` from a clean clone of commit 7b20628,
 with an empty build folder, followed by `signoff run --release` at both
 levels. It ended "both levels SIGNOFF PASS and every own check passed", and
 both release runs ended SIGNOFF PASS (runs/signoff_release.rst). Every figure
-in the table above was compared with that run and agrees. `make handoff`
+in the README's table of that release was compared with that run and
+agrees. `make handoff`
 built and read back every view in the same clone. No item is open; the known
 limits above stay as written.
 
@@ -251,7 +219,8 @@ that each level's whole sign-off ran with the release bars:
   release 1.0 among them;
 - at 2, from commit 87e2559: `arb_port_la2` SIGNOFF PASS (29 checks), `arb_tile_la2` SIGNOFF PASS (30 checks), and every own check that takes a build passed.
 
-Every figure in the tables above was taken from these runs. The hand-off
+The README's tables of release 1.1 were taken from these runs; their
+figures stand in brackets in the tables above. The hand-off
 views were not built again for 1.1.
 
 ## Release 1.2
@@ -328,34 +297,52 @@ commit 4461336 and run `make python-packages` and then `make signoff` (with
 built the same way from commits 7b20628 and 87e2559, with `make signoff` and
 `make signoff-la2`.
 
-## Release 2.0 (in progress)
+## Release 2.0
 
 Release 2.0 is the second base. It brings release 1.2's rule into the RTL
 at both values, so that the newest function is laid out and signed off from
 its own RTL, and it adds spare cells at both levels, so that a later fix can
-keep the base layers. It is built from the trunk in release 1.1's outlines,
-pins, floorplan, clocks, budgets and scan.
+keep the base layers. It supersedes 1.x on the trunk, and keeps release
+1.1's outlines, pins, floorplan, grid, clocks, budgets and scan.
 
 - rtl/port/crd_return.sv registers `due_class` beside `due`, with the same
   reset, and requests `due ? due_class : holds`. This changes frozen RTL
   because release 1.1's rule fails the case `due_class_first` (design
   review, CR rows); the model, the case, its flits at 2 and 5 and the bench
-  are release 1.2's patches applied exactly.
+  are release 1.2's patches applied exactly. `make release-eq` proves the
+  partition's netlist at 5 equal to release 1.2's patched RTL, rebuilt from
+  commit 4461336, and `make release-eq-fails` shows the proof refusing
+  release 1.1's RTL.
 - The partition has 20 groups of eleven spare cells on a 20.34 x 21.06 um
   lattice, the top 8 groups over the spine and the strip above it, two of
   them on `fab_clk` near the AHB-Lite slave (doc/floorplan_port.rst and
   doc/floorplan_tile.rst, sections Spare cells; doc/integration.rst, section
-  Spare cells).
+  Spare cells). The floorplan checks hold them (scripts/check_spares.py).
+- Review rows SB-1 to SB-6 are in doc/design_review.rst.
+- The tile's placement puts each of the spine's 594 edge buffers on the
+  free site nearest its pin before the rest is legalized. Before, a few
+  went 10 to 43 um off, and at 2 one of them made the tile miss setup at
+  global route by 32.9 ps (runs/release_2_0.rst).
+- The case rotation_port3 catches a mutant of the tile's draw at 2 that no
+  case reached (doc/verification.rst).
 
-The layouts of both configurations were made again from the trunk
-(runs/release_2_0.rst). At 5 both levels routed, and the partition at 5 and
-at 2 ended SIGNOFF PASS in whole runs with `--record`, without the release
-bars, and every project check on the levels at 5 passed (`make own-*`,
-the spare checks, the proof against release 1.2's patched RTL and each
-check's failing input). The tile at 2 is open (see What is closed and what
-is open). No
-release run has been made, so release 2.0 is not released, and the trunk's
-figures in the third table are those of the whole runs in the main build.
+The layouts were made again at both values and judged at placement and
+global route first (runs/release_2_0.rst, runs/runs.csv). The release run
+(runs/signoff_release_2_0.rst) was `make signoff SIGNOFF_RELEASE=1` and
+then `make signoff-la2 SIGNOFF_RELEASE=1`, from a clean clone of commit
+ff415f4 with an empty build folder, after `make python-packages`:
+
+- at 5: `arb_port` SIGNOFF PASS (29 checks) and `arb_tile` SIGNOFF PASS (30
+  checks), and every own check passed, the proof against release 1.2's
+  patched RTL, the spare checks and each check's failing input among them;
+- at 2: `arb_port_la2` SIGNOFF PASS (29 checks) and `arb_tile_la2`
+  SIGNOFF PASS (30 checks), and every own check that takes a build passed.
+
+In the same clone, `make handoff` and `make la2-handoff` built the
+hand-off views of both configurations (26 files each) and read every view
+back. The figures of the tables above were taken from the release run. The
+RTL stays frozen at commit 8f536bc; release 2.0 is built again by `make
+signoff` and `make signoff-la2` from commit ff415f4.
 
 ## Use
 
@@ -389,7 +376,8 @@ signoff/arb_tile_la2.toml, which take the locked limits of each level.
 partition's views from build/la2. `make signoff-la2` runs that, the whole
 sign-off of both levels and the own checks that take a build (the verdict
 reader, scan shift, X after reset, SLVT share, macro pins, flat timing, the
-summed drop and the tile's floorplan), and reads the verdicts as `make
+summed drop, the tile's floorplan with its spares, the routed partition's
+spares and chains, and the tile spare check's failing inputs), and reads the verdicts as `make
 signoff` does. `make la2-TARGET` runs any other target of the flow or of the
 checks on the derivative, such as `make la2-port-synth`. `make
 signoff-quick-port-la2` and `make signoff-quick-tile-la2` run the bench at
