@@ -17,6 +17,11 @@ design_defines = $(strip $(shell python3 -c 'import json, sys; \
 	print(" ".join(f"{name}={value}" for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(1)) \
 	$(if $(filter-out 0,$(.SHELLSTATUS)),$(error cannot read the defines of $(1))))
 
+# Period of core_clk in a design description, in ns
+design_period = $(strip $(shell python3 -c 'import json, sys; \
+	print(next(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "core_clk"))' $(1)) \
+	$(if $(filter-out 0,$(.SHELLSTATUS)),$(error cannot read the core period of $(1))))
+
 include tools/port.mk
 include tools/tile.mk
 include formal/model.mk
@@ -27,6 +32,12 @@ include tools/handoff.mk
 include tools/drop.mk
 include tools/release_eq.mk
 include scripts/rule_fails.mk
+
+# The constraints read the core period of the configuration, and both levels must agree on it.
+export CORE_PERIOD_NS := $(call design_period,$(PORT_DESIGN))
+ifneq ($(CORE_PERIOD_NS),$(call design_period,$(TILE_DESIGN)))
+$(error $(PORT_DESIGN) and $(TILE_DESIGN) give different core periods)
+endif
 
 .PHONY: help
 help:
@@ -39,6 +50,9 @@ help:
 	@echo "make handoff     the hand-off views of both levels, read back, in build/handoff"
 	@echo "make views-la2   both levels of the LOOKAHEAD 2 derivative routed, in build/la2"
 	@echo "make signoff-la2 the derivative from RTL to GDS, its sign-off and the own checks on it"
+	@echo "make views-fast  both levels of the 1.125 GHz grade routed, in build/fast"
+	@echo "make signoff-fast the 1.125 GHz grade from RTL to GDS, its sign-off and the own checks on it"
+	@echo "make fast-handoff the hand-off views of the 1.125 GHz grade, read back"
 	@echo "make python-packages  the Python packages that the own checks and tests import"
 	@echo "make signoff SIGNOFF_RELEASE=1  the sign-off runs with the release bars"
 
@@ -209,3 +223,24 @@ views-la2 signoff-la2: %-la2:
 
 la2-%:
 	$(MAKE) --no-print-directory $(LA2_SETTINGS) $*
+
+# Speed grade at 1.125 GHz
+# The same flow builds the grade from designs/arb_port_fast.json and design_fast.json, whose core
+# period the constraints read, into build folders of its own. Its sign-off configurations name those
+# folders through their variable fast, and make fast-TARGET runs any target of the flow or the own
+# checks on the grade.
+FAST_BUILD ?= build/fast
+FAST_OWN_CHECKS = signoff-verdict-fails own-scan own-xcheck own-vt own-macro-pins own-flat-timing own-ir-sum \
+	own-tile-floorplan port-check-floorplan own-port-spares tile-check-spares-fails
+FAST_SETTINGS = PORT_BUILD=$(FAST_BUILD)/arb_port TILE_BUILD=$(FAST_BUILD)/arb_tile \
+	PORT_DESIGN=designs/arb_port_fast.json TILE_DESIGN=design_fast.json PORT_LEVEL=arb_port_fast TILE_LEVEL=arb_tile_fast \
+	SIGNOFF_OUT=$(FAST_BUILD)/signoff SIGNOFF_VARS="-D fast=$(FAST_BUILD)" OWN_BUILD=$(FAST_BUILD)/own \
+	OWN_FLAT=$(FAST_BUILD)/flat TILE_FLOORPLAN_OUT=$(FAST_BUILD)/tile_floorplan HANDOFF=$(FAST_BUILD)/handoff \
+	HANDOFF_WORK=$(FAST_BUILD)/handoff_work OWN_SIGNOFF_CHECKS="$(FAST_OWN_CHECKS)"
+
+.PHONY: views-fast signoff-fast
+views-fast signoff-fast: %-fast:
+	$(MAKE) --no-print-directory $(FAST_SETTINGS) $*
+
+fast-%:
+	$(MAKE) --no-print-directory $(FAST_SETTINGS) $*

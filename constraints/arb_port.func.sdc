@@ -2,7 +2,8 @@
 source /opt/signoff/sdc.tcl
 
 # Core clock
-set core_period 941.176
+# The period comes from the configuration (CORE_PERIOD_NS), so that every speed grade reads this file.
+set core_period [format %.3f [expr {$::env(CORE_PERIOD_NS) * 1000.0}]]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]

@@ -2,7 +2,8 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-set core_period 941.176
+# The core period comes from the configuration (CORE_PERIOD_NS), so that every speed grade reads this file.
+set core_period [format %.3f [expr {$::env(CORE_PERIOD_NS) * 1000.0}]]
 set fab_period 2500
 set lane_period 1000
 create_clock -name core_clk -period $core_period [get_ports core_clk]

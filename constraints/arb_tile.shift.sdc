@@ -70,8 +70,8 @@ set_output_delay {*}$fab_edge -min 0 [get_ports {scan_out[9]}]
 set_output_delay -clock lane_clk -max 500 [get_ports lane_data*]
 set_output_delay -clock lane_clk -min 0 [get_ports lane_data*]
 
-# Crossings keep their functional bounds.
-set crossing_bound 941.176
+# Crossings keep their functional bounds, a core period of the configuration (CORE_PERIOD_NS).
+set crossing_bound [format %.3f [expr {$::env(CORE_PERIOD_NS) * 1000.0}]]
 
 # Link state from lane_clk into core_clk
 # link_up passes the two-flop synchronizer in lphy_if. Bound it to a core period so that the

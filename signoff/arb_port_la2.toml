@@ -16,9 +16,11 @@ synth = "$la2/arb_port/1_synth.v"
 def = "$la2/arb_port/6_route.def"
 gds = "$la2/arb_port/views/arb_port.gds"
 
+# The constraints take the period of core_clk from the configuration
 [[mode]]
 name = "func"
 sdc = ["constraints/arb_port.func.sdc"]
+vars = { CORE_PERIOD_NS = "0.941176" }
 
 [[mode]]
 name = "shift"

@@ -14,13 +14,16 @@ synth = "$tile_build/synth.v"
 def = "$tile_build/7_eco.def"
 gds = "$tile_build/views/arb_tile.gds"
 
+# The constraints take the period of core_clk from the configuration
 [[mode]]
 name = "func"
 sdc = ["constraints/arb_tile.func.sdc"]
+vars = { CORE_PERIOD_NS = "0.941176" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/arb_tile.shift.sdc"]
+vars = { CORE_PERIOD_NS = "0.941176" }
 
 # Port partition, hardened at its own level
 [[macro]]

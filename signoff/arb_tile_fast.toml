@@ -1,0 +1,132 @@
+# Tile top arb_tile at 1.125 GHz
+
+# The grade takes the feed points, budgets and macros of arb_tile and the limits of its own period,
+# and is built into build folders of its own (make signoff-fast passes their root as fast).
+# The feed points of the drop analysis are generated from the grid's M9 straps (make tile-sources).
+include = ["signoff/arb_tile_fast.limits.toml", "signoff/arb_tile.sources.toml"]
+design = "design_fast.json"
+
+# The partition's views, GDS and sign-off run come from its own build at 1.125 GHz
+[vars]
+fast = "build/fast"
+port_views = "$fast/arb_port/views"
+tile_build = "$fast/arb_tile"
+
+[files]
+synth = "$tile_build/synth.v"
+def = "$tile_build/7_eco.def"
+gds = "$tile_build/views/arb_tile.gds"
+
+# The constraints take the period of core_clk from the configuration
+[[mode]]
+name = "func"
+sdc = ["constraints/arb_tile.func.sdc"]
+vars = { CORE_PERIOD_NS = "0.888889" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/arb_tile.shift.sdc"]
+vars = { CORE_PERIOD_NS = "0.888889" }
+
+# Port partition, hardened at its own level
+[[macro]]
+name = "arb_port"
+lef = "$port_views/arb_port.lef"
+gds = "$port_views/arb_port.gds"
+lib = { slow = "$port_views/arb_port_ss.lib", typical = "$port_views/arb_port_tt.lib", fast = "$port_views/arb_port_ff.lib" }
+report = "$fast/signoff/arb_port_fast/report.json"
+
+# Logical-PHY macro, a black box with the project's views
+[[macro]]
+name = "lphy_quad"
+lef = "views/lphy_quad/lphy_quad.lef"
+lib = { slow = "views/lphy_quad/lphy_quad_ss.lib", typical = "views/lphy_quad/lphy_quad_tt.lib", fast = "views/lphy_quad/lphy_quad_ff.lib" }
+model = ["tb/lphy_quad_model.sv"]
+
+# Register files of the partition, with the project's two-port models
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["views/regfile/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["views/regfile/fakeregfile_32x46.v"]
+
+# Ports that the specification gives no budget
+# Scan ports take the crossbar's budgets in both modes, and in shift mode every port keeps its
+# functional delays against the 10 ns clocks.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["xb*"]
+modes = ["shift"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Clocks, resets and the scan enable, which have no port delay
+[[timing.port]]
+name = ["core_clk", "fab_clk", "core_rst_n", "fab_rst_n", "scan_en"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Ports that meet only the macro
+[[timing.analog_port]]
+name = ["lane_*"]
+reason = "The lane words, lane_clk and lane_rst_n run straight between the ports and the macro's pins, a stub of 0.27 um inside the macro's halo at the die's south edge, so there is no room for a buffer (the design review, DR-13). The PHY team times them from the macro's pins."
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lphy.link_up"]
+reason = "The macro's link state on lane_clk, into the two-flop synchronizer of lphy_if."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_q"]
+reason = "The register request flag from fab_clk into core_clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.ack_q", "u_core_reset.rst_sync_n"]
+reason = "The register ack and the synchronized core reset from core_clk into fab_clk."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_write", "u_bridge.hold_addr", "u_bridge.hold_wdata"]
+reason = "The held access, stable from the request's rise to the ack and sampled after the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_rdata"]
+reason = "The read data, held from the access to the next request and taken after the synchronized ack."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+reason = "Asserted asynchronously and released through each domain's reset synchronizer."
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The chains are stitched by location after the first global placement; until then scan_out 8 and 9 are tied low and scan_in 8 and 9 are open."
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "SEQ and NONSEQ transfers are served alike, so only bit 1 of the transfer type is read."
