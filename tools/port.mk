@@ -35,9 +35,10 @@ port_run = mkdir -p $(PORT_LOGS) $(PORT_BUILD)/reports; echo "arb_port: $(1)"; \
 # Content stamps
 # A stamp is rewritten only when the hashes of its inputs change, so a stage reruns
 # when what it reads changes and not when a file is merely touched or rebuilt alike.
-# The stamps of the steps that read the RTL also hold its defines.
+# Every stamp holds the core period that the constraints read, and the stamps of the steps
+# that read the RTL also hold its defines.
 # $(1): further lines of the stamp, as commands
-port_stamp = mkdir -p $(@D); { sha256sum $(filter-out port-force,$^); $(1) } > $@.new; \
+port_stamp = mkdir -p $(@D); { sha256sum $(filter-out port-force,$^); echo "core period $(CORE_PERIOD_NS)"; $(1) } > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "arb_port: inputs of $(basename $(@F)) changed"; fi
 port_defines = $(foreach define,$(PORT_DEFINES),echo "define $(define)";)
 

@@ -41,10 +41,11 @@ tile_run = mkdir -p $(TILE_LOGS) $(TILE_BUILD)/reports; echo "arb_tile: $(1)"; \
 # Content stamps, rewritten only when the hashes of their inputs change
 # The partition's views are hashed as read and never named as prerequisites, because they are
 # targets of the partition's own make include, which would otherwise rebuild the partition.
-# The synthesis stamps also hold the RTL's defines.
+# Every stamp holds the core period that the constraints read, and the synthesis stamps also
+# hold the RTL's defines.
 # $(1): further lines of the stamp, as commands
 TILE_PORT_READ = $(wildcard $(TILE_PORT_LEF) $(TILE_PORT_VIEWS)/arb_port_*.lib)
-tile_stamp = mkdir -p $(@D); { sha256sum $(filter-out tile-force,$^) $(TILE_PORT_READ); $(1) } > $@.new; \
+tile_stamp = mkdir -p $(@D); { sha256sum $(filter-out tile-force,$^) $(TILE_PORT_READ); echo "core period $(CORE_PERIOD_NS)"; $(1) } > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "arb_tile: inputs of $(basename $(@F)) changed"; fi
 tile_defines = $(foreach define,$(TILE_DEFINES),echo "define $(define)";)
 
