@@ -32,6 +32,7 @@ include tools/handoff.mk
 include tools/drop.mk
 include tools/release_eq.mk
 include scripts/rule_fails.mk
+include scripts/throttle.mk
 
 # The constraints read the core period of the configuration, and both levels must agree on it.
 export CORE_PERIOD_NS := $(call design_period,$(PORT_DESIGN))

@@ -14,7 +14,8 @@ against what the crossbar sent. Each run ends with ``BENCH PASS``, or with
 The bench is compiled with the design's defines and takes ``LOOKAHEAD`` from
 ``ARB_LOOKAHEAD`` as the RTL does, 5 when it is not defined. It never sets a
 parameter of the design. The same twelve runs pass at 5 and at 2, and only the
-directed cases depend on the value, through their expected flits.
+directed cases depend on the value, through their expected flits. They also
+pass at both core periods, 0.941176 ns and the 1.125 GHz grade's 0.888889 ns.
 
 Testbench
 ---------
@@ -153,6 +154,11 @@ link edges             the edges at which the model sees each link rise and
 ready hold             the bench can hold ``tx_ready`` low at any edge, or
                        from the capture of beat 0 of the Nth flit on, which
                        stops a port after exactly N flits
+ready gap              with ``+ready_gap=N`` the model holds ``tx_ready`` low
+                       after every N-1 flits of a port for 9 edges, so that
+                       the next flit starts 16 edges after the last one
+                       instead of 8. Each port then carries at most N-1
+                       flits in N flit times. Off by default.
 port enables           ``port_en`` must be low at edges 1 to 18 after a timed
                        release of ``core_rst_n`` and high at edge 19
 ====================== ========================================================
@@ -204,9 +210,14 @@ Runs
 ----
 
 You run the bench from the project root, once for each line of the table,
-because it reads tests/cases/. Sign-off adds ``+period_ns=0.941176`` last.
-Each run has a watchdog of 50 us of simulated time, which ``+watchdog_ns=N``
-changes. The durations are wall-clock times in Verilator on one thread.
+because it reads tests/cases/. Sign-off adds the configuration's core period
+last, ``+period_ns=0.941176`` for the base and the derivative. The 1.125 GHz
+grade (designs/arb_port_fast.json and design_fast.json) runs every line of
+the table with ``+period_ns=0.888889``, which changes only the core clock's
+ratio to ``fab_clk`` and ``lane_clk``. Each run has a watchdog of 53,125
+``core_clk`` cycles of simulated time (50 us at 0.941176 ns), which
+``+watchdog_ns=N`` replaces. The durations are wall-clock times in Verilator
+on one thread.
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +240,10 @@ changes. The durations are wall-clock times in Verilator on one thread.
      - 0.5
    * - ``+test=throttle``
      - The same traffic with the macro throttling ``tx_ready`` to the link
-       rate. Fails on any idle lane flit in the window (a link underrun) and
-       below 29,800 bytes per 1,000 cycles (16 flits in 17 flit times).
+       rate. Measures a window of 4,000 cycles after 600 of warm-up. Fails
+       below the throttle bar, the link's rate at the run's core and lane
+       periods less 318 bytes per 1,000 cycles (section Throttle bar), and
+       then on any idle lane flit in the window (a link underrun).
      - DR-12
      - printed, not a figure
      - 0.3
@@ -333,7 +346,8 @@ The twelve runs take about 8 s together, after a build of four to five
 minutes on a loaded machine. ``+seed=N`` reseeds the bench's
 random numbers, ``+io_weight=N`` sets the .io weight of every port,
 ``+window=N`` changes the workload's window, ``+case=NAME`` runs one directed
-case and ``+trace_port=P`` prints every message sent to port P.
+case, ``+trace_port=P`` prints every message sent to port P and
+``+ready_gap=N`` slows every port as the macro model describes.
 
 The directed cases are listed by name in ``case_names`` in the top, because
 the bench cannot list a folder. A new case needs its name there as well as
@@ -356,7 +370,51 @@ decision edge lies 5 edges before the capture of its beat. An edge counts
 when no flit has a decision there, and some message is held, from two edges
 after its last beat to the decision of its last image. The counters are
 cleared and read while the port is quiet, so the exact edge of an access
-through the bridge does not matter.
+through the bridge does not matter. Where a clear meets an increment, the
+bounds are 24 and 3 ``fab_clk`` cycles of the accesses, taken in core cycles
+at the run's ratio: 64 and 8 at 0.941176 ns, 68 and 9 at 0.888889 ns.
+
+Throttle bar
+------------
+
+The macro drains one 256-bit lane word per ``lane_clk`` cycle, so a port
+that the link paces carries ``32,000 x T_core / T_lane`` bytes per 1,000
+core cycles, where ``T_core`` is ``+period_ns`` and ``T_lane`` the bench's
+1.0 ns. The throttle bar is that rate less 318. The margin is absolute,
+because what it covers is counted in whole flits of a window of fixed length
+(the macro's buffer level at either end of the window and the flit cut at
+each end, about five flits in 4,000 cycles). The run prints the bar before
+the traffic starts::
+
+    bench: throttle bar 28126 bytes per kcycle, the link's 28444 at core_clk 0.888889 ns and lane_clk 1.000000 ns less 318
+
+The bar is judged before the underrun, because a port below the bar leaves
+the link idle as well. The figures that the requirements give in cycles stay
+in cycles at every period: 32,000 bytes per 1,000 cycles in the workload and
+weights runs, and at most 8 cycles of idle latency.
+
+=========================== ========== ======= ===================
+run                         link rate  bar     least port
+=========================== ========== ======= ===================
+throttle at 0.941176 ns     30,118     29,800  30,080
+throttle at 0.888889 ns     28,444     28,126  28,416
+``+ready_gap=8``, 0.888889  28,444     28,126  28,032, fails
+=========================== ========== ======= ===================
+
+The least ports are those of the bench built by hand (below). Sign-off's
+bench checks, which start from other random values, gave 30,080 for
+arb_port and arb_tile and 28,480 for arb_port_fast and arb_tile_fast.
+
+With ``+ready_gap=8`` a port carries at most 7 flits in 64 cycles, 28,000
+bytes per 1,000 cycles, below the bar at both periods. ``make
+throttle-fails`` builds the trunk's bench at -O0 in build/throttle
+(``THROTTLE_BUILD`` moves it), runs the slowed throttle run at 0.888889 ns,
+and passes only when the bench fails on the bar::
+
+    BENCH FAIL throttled port carries 28032 bytes per kcycle, below the bar of 28126 (the link's 28444 less 318)
+
+``make throttle-runs`` runs the throttle run unslowed on the same build at
+both periods, and passes only when both end with ``BENCH PASS``.
 
 Directed cases
 --------------

@@ -66,7 +66,7 @@ module arb_tile_tb;
   string         test_name = "workload";
   int unsigned   seed = 1;
   real           period_ns = 0.941176;
-  longint unsigned watchdog_ns = 50000;
+  longint unsigned watchdog_ns = 0;
   string         case_dir = "tests/cases";
 
   clock_reset_gen u_clocks (
@@ -535,6 +535,8 @@ module arb_tile_tb;
 
   // Workload and link-rate throttle
 
+  longint unsigned window_idle [PORTS];
+
   task automatic run_traffic(int warm_cycles, int window_cycles, bit throttle,
                              output longint least_bytes, output longint fill_pct);
     longint unsigned flits_start [PORTS], flits_end [PORTS], filled_start, filled_end;
@@ -597,14 +599,10 @@ module arb_tile_tb;
                flits_end[p] - flits_start[p], end_edge - start_edge, bytes);
       if (least_bytes < 0 || bytes < least_bytes)
         least_bytes = bytes;
-      if (throttle) begin
-        longint unsigned idle;
-        idle = lphy_model_pkg::idle_flits[p] - idle_start[p];
+      window_idle[p] = lphy_model_pkg::idle_flits[p] - idle_start[p];
+      if (throttle)
         $display("bench: port %0d macro buffer peak %0d flits, %0d idle lane flits in the window",
-                 p, lphy_model_pkg::buffer_peak[p], idle);
-        if (idle != 0)
-          fail($sformatf("port %0d link underrun: %0d idle flits while traffic was offered", p, idle));
-      end
+                 p, lphy_model_pkg::buffer_peak[p], window_idle[p]);
     end
     fill_pct = longint'((filled_end - filled_start) * 100 / (15 * total_flits));
     for (int p = 0; p < port_count; p++)
@@ -651,15 +649,34 @@ module arb_tile_tb;
       fail($sformatf("least port carries %0d bytes per kcycle, below one flit in 8 cycles", least_bytes));
   endtask
 
+  // The throttle bar is the link's rate less THROTTLE_MARGIN, 29,800 bytes per kcycle at 0.941176 ns. The margin
+  // is in bytes per kcycle and not a share of the rate, because what it covers is counted in flits of a window
+  // of fixed length (the macro's buffer level at either end of the window and the flit cut at each end, about
+  // five flits in 4,000 cycles) and is the same at every period.
+  localparam int THROTTLE_MARGIN = 318;
+
   task automatic test_throttle();
-    longint least_bytes, fill_pct;
+    longint least_bytes, fill_pct, link_bytes, bar;
     u_coverage.expect_bin("flit.io");
     u_coverage.expect_bin("flit.cache_mem");
+
+    // Derive the bar from both periods
+    link_bytes = longint'(256.0 * 1000.0 * period_ns / (8.0 * u_clocks.lane_period));
+    bar = link_bytes - THROTTLE_MARGIN;
+    $display("bench: throttle bar %0d bytes per kcycle, the link's %0d at core_clk %0.6f ns and lane_clk %0.6f ns less %0d",
+             bar, link_bytes, period_ns, u_clocks.lane_period, THROTTLE_MARGIN);
+
     run_traffic(600, 4000, 1'b1, least_bytes, fill_pct);
-    $display("bench: throttled ports carry at least %0d bytes per kcycle, %0.2f flits in 17 flit times",
-             least_bytes, real'(least_bytes) * 17.0 / 32000.0);
-    if (least_bytes < 29800)
-      fail($sformatf("throttled port carries %0d bytes per kcycle, below 16 flits in 17 flit times", least_bytes));
+    $display("bench: throttled ports carry at least %0d bytes per kcycle, %0.1f%% of the link's rate",
+             least_bytes, 100.0 * real'(least_bytes) / real'(link_bytes));
+    if (least_bytes < bar)
+      fail($sformatf("throttled port carries %0d bytes per kcycle, below the bar of %0d (the link's %0d less %0d)",
+                     least_bytes, bar, link_bytes, THROTTLE_MARGIN));
+
+    // Judge the underrun after the rate, since a port below the bar also leaves the link idle
+    for (int p = 0; p < port_count; p++)
+      if (window_idle[p] != 0)
+        fail($sformatf("port %0d link underrun: %0d idle flits while traffic was offered", p, window_idle[p]));
   endtask
 
 
@@ -1188,6 +1205,11 @@ module arb_tile_tb;
     u_ahb.read(port_register(p, OFFSET_STALL), values[3]);
   endtask
 
+  // Cover a number of fab_clk cycles in core_clk cycles, at this run's ratio of the two
+  function automatic int fab_in_core(int fab_cycles);
+    return int'($ceil(real'(fab_cycles) * u_clocks.fab_period / period_ns));
+  endfunction
+
   task automatic clear_counters(int p);
     u_ahb.write(port_register(p, OFFSET_FLITS), $urandom);
     u_ahb.write(port_register(p, OFFSET_FILLED), $urandom);
@@ -1304,29 +1326,40 @@ module arb_tile_tb;
 
     // Clear STALL while it counts. A disabled port holding a message
     // counts a stall at every edge, so each clear meets an increment.
+    // The bounds are fabric cycles of the accesses through the bridge (64 and 8 core cycles at 0.941176 ns).
     $display("bench: counter clear against increment");
     set_ctrl(0, 1'b0);
     send(0, 2, 0, 1, 1'b1);
     cycles(40);
     begin
-      logic [31:0] first, second, cleared;
+      logic [31:0] first, second, cleared, most;
       longint unsigned first_edge, second_edge;
+      int access_bound, jitter;
+      access_bound = fab_in_core(24);
+      jitter = fab_in_core(3);
       u_ahb.write(port_register(0, OFFSET_STALL), 32'h0);
       u_ahb.read(port_register(0, OFFSET_STALL), first);
       first_edge = core_edge;
       cycles(200);
       u_ahb.read(port_register(0, OFFSET_STALL), second);
       second_edge = core_edge;
-      if (first == 0 || first > 64)
-        fail($sformatf("STALL reads %0d just after a clear with a message waiting", first));
-      if (second - first < 32'(second_edge - first_edge) - 8 || second - first > 32'(second_edge - first_edge) + 8)
-        fail($sformatf("STALL grew by %0d in %0d cycles of a waiting message", second - first, second_edge - first_edge));
+      if (first == 0 || first > 32'(access_bound))
+        fail($sformatf("STALL reads %0d just after a clear with a message waiting, bound %0d", first, access_bound));
+      if (second - first < 32'(second_edge - first_edge) - 32'(jitter)
+          || second - first > 32'(second_edge - first_edge) + 32'(jitter))
+        fail($sformatf("STALL grew by %0d in %0d cycles of a waiting message, %0d allowed either way",
+                       second - first, second_edge - first_edge, jitter));
+      most = 0;
       for (int k = 0; k < 8; k++) begin
         u_ahb.write(port_register(0, OFFSET_STALL), $urandom);
         u_ahb.read(port_register(0, OFFSET_STALL), cleared);
-        if (cleared > first + 8)
+        if (cleared > first + 32'(jitter))
           fail($sformatf("STALL reads %0d after a clear, %0d on the first clear", cleared, first));
+        if (cleared > most)
+          most = cleared;
       end
+      $display("bench: STALL %0d after the first clear (bound %0d), grew by %0d in %0d cycles, at most %0d after a clear (%0d allowed either way)",
+               first, access_bound, second - first, second_edge - first_edge, most, jitter);
       hit("register.clear_against_increment");
     end
     set_ctrl(0, 1'b1);
@@ -2165,6 +2198,8 @@ module arb_tile_tb;
       void'($urandom(seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("cases=%s", case_dir));
+    if ($value$plusargs("ready_gap=%d", lphy_model_pkg::ready_gap))
+      $display("bench: the macro takes one flit time in %0d from every port", lphy_model_pkg::ready_gap);
     if (flit_crc('0) !== flit_crc_serial('0) || flit_crc({64{32'h1234_5678}}) !== flit_crc_serial({64{32'h1234_5678}}))
       fail("CRC table differs from the bit-serial CRC");
     $display("bench: test %s, seed %0d, core_clk %0.6f ns", test_name, seed, period_ns);
@@ -2194,9 +2229,15 @@ module arb_tile_tb;
     $finish;
   end
 
-  // Stop a run that hangs
+  // Stop a run that hangs, by default after 53,125 core_clk cycles (50 us at 0.941176 ns)
+  localparam longint WATCHDOG_CYCLES = 53125;
+
   initial begin
-    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    real period;
+    period = period_ns;
+    void'($value$plusargs("period_ns=%f", period));
+    if (!$value$plusargs("watchdog_ns=%d", watchdog_ns))
+      watchdog_ns = longint'(real'(WATCHDOG_CYCLES) * period);
     #(real'(watchdog_ns));
     fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
   end

@@ -62,6 +62,9 @@ package lphy_model_pkg;
   // Hold tx_ready low once this many more flits have started, or never at 0
   int flits_before_hold [PORTS] = '{default: 0};
 
+  // Take one flit time in this many from every port, or none at 0
+  int ready_gap = 0;
+
   // Edge count at the last release of the core reset, when the bench timed it off the clock edges
   longint unsigned core_release_edge = 0;
   bit core_release_timed = 1'b0;

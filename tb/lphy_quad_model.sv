@@ -86,6 +86,8 @@ module lphy_quad (
   int              cut_wait [PORTS] = '{default: 0};
   bit              link_seen [PORTS] = '{default: 1'b0};
   bit              ready_history [PORTS][HISTORY] = '{default: '{default: 1'b0}};
+  int              gap_flits [PORTS] = '{default: 0};
+  int              gap_edges [PORTS] = '{default: 0};
   grant_t          session_grants [PORTS][$];
   logic [2047:0]   buffer [PORTS][$];
 
@@ -176,6 +178,17 @@ module lphy_quad (
             if (flits_before_hold[p] == 0)
               ready_hold_low[p] = 1'b1;
           end
+
+          // Start a gap after every ready_gap - 1 flits. The port samples tx_ready as driven ready_loop edges
+          // before beat 0, so holding it low from this edge for 16 - ready_loop edges moves the earliest next
+          // beat 0 from 8 to 16 edges after this one, and the port loses exactly one flit time.
+          if (ready_gap > 1) begin
+            gap_flits[p]++;
+            if (gap_flits[p] >= ready_gap - 1) begin
+              gap_flits[p] = 0;
+              gap_edges[p] = 16 - ready_loop;
+            end
+          end
           if (beats_held[p] != 0) begin
             if (port_en[p] && link_now && !flit_spoilt[p])
               report($sformatf("port %0d tx_sof at beat %0d", p, beats_held[p]));
@@ -229,6 +242,10 @@ module lphy_quad (
         ready_next = (buffer_flits - occupancy) >= 2;
       if (ready_hold_low[p])
         ready_next = 1'b0;
+      if (gap_edges[p] != 0) begin
+        ready_next = 1'b0;
+        gap_edges[p]--;
+      end
       tx_ready[p] <= ready_next;
       ready_history[p][edge_count % HISTORY] = ready_next;
 
