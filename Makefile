@@ -167,10 +167,12 @@ views:
 
 # Every step runs even when one before it fails, and the target fails if any did.
 # A level passes only on the SIGNOFF PASS line at the end of its log, because an open run exits 0 too.
-# SIGNOFF_RELEASE=1 runs each level with the release bars instead.
+# SIGNOFF_RELEASE=1 runs each level with the release bars instead, and SIGNOFF_RECORD=1 writes its
+# figures into runs/signoff.csv.
 SIGNOFF_LEVELS = $(PORT_LEVEL) $(TILE_LEVEL)
 SIGNOFF_WHOLE_CORES ?= 8
 SIGNOFF_RELEASE ?=
+SIGNOFF_RECORD ?=
 SIGNOFF_VARS ?=
 OWN_SIGNOFF_CHECKS = signoff-verdict-fails unit-test own-scan own-xcheck own-vt own-macro-pins own-flat-timing \
 	own-ir-sum own-tile-floorplan own-fail-tests own-fail-tile-floorplan own-port-spares tile-check-spares-fails \
@@ -178,7 +180,8 @@ OWN_SIGNOFF_CHECKS = signoff-verdict-fails unit-test own-scan own-xcheck own-vt 
 signoff: views
 	@mkdir -p $(SIGNOFF_OUT); failed=""; verdicts=""; \
 	for level in $(SIGNOFF_LEVELS); do \
-		$(SIGNOFF) run $(if $(filter 1,$(SIGNOFF_RELEASE)),--release) $(SIGNOFF_VARS) signoff/$$level.toml -j $(SIGNOFF_WHOLE_CORES) \
+		$(SIGNOFF) run $(if $(filter 1,$(SIGNOFF_RELEASE)),--release) $(if $(filter 1,$(SIGNOFF_RECORD)),--record) $(SIGNOFF_VARS) \
+			signoff/$$level.toml -j $(SIGNOFF_WHOLE_CORES) \
 			--out $(SIGNOFF_OUT)/$$level 2>&1 | tee $(SIGNOFF_OUT)/$$level.log; \
 		status=$${PIPESTATUS[0]}; \
 		verdict=$$(python3 scripts/signoff_verdict.py $(SIGNOFF_OUT)/$$level.log $$level); passed=$$?; \
@@ -237,7 +240,7 @@ FAST_SETTINGS = PORT_BUILD=$(FAST_BUILD)/arb_port TILE_BUILD=$(FAST_BUILD)/arb_t
 	PORT_DESIGN=designs/arb_port_fast.json TILE_DESIGN=design_fast.json PORT_LEVEL=arb_port_fast TILE_LEVEL=arb_tile_fast \
 	SIGNOFF_OUT=$(FAST_BUILD)/signoff SIGNOFF_VARS="-D fast=$(FAST_BUILD)" OWN_BUILD=$(FAST_BUILD)/own \
 	OWN_FLAT=$(FAST_BUILD)/flat TILE_FLOORPLAN_OUT=$(FAST_BUILD)/tile_floorplan HANDOFF=$(FAST_BUILD)/handoff \
-	HANDOFF_WORK=$(FAST_BUILD)/handoff_work OWN_SIGNOFF_CHECKS="$(FAST_OWN_CHECKS)"
+	HANDOFF_WORK=$(FAST_BUILD)/handoff_work HANDOFF_CONFIGURATION=fast OWN_SIGNOFF_CHECKS="$(FAST_OWN_CHECKS)"
 
 .PHONY: views-fast signoff-fast
 views-fast signoff-fast: %-fast:
