@@ -30,10 +30,15 @@ HANDOFF_COPIES = \
 	$(HANDOFF_PORT)/arb_port.lef=$(HANDOFF_PORT_VIEWS)/arb_port.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PORT)/arb_port_$(corner).lib=$(HANDOFF_PORT_VIEWS)/arb_port_$(corner).lib) \
 	$(HANDOFF_TILE)/arb_tile.gds=$(HANDOFF_TILE_GDS) \
-	$(foreach level,arb_port arb_tile,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level).$(mode).sdc=constraints/$(level).$(mode).sdc)) \
 	$(foreach view,$(TILE_LPHY_VIEWS),$(HANDOFF_LPHY)/$(notdir $(view))=$(view)) \
 	$(foreach model,$(HANDOFF_REGFILES),$(HANDOFF_REGFILE)/$(model).v=views/regfile/$(model).v)
 $(foreach pair,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(firstword $(subst =, ,$(pair))),$(lastword $(subst =, ,$(pair))))))
+
+# Constraints with the configuration's core period written in, so that they read without the flow's environment
+HANDOFF_SDC = $(foreach level,arb_port arb_tile,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level).$(mode).sdc))
+$(HANDOFF_SDC): $(HANDOFF)/%.sdc: scripts/resolve_period.py $(PORT_SDC_FUNC) $(PORT_SDC_SHIFT) $(TILE_SDC_FUNC) $(TILE_SDC_SHIFT)
+	@mkdir -p $(@D)
+	python3 scripts/resolve_period.py --period-ns $(CORE_PERIOD_NS) constraints/$(notdir $*).sdc $@
 
 # Netlist and parasitics of the routed partition, which its route writes beside the DEF
 $(HANDOFF_PORT)/arb_port.v: $(HANDOFF_PORT_STAGE).def
@@ -79,8 +84,10 @@ $(HANDOFF_TILE)/arb_tile_%.lib: $(HANDOFF_TILE_STAGE).def flow/arb_tile/abstract
 # Title and opening of each configuration's notes
 HANDOFF_CONFIGURATION ?= released
 handoff_notes_released =
+handoff_notes_fast = --title "Bandama-ARB hand-off views, 1.125 GHz grade" --about "These are the views of the \
+	1.125 GHz grade, the function of LOOKAHEAD 5 with core_clk at 888.889 ps. The constraints have that period written in."
 
-HANDOFF_FILES = $(foreach pair,$(HANDOFF_COPIES),$(firstword $(subst =, ,$(pair)))) \
+HANDOFF_FILES = $(foreach pair,$(HANDOFF_COPIES),$(firstword $(subst =, ,$(pair)))) $(HANDOFF_SDC) \
 	$(HANDOFF_PORT)/arb_port.v $(HANDOFF_PORT)/arb_port.spef $(HANDOFF_PORT)/arb_port_budgets.csv \
 	$(HANDOFF_TILE)/arb_tile.lef $(HANDOFF_TILE)/arb_tile.v $(HANDOFF_TILE)/arb_tile.spef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/arb_tile_$(corner).lib)
@@ -99,7 +106,7 @@ HANDOFF_TILE_NETLIST_VIEWS = READ_TOP=arb_tile READ_MODE=netlist READ_NETLIST=$(
 	READ_LIBS="$(HANDOFF_SS_LIBS) $(HANDOFF_LPHY)/lphy_quad_ss.lib $(HANDOFF_PORT)/arb_port_ss.lib"
 handoff_abstract_views = READ_TOP=$(2) READ_MODE=abstract READ_CORNERS="$(HANDOFF_CORNERS)" \
 	READ_LEFS="$(HANDOFF_TECH_LEF) $(1)/$(2).lef" READ_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib)"
-HANDOFF_OPENROAD = READ_WORK=$(HANDOFF_WORK) openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/read_back_views.tcl
+HANDOFF_OPENROAD = env -u CORE_PERIOD_NS READ_WORK=$(HANDOFF_WORK) openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/read_back_views.tcl
 handoff_gds = klayout -zz -r scripts/read_back_gds.py -rd gds=$(1)/$(2).gds -rd top=$(2) -rd empty="$(3)" \
 	-rd size="$$(awk '/^  SIZE/ { print $$2, $$4; exit }' $(1)/$(2).lef)"
 
@@ -143,7 +150,8 @@ handoff-read: $(HANDOFF_FILES)
 # The read-back must reject a LEF pin that the Liberty lacks, a net missing from the SPEF, a net
 # that the SPEF has and the netlist lacks, a port that the constraints name and the design lacks,
 # a GDS under another top or with an empty cell that is no black box, a stub without a port, a
-# model that does not compile and a budget that the table cannot read
+# model that does not compile, a budget that the table cannot read, and constraints that still
+# need the flow's core period
 HANDOFF_EXPECT = $(HANDOFF_LOGS)/fails.log
 handoff_expect_fail = if ( $(call handoff_read,$(1),$(2)) ) > $(HANDOFF_LOGS)/$(1).out 2>&1; then \
 	cat $(HANDOFF_LOGS)/$(1).out; echo "handoff: the read-back passed $(1)"; exit 1; fi; \
@@ -163,6 +171,12 @@ handoff-fails: $(HANDOFF_FILES)
 	@printf '\n*D_NET no_such_net 0.001\n*CONN\n*I no_such_cell:A I\n*CAP\n1 no_such_cell:A 0.001\n*END\n' >> $(HANDOFF_BAD)/arb_tile_extra.spef
 	@$(call handoff_expect_fail,bad_tile_spef_extra,$(HANDOFF_TILE_NETLIST_VIEWS) READ_SPEF=$(HANDOFF_BAD)/arb_tile_extra.spef \
 		READ_SDC=$(HANDOFF_TILE)/arb_tile.func.sdc $(HANDOFF_OPENROAD),net no_such_net not found)
+	@$(call handoff_expect_fail,bad_tile_sdc_period,$(HANDOFF_TILE_NETLIST_VIEWS) READ_SPEF=$(HANDOFF_TILE)/arb_tile.spef \
+		READ_SDC=$(TILE_SDC_FUNC) $(HANDOFF_OPENROAD),CORE_PERIOD_NS)
+	@if python3 scripts/resolve_period.py --period-ns $(CORE_PERIOD_NS) tests/cases/sdc_period_unresolved.sdc \
+		$(HANDOFF_BAD)/unresolved.sdc > $(HANDOFF_LOGS)/bad_period.out 2>&1; then cat $(HANDOFF_LOGS)/bad_period.out; \
+		echo "handoff: the period writer left the environment in the constraints"; exit 1; fi
+	@cat $(HANDOFF_LOGS)/bad_period.out
 	@cat $(HANDOFF_TILE)/arb_tile.func.sdc > $(HANDOFF_BAD)/arb_tile.func.sdc
 	@echo 'set_load 10 [get_ports xb9_valid]' >> $(HANDOFF_BAD)/arb_tile.func.sdc
 	@$(call handoff_expect_fail,bad_tile_sdc,$(HANDOFF_TILE_NETLIST_VIEWS) READ_SPEF=$(HANDOFF_TILE)/arb_tile.spef \
