@@ -110,9 +110,10 @@ more than 600 ps of the cycle for a path that needs less than 200 ps.
 
 ``core_rst_n`` comes from the tile's reset synchronizer in the spine and
 takes the spine budget. It also forces ``xb_ready`` and ``tx_valid`` low
-through logic alone, so its paths to those two outputs must fit
-941 - 28 - 210 - 460 = 243 ps (to ``xb_ready`` on the far edge) and
-941 - 28 - 210 - 150 = 553 ps (to ``tx_valid``).
+through logic alone, so at the base period of 941.2 ps its paths to those
+two outputs must fit 941 - 28 - 210 - 460 = 243 ps (to ``xb_ready`` on the
+far edge) and 941 - 28 - 210 - 150 = 553 ps (to ``tx_valid``). The windows
+at the shorter period of the speed grade are in section The 1.125 GHz grade.
 
 In the flow
 -----------
@@ -146,3 +147,76 @@ sign-off met them (runs/la2_derivative.rst): setup +38.1 ps at SS and hold
 +17.1 ps at FF over every path, ports included, with the registers on port
 paths within 12.3 ps of the mean arrival. The partition has 22,422 cells
 after synthesis and 27,805 after layout, and fills 53.3% of the core.
+
+The 1.125 GHz grade
+-------------------
+
+The speed grade builds the partition at ``LOOKAHEAD`` 5 with ``core_clk`` at
+888.889 ps (1.125 GHz) at SS, 0.63 V and 100 C. The constraints take the
+period from the configuration and every port delay in ps, so the same files
+serve both grades. The grade's sign-off configuration
+(``signoff/arb_port_fast.toml``) carries the base's ``[[timing.port]]``
+entries, because no step of the tables above depends on the period:
+
+- The crossbar side starts from the top's 420 ps input and 400 ps output
+  delay. These are delays of the crossbar's own logic and wires, so they are
+  given in ps and do not scale with the clock. The port buffer and the strip
+  wire are unchanged as well, and the partition keeps 465 and 20 ps in and
+  460 and 0 ps out. The 52.3 ps that the shorter period takes therefore comes
+  out of the paths inside the partition and the top.
+- The spine side is built from the station register, the buffers, the M6
+  wire and the 30 ps skew allowance. These are cell, wire and clock-tree
+  figures that the period does not change, so 210 and 25 ps in and 150 and
+  -45 ps out stand.
+
+Only the reset windows shrink. Each is the period less the 28 ps of setup
+uncertainty, the 210 ps input budget of ``core_rst_n`` and the output budget
+of the pin, for example 888.9 - 28 - 210 - 460 = 191 ps to ``xb_ready`` and
+888.9 - 28 - 210 - 150 = 501 ps to ``tx_valid``.
+
+============================================== ============ ============
+path from ``core_rst_n``                       941.2 ps     888.9 ps
+============================================== ============ ============
+to ``xb_ready``                                243 ps       191 ps
+to ``tx_valid``, ending at a station register  553 ps       501 ps
+to ``tx_valid``, ending at a station clock     434 ps       382 ps
+gate clocked 119 ps ahead
+============================================== ============ ============
+
+The ``tx_valid`` budget assumes that the output ends at a station register
+clocked at the mean arrival. It ends instead at the enable of the station's
+data clock gate (``u_stationN.u_data_gate`` in ``spine_station``), which
+drives the 256 data registers through a tree of its own and is therefore
+clocked ahead of them. The gate checks its enable against its own early
+clock, so the window shrinks by the gate's lead over the mean arrival. The
+tile's clock-tree stage reports that lead as it reports the macro pin's,
+with one line in its log for each station and corner::
+
+    cts: u_station0.u_data_gate leads the mean register arrival by N ps at ss
+
+The four gates lead by 112.5 to 118.6 ps at SS in release 2.0's tile at
+``LOOKAHEAD`` 5, and by 112.7 to 117.5 ps in the first layout of the
+1.125 GHz grade (the run record of the 1.125 GHz grade, section Clock gate).
+At the larger figure the window is 888.9 - 28 - 210 - (150 + 118.6) =
+382 ps. The plan of the grade counted 178 ps, the gate's lead over the reset
+synchronizer itself in the tile at ``LOOKAHEAD`` 2 before its edge buffers
+were fixed (the run record of the second base, section Tile). The
+synchronizer's own late clock belongs to the 30 ps of skew inside the input
+budget, so the mean arrival is the right reference.
+
+The 501 ps window therefore holds only once the gate sits at its registers'
+level of the tree. Until then, budget the arc against the gate's own clock,
+1 ps less for every ps of the reported SS lead. In the grade's first tile
+the arc through the partition took 391.9 ps at SS, 10 ps over that window,
+and the gating check still met with +70.5 ps, because the stages ahead of
+and behind the partition took about 110 ps less than their 210 and 150 ps.
+
+The macro's pins (the specification, section Clocking) are a different case,
+because their setup and hold do not move alike with the period. Setup loses
+the 52.3 ps, so the least SS setup slack in the integration notes (section
+Macro pins), 290.1 ps on ``port_en``, comes to about 238 ps at the grade.
+Hold does not depend on the period, and the worst figures of the macro's pins
+are FF holds on the macro's outputs into the stations. The hold repair met
+them with chains of buffers against the macro's earliest output change of
+0 ps (the design review, row R2-5). Those paths must keep their delay when
+faster cells go in at the grade.

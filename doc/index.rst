@@ -2,7 +2,8 @@ Bandama-ARB documents
 =====================
 
 Bandama-ARB is the transmit arbiter and 256-byte flit packer of one four-port
-CXL switch tile, built in ASAP7 at 1.0625 GHz. These documents describe it.
+CXL switch tile, built in ASAP7 at 1.0625 GHz, with a speed grade at
+1.125 GHz. These documents describe it.
 
 - The `specification <specification.rst>`_ gives the design, its units,
   floorplan, clocking, resets, power and test.

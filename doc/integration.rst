@@ -9,6 +9,13 @@ four ports, between the crossbar on its north edge and the PHY column on its
 south edge. The ports and registers are specified in the interface
 specification, and the design, floorplan and clocking in the specification.
 
+The tile comes in two speed grades of the same function at ``LOOKAHEAD`` 5.
+The base grade runs ``core_clk`` at 1.0625 GHz (941.176 ps) and the
+1.125 GHz grade at 888.889 ps, both at SS (0.63 V, 100 C). The derivative at
+``LOOKAHEAD`` 2 runs at the base grade's period. The grades share the
+floorplan, pins, other clocks and port budgets. Figures in these notes that
+come from layout and sign-off runs are those of the base grade.
+
 Hand-off views
 --------------
 
@@ -22,8 +29,16 @@ kept under version control, so take it from the run of the release that you
 integrate.
 
 The command builds one configuration. For the derivative at ``LOOKAHEAD``
-2, ``make la2-handoff`` writes the same files into ``build/la2/handoff/``.
-The views of release 1.2 are built from that release (commit 4461336).
+2, ``make la2-handoff`` writes the same files into ``build/la2/handoff/``,
+and for the 1.125 GHz grade ``make fast-handoff`` writes them into
+``build/fast/handoff/``. The views of release 1.2 are built from that release
+(commit 4461336).
+
+The flow's constraints read the core period from the configuration, through
+the variable ``CORE_PERIOD_NS``. The hand-off writes the configuration's
+period into its copy of each constraint file, so the delivered SDC of every
+grade has its core period written in and reads without the flow's
+environment.
 
 Each level has a folder of its own, ``arb_tile/`` and ``arb_port/``, with the
 level's name in place of ``LEVEL`` below.
@@ -41,7 +56,7 @@ file                       content
                            cells
 ``LEVEL.spef``             the parasitics of the routed level
 ``LEVEL.func.sdc``,        the constraints of the functional and scan shift
-``LEVEL.shift.sdc``        modes
+``LEVEL.shift.sdc``        modes, with the grade's core period written in
 ========================== ===================================================
 
 The other folders hold the views of the blocks inside the partition and the
@@ -256,8 +271,10 @@ that the section Pins gives.
 =============== ============= ==============================================
 clock           period        reaches
 =============== ============= ==============================================
-``core_clk``    941.176 ps    the partitions' clock pins, the spine's
-                              registers and the macro's ``clk`` pin
+``core_clk``    941.176 ps,   the partitions' clock pins, the spine's
+                888.889 ps in registers and the macro's ``clk`` pin
+                the 1.125 GHz
+                grade
 ``fab_clk``     2.5 ns        the register slave and the fabric side of the
                               register bridge
 ``lane_clk``    1.0 ns        the macro's ``lane_clk`` pin only, through a
@@ -318,12 +335,13 @@ reset           requirement
 =============== ==============================================================
 
 Every reset must be held low for at least 40 ns, which covers 42
-``core_clk``, 16 ``fab_clk`` and 40 ``lane_clk`` cycles (the interface
-specification, section Resets). The resets may come in any order, alone or
-together, and the table in that section says what each one does to the
-other domains. The tile bounds the path from ``core_rst_n`` and
-``fab_rst_n`` to their synchronizers to one ``core_clk`` period, and from
-``lane_rst_n`` to the macro's pin to one ``lane_clk`` period.
+``core_clk`` cycles (45 in the 1.125 GHz grade), 16 ``fab_clk`` and 40
+``lane_clk`` cycles (the interface specification, section Resets). The
+resets may come in any order, alone or together, and the table in that
+section says what each one does to the other domains. The tile bounds the
+path from ``core_rst_n`` and ``fab_rst_n`` to their synchronizers to one
+``core_clk`` period, and from ``lane_rst_n`` to the macro's pin to one
+``lane_clk`` period.
 
 After ``core_rst_n`` rises, the partitions leave reset at the second
 ``core_clk`` edge, ``xbp_ready`` rises at the third, so the first beat can be
@@ -382,7 +400,8 @@ ports                                    shift-mode budget
 crossbar and AHB ports                   their functional budgets against
                                          the 10 ns clocks
 ``lane_data``                            0 to 500 ps out on ``lane_clk``
-clock-domain crossings                   the functional bound of 941.176 ps
+clock-domain crossings                   the functional bound of one core
+                                         period, 941.176 ps or 888.889 ps
 ======================================== ====================================
 
 Every input is driven by a BUFx4 and every output loads 10 fF, with 28 ps
@@ -481,8 +500,9 @@ those points to every cell and to the macro's pins. It is shared between the
 levels, 0.8% inside each partition and 1.7% in the top. The drop of your grid
 above the tile's pins is not part of it. The analysis counts 2.5 mW for each
 ``fakeregfile_64x64``, 1 mW for each ``fakeregfile_32x46`` and 60 mW for
-``lphy_quad``. The power of the logic is given by the sign-off power check on
-the workload run.
+``lphy_quad``. In the 1.125 GHz grade the register files run faster, and the
+analysis counts 2.65 and 1.06 mW for them. The power of the logic is given by
+the sign-off power check on the workload run.
 
 Crossbar obligations
 --------------------

@@ -300,7 +300,8 @@ the partition's ``xb_*`` port of the same name.
 =================== === ===== ==============================================
 port                dir width meaning
 =================== === ===== ==============================================
-core_clk            in  1     core clock, 941.176 ps
+core_clk            in  1     core clock, 941.176 ps (888.889 ps in the
+                              1.125 GHz grade)
 core_rst_n          in  1     core reset
 fab_clk             in  1     fabric clock, 2.5 ns
 fab_rst_n           in  1     fabric reset

@@ -7,7 +7,8 @@ channel (.io, .cache and .mem), packs them into 256-byte flits and hands every
 flit, 32 bytes a cycle, to the logical-PHY macro ``lphy_quad``. The macro adds
 FEC, keeps the replay buffer and stripes the flits onto the lanes. The tile is
 built in ASAP7 and runs at 1.0625 GHz (941.176 ps) at the SS corner (0.63 V,
-100 C).
+100 C). A speed grade of the same design runs at 1.125 GHz (section
+Clocking).
 
 The ports, formats, pack rules, registers, resets and cycle timing are those
 of the interface specification. This page refers to its sections and does not
@@ -38,6 +39,20 @@ ns = 7.53 ns at the port and 8 ns on the link, so the macro takes 16 flits in
 17 port flit times and holds ``tx_ready`` low about one flit time in seventeen
 (DR-12). With ``tx_ready`` always high, a port delivers 256 x 1000 / 8 = 32,000
 bytes per 1,000 cycles.
+
+================================ ================ ================
+figure                           1.0625 GHz       1.125 GHz grade
+================================ ================ ================
+port rate, 256 / 8 x f           34 GB/s          36 GB/s
+flit at the port, 8 cycles       7.53 ns          7.1 ns
+flits taken in port flit times   16 in 17         8 in 9
+link, bytes per 1,000 cycles     30,118           28,444
+================================ ================ ================
+
+At both rates the port is faster than the link, so the macro paces it with
+``tx_ready``. The requirements count in cycles, so the 32,000 bytes per 1,000
+cycles with ``tx_ready`` high and the idle latency of at most 8 cycles hold
+for both grades.
 
 Partition arb_port
 ------------------
@@ -463,7 +478,24 @@ Clocking
 --------
 
 The tile has three clocks, asynchronous to each other. Their periods are in
-the interface specification, section Tile arb_tile.
+the interface specification, section Tile arb_tile. The design is built in
+three configurations, which differ only in ``LOOKAHEAD`` and in the period of
+``core_clk`` in the functional mode. Each period is met at SS (0.63 V, 100 C).
+
+================== ============= ==================================
+configuration      ``LOOKAHEAD`` ``core_clk``
+================== ============= ==================================
+base grade         5             1.0625 GHz (941.176 ps)
+derivative         2             1.0625 GHz (941.176 ps)
+1.125 GHz grade    5             1.125 GHz (888.889 ps)
+================== ============= ==================================
+
+The 1.125 GHz grade has the function of the base grade, and its ``fab_clk``,
+``lane_clk``, uncertainties, scan shift clock and port budgets are the same.
+The constraints take the core period from the configuration (the variable
+``CORE_PERIOD_NS``), so every configuration reads the same constraint files.
+The budget document derives the port budgets and reset windows at both
+periods.
 
 ``core_clk`` enters on the north edge at the centre of the spine. The top's
 tree runs along the north strip to the clock pin of each partition, which is
@@ -499,9 +531,11 @@ path                              budget at core_clk, before derates
 ================================= ============================================
 station register to macro input   941.2 - 160 - 110 - 28 = 643.2 ps for the
                                   register's clock-to-output and the wire
+                                  (590.9 ps at 888.9 ps)
 macro output to station register  outputs valid at -160 + 230 = +70 ps, which
                                   leaves 941.2 - 70 - 28 = 843.2 ps for the
-                                  wire and the register's setup
+                                  wire and the register's setup (790.9 ps
+                                  at 888.9 ps)
 hold at the macro input           new data may change from -160 + 25 + 8 =
                                   -127 ps on, and the station launches at 0
 hold at the station register      the macro's outputs on ``clk`` may change
@@ -560,7 +594,7 @@ clear while it is held:
 - A two-flop synchronizer passes a level after two to three cycles of the
   receiving clock. The fab_clk side of the bridge sees a core reset after at
   most 3 x 2.5 = 7.5 ns, and the core side sees a fab reset after at most
-  3 x 0.941 = 2.8 ns.
+  3 x 0.941 = 2.8 ns (2.7 ns at the 1.125 GHz grade).
 - An access that is open in the bridge must be abandoned on both sides before
   the reset ends, or a side could leave reset with the other's request or
   acknowledge still high and complete an abandoned write. Returning the
@@ -572,7 +606,8 @@ clear while it is held:
   synchronizer and the station (about four core_clk cycles), so every lane
   reset and every core reset gives the partitions one clean link-down edge.
 
-40 ns is more than twice the 17.8 ns of the bridge.
+40 ns is more than twice the 17.8 ns of the bridge, and the shorter core
+period of the 1.125 GHz grade only shortens that figure.
 
 Floorplan
 ---------
@@ -786,9 +821,13 @@ macro                            mW each count    total
 ``lphy_quad``                    60      1        60 mW
 ================================ ======= ======== ============================
 
-The macros of the tile take 192 mW together. The power of the logic comes
-from the sign-off power check on the workload run, which also gives the
-activity.
+The macros of the tile take 192 mW together. At the 1.125 GHz grade the
+register files' power scales with the clock, so the analysis counts 2.65 mW
+for each ``fakeregfile_64x64`` and 1.06 mW for each ``fakeregfile_32x46``
+(2.5 and 1.0 mW x 1.125 / 1.0625, rounded up), about 200 mW together with
+the macro. The macro's 60 mW is mostly on its lane side and stays. The power
+of the logic comes from the sign-off power check on the workload run, which
+also gives the activity.
 
 Timing budgets
 --------------
