@@ -45,6 +45,17 @@ foreach scene {ss ff} {
 }
 report_partition_clocks
 
+# Report the lead of each station's data clock gate
+# tx_valid of a partition ends at the gate's enable, so the partition's output budget holds
+# only as far as the gate is clocked with the registers.
+foreach station {0 1 2 3} {
+  foreach scene {ss ff} {
+    set gate u_station$station.u_data_gate
+    set lead [expr {[mean_clock_arrival core_clk $scene] - [pin_arrival $gate.u_cell/CLK $scene]}]
+    puts "cts: $gate leads the mean register arrival by [format %.1f $lead] ps at $scene"
+  }
+}
+
 # Repair setup and hold at both corners, then legalize
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
