@@ -132,6 +132,14 @@ signoff-quick-port-la2:
 signoff-quick-tile-la2:
 	$(SIGNOFF) run signoff/arb_tile_la2.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/quick_arb_tile_la2
 
+# The bench at the 1.125 GHz grade's period
+.PHONY: signoff-quick-port-fast signoff-quick-tile-fast
+signoff-quick-port-fast:
+	$(SIGNOFF) run signoff/arb_port_fast.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/quick_arb_port_fast
+
+signoff-quick-tile-fast:
+	$(SIGNOFF) run signoff/arb_tile_fast.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/quick_arb_tile_fast
+
 # Python packages of the own checks and tests
 # The scripts that KLayout runs (klayout -r) import its own klayout module, so it is not among them.
 PYTHON_PACKAGES = numpy scipy pytest docutils

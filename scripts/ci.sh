@@ -17,6 +17,8 @@ steps=(
   "signoff-quick-tile"
   "signoff-quick-port-la2"
   "signoff-quick-tile-la2"
+  "signoff-quick-tile-fast"
+  "throttle-checks"
   "rule-released-fails"
   "rule-request-fails"
   "ci-port"

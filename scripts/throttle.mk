@@ -10,7 +10,7 @@ THROTTLE_GAP ?= 8
 THROTTLE_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 THROTTLE_BAR_LINE = BENCH FAIL throttled port carries [0-9]* bytes per kcycle, below the bar of
 
-.PHONY: throttle-bench throttle-fails throttle-runs
+.PHONY: throttle-bench throttle-fails throttle-runs throttle-checks
 
 # Build the trunk's bench at -O0
 throttle-bench:
@@ -47,3 +47,6 @@ throttle-runs: throttle-bench
 			tail -n 12 $$log; echo "throttle: the run at $$period ns failed"; exit 1; fi; \
 	done
 	@echo "throttle: the throttle run passes at $(THROTTLE_PERIODS) ns"
+
+# Both, on one build of the bench
+throttle-checks: throttle-fails throttle-runs
