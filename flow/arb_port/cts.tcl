@@ -30,7 +30,7 @@ estimate_parasitics -placement
 report_port_skew $port_skew_max $clock_slew_max
 
 # Repair setup, then hold with a margin for the extracted wires, at both corners
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -86,6 +86,7 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set port_skew_max 30
 set clock_slew_max 60
 set hold_margin 20
+set cts_setup_margin 0
 
 # Routing
 set route_adjustments {M1 0.5 M2 0.20 M3 0.15 M4 0.05 M5 0.05}
@@ -94,4 +95,11 @@ set route_adjustments {M1 0.5 M2 0.20 M3 0.15 M4 0.05 M5 0.05}
 set fill_cells {}
 foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
+
+# Read the settings of the configuration
+# A configuration whose settings differ from the base's names a file of them, read last.
+if {[info exists ::env(PORT_STAGE_SETTINGS)] && $::env(PORT_STAGE_SETTINGS) ne ""} {
+  source [file join $root $::env(PORT_STAGE_SETTINGS)]
+  puts "setup: settings of $::env(PORT_STAGE_SETTINGS)"
 }
