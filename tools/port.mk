@@ -9,14 +9,15 @@ PORT_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(PO
 PORT_DEFINES := $(call design_defines,$(PORT_DESIGN))
 PORT_SDC_FUNC = constraints/arb_port.func.sdc
 PORT_SDC_SHIFT = constraints/arb_port.shift.sdc
-PORT_SETUP = flow/arb_port/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
+PORT_STAGE_SETTINGS ?=
+PORT_SETUP = flow/arb_port/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) $(PORT_STAGE_SETTINGS)
 PORT_STAMPS = $(PORT_BUILD)/stamps
 PORT_LOGS = $(PORT_BUILD)/logs
 PORT_REAL = $(abspath $(shell readlink -m $(PORT_BUILD)))
 comma = ,
 
 PORT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PORT_BUILD=$(PORT_BUILD) PORT_THREADS=$(PORT_THREADS) \
-	PORT_RTL="$(PORT_RTL)" PORT_DEFINES="$(PORT_DEFINES)" PORT_SDC=$(PORT_SDC_FUNC)
+	PORT_RTL="$(PORT_RTL)" PORT_DEFINES="$(PORT_DEFINES)" PORT_SDC=$(PORT_SDC_FUNC) PORT_STAGE_SETTINGS=$(PORT_STAGE_SETTINGS)
 PORT_SYNTH = $(PORT_ENV) gatesyn
 PORT_LAYOUT = $(PORT_ENV) laypnr -threads $(PORT_THREADS) -no_splash -exit
 PORT_PICTURE = $(PORT_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(PORT_THREADS) -exit
@@ -97,11 +98,12 @@ port-pictures: $(PORT_BUILD)/4_place.def
 	@ls $(PORT_BUILD)/reports/*.png
 
 # Picture of the routed partition for the documents
-doc/images/arb_port_layout.png: $(PORT_BUILD)/6_route.def flow/arb_port/layout_picture.tcl flow/lib/marks.tcl
+PORT_LAYOUT_PICTURE ?= doc/images/arb_port_layout.png
+$(PORT_LAYOUT_PICTURE): $(PORT_BUILD)/6_route.def flow/arb_port/layout_picture.tcl flow/lib/marks.tcl
 	@mkdir -p $(@D)
 	@$(call port_run,layout_picture,PORT_PICTURE_FILE=$(abspath $@) $(PORT_PICTURE) flow/arb_port/layout_picture.tcl)
 .PHONY: port-layout-picture
-port-layout-picture: doc/images/arb_port_layout.png
+port-layout-picture: $(PORT_LAYOUT_PICTURE)
 
 # Floorplan and scan targets of the placed partition
 .PHONY: port-check-floorplan port-check-floorplan-fails

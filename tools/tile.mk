@@ -191,7 +191,7 @@ $(TILE_GDS): $(TILE_STAMPS)/gds.sha
 	@grep -h "^gds:" $(TILE_LOGS)/7_gds.log
 
 # Picture of the tile after its ECO
-TILE_PICTURE = doc/images/arb_tile_layout.png
+TILE_PICTURE ?= doc/images/arb_tile_layout.png
 .PHONY: tile-gds tile-picture
 tile-gds: $(TILE_GDS)
 tile-picture: $(TILE_BUILD)/7_eco.def flow/arb_tile/picture.tcl flow/lib/marks.tcl
