@@ -118,3 +118,9 @@ tile_signoff_la2_20d,arb_tile,signoff,26.1,0,11.8,,0,70944,a5d4c61,release 2.0 a
 tile_signoff_20d,arb_tile,signoff,16.3,0,9.9,,0,70944,a5d4c61,release 2.0 at 5: whole run with --record SIGNOFF PASS (29 checks) after arb_port's run on the same GDS
 release_20_la5,arb_tile,signoff,16.3,0,9.9,,0,70944,ff415f4,release 2.0 run at 5 from a clean clone with the release bars: arb_port SIGNOFF PASS (29 checks; +34.2/+16.4 ps) and arb_tile SIGNOFF PASS (30 checks); every own check passed; flat +16.0/+3.5 ps
 release_20_la2,arb_tile,signoff,26.1,0,11.8,,0,70944,ff415f4,release 2.0 run at 2 in the same clone: arb_port_la2 SIGNOFF PASS (29 checks; +44.7/+17.6 ps) and arb_tile_la2 SIGNOFF PASS (30 checks); every own check passed; flat +28.6/+11.9 ps
+fast_port_place_1,arb_port,place,26.0,0,33.9,126,,12917,52f0091,1.125 GHz grade first pass: base scripts and settings at 888.889 ps; 2048 SLVT (7.5%); utilization 53.7% placed
+fast_port_signoff_1,arb_port,signoff,28.2,0,16.6,,0,12917,52f0091,1.125 GHz grade first pass: whole run with --record SIGNOFF PASS (28 checks); 29125 cells; 10.4% SLVT; 50.3 mW
+fast_tile_groute_1,arb_tile,groute,15.5,0,10.8,0,,70944,52f0091,1.125 GHz grade first pass: global route without overflow; station clock gates lead by 112.7 to 117.5 ps at SS
+fast_tile_signoff_1,arb_tile,signoff,17.4,0,10.6,,0,70944,52f0091,1.125 GHz grade first pass: whole run with --record SIGNOFF PASS (29 checks) after arb_port_fast's run on the same GDS; flat +15.8/+10.7 ps; every own check passed
+fast_port_cts_margin,arb_port,cts,16.1,0,20.0,,,12917,5ba865b,1.125 GHz grade: setup repair to a 30 ps margin at the clock tree (cts_setup_margin 30); 10.8 ps worse than without; SLVT unchanged; stopped and not kept
+fast_port_cts_slvt,arb_port,route,16.2,0,,,,12917,5ba865b,1.125 GHz grade with a swap step in the clock-tree stage that was not committed: 112 cells of paths within 45 ps given SLVT after the clock tree's setup repair; +2.4 ps taken back by the hold repair; flow's routed figure 16.2 against 16.5; not kept

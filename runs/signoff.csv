@@ -31,6 +31,22 @@ arb_port_crd_due,setup_slack_ns,0.021021
 arb_port_crd_due,synth_cells,23127
 arb_port_crd_due,timed_endpoints,15448
 arb_port_crd_due,wire_length_um,315250
+arb_port_fast,bench_busy_latency_cycles,14
+arb_port_fast,bench_idle_latency_cycles,7
+arb_port_fast,bench_port_bytes_per_kcycle,32000
+arb_port_fast,bench_slot_fill_pct,75
+arb_port_fast,cell_area_um2,3888.17
+arb_port_fast,core_area_um2,12850.8
+arb_port_fast,die_area_um2,12916.7
+arb_port_fast,excepted_endpoints,0
+arb_port_fast,exceptions,2
+arb_port_fast,hold_slack_ns,0.016552
+arb_port_fast,period_ns,0.888889
+arb_port_fast,power_mw,50.3386
+arb_port_fast,setup_slack_ns,0.028248
+arb_port_fast,synth_cells,23206
+arb_port_fast,timed_endpoints,15448
+arb_port_fast,wire_length_um,312313
 arb_port_la2,bench_busy_latency_cycles,14
 arb_port_la2,bench_idle_latency_cycles,7
 arb_port_la2,bench_port_bytes_per_kcycle,32000
@@ -81,6 +97,23 @@ arb_tile_crd_due,setup_slack_ns,0.008335
 arb_tile_crd_due,synth_cells,5599
 arb_tile_crd_due,timed_endpoints,14444
 arb_tile_crd_due,wire_length_um,201555
+arb_tile_fast,bench_busy_latency_cycles,14
+arb_tile_fast,bench_idle_latency_cycles,7
+arb_tile_fast,bench_port_bytes_per_kcycle,32000
+arb_tile_fast,bench_slot_fill_pct,75
+arb_tile_fast,cell_area_um2,1476.04
+arb_tile_fast,core_area_um2,52371.2
+arb_tile_fast,die_area_um2,70943.7
+arb_tile_fast,excepted_endpoints,410
+arb_tile_fast,exceptions,34
+arb_tile_fast,hold_slack_ns,0.01063
+arb_tile_fast,max_delays_ns,11.8889
+arb_tile_fast,period_ns,0.888889
+arb_tile_fast,power_mw,269.011
+arb_tile_fast,setup_slack_ns,0.017368
+arb_tile_fast,synth_cells,5620
+arb_tile_fast,timed_endpoints,14444
+arb_tile_fast,wire_length_um,205427
 arb_tile_la2,bench_busy_latency_cycles,14
 arb_tile_la2,bench_idle_latency_cycles,7
 arb_tile_la2,bench_port_bytes_per_kcycle,32000
