@@ -10,7 +10,8 @@ budgets after the first full pass, rows WR-1 to WR-3 from a reading of
 the window rotation that release 1.1 adds at ``LOOKAHEAD`` 2, rows CR-1
 to CR-7 from a reading of the plan for release 1.2's credit-return ECO, and
 rows SB-1 to SB-6 from a review of the plan for release 2.0 (section Second
-base). Each row gives the failing case, the fix that the specification now
+base), and rows SG-1 to SG-4 from a review of the plan for the 1.125 GHz
+grade of release 2.1 (section Speed grade at 1.125 GHz). Each row gives the failing case, the fix that the specification now
 contains, and the run that must show the fix at work.
 
 The state is "passes" when the run that covers the row has been made on the
@@ -597,3 +598,79 @@ name, at both levels and both values (runs/signoff_release_2_0.rst).
      - the partition and tile floorplans, sections Spare cells, which give
        their reason and count
      - written
+
+Speed grade at 1.125 GHz
+------------------------
+
+Release 2.1 adds a speed grade, the function of ``LOOKAHEAD`` 5 with
+``core_clk`` at 888.889 ps (the specification, section Clocking). Its plan
+was reviewed against the requirements and the grade's limits, and rows SG-1
+to SG-4 record what the review found. The results below are those of the
+first full pass of the grade, at commit 52f0091 with the RTL of release 2.0
+(runs/fast_grade_first_pass.rst), and of the bench runs at both periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - SG-1
+     - The throttle run paces each port at the link's rate and failed below
+       a fixed 29,800 bytes per 1,000 core cycles. At 888.889 ps the link
+       itself carries only 28,444, so the run would fail at the grade
+       whatever the design did, and a testbench locked so could not be
+       mended.
+     - serious
+     - The bar is the link's bytes per 1,000 core cycles from the core and
+       lane periods, less the same 318 bytes (29,800 at 941.176 ps, 28,126
+       at 888.889 ps). The testbench is locked after this change, before
+       any closure work at the grade.
+     - the throttle run in sign-off's bench of every configuration, ``make
+       throttle-runs`` at both periods, and ``make throttle-fails``, whose
+       slowed port (``+ready_gap=8``) must fail on the bar, all in CI
+     - passes: 30,080 at 941.176 ps and 28,416 at 888.889 ps; the slowed
+       port carries 28,032 and fails
+   * - SG-2
+     - The window's count, pointer and read pick are shared between the
+       plain window at 5 and the rotation at 2. An RTL change that is exact
+       at 5 but changes the rotation's read passes the proof at 5 and
+       sign-off's own equivalence at 2, which compares with the changed RTL.
+     - serious
+     - The partition's netlist is proved equal to release 2.0's RTL, rebuilt
+       from commit ff415f4, at 5 and at 2, with release 1.1's RTL refused at
+       each value.
+     - ``make release-eq`` and ``make release-eq-fails``, in the whole
+       sign-off of the base
+     - passes on release 2.0's RTL at both values; release 1.1 refused at
+       both. No RTL change has been made at the grade yet.
+   * - SG-3
+     - The plan took the macro pins' worst group, an FF hold, as a setup
+       slack and named the macro interface a setup lever. A setup push on
+       those paths would strip the delay that the hold repair put in
+       against the 0 ps earliest change (row R2-5).
+     - minor
+     - Setup and hold of the macro's pins are given apart, and the macro's
+       pins are no setup lever.
+     - the macro-pin check at SS and FF on the grade, with every group in
+       the run record
+     - passes: least SS setup 213.9 ps (``port_en``), least FF hold 38.9 ps
+       (``lp1_crd_class``)
+   * - SG-4
+     - ``tx_valid`` ends at the enable of a station's data clock gate, which
+       is clocked ahead of the registers. The partition's output budget
+       assumes a register on the mean clock, so a budget derived again at
+       888.889 ps would copy the gap.
+     - minor
+     - The budget document states that the 501 ps window holds only with
+       the gate at its registers' level, and budgets the arc against the
+       gate's own clock until then. The tile's clock-tree stage reports the
+       gate's lead.
+     - the clock-tree stage's report and the flat timing of the grade
+     - passes: the gates lead by 112.7 to 117.5 ps at SS, the gating check
+       meets with +70.5 ps and flat setup with +15.8 ps
+

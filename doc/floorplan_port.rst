@@ -289,3 +289,33 @@ straddle an SRAM's pin edge, and along the 0.22 um strip above the north
 SRAMs. Every such edge is over by one or two tracks on one layer, with free
 tracks on the others, and the detailed router ends with no violation. See the
 run records in ``runs/`` for the figures and the pictures.
+
+Settings by configuration
+-------------------------
+
+The partition is built in three configurations by the same scripts. Only
+the settings in the table differ between them, and every other figure of
+this page (outline, register-file places, pins, grid, placement density,
+repair margins, scan and spares) is the same in all three.
+
+=========================== ============ ============ ============ ===============================
+setting                     base         derivative   1.125 GHz    reason
+                                                      grade
+=========================== ============ ============ ============ ===============================
+``ARB_LOOKAHEAD``           5            2            5            the function of the
+                                                                   configuration
+period of ``core_clk``      941.176 ps   941.176 ps   888.889 ps   the grade's clock, which the
+                                                                   constraints read from the
+                                                                   configuration
+register files in the drop  2.5, 1.0 mW  2.5, 1.0 mW  2.65, 1.06   their power follows the clock
+analysis                                              mW           (the grade's limits)
+stage settings file         none         none         none         the grade's first pass met
+                                                                   every figure with the base's
+=========================== ============ ============ ============ ===============================
+
+A configuration whose stage settings differ from the base's names a file of
+them in ``PORT_STAGE_SETTINGS`` (the Makefile's settings of the
+configuration), which the flow reads after its own settings. The grade
+needs none so far; two settings tried on it are in the run record of its
+first pass, section Levers. At the grade the partition fills 53.7% of its
+core at placement and 55.1% routed, with 10.4% of its cells SLVT.

@@ -512,3 +512,17 @@ pins           PASS   332 ``xbN_*`` for each partition, 86 ``ahb_*`` and
 layers         PASS   283,790 shapes off M6 and M7, none over a partition,
                       2,588 pin-access shapes reaching at most 0.059 um in
 ============== ====== ========================================================
+
+Settings by configuration
+-------------------------
+
+The tile is built in three configurations by the same scripts, each on the
+partition of its own configuration. Only the period of ``core_clk`` and the
+value of ``LOOKAHEAD`` differ between them: the base and the 1.125 GHz grade
+at 5, the derivative at 2, and the grade's core clock at 888.889 ps against
+941.176 ps. The constraints read the period from the configuration, so the
+crossings that one core period bounds, in both modes, follow it. The
+outline, the partitions' places, the pins, the grid, the feed points, the
+spares, the clock structure and the repair margins are the same in all
+three, and so is the macro's 60 mW. The grade's tile has 10,991 cells of its
+own after the ECO stage (10,696 in the base), 3.1% of them SLVT.
