@@ -915,16 +915,18 @@ runs both targets.
 
       BENCH FAIL threshold: port 0 field at edge 4244 is 000f, 0010 expected (pointer at io.posted, ...)
 
-Release 1.2 made the same rule as an ECO at ``LOOKAHEAD`` 5, and ``make
-release-eq`` proves the trunk equal to it. It checks out release 1.2 (commit
-4461336), applies that commit's RTL patch to its rtl/ with no fuzz or offset,
-and synthesizes the result with the commit's own script and settings. The
-trunk's partition at 5 is synthesized in the same way, and the equivalence
-checker proves the two netlists equal register by register. ``make
-release-eq-fails`` runs the same proof on release 1.1's RTL, the same commit
-without the patch, which must be found not equivalent. Both run in ``make
-signoff``. The netlist at 2 has no released counterpart, so the bench and
-the cases alone hold it to the rule.
+Release 1.2 made the same rule as an ECO at ``LOOKAHEAD`` 5, and release
+2.0 brought it into the RTL at both values. ``make release-eq`` now proves
+the trunk equal to release 2.0. It checks out commit ff415f4, synthesizes
+the partition at 5 and at 2 with that commit's own script and settings, does
+the same with the trunk's RTL, and the equivalence checker proves each pair
+of netlists equal register by register. Both values are proved, because the
+window's count, pointer and read pick are shared between the plain window at
+5 and the rotation at 2, so a change that is exact at 5 alone could still
+alter the derivative. ``make release-eq-fails`` runs the same two proofs on
+release 1.1's RTL (commit 87e2559), with the old rule, which must be found
+not equivalent at each value. Both run in ``make signoff``. Until release
+2.1 the proof was against release 1.2's patched RTL, at 5 alone.
 
 The trunk's bench, built by hand in Verilator at 5 and at 2, passes the case
 and the credits run at both values, and both failing targets fail as they
