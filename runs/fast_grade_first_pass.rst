@@ -60,6 +60,11 @@ because its repair works to the period it is given: the partition's
 placement reached +26.0 ps at 888.9 ps against -29.7 ps at 941.2 ps, with
 2,048 SLVT cells against 912. The partition came out with 615 fewer cells.
 
+Flat timing reads the partitions' own paths 10.9 ps worse than the
+partition's sign-off alone (+17.3 against +28.2 ps), as it did in the base
+(-11.0 ps), so the flat setup of +15.8 ps is set in the top, on the same
+counter path as the tile's own worst.
+
 Flat hold at FF rose from +3.5 to +10.7 ps. Its worst path is now in the
 top (``u_bridge.core_rdata[18]`` to the scan input of
 ``u_bridge.core_rdata[20]``), and the crossbar inputs into the ingress
@@ -275,3 +280,29 @@ RTL changes
 None is needed to meet the grade. For more margin at the tile, the
 partition's status outputs could be registered at the top before the
 counters of ``tile_regs`` (above, section VT), after VT has been tried there.
+
+Base and derivative
+-------------------
+
+The grade's configuration changed scripts that the base and the
+derivative run as well: the constraints, which now read the period, the
+sign-off configurations, which give it, the tile's clock-tree stage, which
+reports the gates' leads, and the partition's settings, which a
+configuration can now extend. Both were laid out again with these scripts
+and came out byte-identical to release 2.0's release run, DEF for DEF at
+both levels. Their whole sign-off then ran again, with the inputs of commit
+c8c1d5d (the later commits of this release change only documents, records
+and report scripts):
+
+- ``make signoff``: ``arb_port`` SIGNOFF PASS (29 checks) and ``arb_tile``
+  SIGNOFF PASS (30 checks), every own check passed, the proof against
+  release 2.0's RTL at 5 and 2 among them. Flat timing was +16.0 ps setup
+  and +3.5 ps hold, and the macro pins' worst +49.0 ps, as in release 2.0.
+- ``make signoff-la2``: ``arb_port_la2`` SIGNOFF PASS (29 checks) and
+  ``arb_tile_la2`` SIGNOFF PASS (30 checks), and every own check that takes a build
+  passed. Flat timing was +28.6 ps setup and +11.9 ps hold, and the macro
+  pins' worst +40.9 ps, as in release 2.0.
+
+Their figures equal the recorded ones, so runs/signoff.csv keeps release
+2.0's rows for them.
+

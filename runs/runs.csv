@@ -124,3 +124,5 @@ fast_tile_groute_1,arb_tile,groute,15.5,0,10.8,0,,70944,52f0091,1.125 GHz grade 
 fast_tile_signoff_1,arb_tile,signoff,17.4,0,10.6,,0,70944,52f0091,1.125 GHz grade first pass: whole run with --record SIGNOFF PASS (29 checks) after arb_port_fast's run on the same GDS; flat +15.8/+10.7 ps; every own check passed
 fast_port_cts_margin,arb_port,cts,16.1,0,20.0,,,12917,5ba865b,1.125 GHz grade: setup repair to a 30 ps margin at the clock tree (cts_setup_margin 30); 10.8 ps worse than without; SLVT unchanged; stopped and not kept
 fast_port_cts_slvt,arb_port,route,16.2,0,,,,12917,5ba865b,1.125 GHz grade with a swap step in the clock-tree stage that was not committed: 112 cells of paths within 45 ps given SLVT after the clock tree's setup repair; +2.4 ps taken back by the hold repair; flow's routed figure 16.2 against 16.5; not kept
+base21_signoff,arb_tile,signoff,16.3,0,9.9,,0,70944,c8c1d5d,base at 5 with the period read from the configuration: DEFs byte-identical to release 2.0; make signoff: arb_port SIGNOFF PASS (29 checks) and arb_tile SIGNOFF PASS (30 checks); every own check passed; flat +16.0/+3.5 ps
+la2_21_signoff,arb_tile,signoff,26.1,0,11.8,,0,70944,c8c1d5d,derivative at 2 with the period read from the configuration: DEFs byte-identical to release 2.0; make signoff-la2: arb_port_la2 SIGNOFF PASS (29 checks) and arb_tile_la2 SIGNOFF PASS (30 checks); every own check passed; flat +28.6/+11.9 ps

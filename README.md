@@ -1,7 +1,8 @@
 # Bandama-ARB
 
 Bandama-ARB is the transmit arbiter and 256-byte flit packer of one
-four-port tile of a CXL switch, in ASAP7 at 1.0625 GHz. Each port takes
+four-port tile of a CXL switch, in ASAP7 at 1.0625 GHz, with a speed
+grade at 1.125 GHz under way. Each port takes
 messages from the switch crossbar, queues them by channel (.io, .cache,
 .mem) in SRAM, packs them into flits with a header, a credit-return field
 and a CRC-64, and hands the flits, 32 bytes a cycle, to the PHY team's
@@ -26,6 +27,16 @@ figures of the tables below come from that run (runs/signoff_release_2_0.rst),
 with release 1.1's in brackets. A figure marked *estimate* rests on the
 register files' typical-only views or on the partition's abstract, as the
 row says.
+
+Release 2.1 adds a speed grade, the same function at `LOOKAHEAD` 5 with
+`core_clk` at 1.125 GHz. Its first part has landed: the bench follows the
+core period, the grade has its configuration, and its first full pass,
+from commit 52f0091, ended SIGNOFF PASS at both levels with every own
+check. It was not run with the release bars, and the grade is not released
+(section Release 2.1, first part). The base at 5 and the derivative at 2,
+laid out again with the scripts that now read the period, came out
+byte-identical to release 2.0, and their whole sign-off ended SIGNOFF PASS at
+both levels with every own check (inputs of commit c8c1d5d).
 
 ## Targets and results
 
@@ -98,9 +109,11 @@ message queue's unit test (tests/unit/), constraints by mode
 the spare cells of both levels (flow/, tools/), the derivative at 2 built
 and signed off by the same flow, the project's own checks (scripts/), the
 hand-off views (`make handoff`, `make la2-handoff`), the integration notes
-(doc/integration.rst), and CI with the bench at both values, coverage and
-mutants of both levels at 5, the rule's failing inputs and the partition's
-spare check. The tile's drop was closed at its cause
+(doc/integration.rst), and CI with the bench at both values and at the
+1.125 GHz grade's period, the throttle run at both periods and with the
+port slowed, coverage and mutants of both levels at 5, the rule's failing
+inputs and the partition's spare check. CI took 20 minutes on a fresh clone
+beside a whole sign-off run (20 steps passed). The tile's drop was closed at its cause
 (runs/arb_tile_drop_closure.rst): the partition's abstract carries its
 supply pins at the landings of the top's grid, M8 and M9 carry 2.0 um straps
 every 7.2 um, and the tile is fed from a regular bump array and the macro's
@@ -109,7 +122,8 @@ Feed points and Sizing). Release 2.0 closed every item of its plan
 (Release 2.0 below). The RTL is frozen again at commit 8f536bc, with the
 bench passing at both values.
 
-Open: nothing in signoff/pending. The tile at 2, open until commit
+Open: nothing in signoff/pending. The 1.125 GHz grade has had its first
+full pass only; its closure work and release run are the next part. The tile at 2, open until commit
 a5d4c61, closed when the placement script put the spine's edge buffers on
 their own sites (runs/release_2_0.rst, section The edge buffer of tx_valid).
 
@@ -344,6 +358,59 @@ back. The figures of the tables above were taken from the release run. The
 RTL stays frozen at commit 8f536bc; release 2.0 is built again by `make
 signoff` and `make signoff-la2` from commit ff415f4.
 
+## Release 2.1, first part: the 1.125 GHz grade
+
+The grade is release 2.0's function at `LOOKAHEAD` 5 with `core_clk` at
+888.889 ps (1.125 GHz) at SS, 0.63 V, 100 C. Eight cycles to the macro take
+7.1 ns, and a port moves 36 GB/s against the link's 32 GB/s. Every other
+figure of the requirements holds. The base at 5 and the derivative at 2 stay
+at 1.0625 GHz.
+
+- The constraints read the period of `core_clk` from the configuration
+  (`CORE_PERIOD_NS`, given by each sign-off configuration and taken by make
+  from the design description), so one file per mode and level serves every
+  grade. The hand-off writes the period into its copy of the constraints.
+- The grade's levels are `arb_port_fast` and `arb_tile_fast`, with the
+  locked limits signoff/arb_port_fast.limits.toml and
+  signoff/arb_tile_fast.limits.toml, the configurations
+  signoff/arb_port_fast.toml and signoff/arb_tile_fast.toml, and the design
+  descriptions designs/arb_port_fast.json and design_fast.json, which run
+  every bench run of the base with `+period_ns=0.888889`.
+- The bench's throttle bar is now the link's bytes per 1,000 core cycles
+  less 318: 29,800 at 941.176 ps and 28,126 at 888.889 ps. The run passes at
+  both periods and fails with the port slowed (`make throttle-checks`). The
+  testbench is locked from here on, before any closure work at the grade.
+- `make release-eq` proves the partition equal to release 2.0's RTL at 5 and
+  at 2, and refuses release 1.1's at both (review row SG-2).
+- Review rows SG-1 to SG-4 are in doc/design_review.rst, the grade's budgets
+  in doc/budgets.rst, and its clocking in doc/specification.rst.
+
+The first full pass (runs/fast_grade_first_pass.rst) laid out both levels in
+release 2.0's outlines, floorplan, pins, grid, spares and clock structure,
+with the base's scripts and settings, and ran their whole sign-off and every
+own check at 888.889 ps. Both levels ended SIGNOFF PASS, without the release
+bars:
+
+| figure | base (941.2 ps) | grade (888.9 ps) |
+|---|---|---|
+| partition setup SS / hold FF | +34.2 / +16.4 ps | +28.2 / +16.6 ps |
+| tile setup SS / hold FF | +16.3 / +9.9 ps | +17.4 / +10.6 ps |
+| flat setup SS / hold FF | +16.0 / +3.5 ps | +15.8 / +10.7 ps |
+| cells, partition synthesized / placed | 23,127 / 29,740 | 23,206 / 29,125 |
+| SLVT, partition / tile's own / whole tile | 7.1 / 5.4 / 7.0% | 10.4 / 3.1 / 9.7% |
+| power_mw, partition / tile | 48.2 / 260.1 | 50.3 / 269.0 |
+| macro pins, least SS setup / FF hold | +351.7 / +49.0 ps | +213.9 / +38.9 ps |
+
+The grade's routed levels are drawn in doc/images/arb_port_fast_layout.png
+and doc/images/arb_tile_fast_layout.png, from a rebuild with the committed
+scripts whose DEFs equal the signed-off ones.
+
+The grade is not released. Its closure work, the base and the derivative
+again in the same run, and its release run with the release bars are the
+next part. None of the plan's levers was needed at the first pass; two ways
+of putting SLVT on the partition's worst paths were tried and not kept (the
+run record, section Levers).
+
 ## Use
 
 On a new machine, install first the Python packages that the project's
@@ -361,12 +428,21 @@ sign-off of the partition and then of the tile, then the project's own
 checks (the verdict reader, the queue's unit test, scan shift, X after
 reset, SLVT share, macro pins, flat timing, the summed drop, the tile's
 floorplan with its spares, the routed partition's spares and chains, the
-proof against release 1.2's patched RTL, and each check's failing input).
+proof against release 2.0's RTL at 5 and 2, and each check's failing input).
 A level passes only on its
 `SIGNOFF PASS` line,
 and the last lines name each level's verdict and every step that failed.
 For a release run, `make signoff SIGNOFF_RELEASE=1` runs each level's
 sign-off with `--release` instead, in the same folders.
+
+The 1.125 GHz grade is built the same way from designs/arb_port_fast.json
+and design_fast.json into build/fast: `make views-fast`, `make
+signoff-fast`, `make fast-handoff`, and `make fast-TARGET` for any other
+target. `make signoff SIGNOFF_RECORD=1` (or `signoff-la2`, `signoff-fast`)
+writes each level's figures into runs/signoff.csv. `make
+signoff-quick-tile-fast` runs the bench at the grade's period, as CI does,
+and `make throttle-checks` the throttle run at both periods and with the
+port slowed.
 
 The derivative at `LOOKAHEAD` = 2 is built from designs/arb_port_la2.json
 and design_la2.json, which set the define `ARB_LOOKAHEAD` to 2, by the same
@@ -392,7 +468,7 @@ The credit-return rule's failing inputs: `make rule-released-fails` and
 run the bench, which must fail; CI runs both. The spare check's failing
 inputs: `make port-check-spares-fails` and `make tile-check-spares-fails`.
 
-Other targets: `make model` (Murphi models, outside CI) and `make model-fails` (the models' planted faults), `make elaborate` (the partition at every `LOOKAHEAD` from 2 to 6, in CI), `make release-eq` (the netlist at 5 against release 1.2's patched RTL), `make cases`
+Other targets: `make model` (Murphi models, outside CI) and `make model-fails` (the models' planted faults), `make elaborate` (the partition at every `LOOKAHEAD` from 2 to 6, in CI), `make release-eq` (the netlist at 5 and at 2 against release 2.0's RTL), `make cases`
 (expected flits from the reference model), `make unit-test`, `make
 port-place` and the stages after it, `make tile-place` to `make tile-eco`, `make port-sources` and `make
 tile-sources` (the feed points of both levels from the tile's grid), `make
