@@ -25,8 +25,10 @@ Against the base
 The base figures are release 2.0's release run at ``LOOKAHEAD`` 5
 (runs/signoff_release_2_0.rst), whose layouts were rebuilt byte-identical
 in this release with the period read from the configuration. Slacks are
-sign-off's, at SS for setup and at FF for hold. Utilization is the
-floorplan check's, over cells, taps and SRAMs.
+sign-off's, at SS for setup and at FF for hold. The partition's
+utilization is the floorplan check's, over cells, taps and SRAMs. The tile's
+is sign-off's, whose count takes in the partitions and the macro, so it
+stands above 100%; the placement stage reads 105% at both grades.
 
 =================================== ================ ================
 figure                              base, 941.2 ps   grade, 888.9 ps
@@ -47,6 +49,7 @@ SLVT, tile's own cells              5.4%             3.1%
 SLVT, whole tile                    7.0%             9.7%
 partition utilization, placed       53.6%            53.7%
 partition utilization, routed       55.4%            55.1%
+tile utilization, routed            105.9%           106.0%
 power_mw, partition                 48.2             50.3
 power_mw, tile                      260.1            269.0
 partition clock latency, SS         258.4 ps         258.4 ps
