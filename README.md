@@ -112,8 +112,10 @@ hand-off views (`make handoff`, `make la2-handoff`), the integration notes
 (doc/integration.rst), and CI with the bench at both values and at the
 1.125 GHz grade's period, the throttle run at both periods and with the
 port slowed, coverage and mutants of both levels at 5, the rule's failing
-inputs and the partition's spare check. CI took 20 minutes on a fresh clone
-beside a whole sign-off run (20 steps passed). The tile's drop was closed at its cause
+inputs and the partition's spare check. CI took 20 and 21 minutes in two
+runs on fresh clones of commits 8f81a29 and 838ee01, with HOME unset (20
+steps passed each time); the grade's bench and the throttle checks add about
+two minutes of that. The tile's drop was closed at its cause
 (runs/arb_tile_drop_closure.rst): the partition's abstract carries its
 supply pins at the landings of the top's grid, M8 and M9 carry 2.0 um straps
 every 7.2 um, and the tile is fed from a regular bump array and the macro's
