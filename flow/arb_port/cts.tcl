@@ -31,9 +31,6 @@ report_port_skew $port_skew_max $clock_slew_max
 
 # Repair setup, then hold with a margin for the extracted wires, at both corners
 repair_timing -setup -skip_pin_swap -setup_margin $cts_setup_margin
-
-# Run the configuration's own step ahead of hold repair, where its settings give one
-if {[llength [info procs before_hold_repair]]} { before_hold_repair }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
