@@ -14,7 +14,8 @@ TILE_PORT_LEF = $(TILE_PORT_VIEWS)/arb_port.lef
 TILE_PORT_LIB = $(wildcard $(TILE_PORT_VIEWS)/arb_port_ss.lib)
 TILE_SDC_FUNC = constraints/arb_tile.func.sdc
 TILE_SDC_SHIFT = constraints/arb_tile.shift.sdc
-TILE_SETUP = flow/arb_tile/setup.tcl
+TILE_STAGE_SETTINGS ?=
+TILE_SETUP = flow/arb_tile/setup.tcl $(TILE_STAGE_SETTINGS)
 TILE_SCAN = flow/arb_tile/scan.tcl flow/lib/scan.tcl flow/lib/regions.tcl flow/lib/spares.tcl
 TILE_PORT_GDS = $(TILE_PORT_VIEWS)/arb_port.gds
 TILE_STAMPS = $(TILE_BUILD)/stamps
@@ -28,7 +29,7 @@ TILE_OUT = $(TILE_BUILD)
 TILE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_BUILD=$(TILE_OUT) TILE_THREADS=$(TILE_THREADS) \
 	TILE_RTL="$(TILE_RTL)" TILE_DEFINES="$(TILE_DEFINES)" TILE_SDC=$(TILE_SDC_FUNC) TILE_LPHY_VIEWS=$(TILE_LPHY) \
 	TILE_LPHY_LIB=$(TILE_LPHY)/lphy_quad_ss.lib TILE_LPHY_STUB=$(TILE_LPHY)/lphy_quad.v \
-	TILE_PORT_VIEWS=$(TILE_PORT_VIEWS) TILE_PORT_LIB=$(TILE_PORT_LIB)
+	TILE_PORT_VIEWS=$(TILE_PORT_VIEWS) TILE_PORT_LIB=$(TILE_PORT_LIB) TILE_STAGE_SETTINGS=$(TILE_STAGE_SETTINGS)
 TILE_SYNTH = $(TILE_ENV) gatesyn
 TILE_LAYOUT = $(TILE_ENV) laypnr -threads $(TILE_THREADS) -no_splash -exit
 TILE_OPENROAD = $(TILE_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(TILE_THREADS) -exit
