@@ -249,7 +249,8 @@ FAST_SETTINGS = PORT_BUILD=$(FAST_BUILD)/arb_port TILE_BUILD=$(FAST_BUILD)/arb_t
 	SIGNOFF_OUT=$(FAST_BUILD)/signoff SIGNOFF_VARS="-D fast=$(FAST_BUILD)" OWN_BUILD=$(FAST_BUILD)/own \
 	OWN_FLAT=$(FAST_BUILD)/flat TILE_FLOORPLAN_OUT=$(FAST_BUILD)/tile_floorplan HANDOFF=$(FAST_BUILD)/handoff \
 	HANDOFF_WORK=$(FAST_BUILD)/handoff_work HANDOFF_CONFIGURATION=fast OWN_SIGNOFF_CHECKS="$(FAST_OWN_CHECKS)" \
-	PORT_LAYOUT_PICTURE=doc/images/arb_port_fast_layout.png TILE_PICTURE=doc/images/arb_tile_fast_layout.png
+	PORT_LAYOUT_PICTURE=doc/images/arb_port_fast_layout.png TILE_PICTURE=doc/images/arb_tile_fast_layout.png \
+	TILE_STAGE_SETTINGS=flow/arb_tile/fast.tcl
 
 .PHONY: views-fast signoff-fast
 views-fast signoff-fast: %-fast:

@@ -47,6 +47,9 @@ foreach net [$block getNets] {
 # pad ends that meet hold narrowly.
 global_route -start_incremental
 set repairs {}
+
+# Run the configuration's own step ahead of the repairs, where its settings give one
+if {[llength [info procs before_eco_repair]]} { before_eco_repair }
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$limit_violations > 0} {
   repair_design

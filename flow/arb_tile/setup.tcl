@@ -242,3 +242,10 @@ proc save_tile_stage {name} {
 # Each lane port lies on the shape of the macro pin that it meets, with no room for a buffer
 # (the design review, DR-13), so no step may buffer or size these nets.
 set_dont_touch [get_nets -of_objects [get_ports lane_*]]
+
+# Read the settings of the configuration
+# A configuration whose settings differ from the base's names a file of them, read last.
+if {[info exists ::env(TILE_STAGE_SETTINGS)] && $::env(TILE_STAGE_SETTINGS) ne ""} {
+  source [file join $root $::env(TILE_STAGE_SETTINGS)]
+  puts "setup: settings of $::env(TILE_STAGE_SETTINGS)"
+}
