@@ -309,13 +309,16 @@ period of ``core_clk``      941.176 ps   941.176 ps   888.889 ps   the grade's c
                                                                    configuration
 register files in the drop  2.5, 1.0 mW  2.5, 1.0 mW  2.65, 1.06   their power follows the clock
 analysis                                              mW           (the grade's limits)
-stage settings file         none         none         none         the grade's first pass met
-                                                                   every figure with the base's
+stage settings file         none         none         none         the grade meets every figure
+                                                                   with the base's; the trial
+                                                                   step for the register files'
+                                                                   hold gained no setup
 =========================== ============ ============ ============ ===============================
 
 A configuration whose stage settings differ from the base's names a file of
 them in ``PORT_STAGE_SETTINGS`` (the Makefile's settings of the
 configuration), which the flow reads after its own settings. The grade
-needs none so far; two settings tried on it are in the run record of its
-first pass, section Levers. At the grade the partition fills 53.7% of its
+needs none. Two settings tried on it are in the run record of its first
+pass, section Levers, and a step that gave the register files' inputs a
+padded branch of their own is in the run record of its closure. At the grade the partition fills 53.7% of its
 core at placement and 55.1% routed, with 10.4% of its cells SLVT.

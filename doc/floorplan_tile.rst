@@ -492,8 +492,8 @@ to the die's west edge (a channel of 10.584 um), ``xb0_valid`` moved east of
 its partition and ``lane_data[0]`` off the south edge, and an M5 wire across
 ``u_port0``. A copy without its pins must fail as unreadable.
 
-The routed tile of the release run (``build/arb_tile/7_eco.def``, the
-release section of the README names the commit) gives:
+The routed tile of release 1.0's release run (``build/arb_tile/7_eco.def``,
+whose commit the release history gives in section Release 1.0) gives:
 
 ============== ====== ========================================================
 part           result figures
@@ -517,12 +517,27 @@ Settings by configuration
 -------------------------
 
 The tile is built in three configurations by the same scripts, each on the
-partition of its own configuration. Only the period of ``core_clk`` and the
-value of ``LOOKAHEAD`` differ between them: the base and the 1.125 GHz grade
-at 5, the derivative at 2, and the grade's core clock at 888.889 ps against
-941.176 ps. The constraints read the period from the configuration, so the
-crossings that one core period bounds, in both modes, follow it. The
-outline, the partitions' places, the pins, the grid, the feed points, the
-spares, the clock structure and the repair margins are the same in all
-three, and so is the macro's 60 mW. The grade's tile has 10,991 cells of its
-own after the ECO stage (10,696 in the base), 3.1% of them SLVT.
+partition of its own configuration. The base and the 1.125 GHz grade run at
+``LOOKAHEAD`` 5, the derivative at 2, and the grade's core clock is 888.889
+ps against 941.176 ps. The constraints read the period from the
+configuration, so the crossings that one core period bounds, in both modes,
+follow it. The outline, the partitions' places, the pins, the grid, the feed
+points, the spares, the clock structure and the repair margins are the same
+in all three, and so is the macro's 60 mW.
+
+A configuration whose tile settings differ from the base's names a file of
+them in ``TILE_STAGE_SETTINGS`` (the Makefile's settings of the
+configuration), which the flow reads after its own settings. The base and
+the derivative name none.
+
+The grade's tile reads flow/arb_tile/fast.tcl. Its ECO stage first gives
+SLVT cells to every path into the counters of ``tile_regs`` that is within
+45 ps of failing setup at SS, on the routed tile and before the ECO's
+repairs. These paths take a partition's status outputs, which arrive 547 to
+653 ps after its clock pin, through the carry chain of a 32-bit counter.
+The swap runs on the routed tile because the repair at global route sizes
+such cells back to LVT when they are swapped earlier. At the grade it
+swapped 145 cells and took the tile from +17.4 to +23.4 ps of setup, with
+hold unchanged (the run record of the grade's closure). The grade's tile has
+10,991 cells of its own after the ECO stage (10,696 in the base), 4.4% of
+them SLVT.

@@ -126,3 +126,8 @@ fast_port_cts_margin,arb_port,cts,16.1,0,20.0,,,12917,5ba865b,1.125 GHz grade: s
 fast_port_cts_slvt,arb_port,route,16.2,0,,,,12917,5ba865b,1.125 GHz grade with a swap step in the clock-tree stage that was not committed: 112 cells of paths within 45 ps given SLVT after the clock tree's setup repair; +2.4 ps taken back by the hold repair; flow's routed figure 16.2 against 16.5; not kept
 base21_signoff,arb_tile,signoff,16.3,0,9.9,,0,70944,c8c1d5d,base at 5 with the period read from the configuration: DEFs byte-identical to release 2.0; make signoff: arb_port SIGNOFF PASS (29 checks) and arb_tile SIGNOFF PASS (30 checks); every own check passed; flat +16.0/+3.5 ps
 la2_21_signoff,arb_tile,signoff,26.1,0,11.8,,0,70944,c8c1d5d,derivative at 2 with the period read from the configuration: DEFs byte-identical to release 2.0; make signoff-la2: arb_port_la2 SIGNOFF PASS (29 checks) and arb_tile_la2 SIGNOFF PASS (30 checks); every own check passed; flat +28.6/+11.9 ps
+fast_port_branch_1,arb_port,route,18.3,0,17.1,,,12917,8f27778,1.125 GHz grade: register-file inputs split off their 44 shared nets and padded on their own branch (58 buffers) before hold repair; the step of 8f27778 without its setup filter; sign-off timing alone (--only timing); free_cell[7] +101.8 ps but the slot arbiter's paths at +18.3 ps; not kept
+fast_port_branch_2,arb_port,route,25.5,0,16.5,,,12917,8f27778,1.125 GHz grade: the same step on the 21 nets whose logic loads lay within 150 ps of setup (27 buffers); sign-off timing alone; free_cell[7] +119.9 ps but the lookahead's paths at +25.5 ps; not kept (e45d8ea)
+fast_tile_vt_cts,arb_tile,route,16.9,0,10.6,,,70944,0ff3e41,1.125 GHz grade: SLVT for 112 cells of the counters' paths within 45 ps in the clock-tree stage (hook not committed); sign-off timing alone; the repair at global route sized them back to LVT; not kept
+fast_tile_vt_eco,arb_tile,route,23.4,0,10.6,,,70944,dd64440,1.125 GHz grade: the same swap in the ECO stage on the routed tile (145 cells) on the first-pass partition; sign-off timing alone; counter paths from +33.8 ps; kept
+fast_tile_signoff_2,arb_tile,signoff,23.4,0,10.6,,0,70944,dd64440,1.125 GHz grade with the tile's ECO swap: whole run with --record SIGNOFF PASS (29 checks) after arb_port_fast's (28 checks; partition byte-identical to the first pass); flat +17.3/+10.7 ps; macro pins 38.9 ps; every own check passed

@@ -101,19 +101,19 @@ arb_tile_fast,bench_busy_latency_cycles,14
 arb_tile_fast,bench_idle_latency_cycles,7
 arb_tile_fast,bench_port_bytes_per_kcycle,32000
 arb_tile_fast,bench_slot_fill_pct,75
-arb_tile_fast,cell_area_um2,1476.04
+arb_tile_fast,cell_area_um2,1475.61
 arb_tile_fast,core_area_um2,52371.2
 arb_tile_fast,die_area_um2,70943.7
 arb_tile_fast,excepted_endpoints,410
 arb_tile_fast,exceptions,34
-arb_tile_fast,hold_slack_ns,0.01063
+arb_tile_fast,hold_slack_ns,0.010631
 arb_tile_fast,max_delays_ns,11.8889
 arb_tile_fast,period_ns,0.888889
-arb_tile_fast,power_mw,269.011
-arb_tile_fast,setup_slack_ns,0.017368
+arb_tile_fast,power_mw,269.013
+arb_tile_fast,setup_slack_ns,0.02341
 arb_tile_fast,synth_cells,5620
 arb_tile_fast,timed_endpoints,14444
-arb_tile_fast,wire_length_um,205427
+arb_tile_fast,wire_length_um,205421
 arb_tile_la2,bench_busy_latency_cycles,14
 arb_tile_la2,bench_idle_latency_cycles,7
 arb_tile_la2,bench_port_bytes_per_kcycle,32000
