@@ -23,3 +23,5 @@ CXL switch tile, built in ASAP7 at 1.0625 GHz, with a speed grade at
   fixes and the runs that cover them.
 - The `integration notes <integration.rst>`_ list the hand-off views and what
   the chip team, the crossbar and the PHY team must provide.
+- The `release history <releases.rst>`_ gives each release, its commit, its
+  release run and what it left open.

@@ -187,9 +187,9 @@ Every signal pin of the tile is on its north or south edge. The crossbar
 ports stand straight above their partitions' own pins, and the register
 slave, clock, reset and scan ports along the spine's north edge. The lane
 ports stand straight below the macro's own pins, with the layer and width of
-those pins. The table is read
-from the routed tile of the release run (``build/arb_tile/7_eco.def``, whose
-commit the README's release section names). Positions are the pin centres, in um from the tile's
+those pins. The table is read from the routed tile of release 1.0's release
+run (``build/arb_tile/7_eco.def``, whose commit the release history gives in
+section Release 1.0). Positions are the pin centres, in um from the tile's
 west edge.
 
 ================= ======= ===== ========== ==================== ==============

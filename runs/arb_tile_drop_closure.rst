@@ -101,7 +101,7 @@ The route from M2 up and the new M6 pair left the routed tile's setup slack
 at SS at 5.6 ps in the flow (27.7 ps before). The tile's ECO stage now
 restores a margin of 15 ps: it resized 7 cells and reached 19.3 ps, with hold
 unchanged at 11.9 ps at FF. The final figures of both levels are in the
-README and in signoff.csv.
+README's table at release 1.0 (commit 7b20628) and in signoff.csv.
 
 Not checked
 -----------

@@ -48,7 +48,8 @@ The own checks:
     check_tile_floorplan: over-macro  PASS ... 0 below M7 over the macro
     tile floorplan: every part rejects its bad input, as it must
 
-Every figure in the README's table was compared with this run and agrees.
+Every figure in the README's table at commit 7b20628 was compared with this
+run and agrees.
 
 Release bars
 ------------

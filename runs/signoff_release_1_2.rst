@@ -9,7 +9,7 @@ then the credit-return ECO from the released partition, and ran every
 level's whole sign-off with the release bars (``signoff run --release``)
 on 8 threads, followed by the project's checks of each configuration. Every
 layout of the run is byte for byte the one that the whole runs of the
-README's third table judged.
+README's third table at commit eff2021 judged.
 
 Released levels
 ---------------

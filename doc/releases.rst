@@ -1,0 +1,352 @@
+Release history
+===============
+
+Bandama-ARB is released by commit, and the repository has no tags. Each
+release is built again from a clone of its commit, as its section below
+gives, and its release run is recorded in runs/.
+
+======= ======== ================================================ ================================
+release commit   content                                          release run
+======= ======== ================================================ ================================
+1.0     7b20628  both levels at ``LOOKAHEAD`` 5                   runs/signoff_release.rst
+1.1     87e2559  the derivative at ``LOOKAHEAD`` 2                runs/signoff_release_1_1.rst
+1.2     4461336  the credit-return rule as an ECO at 5            runs/signoff_release_1_2.rst
+2.0     ff415f4  the second base: the rule in the RTL, spares     runs/signoff_release_2_0.rst
+2.1     (none)   the 1.125 GHz grade, in progress                 first pass only,
+                                                                  runs/fast_grade_first_pass.rst
+======= ======== ================================================ ================================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 7b20628 on main, and its run record was committed as
+commit df92fd7. It contains the RTL of both levels, the testbench, the
+reference model, the constraints, the flow that builds both levels to GDS
+with the tile's ECO stage, the sign-off configurations, the project's
+checks and the documents for integration. The views that chip integration
+takes are built from it by ``make handoff``, and none of them is committed.
+
+The tile's drop was closed at its cause in this release
+(runs/arb_tile_drop_closure.rst). The partition's abstract carries its
+supply pins at the landings of the top's grid, M8 and M9 carry 2.0 um
+straps every 7.2 um, and the tile is fed from a regular bump array and the
+macro's own pads, which are the tile's assumption (the tile's floorplan,
+sections Feed points and Sizing).
+
+The release run was ``make signoff`` from a clean clone of commit 7b20628,
+with an empty build folder, followed by ``signoff run --release`` at both
+levels (runs/signoff_release.rst). It ended "both levels SIGNOFF PASS and
+every own check passed", and both release runs ended SIGNOFF PASS. Every
+figure of the README's table at that commit was compared with the run and
+agrees. ``make handoff`` built and read back every view in the same clone.
+No item was open, and the known limits of that README stood as written.
+
+The RTL of release 1.0 was frozen at commit a4884ec.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the derivative at ``LOOKAHEAD`` = 2, in which the
+look-ahead window rotates. When both places of a channel's window hold
+entries whose classes have no link-partner credit, a class with a credit
+and a queued message replaces one of them, and the removed message goes
+back to the front of its class list (the interface specification, section
+Pipeline timing, rule 2). The released configuration stays at 5 and is
+unchanged. The release adds:
+
+- the rotation in the RTL, under ``LOOKAHEAD == 2`` generates, and the
+  proof that the netlist at 5 equals release 1.0's;
+- the rules at 2 in the specification and the interface, review rows WR-1
+  to WR-3 (the design review), and a Murphi model of the window at 2 with
+  its list pointers, which ``make model-fails`` shows finding ten planted
+  faults, release 1.0's rule at 2 among them;
+- the reference model at 2, timed directed cases with expected flits at 2
+  and 5, and the bench at 2, which CI runs beside the bench at 5;
+- signoff/arb_port_la2.toml and signoff/arb_tile_la2.toml, built by ``make
+  signoff-la2`` into build/la2 in release 1.0's outlines
+  (runs/la2_derivative.rst);
+- ``make python-packages``, release 1.0 named by its commit, and the
+  macro's pads stated as the tile's assumption in the tile's floorplan and
+  the integration notes.
+
+Release 1.1 changes frozen RTL (rtl/port/window.sv, msg_queue.sv,
+lookahead.sv, slot_arbiter.sv and arb_port.sv), because the requirements
+accept ``LOOKAHEAD`` from 2 to 6 and release 1.0 supported only 3 to 6 (the
+design review, row R2-2). Every change of logic sits under a ``LOOKAHEAD ==
+2`` generate, and the partition's netlist at 5 is identical to release
+1.0's and proved equal to it by the equivalence checker (``make
+release-eq``, tools/notes_release_eq.rst). The tile's RTL has not changed.
+The RTL was frozen again at commit f2d3917.
+
+The layout of the tile changed once for both values. M6 is blocked over the
+whole macro, because the router had run a scan link along the macro's north
+edge at 2, which the tile's floorplan check refused
+(runs/la2_derivative.rst).
+
+Release 1.1 is commit 87e2559. Its release run
+(runs/signoff_release_1_1.rst) was ``make signoff SIGNOFF_RELEASE=1`` and
+``make signoff-la2 SIGNOFF_RELEASE=1``, each from a clean clone with an
+empty build folder, so that each level's whole sign-off ran with the
+release bars:
+
+- at 5, from commit 0cb049d, which differs from 87e2559 only in the
+  recorded figures of the tile at 2: ``arb_port`` SIGNOFF PASS (29 checks),
+  ``arb_tile`` SIGNOFF PASS (30 checks), and every own check passed, the
+  proof against release 1.0 among them;
+- at 2, from commit 87e2559: ``arb_port_la2`` SIGNOFF PASS (29 checks),
+  ``arb_tile_la2`` SIGNOFF PASS (30 checks), and every own check that takes
+  a build passed.
+
+The README's tables of release 1.1 were taken from these runs. Their
+figures stand beside release 2.0's in section Release 2.0 below. The
+hand-off views were not built again for 1.1.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the rule by which a flit's credit-return field picks its
+class, at ``LOOKAHEAD`` = 5, as an ECO on release 1.1's routed layouts. The
+rule before and after (the interface specification, Pack rules, rule 9):
+
+- release 1.1: round robin over every class that holds credits, so a class
+  that reaches ``cfg_crd_threshold`` waits behind all of them;
+- release 1.2: while any class's return is due, round robin over the due
+  classes only, and while none is due, over the classes that hold credits,
+  as before. The pointer, the clear and the field's timing are unchanged.
+
+rtl/ and the flow scripts of release 1.1 are unchanged, and make still
+rebuilds the released databases from them. The RTL, model, case and
+testbench changes are patches in eco/crd_due/ that ``make eco-crd-due-src``
+applies to a copy in the build folder. The RTL registers the nine per-class
+due terms as ``due_class`` beside ``due``, and the pick's request is that
+vector while ``due`` is set. The derivative at ``LOOKAHEAD`` = 2 does not
+take the ECO in this release and stays as released in 1.1.
+
+The failing case: classes 0, 1, 2, 4, 5, 6, 8 and 9 hold one credit each,
+none due, with the pointer at class 0, and class 10 then reaches the
+threshold. On release 1.1's RTL the next flit returns class 0, and class 10
+goes out in the ninth field, 64 edges later
+(eco/crd_due/released_fails.txt)::
+
+    BENCH FAIL case due_class_first: port 0 flit 0 byte 240 is 10, expected 0a
+
+With the ECO the first field returns class 10.
+
+The ECO stage (``make eco-crd-due``) found the nine terms by function in
+the routed netlist (seven as nets, two merged into ``due``'s gate and
+rebuilt), added 49 cells in free sites with every start cell locked, moved
+none, and rerouted 123 nets, routed with every other net held and spliced
+in. The tile's database is unchanged, and its abstract of the partition
+equals release 1.1's byte for byte.
+
+======================== ============ ============
+slack                    release 1.1  release 1.2
+======================== ============ ============
+partition setup at SS    +21.0 ps     +21.0 ps
+partition hold at FF     +16.2 ps     +16.9 ps
+tile setup at SS         +15.3 ps     +8.3 ps
+tile hold at FF          +12.4 ps     +12.4 ps
+flat setup at SS         +13.0 ps     +12.3 ps
+flat hold at FF          +12.5 ps     +12.5 ps
+======================== ============ ============
+
+The tile's setup falls because the partition's ``sts_flit`` output, which
+feeds the tile's flit counter, now comes 7 ps later in the partition's
+views (a clock leaf that the new registers joined).
+
+Release 1.2 is commit 4461336. Its release run
+(runs/signoff_release_1_2.rst) was ``make signoff SIGNOFF_RELEASE=1`` from
+a clean clone with an empty build folder, after ``make python-packages``,
+in 79 minutes:
+
+- ``arb_port`` SIGNOFF PASS (29 checks) and ``arb_tile`` SIGNOFF PASS (30
+  checks), with release 1.1's figures, and every own check of the released
+  levels passed, the proof against release 1.0 among them;
+- ``arb_port_crd_due`` SIGNOFF FAIL on equivalence alone (29 checks passed)
+  and ``arb_tile_crd_due`` SIGNOFF FAIL on its check of the levels alone (30
+  passed). Under the release bars nothing may be open, and without them the
+  whole runs of both ended SIGNOFF OPEN on these pending items;
+- every own check of the ECO passed, the equivalence checker's proof of the
+  ECO's netlist and every check on the patched tile among them.
+
+``make handoff`` built and read back the views of the released
+configuration in build/handoff and of the ECO's in build/crd_due/handoff,
+in the build folder of the whole runs. The ECO of release 1.2 is therefore
+not signed off. The figures of this section agree with the release run.
+
+The ECO's patches, scripts, sign-off configurations and make targets are no
+longer on the trunk, whose RTL holds the rule. To build release 1.2, clone
+commit 4461336 and run ``make python-packages`` and then ``make signoff``
+(with ``SIGNOFF_RELEASE=1`` for the release bars) there. Release 1.1 is
+built the same way from commit 87e2559, with ``make signoff`` and ``make
+signoff-la2``. Release 1.0 is built by ``make signoff`` from commit 7b20628,
+which has neither ``make python-packages`` nor ``SIGNOFF_RELEASE``, so its
+release bars are run as its release run did, by ``signoff run --release`` at
+each level.
+
+Release 2.0
+-----------
+
+Release 2.0 is the second base. It brings release 1.2's rule into the RTL
+at both values, so that the newest function is laid out and signed off from
+its own RTL, and it adds spare cells at both levels, so that a later fix can
+keep the base layers and be made in metal alone. It supersedes 1.x on the
+trunk, and keeps release 1.1's outlines, pins, floorplan, grid, clocks,
+budgets and scan.
+
+- rtl/port/crd_return.sv registers ``due_class`` beside ``due``, with the
+  same reset, and requests ``due ? due_class : holds``. This changes frozen
+  RTL because release 1.1's rule fails the case ``due_class_first`` (the
+  design review, CR rows). The model, the case, its flits at 2 and 5 and
+  the bench are release 1.2's patches applied exactly. ``make release-eq``
+  proves the partition's netlist at 5 equal to release 1.2's patched RTL,
+  rebuilt from commit 4461336, and ``make release-eq-fails`` shows the
+  proof refusing release 1.1's RTL.
+- The partition has 20 groups of eleven spare cells on a 20.34 x 21.06 um
+  lattice, and the top 8 groups over the spine and the strip above it, two
+  of them on ``fab_clk`` near the AHB-Lite slave (the floorplans of the
+  partition and of the tile, sections Spare cells, and the integration
+  notes, section Spare cells). The floorplan checks hold them
+  (scripts/check_spares.py).
+- Review rows SB-1 to SB-6 are in the design review.
+- The tile's placement puts each of the spine's 594 edge buffers on the free
+  site nearest its pin before the rest is legalized. Before, a few went 10
+  to 43 um off, and at 2 one of them made the tile miss setup at global
+  route by 32.9 ps (runs/release_2_0.rst). The tile at 2 was open until
+  commit a5d4c61, which closed it this way (runs/release_2_0.rst, section
+  The edge buffer of tx_valid).
+- The case rotation_port3 catches a mutant of the tile's draw at 2 that no
+  case reached (the verification plan).
+
+The layouts were made again at both values and judged at placement and
+global route first (runs/release_2_0.rst, runs/runs.csv). The release run
+(runs/signoff_release_2_0.rst) was ``make signoff SIGNOFF_RELEASE=1`` and
+then ``make signoff-la2 SIGNOFF_RELEASE=1``, from a clean clone of commit
+ff415f4 with an empty build folder, after ``make python-packages``:
+
+- at 5: ``arb_port`` SIGNOFF PASS (29 checks) and ``arb_tile`` SIGNOFF
+  PASS (30 checks), and every own check passed, the proof against release
+  1.2's patched RTL, the spare checks and each check's failing input among
+  them;
+- at 2: ``arb_port_la2`` SIGNOFF PASS (29 checks) and ``arb_tile_la2``
+  SIGNOFF PASS (30 checks), and every own check that takes a build passed.
+
+No item was left in signoff/pending, and release 2.0 closed every item of
+its plan. In the same clone, ``make handoff`` and ``make la2-handoff`` built
+the hand-off views of both configurations (26 files each) and read every
+view back. The README's tables of the base and the derivative were taken
+from the release run. The RTL stays frozen at commit 8f536bc, and release
+2.0 is built again by ``make signoff`` and ``make signoff-la2`` from commit
+ff415f4.
+
+Release 2.0's figures beside release 1.1's, from the two release runs
+(*estimate* as in the README's tables):
+
+================================ ============= ============= ============= =============
+figure                           1.1 at 5      2.0 at 5      1.1 at 2      2.0 at 2
+================================ ============= ============= ============= =============
+partition setup at SS            +21.0 ps      +34.2 ps      +38.1 ps      +44.7 ps
+top setup at SS                  +15.3 ps      +16.3 ps      +25.8 ps      +26.1 ps
+partition hold at FF             +16.2 ps      +16.4 ps      +17.1 ps      +17.6 ps
+top hold at FF                   +12.4 ps      +9.9 ps       +13.9 ps      +11.8 ps
+flat setup at SS                 +13.0 ps      +16.0 ps      +23.9 ps      +28.6 ps
+flat hold at FF                  +12.5 ps      +3.5 ps       +14.3 ps      +11.9 ps
+partition cells, synthesized     23,319        23,127        22,422        22,686
+partition cells, placed          29,064        29,740        27,805        28,134
+top's own cells, synthesized     5,599         5,624                       5,610
+top's own cells, placed          10,832        10,696                      11,148
+logic cells in all levels        98,831        98,088                      96,310
+partition utilization, placed    53.4%         53.6%                       52.4%
+partition utilization, routed    54.8%         55.4%         53.3%         53.6%
+die area, partition              12,917 um²    12,917 um²
+die area, tile                   70,944 um²    70,944 um²
+SLVT, partition                  2.6%          7.1%          2.2%          4.9%
+SLVT, top                        2.6%          5.4%          4.6%          5.0%
+SLVT, tile                       2.6%          7.0%          2.4%          4.9%
+macro pins, worst                38.0 ps       49.0 ps       55.0 ps       40.9 ps
+mutants, partition               28 of 30,     28 of 30,                   29 of 30,
+                                 20 of 20      20 of 20                    20 of 20
+mutants, tile                    30 of 30,     30 of 30,     30 of 30,     30 of 30,
+                                 18 of 20      18 of 20      17 of 20      17 of 20
+power, partition                 47.9 mW       48.2 mW       47.6 mW       47.7 mW
+power, tile                      259.0 mW      260.1 mW      257.6 mW      258.4 mW
+partition clock latency          272 ps        258 ps        257 ps        258 ps
+partition clock skew             28.7 ps       22.0 ps       27.1 ps       32.8 ps
+partition drop, VDD and VSS      0.46%, 0.59%  0.47%, 0.62%                0.47%, 0.60%
+top drop, VDD and VSS            1.01%, 0.99%  1.06%, 0.99%                1.04%, 0.92%
+summed drop, VDD and VSS         1.19%, 1.35%  1.21%, 1.38%  1.11%, 1.37%  1.20%, 1.35%
+================================ ============= ============= ============= =============
+
+A blank cell of release 1.1 is a figure that was not compared, and a blank
+cell at 2 a figure that the README does not give at 2.
+
+Release 2.1, in progress
+------------------------
+
+Release 2.1 adds a speed grade: release 2.0's function at ``LOOKAHEAD`` 5
+with ``core_clk`` at 888.889 ps (1.125 GHz) at SS, 0.63 V, 100 C. Eight
+cycles to the macro take 7.1 ns, and a port moves 36 GB/s against the
+link's 32 GB/s. Every other figure of the requirements holds. The base at 5
+and the derivative at 2 stay at 1.0625 GHz.
+
+First part: the 1.125 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The constraints read the period of ``core_clk`` from the configuration
+  (``CORE_PERIOD_NS``, given by each sign-off configuration and taken by
+  make from the design description), so one file per mode and level serves
+  every grade. The hand-off writes the period into its copy of the
+  constraints.
+- The grade's levels are ``arb_port_fast`` and ``arb_tile_fast``, with the
+  locked limits signoff/arb_port_fast.limits.toml and
+  signoff/arb_tile_fast.limits.toml, the configurations
+  signoff/arb_port_fast.toml and signoff/arb_tile_fast.toml, and the design
+  descriptions designs/arb_port_fast.json and design_fast.json, which run
+  every bench run of the base with ``+period_ns=0.888889``.
+- The bench's throttle bar is now the link's bytes per 1,000 core cycles
+  less 318: 29,800 at 941.176 ps and 28,126 at 888.889 ps. The run passes
+  at both periods and fails with the port slowed (``make
+  throttle-checks``). The testbench is locked from here on, before any
+  closure work at the grade.
+- ``make release-eq`` proves the partition equal to release 2.0's RTL at 5
+  and at 2, and refuses release 1.1's at both (the design review, row
+  SG-2).
+- Review rows SG-1 to SG-4 are in the design review, the grade's budgets
+  in the budget document, and its clocking in the specification.
+
+The first full pass (runs/fast_grade_first_pass.rst), from commit 52f0091,
+laid out both levels in release 2.0's outlines, floorplan, pins, grid,
+spares and clock structure, with the base's scripts and settings, and ran
+their whole sign-off and every own check at 888.889 ps. Both levels ended
+SIGNOFF PASS, with every own check, without the release bars:
+
+========================================= ================== ==================
+figure                                    base (941.2 ps)    grade (888.9 ps)
+========================================= ================== ==================
+partition setup SS / hold FF              +34.2 / +16.4 ps   +28.2 / +16.6 ps
+tile setup SS / hold FF                   +16.3 / +9.9 ps    +17.4 / +10.6 ps
+flat setup SS / hold FF                   +16.0 / +3.5 ps    +15.8 / +10.7 ps
+cells, partition synthesized / placed     23,127 / 29,740    23,206 / 29,125
+SLVT, partition / tile's own / whole tile 7.1 / 5.4 / 7.0%   10.4 / 3.1 / 9.7%
+power_mw, partition / tile                48.2 / 260.1       50.3 / 269.0
+macro pins, least SS setup / FF hold      +351.7 / +49.0 ps  +213.9 / +38.9 ps
+========================================= ================== ==================
+
+The grade's routed levels are drawn in doc/images/arb_port_fast_layout.png
+and doc/images/arb_tile_fast_layout.png, from a rebuild with the committed
+scripts whose DEFs equal the signed-off ones. None of the plan's levers was
+needed at the first pass. Two ways of putting SLVT on the partition's worst
+paths were tried and not kept (the run record, section Levers).
+
+The base at 5 and the derivative at 2, laid out again with the scripts that
+now read the period, came out byte-identical to release 2.0, and their whole
+sign-off ended SIGNOFF PASS at both levels with every own check (inputs of
+commit c8c1d5d).
+
+CI took 20 and 21 minutes in two runs on fresh clones of commits 8f81a29
+and 838ee01, with ``HOME`` unset, and 20 steps passed each time. The grade's
+bench and the throttle checks add about two minutes of that.
+
+The grade is not released. Its closure work, the base and the derivative
+again in the same run, and its release run with the release bars are the
+next part.
