@@ -14,7 +14,24 @@ The base grade runs ``core_clk`` at 1.0625 GHz (941.176 ps) and the
 1.125 GHz grade at 888.889 ps, both at SS (0.63 V, 100 C). The derivative at
 ``LOOKAHEAD`` 2 runs at the base grade's period. The grades share the
 floorplan, pins, other clocks and port budgets. Figures in these notes that
-come from layout and sign-off runs are those of the base grade.
+come from layout and sign-off runs are those of the base grade, except in
+the table below, which gives the grade's own from release 2.1's release run
+(commit 2184c49).
+
+========================================= ================== ==================
+figure                                    base grade         1.125 GHz grade
+========================================= ================== ==================
+``core_clk`` period at SS                 941.176 ps         888.889 ps
+partition setup at SS / hold at FF        +34.2 / +16.4 ps   +28.2 / +16.6 ps
+tile setup at SS / hold at FF             +16.3 / +9.9 ps    +23.4 / +10.6 ps
+flat setup at SS / hold at FF             +16.0 / +3.5 ps    +17.3 / +10.7 ps
+macro's pins, worst slack                 +49.0 ps           +38.9 ps
+power_mw, partition / tile                48.2 / 260.1       50.3 / 269.0
+register files in the drop analysis       2.5 / 1.0 mW       2.65 / 1.06 mW
+summed static drop, VDD / VSS             1.21 / 1.38%       1.17 / 1.35%
+SLVT, whole tile                          7.0%               9.9%
+========================================= ================== ==================
+
 
 Hand-off views
 --------------

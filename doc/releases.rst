@@ -12,8 +12,8 @@ release commit   content                                          release run
 1.1     87e2559  the derivative at ``LOOKAHEAD`` 2                runs/signoff_release_1_1.rst
 1.2     4461336  the credit-return rule as an ECO at 5            runs/signoff_release_1_2.rst
 2.0     ff415f4  the second base: the rule in the RTL, spares     runs/signoff_release_2_0.rst
-2.1     (none)   the 1.125 GHz grade, in progress                 first pass only,
-                                                                  runs/fast_grade_first_pass.rst
+2.1     2184c49  the 1.125 GHz grade beside the base and the      runs/signoff_release_2_1.rst
+                 derivative
 ======= ======== ================================================ ================================
 
 Release 1.0
@@ -280,8 +280,8 @@ summed drop, VDD and VSS         1.19%, 1.35%  1.21%, 1.38%  1.11%, 1.37%  1.20%
 A blank cell of release 1.1 is a figure that was not compared, and a blank
 cell at 2 a figure that the README does not give at 2.
 
-Release 2.1, in progress
-------------------------
+Release 2.1
+-----------
 
 Release 2.1 adds a speed grade: release 2.0's function at ``LOOKAHEAD`` 5
 with ``core_clk`` at 888.889 ps (1.125 GHz) at SS, 0.63 V, 100 C. Eight
@@ -347,6 +347,61 @@ CI took 20 and 21 minutes in two runs on fresh clones of commits 8f81a29
 and 838ee01, with ``HOME`` unset, and 20 steps passed each time. The grade's
 bench and the throttle checks add about two minutes of that.
 
-The grade is not released. Its closure work, the base and the derivative
-again in the same run, and its release run with the release bars are the
-next part.
+Second part: closure and release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The lock now holds the testbench as well (tb/*.sv as of d1b8675), and
+  tb/*.sv did not change in this part.
+- The grade's margin work (runs/fast_grade_closure.rst) tried each of two
+  levers twice. A step that gave the register files' inputs a padded branch
+  of their own before the partition's hold repair (commit 8f27778) cleared
+  the free list's hold buffers but left the partition's worst setup lower
+  (+18.3 and +25.5 ps against +28.2 ps), and was taken out again (commit
+  e45d8ea). SLVT on the tile's counter paths gained only when it ran on the
+  routed tile: the grade's tile settings (flow/arb_tile/fast.tcl, read
+  through ``TILE_STAGE_SETTINGS``, commit dd64440) swap 145 cells in the
+  ECO stage and take the tile from +17.4 to +23.4 ps, with every hold
+  figure unchanged.
+- The record explains the least SS setup at the macro's ``port_en``, which
+  fell by 137.8 ps for a period 52.3 ps shorter: the reset's buffer tree to
+  that pin came out 103.2 ps longer in the grade's layout, on a path with
+  over 200 ps of slack that no step works on.
+- No RTL change was needed, and the RTL stays frozen at commit 8f536bc.
+- The tile's scripts changed (a settings file read by every stage, a hook
+  in the ECO stage), and so did the tools' make include. The base and the
+  derivative read no settings file, and the release run rebuilt them
+  byte-identical to release 2.0 at both levels.
+- The README was cut to what a reader needs to take the block, and the
+  history of releases 1.0 to 2.1 moved into this document.
+
+Release 2.1 is commit 2184c49. Its release run
+(runs/signoff_release_2_1.rst), from a clean clone of that commit with an
+empty build folder, ran ``make signoff``, ``make signoff-la2`` and ``make
+signoff-fast``, each with ``SIGNOFF_RELEASE=1``, and then the three
+hand-offs. All six levels ended SIGNOFF PASS with the release bars, and
+every own check passed, the proof against release 2.0's RTL at 5 and 2
+among them. The base's and the derivative's DEFs are byte-identical to
+release 2.0's, and the grade's to its recorded run. The three hand-offs
+were built from that run and each read back.
+
+========================================= ================== ==================
+figure                                    base (941.2 ps)    grade (888.9 ps)
+========================================= ================== ==================
+partition setup SS / hold FF              +34.2 / +16.4 ps   +28.2 / +16.6 ps
+tile setup SS / hold FF                   +16.3 / +9.9 ps    +23.4 / +10.6 ps
+flat setup SS / hold FF                   +16.0 / +3.5 ps    +17.3 / +10.7 ps
+SLVT, partition / tile's own / whole tile 7.1 / 5.4 / 7.0%   10.4 / 4.4 / 9.9%
+power_mw, partition / tile                48.2 / 260.1       50.3 / 269.0
+macro pins, least SS setup / FF hold      +351.7 / +49.0 ps  +213.9 / +38.9 ps
+summed drop, VDD / VSS                    1.21 / 1.38%       1.17 / 1.35%
+sign-off checks, partition / tile         29 / 30            29 / 30
+========================================= ================== ==================
+
+The derivative's figures are release 2.0's (+44.7 and +26.1 ps setup, flat
++28.6 / +11.9 ps). CI passed 20 of 20 steps on a fresh clone of commit
+2184c49 with ``HOME`` unset, in 22 minutes beside the release run.
+
+Release 2.1 leaves nothing in signoff/pending. It lists as known limits the
+grade's partition paths that move between layouts, the crossbar inputs that
+now set the grade's tile, and the reset path behind the least SS setup at
+the macro's pins (runs/fast_grade_closure.rst).

@@ -131,3 +131,6 @@ fast_port_branch_2,arb_port,route,25.5,0,16.5,,,12917,8f27778,1.125 GHz grade: t
 fast_tile_vt_cts,arb_tile,route,16.9,0,10.6,,,70944,0ff3e41,1.125 GHz grade: SLVT for 112 cells of the counters' paths within 45 ps in the clock-tree stage (hook not committed); sign-off timing alone; the repair at global route sized them back to LVT; not kept
 fast_tile_vt_eco,arb_tile,route,23.4,0,10.6,,,70944,dd64440,1.125 GHz grade: the same swap in the ECO stage on the routed tile (145 cells) on the first-pass partition; sign-off timing alone; counter paths from +33.8 ps; kept
 fast_tile_signoff_2,arb_tile,signoff,23.4,0,10.6,,0,70944,dd64440,1.125 GHz grade with the tile's ECO swap: whole run with --record SIGNOFF PASS (29 checks) after arb_port_fast's (28 checks; partition byte-identical to the first pass); flat +17.3/+10.7 ps; macro pins 38.9 ps; every own check passed
+release_21_la5,arb_tile,signoff,16.3,0,9.9,,0,70944,2184c49,release 2.1 run at 5 from a clean clone with the release bars: arb_port SIGNOFF PASS (29 checks; +34.2/+16.4 ps) and arb_tile SIGNOFF PASS (30 checks); DEFs byte-identical to release 2.0; every own check passed with release-eq against release 2.0 at 5 and 2
+release_21_la2,arb_tile,signoff,26.1,0,11.8,,0,70944,2184c49,release 2.1 run at 2 in the same clone: arb_port_la2 SIGNOFF PASS (29 checks; +44.7/+17.6 ps) and arb_tile_la2 SIGNOFF PASS (30 checks); DEFs byte-identical to release 2.0; every own check passed
+release_21_fast,arb_tile,signoff,23.4,0,10.6,,0,70944,2184c49,release 2.1 run of the 1.125 GHz grade in the same clone: arb_port_fast SIGNOFF PASS (29 checks; +28.2/+16.6 ps) and arb_tile_fast SIGNOFF PASS (30 checks); flat +17.3/+10.7 ps; every own check passed; three hand-offs read back

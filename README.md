@@ -2,7 +2,7 @@
 
 Bandama-ARB is the transmit arbiter and 256-byte flit packer of one
 four-port tile of a CXL switch, in ASAP7 at 1.0625 GHz, with a speed grade
-at 1.125 GHz under way. Each port takes messages from the switch crossbar,
+at 1.125 GHz. Each port takes messages from the switch crossbar,
 queues them by channel (.io, .cache, .mem) in SRAM, packs them into flits
 with a header, a credit-return field and a CRC-64, and hands the flits, 32
 bytes a cycle, to the PHY team's logical-PHY macro. The tile places one
@@ -17,12 +17,15 @@ doc/images/arb_port_layout.png. Both pictures were drawn (commit 530004d)
 from the layouts at `LOOKAHEAD` = 5 that the release run rebuilt with the
 same figures.
 
-The current release is 2.0 (commit ff415f4). Its RTL holds release 1.2's
-credit-return rule at both `LOOKAHEAD` values, and both levels carry spare
-cells for later fixes in metal alone. Release 2.1, which adds the 1.125 GHz
-grade, is in progress, and the grade is not yet released. Each release, its
-commit and its release run are given in the
-[release history](doc/releases.rst).
+The current release is 2.1, commit 2184c49. It adds the 1.125 GHz grade to
+release 2.0's base at `LOOKAHEAD` 5 and derivative at 2, with the same RTL,
+which holds release 1.2's credit-return rule at both values, and spare cells
+at both levels for later fixes in metal alone. Its release run, from a
+clean clone of that commit with an empty build folder and the release bars,
+ended SIGNOFF PASS at all six levels, and every own check passed
+(runs/signoff_release_2_1.rst). The three hand-offs were built from that run
+and read back. Each release, its commit and its release run are given in
+the [release history](doc/releases.rst).
 
 ## Configurations
 
@@ -40,8 +43,9 @@ row says.
 
 ### Base at `LOOKAHEAD` 5
 
-The figures come from release 2.0's release run, from commit ff415f4 with
-the release bars (runs/signoff_release_2_0.rst).
+The figures come from release 2.1's release run, from commit 2184c49 with
+the release bars (runs/signoff_release_2_1.rst). The layouts are
+byte-identical to release 2.0's, and so are the figures.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -75,8 +79,9 @@ the release bars (runs/signoff_release_2_0.rst).
 ### Derivative at `LOOKAHEAD` 2
 
 The design descriptions set the define `ARB_LOOKAHEAD` to 2. The figures
-come from the same release run of release 2.0, from commit ff415f4 with the
-release bars (runs/signoff_release_2_0.rst).
+come from the same release run of release 2.1, from commit 2184c49 with the
+release bars (runs/signoff_release_2_1.rst), on layouts byte-identical to
+release 2.0's.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -107,39 +112,40 @@ release bars (runs/signoff_release_2_0.rst).
 The grade is release 2.0's function at `LOOKAHEAD` 5 with `core_clk` at
 888.889 ps. Eight cycles to the macro take 7.1 ns, and a port moves 36 GB/s
 against the link's 32 GB/s. Every other figure of the requirements holds.
-The figures come from the grade's first full pass, with the scripts and
-constraints of commit 52f0091 (runs/fast_grade_first_pass.rst, rows
-arb_port_fast and arb_tile_fast of runs/signoff.csv). That pass was not run
-with the release bars. Where the run record gives no figure, the row says
-only that the check passed.
+The partition is laid out with the base's scripts and settings, and the
+tile's ECO stage gives SLVT cells to the counters' paths
+(flow/arb_tile/fast.tcl, runs/fast_grade_closure.rst). The figures come from
+the same release run of release 2.1, from commit 2184c49 with the release
+bars (runs/signoff_release_2_1.rst).
 
 | target | required | measured | from |
 |---|---|---|---|
 | credit-return rule | a due class first | case due_class_first passes at 888.889 ps | bench |
-| core clock at SS | 888.889 ps | partition +28.2 ps, top +17.4 ps routed (*estimate*, as in the base) | sign-off slack |
+| core clock at SS | 888.889 ps | partition +28.2 ps, top +23.4 ps routed (*estimate*, as in the base) | sign-off slack |
 | hold at FF | met | partition +16.6 ps, top +10.6 ps routed (*estimate*, as in the base) | sign-off slack |
-| flat timing, four placements | met | setup +15.8 ps at SS, hold +10.7 ps at FF, 0 failing endpoints (*estimate*) | `make fast-own-flat-timing` |
+| flat timing, four placements | met | setup +17.3 ps at SS, hold +10.7 ps at FF, 0 failing endpoints (*estimate*) | `make fast-own-flat-timing` |
 | partition size | about 23,000 cells | 23,206 synthesized, 29,125 placed | sign-off size and placement |
 | top's own size | about 14,000 cells | 5,620 synthesized, 10,991 after the ECO | sign-off size |
-| spare cells | as in the base | both floorplan checks pass with their spares | floorplan checks, spare part |
+| spare cells | as in the base | 20 groups whole in the partition, farthest standard cell 34.1 um from a spare of each function (bound 36 um); 8 in the top, 274.7 um (bound 290 um) | floorplan checks, spare part |
 | partition utilization | 54%, under 54% at placement | 53.7% placed, 55.1% routed | floorplan check, sign-off figures |
 | die area | at most 12,920 um² partition, 70,950 um² tile | partition 12,917 um², tile 70,944 um² | sign-off goal die_area_um2 |
 | floorplan of the tile | as in the base | every part passes | `make fast-own-tile-floorplan` |
-| SLVT share | at most 28% | partition 10.4%, top 3.1%, tile 9.7% | `make fast-own-vt` |
-| router violations, DRC, LVS | 0, stock-block classes only | passed | sign-off routing, drc, lvs |
+| SLVT share | at most 28% | partition 10.4%, top 4.4%, tile 9.9% | `make fast-own-vt` |
+| router violations, DRC, LVS | 0, stock-block classes only | 0 at both levels; DRC and LVS pass at both levels | sign-off routing, drc, lvs |
 | macro pins at SS and FF | data sheet, earliest output 0 ps at FF | setup and hold met, worst 38.9 ps (least setup 213.9 ps) | `make fast-own-macro-pins` |
 | throughput | 32,000 bytes per 1,000 cycles | 32,000 | bench run workload, sign-off goal |
 | idle latency | at most 8 cycles | 7 | bench run idle_latency, sign-off goal |
 | busy latency | stated | 14 | bench run busy_latency |
 | slot fill | reported | 75% | bench run workload |
-| coverage | 90% lines and branches | passed | sign-off coverage |
-| mutants | sign-off's bars | passed | sign-off mutants |
+| coverage | 90% lines and branches | partition 99.7% and 99.2%, tile 99.8% and 99.4% | sign-off coverage |
+| mutants | sign-off's bars | partition 28 of 30 and 20 of 20, tile 30 of 30 and 18 of 20 | sign-off mutants |
 | power | reported | partition 50.3 mW, tile 269.0 mW (*estimate*) | sign-off power_mw |
 | partition clock latency and skew | reported | 258.4 ps and 31.9 ps | sign-off clocks |
-| static IR drop, partition and top shares | 0.8% and 1.7% | passed | sign-off ir |
-| summed drop of both levels | 2.5% | 1.17% VDD and 1.35% VSS (*estimate*) | `make fast-own-ir-sum` |
-| netlist against the previous release's RTL | equal | not among the grade's own checks | `make release-eq` |
-| sign-off | SIGNOFF PASS at both levels with the release bars | partition and tile SIGNOFF PASS, without the release bars | build/fast/signoff/NAME/report.json, runs/signoff.csv |
+| static IR drop, partition share | 0.8% | VDD 0.40%, VSS 0.56% (*estimate*: register files at the grade's limits' power) | sign-off ir |
+| static IR drop, top share | 1.7% | 0.94% VDD and 0.81% VSS at the worst top cell (*estimate*, as in the base) | sign-off ir |
+| summed drop of both levels | 2.5% | 1.17% VDD and 1.35% VSS at the worst partition cell; 0.31% and 0.60% at the macro's pins (*estimate*) | `make fast-own-ir-sum` |
+| netlist against the previous release's RTL | equal | rtl/ is release 2.0's (no change since commit 8f536bc), which `make release-eq` proves the base's netlist equal to; the grade's own netlist passes sign-off's rtl check against it (281 of 281 outputs, 2,976 of 3,168 next states proved, 0 differences in 64 random runs) | sign-off rtl, `make release-eq` |
+| sign-off | SIGNOFF PASS at both levels with the release bars | partition SIGNOFF PASS (29 checks); tile SIGNOFF PASS (30 checks) | build/fast/signoff/NAME/report.json, runs/signoff.csv |
 
 ## What is closed and what is open
 
@@ -149,20 +155,37 @@ levels (rtl/) with the window rotation at `LOOKAHEAD` = 2 and the
 credit-return rule with due classes first, the self-checking testbench (tb/,
 twelve runs at 5 and at 2), the queue's unit test (tests/unit/), constraints
 by mode (constraints/), the flow of both levels to GDS with the tile's ECO
-stage and the spare cells (flow/, tools/), the derivative built and signed
-off by the same flow, the own checks (scripts/), the hand-off views, the
-integration notes and CI. CI runs the bench at both values and at the
-grade's period, the throttle run at both periods and with the port slowed,
-coverage and mutants of both levels at 5, the rule's failing inputs and the
-partition's spare check. The RTL is frozen at commit 8f536bc, with the bench
-passing at both values. The tile's drop analysis assumes a regular bump
+stage and the spare cells (flow/, tools/), the derivative and the 1.125 GHz
+grade built and signed off by the same flow, the own checks (scripts/), the
+hand-off views of all three configurations, the integration notes and CI.
+The testbench is locked from commit d1b8675. CI runs the bench at both
+values and at the grade's period, the throttle run at both periods and with
+the port slowed, coverage and mutants of both levels at 5, the rule's
+failing inputs and the partition's spare check. On a fresh clone of commit
+2184c49 with `HOME` unset it passed 20 of 20 steps in 22 minutes, beside the
+release run. The RTL is frozen at commit 8f536bc, with the bench passing at
+both values and at both periods. The tile's drop analysis assumes a regular bump
 array and the macro's own pads (doc/floorplan_tile.rst, sections Feed points
 and Sizing).
 
-Open: nothing in signoff/pending. Release 2.1 is in progress. The grade has
-had its first full pass only. Its closure work and its release run with the
-release bars, with the base and the derivative in the same run, are still
-to come, so the grade is not yet released.
+Open: nothing in signoff/pending, at any of the six levels. Release 2.1
+closed every item of its plan (the release history, section Release 2.1).
+
+Known limits of the grade's margin work, in its run record
+(runs/fast_grade_closure.rst):
+
+- The grade's partition meets with +28.2 ps. Its next paths, in the slot
+  arbiter and the lookahead, moved by up to 26 ps between layouts in the
+  margin work, so a change that shifts the partition's cells can cost
+  margin there although it gains on the path it aims at.
+- The grade's tile is set by the crossbar's valid inputs into a partition
+  (+23.4 ps), through two hold buffers that the partition's input hold asks
+  for. The counter paths of `tile_regs` start at +33.8 ps, and registering
+  the status bits at the top, an RTL change, would take them out of the
+  worst group.
+- The least SS setup at the macro's pins, +213.9 ps at `port_en`, belongs
+  to a path from the core reset synchronizer that no step works on, and
+  moves with the buffering of the reset's fan-out.
 
 Known limits, each written down where it belongs:
 
@@ -230,6 +253,7 @@ import, then run the test command. `.ci/run` calls these two:
 | `make port-sources`, `make tile-sources`, `make tile-drop` | the feed points of both levels from the tile's grid; the flow's analysis of that grid |
 | `make own-scan own-xcheck own-vt own-macro-pins own-flat-timing own-ir-sum own-tile-floorplan` | own checks one by one |
 | `PORT_THREADS`, `TILE_THREADS`, `SIGNOFF_WHOLE_CORES` | threads of the partition's layout (6) and the tile's (4), and of each whole sign-off (8) |
+| `PORT_STAGE_SETTINGS`, `TILE_STAGE_SETTINGS` | a settings file that the partition's or the tile's flow reads after its own; the grade's configuration names flow/arb_tile/fast.tcl, the others none |
 
 The own checks of `make signoff` are the verdict reader, the queue's unit
 test, scan shift, X after reset, SLVT share, macro pins, flat timing, the
