@@ -226,3 +226,73 @@ with +70.5 ps, the reset masks inside the partition are those of the first
 pass (+75.1 and +113.8 ps), and no path asks for useful skew. The register of the status bits at the top, which would take
 the counter paths out of the tile's worst group, is an RTL change that no
 report shows to be needed, so the RTL stays frozen.
+
+Setup slack at the clock tree
+-----------------------------
+
+Every run of the grade ends its clock-tree stage with ``cts: worst setup
+slack -75.9 ps at SS`` and meets at global route. The cause was found from
+the clock-tree and global-route logs and path reports of all three
+configurations, the tile's stage scripts, and read-only sessions of the
+router on the grade's ``5_cts.odb`` and ``6_1_groute.odb`` and on the base's
+and the derivative's ``5_cts.odb``. These reported the path at SS
+(``report_checks -to``), its nets and route guides, and ran ``global_route``
+and ``repair_timing -setup`` in memory. No database was written. The path
+leaves the core reset synchronizer (``u_core_reset.rst_sync_n``), crosses
+the inner partition on the kept wire ``spine_edge_net1454`` (132 um) to
+``core_rst_n`` of the outer partition ``u_port0``, takes the partition's arc
+to ``tx_valid`` and comes back over the inner partition on
+``spine_edge_net1729`` (132 um) to ``spine_edge1729`` and the enable of
+station 0's data clock gate. Station 3's gate behind ``u_port3`` is at
+-74.5 ps, while the gates of stations 1 and 2, which take ``tx_valid`` from
+the inner partitions, have over +160 ps. The loss lies in the placement
+estimate of the two kept wires. It prices them at the platform's average
+signal resistance, 2.7 times that of M6, on which the global routes cross
+the partition, while the capacitance is much the same (23.0 against
+21.5 fF on ``spine_edge_net1454``). The slews at their ends fall from 133
+and 152 ps to 61 and 83 ps on the global routes, which also shortens the
+partition's arc and the edge buffer (table below). The clock plays no
+part. The gate's
+clock leads the registers by 117.1 ps at SS at the tree and 118.1 ps on the
+global routes (118.5 ps in the base and 121.5 ps in the derivative), and
+launch and capture moved together to within 0.1 ps. The clock-tree repair
+has no setup margin and skips nothing. It kept this endpoint as its worst
+from the first row to the last, ended at the slack it started from and
+reported the target as out of reach, because three of the path's six nets
+are kept and the edge buffers are fixed in place, which the repair does not
+size. Every edge buffer still has its inserted cell in the routed netlists
+of all three configurations, apart from three that the grade's threshold
+step swapped in the ECO, so the setup script's note that repair may still
+size these buffers does not hold. Nor is the period the cause. The base's
+clock-tree line is negative too (-60.9 ps, from ``u_regs.cfg_enable[0]`` to
+``u_port0/cfg_enable``, another input of an outer partition), with the same
+gate path at -58.3 ps, and the derivative, at the base's period, has that
+path as its worst at -71.7 ps. A global route of each clock-tree database
+in memory, with no repair, gives the first row of each global-route repair
+exactly (-23.7, -14.9 and -4.8 ps in the base, the derivative and the grade)
+and puts the gate path at +55.0, +21.3 and +33.7 ps, so the grade's repair
+at global route did not have to work on it. Read back from the saved global
+route, the grade's path is at +33.9 ps and the worst at +14.6 ps, 0.9 ps
+under the stage's own figure. In a further trial in memory the edge buffers
+were freed, and the same clock-tree repair then sized 74 of them
+(``spine_edge1729`` to ``BUFx6f``, SLVT) and brought the path to +0.7 ps and
+the tile's worst to -16.4 ps. That trial went no further than the clock
+tree, so its effect after routing and at sign-off is not known, and no flow
+file was changed.
+
+============================================ ======== ============ ========
+station 0 gate, grade, SS (ps)               tree     global route change
+                                                      no repair
+============================================ ======== ============ ========
+synchronizer's clock pin (launch)            577.0    561.8        -15.2
+gate's clock pin (capture)                   399.5    384.3        -15.2
+clock reconvergence pessimism                45.5     44.2         -1.3
+wire into ``u_port0/core_rst_n``, kept       43.3     18.1         -25.2
+partition, ``core_rst_n`` to ``tx_valid``    396.9    385.0        -11.8
+wire into ``spine_edge1729``, kept           44.0     15.6         -28.4
+``spine_edge1729`` (``BUFx4``, RVT)          100.4    78.5         -21.9
+rest of the data path                        159.6    141.5        -18.1
+data path, clock-to-output included          744.1    638.7        -105.4
+gate's setup time                            60.8     55.2         -5.6
+slack                                        -75.9    +33.7        +109.6
+============================================ ======== ============ ========
