@@ -2,6 +2,7 @@
 """Check of the unused spare cells of a placed or routed DEF."""
 
 import argparse
+import json
 import re
 import sys
 
@@ -181,8 +182,9 @@ class Def:
 
 
 class Spares:
-    def __init__(self, layout, lef, groups, clocks, distance_max, report):
+    def __init__(self, layout, lef, groups, clocks, distance_max, report, used=()):
         self.layout = layout
+        self.used = set(used)
         self.lef = lef
         self.groups = groups
         self.clocks = clocks
@@ -282,18 +284,42 @@ class Spares:
         return whole
 
     def usable(self, spares, function):
-        """The placed spares of one function, each of its own master."""
+        """The placed and unused spares of one function, each of its own master."""
         names = []
-        for name in sorted(spares):
+        for name in sorted(spares - self.used):
             match = SPARE_NAME.match(name)
             entry = self.layout.components[name]
             if match and match.group(2) == function and entry["master"] == FUNCTIONS[function] and entry["at"]:
                 names.append(name)
         return names
 
+    # An ECO's spare has every input driven by logic and its output loaded
+    def check_used(self):
+        connected = 0
+        for name in sorted(self.used):
+            entry = self.layout.components.get(name)
+            if entry is None:
+                self.fault("used", f"{name}, which the change list names, is no component")
+                continue
+            faults = 0
+            for pin in self.lef.signal_pins(entry["master"], "INPUT"):
+                net = self.layout.terminals.get((name, pin))
+                if net is None or not self.drivers(net) or self.tied(net):
+                    state = "open" if net is None else f"on {self.describe(net)}"
+                    self.fault("used", f"{name} pin {pin} is {state}, though the change list uses it")
+                    faults += 1
+            for pin in self.lef.signal_pins(entry["master"], "OUTPUT"):
+                net = self.layout.terminals.get((name, pin))
+                others = [member for member in self.layout.nets.get(net, []) if member != (name, pin)]
+                if not others:
+                    self.fault("used", f"{name} pin {pin} drives nothing, though the change list uses it")
+                    faults += 1
+            connected += not faults
+        return connected
+
     def check_pins(self, spares):
         tied = open_outputs = 0
-        for name in sorted(spares):
+        for name in sorted(spares - self.used):
             match = SPARE_NAME.match(name)
             function = match.group(2) if match else None
             master = self.layout.components[name]["master"]
@@ -383,6 +409,7 @@ class Spares:
         if not spares:
             raise Failed(f"{self.layout.path} has no spare cells")
         whole = self.check_counts(spares)
+        connected = self.check_used()
         tied, open_outputs = self.check_pins(spares)
         counts = self.check_clocks(spares)
         cells, farthest = self.check_distances(spares)
@@ -393,12 +420,27 @@ class Spares:
         clocks = ", ".join(f"{count} flops on {clock}" for clock, count in sorted(counts.items())) or "no flop traced"
         worst = max(farthest, key=farthest.get, default=None)
         reach = f"farthest {farthest[worst]:.2f} um ({worst})" if worst else "no distance"
-        summary = (f"{whole} of {self.groups} groups whole, {clocks}, {tied} inputs tied, {open_outputs} outputs open, "
+        used = f"{connected} of {len(self.used)} used spares connected, " if self.used else ""
+        summary = (f"{whole} of {self.groups} groups whole, {used}{clocks}, {tied} inputs tied, {open_outputs} outputs open, "
                    f"{cells} cells, {reach}, bound {self.distance_max:g} um")
         return summary, self.details
 
 
-def check(layout_path, lef_paths, groups, clocks, distance_max, report):
+def used_spares(path):
+    """The spares that an ECO's change list (JSON) names as used."""
+    if not path:
+        return []
+    try:
+        with open(path) as stream:
+            names = [entry["spare"] for entry in json.load(stream)["spares"]]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Failed(f"cannot read the used spares of {path}: {error}")
+    if not names:
+        raise Failed(f"{path} names no used spare")
+    return names
+
+
+def check(layout_path, lef_paths, groups, clocks, distance_max, report, used=()):
     """Check the spares of a DEF, report each fault, and return a summary and detail lines."""
     if groups is None or groups < 1:
         raise Failed("no spare group count given")
@@ -423,7 +465,7 @@ def check(layout_path, lef_paths, groups, clocks, distance_max, report):
                      if component != "PIN" and component not in layout.components})
     if strays:
         raise Failed(f"{layout.path}: a net names {strays[0]}, which is no component")
-    return Spares(layout, lef, groups, clocks, distance_max, report).run()
+    return Spares(layout, lef, groups, clocks, distance_max, report, used).run()
 
 
 def clock_counts(values):
@@ -443,13 +485,14 @@ def main():
     parser.add_argument("--groups", type=int, help="spare groups expected")
     parser.add_argument("--clock", action="append", metavar="NAME=COUNT", help="spare flops expected on a clock port")
     parser.add_argument("--distance-max", type=float, help="bound on the distance from a cell to a spare, in um")
+    parser.add_argument("--used", help="an ECO's change list (JSON), whose spares are checked as connected")
     arguments = parser.parse_args()
 
     faults = []
     try:
         print(f"check_spares: reading {arguments.layout}", flush=True)
         summary, details = check(arguments.layout, arguments.lef, arguments.groups, clock_counts(arguments.clock),
-                                 arguments.distance_max, faults.append)
+                                 arguments.distance_max, faults.append, used_spares(arguments.used))
     except (Failed, ValueError, KeyError, IndexError, TypeError) as error:
         print(f"check_spares: cannot check: {error}")
         print("check_spares: FAIL")

@@ -674,10 +674,11 @@ def check_layers(layout, report):
             f"{stubs} landing on the net's own partition pin (deepest {layout.um(deepest):.3f} um into the box)")
 
 
-def check_spares_part(layout, report, lefs, groups, clocks, distance_max):
+def check_spares_part(layout, report, lefs, groups, clocks, distance_max, used):
     if not distance_max:
         raise Failed("no --spare-distance-max given")
-    return check_spares.check(layout.path, lefs, groups, check_spares.clock_counts(clocks), float(distance_max), report)
+    return check_spares.check(layout.path, lefs, groups, check_spares.clock_counts(clocks), float(distance_max), report,
+                              check_spares.used_spares(used))
 
 
 def main():
@@ -689,6 +690,7 @@ def main():
     parser.add_argument("--spare-clock", action="append", metavar="NAME=COUNT",
                         help="spare flops expected on a clock port, once for each clock (spares)")
     parser.add_argument("--spare-distance-max", help="bound on the distance from a cell to a spare, in um (spares)")
+    parser.add_argument("--spare-used", help="an ECO's change list (JSON), whose spares are checked as connected (spares)")
     arguments = parser.parse_args()
     chosen = arguments.only.split(",")
     unknown = [name for name in chosen if name not in CHECKS]
@@ -706,7 +708,8 @@ def main():
         print("check_tile_floorplan: FAIL")
         return 1
     spares = functools.partial(check_spares_part, lefs=arguments.lef, groups=arguments.spare_groups,
-                               clocks=arguments.spare_clock, distance_max=arguments.spare_distance_max)
+                               clocks=arguments.spare_clock, distance_max=arguments.spare_distance_max,
+                               used=arguments.spare_used)
     for name in chosen:
         found = []
         details = []
