@@ -409,9 +409,16 @@ address      name    kind  content
 
 WC counters are 32 bits, read-only and wrap, and a write of any value
 clears one. Reads do not clear them. When a clear and an increment meet in
-one cycle, the clear wins and that cycle's increment is lost. A write to ID
-or STATUS is accepted with an OKAY response and changes nothing. Reserved
-bits of CTRL read 0. An unaligned address counts as not listed.
+one cycle, the clear wins and that cycle's increment is lost. Reserved bits
+of CTRL read 0. An unaligned address counts as not listed.
+
+A write to ID or STATUS changes nothing. In release 2.1 and before it is
+accepted with an OKAY response. From release 2.2 (the ECO on the routed
+tile) it ends with the two-cycle ERROR response of a refused access. It is
+refused in the address phase, as an unaligned address or another size is,
+so it never reaches the register bridge and its response takes exactly as
+many cycles as any other refused access. Reads of ID and STATUS, and every
+other access, are the same in both releases.
 
 Resets
 ------

@@ -996,6 +996,123 @@ Each cell is read back and compared at the end. The test ends with
 free-cell change (tests/cases/msg_queue_offer_fault.sv), which offers a
 cell in use and must fail.
 
+Read-only write ECO (release 2.2)
+---------------------------------
+
+Release 2.2 refuses a write to ID or STATUS on the routed tile. Its bench is
+the testbench with eco/ro_write/tb.patch, built on the patched copy of the
+sources that ``make eco-ro-write-src`` writes to build/ro_write/src. The copy
+holds every design description of the project, each pointing at the copy's
+RTL, bench and cases, so that the ECO's sign-off of each configuration runs
+the whole bench on it. Only the register test changes. It keeps all its
+checks, and the writes to ID and STATUS that it expected to end with OKAY
+must now end with ERROR. It adds the following:
+
+- A write to ID and a write to STATUS must each end with ERROR after
+  exactly as many wait states as a write to the unlisted address 0x00C made
+  just before it, and ID and STATUS must then read their values. A write
+  that reached the register bridge would take more, even if the bridge
+  answered it with ERROR.
+- IDLE and BUSY writes to ID, STATUS and SCRATCH, and NONSEQ writes to them
+  while another slave's wait state holds ``ahb_hready`` low. The bench takes
+  ``ahb_hready`` from the slave's ``ahb_hreadyout``, and the master can hold
+  it low for one cycle, as another slave would, and withdraws its NONSEQ
+  after that cycle. At both edges after each of these cycles the master
+  requires ``ahb_hreadyout`` high and ``ahb_hresp`` low. The three registers
+  must then read as before.
+- Transfers in the second cycle of the ERROR response to a write at 0x00C.
+  A write to ID there must end with ERROR after the wait states of that
+  refused write, a write to SCRATCH must end with OKAY and read back, and a
+  read of ID must end with OKAY and its value.
+- A write to ID while the core is in reset must end with ERROR after the
+  wait states of an unlisted write at the same time, as in release 2.1.
+
+The new coverage bins are ``ahb.error.read_only``,
+``ahb.error.read_only_core_reset``, ``ahb.not_taken.idle``,
+``ahb.not_taken.busy``, ``ahb.not_taken.hready_low`` and
+``ahb.after_error.read_only``, ``.write`` and ``.read``, and the register
+test must reach each of them. The plusarg ``+status_first`` checks the write
+to STATUS before the one to ID. The failing input below uses it, and no
+run of the table does.
+
+``make eco-ro-write-bench`` makes the copy again, builds the ECO's bench in
+Verilator and runs the register test at 0.941176 ns and at 0.888889 ns. A
+run passes only when its last bench line is ``BENCH PASS`` and it printed no
+failure.
+
+``make eco-ro-write-released-fails`` builds the same bench on release 2.1's
+``ahb_slave``, with every patch of the ECO but the RTL's, and runs the
+register test twice, the second time with ``+status_first``. The first
+``BENCH FAIL`` line of each run must equal its line in
+eco/ro_write/released_fails.txt::
+
+    BENCH FAIL write to ID ended with OKAY, expected the ERROR of a refused access
+    BENCH FAIL write to STATUS ended with OKAY, expected the ERROR of a refused access
+
+``make eco-ro-write-src-fails`` damages a context line of the RTL patch, and
+the copy must refuse it. CI runs the three targets, which took 1 s, 43 s and
+41 s on an idle machine.
+
+Copies of the ECO's RTL with one fault each in ``ahb_slave`` were run in the
+ECO's register test at 0.941176 ns, in Verilator. Each run ended with the
+failure shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - fault
+     - first failure
+   * - the new term also acts outside a transfer, with ``ahb_hsel`` and
+       ``ahb_hready`` high
+     - ``AHB IDLE write at 000 answered with hreadyout 0 and hresp 1 at edge
+       1 after it``
+   * - the new term acts with ``ahb_hready`` low
+     - ``AHB NONSEQ write with hready low at 000 answered with hreadyout 0 and
+       hresp 1 at edge 1 after it``
+   * - BUSY taken as a transfer
+     - ``AHB BUSY write at 000 answered with hreadyout 0 and hresp 1 at edge 1
+       after it``
+   * - a write to ID in the second cycle of an ERROR sent to the bridge
+     - ``write to ID behind an ERROR ended with OKAY, expected the ERROR of a
+       refused access``
+   * - every write in the second cycle of an ERROR refused
+     - ``write to SCRATCH behind an ERROR ended with ERROR``
+   * - a read of ID in the second cycle of an ERROR refused
+     - ``read of ID behind an ERROR ended with ERROR and ...``
+   * - the write sent to the bridge and answered there with ERROR
+     - ``write to ID ended with ERROR after 6 wait states, a refused access
+       takes 1``
+   * - the new term and the core reset joined by an exclusive OR
+     - ``write to ID during core reset ended with ERROR after 2 wait states, a
+       refused access takes 1``
+
+The last fault was first run against a check of the ERROR alone, which it
+passed, because the bridge answers with ERROR while the core is in reset.
+The wait states were added to that check for it.
+
+Sign-off's lock, design, bench, coverage and mutants checks of
+signoff/arb_tile_ro_write.toml were run on the patched copy. Every run of
+the table passed, and the figures were these.
+
+=================== ======= ======== ============= ===============
+run                 lines   branches all           control
+=================== ======= ======== ============= ===============
+ECO, tile at 5      99.8%   99.4%    30 of 30      18 of 20
+=================== ======= ======== ============= ===============
+
+The two survivors are the reset of ``beat_loaded`` in port 3 and
+``beat_sop`` stuck at 1 in the ingress of port 1, both described above.
+The bench checks of signoff/arb_tile_la2_ro_write.toml and
+signoff/arb_tile_fast_ro_write.toml passed every run on the same copy, at
+``LOOKAHEAD`` 2 and at 0.888889 ns. Their coverage and mutants checks were
+not run.
+The draw took no mutant in the new term, so the faults of the table stand
+in for it. Four more faults that each change one part of the term
+(``ahb_hwrite`` stuck at 1, the word address compared with 1, bits 11:4
+compared instead of 11:3, and the AND made an OR) failed at once, on a read
+of ID or a write to SCRATCH that ended with ERROR.
+
 Not tested
 ----------
 
@@ -1022,3 +1139,7 @@ Not tested
   reached.
 - The reserved bits of CTRL are not checked, because the interface
   specification gives no value for them.
+- The ECO's bench presents no SEQ transfer and no BUSY cycle inside a burst.
+  The slave reads only bit 1 of ``ahb_htrans``, so a SEQ write to ID should
+  be refused as a NONSEQ one is, but no run shows it. A NONSEQ held by
+  ``ahb_hready`` low is withdrawn after one cycle, and none is held longer.
