@@ -2,10 +2,10 @@
 
 # The stage runs on the routed tile of the configuration that make is given (TILE_BUILD and
 # TILE_LEVEL, as make la2-TARGET and fast-TARGET set them), and writes beside it.
-ECO_RO = eco/ro_write
+ECO_RO ?= eco/ro_write
 ECO_RO_FLOW = $(ECO_RO)/flow
 ECO_RO_CHANGE ?= $(ECO_RO)/change.txt
-ECO_RO_SOURCES = build/ro_write/src
+ECO_RO_SOURCES = $(ECO_RO_SRC)
 ECO_RO_TILE ?= $(TILE_BUILD)_ro_write
 ECO_RO_LEVEL ?= $(TILE_LEVEL)_ro_write
 ECO_RO_START = $(TILE_BUILD)/7_eco
@@ -174,3 +174,18 @@ eco-ro-write-own-fails: $(ECO_RO_CHANGES).json
 	@grep "FAIL\|used faults" $(ECO_RO_TILE)/fail/used_spares.log | head -n 4
 	@grep -q "pin Y drives nothing, though the change list uses it" $(ECO_RO_TILE)/fail/used_spares.log
 	@echo "$(ECO_RO_LEVEL): the spare check refuses the tile whose used spares are unconnected, as it must"
+
+# Hand-off views of the ECO's tile, with the configuration's partition, and the change list in the notes
+ECO_RO_HANDOFF = $(ECO_RO_TILE)/handoff
+ECO_RO_TITLE = Bandama-ARB hand-off views, release 2.2, $(ECO_RO_LEVEL)
+# The texts go inside single quotes, so they hold no apostrophe.
+ECO_RO_ABOUT = These are the views of release 2.2. The tile is the routed $(TILE_LEVEL) with the metal-only ECO that \
+	refuses writes to ID and STATUS, made with spare gates of the tile, and the partition is the one of that \
+	configuration. The constraints have the core period of $(CORE_PERIOD_NS) ns written in.
+ECO_RO_HANDOFF_SETTINGS = HANDOFF=$(ECO_RO_HANDOFF) HANDOFF_WORK=$(ECO_RO_TILE)/handoff_work \
+	HANDOFF_TILE_STAGE=$(ECO_RO_TILE)/8_ro_write HANDOFF_TILE_GDS=$(ECO_RO_GDS) \
+	HANDOFF_NOTES_OPTIONS='--title "$(ECO_RO_TITLE)" --about "$(ECO_RO_ABOUT)" --change-list $(ECO_RO_CHANGES).txt'
+.PHONY: eco-ro-write-handoff
+eco-ro-write-handoff: $(ECO_RO_CHANGES).txt
+	@$(MAKE) --no-print-directory $(ECO_RO_HANDOFF_SETTINGS) handoff
+	@grep -q "^Change list" $(ECO_RO_HANDOFF)/NOTES.rst || { echo "$(ECO_RO_LEVEL): the notes lack the change list"; exit 1; }

@@ -82,7 +82,9 @@ $(HANDOFF_TILE)/arb_tile_%.lib: $(HANDOFF_TILE_STAGE).def flow/arb_tile/abstract
 	@grep -h "^\[WARNING" $(HANDOFF_LOGS)/tile_timing_$*.log | sort | uniq -c
 
 # Title and opening of each configuration's notes
+# HANDOFF_NOTES_OPTIONS can add to them or replace them, as an ECO's hand-off does.
 HANDOFF_CONFIGURATION ?= released
+HANDOFF_NOTES_OPTIONS ?=
 handoff_notes_released =
 handoff_notes_fast = --title "Bandama-ARB hand-off views, 1.125 GHz grade" --about "These are the views of the \
 	1.125 GHz grade, the function of LOOKAHEAD 5 with core_clk at 888.889 ps. The constraints have that period written in."
@@ -128,7 +130,7 @@ handoff: handoff-views
 
 handoff-views: handoff-read
 	@python3 scripts/handoff_notes.py --folder $(HANDOFF) --doc doc/integration.rst --logs $(HANDOFF_LOGS) \
-		$(handoff_notes_$(HANDOFF_CONFIGURATION))
+		$(handoff_notes_$(HANDOFF_CONFIGURATION)) $(HANDOFF_NOTES_OPTIONS)
 	@echo "handoff: every view in $(HANDOFF) read back"
 
 handoff-read: $(HANDOFF_FILES)
