@@ -50,6 +50,7 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--title", default="Bandama-ARB hand-off views")
     parser.add_argument("--about", help="paragraph that opens the notes, ahead of the section")
+    parser.add_argument("--change-list", help="an ECO's change list, given whole after the files")
     arguments = parser.parse_args()
     folder = pathlib.Path(arguments.folder)
     notes = folder / "NOTES.rst"
@@ -78,6 +79,17 @@ def main():
         print(f"notes: FAIL the read-back logs hold failures: {failed[0]}")
         return 1
 
+    changes = None
+    if arguments.change_list:
+        try:
+            changes = pathlib.Path(arguments.change_list).read_text().splitlines()
+        except OSError as error:
+            print(f"notes: FAIL cannot read the change list: {error}")
+            return 1
+        if not any(line.startswith("Spares used") for line in changes):
+            print(f"notes: FAIL {arguments.change_list} lists no spares")
+            return 1
+
     stamp = datetime.datetime.now().strftime("%Y-%m-%d %H:%M")
     title = arguments.title
     text = [title, "=" * len(title), ""]
@@ -87,6 +99,9 @@ def main():
             f"Built by make handoff on {stamp} from revision {revision()}.", "", table(rows), "",
             "Read-back", "---------", "", "The read-back sessions of that run printed these lines.", "", "::", ""]
     text += [f"  {line}" for line in lines]
+    if changes:
+        text += ["", "Change list", "-----------", "", "The ECO's stage wrote this change list of the tile.", "", "::", ""]
+        text += [f"  {line}" if line else "" for line in changes]
     notes.write_text("\n".join(text) + "\n")
     print(f"notes: wrote {notes}, {len(rows) - 1} files, {len(lines)} read-back lines")
     return 0
