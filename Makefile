@@ -31,8 +31,10 @@ include scripts/floorplan.mk
 include tools/handoff.mk
 include tools/drop.mk
 include tools/release_eq.mk
+include tools/eco_ro_write.mk
 include scripts/rule_fails.mk
 include scripts/throttle.mk
+include scripts/eco.mk
 
 # The constraints read the core period of the configuration, and both levels must agree on it.
 export CORE_PERIOD_NS := $(call design_period,$(PORT_DESIGN))
@@ -172,19 +174,20 @@ doc-check-fails:
 views:
 	$(MAKE) --no-print-directory port-route port-gds port-abstract port-macro-power
 	$(MAKE) --no-print-directory tile-route tile-eco tile-gds tile-sources-check port-sources-check
+	$(MAKE) --no-print-directory eco-ro-write-tile
 
 # Every step runs even when one before it fails, and the target fails if any did.
 # A level passes only on the SIGNOFF PASS line at the end of its log, because an open run exits 0 too.
 # SIGNOFF_RELEASE=1 runs each level with the release bars instead, and SIGNOFF_RECORD=1 writes its
 # figures into runs/signoff.csv.
-SIGNOFF_LEVELS = $(PORT_LEVEL) $(TILE_LEVEL)
+SIGNOFF_LEVELS = $(PORT_LEVEL) $(TILE_LEVEL) $(ECO_RO_LEVEL)
 SIGNOFF_WHOLE_CORES ?= 8
 SIGNOFF_RELEASE ?=
 SIGNOFF_RECORD ?=
 SIGNOFF_VARS ?=
 OWN_SIGNOFF_CHECKS = signoff-verdict-fails unit-test own-scan own-xcheck own-vt own-macro-pins own-flat-timing \
 	own-ir-sum own-tile-floorplan own-fail-tests own-fail-tile-floorplan own-port-spares tile-check-spares-fails \
-	release-eq release-eq-fails
+	release-eq release-eq-fails eco-ro-write-own eco-ro-write-own-fails eco-ro-write-tile-fails
 signoff: views
 	@mkdir -p $(SIGNOFF_OUT); failed=""; verdicts=""; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -222,7 +225,7 @@ signoff-verdict-fails:
 # make la2-TARGET runs any target of the flow or the own checks on the derivative.
 LA2_BUILD ?= build/la2
 LA2_OWN_CHECKS = signoff-verdict-fails own-scan own-xcheck own-vt own-macro-pins own-flat-timing own-ir-sum \
-	own-tile-floorplan own-port-spares tile-check-spares-fails
+	own-tile-floorplan own-port-spares tile-check-spares-fails eco-ro-write-own eco-ro-write-own-fails eco-ro-write-tile-fails
 LA2_SETTINGS = PORT_BUILD=$(LA2_BUILD)/arb_port TILE_BUILD=$(LA2_BUILD)/arb_tile \
 	PORT_DESIGN=designs/arb_port_la2.json TILE_DESIGN=design_la2.json PORT_LEVEL=arb_port_la2 TILE_LEVEL=arb_tile_la2 \
 	SIGNOFF_OUT=$(LA2_BUILD)/signoff SIGNOFF_VARS="-D la2=$(LA2_BUILD)" OWN_BUILD=$(LA2_BUILD)/own \
@@ -243,7 +246,8 @@ la2-%:
 # checks on the grade.
 FAST_BUILD ?= build/fast
 FAST_OWN_CHECKS = signoff-verdict-fails own-scan own-xcheck own-vt own-macro-pins own-flat-timing own-ir-sum \
-	own-tile-floorplan port-check-floorplan own-port-spares tile-check-spares-fails
+	own-tile-floorplan port-check-floorplan own-port-spares tile-check-spares-fails eco-ro-write-own eco-ro-write-own-fails \
+	eco-ro-write-tile-fails
 FAST_SETTINGS = PORT_BUILD=$(FAST_BUILD)/arb_port TILE_BUILD=$(FAST_BUILD)/arb_tile \
 	PORT_DESIGN=designs/arb_port_fast.json TILE_DESIGN=design_fast.json PORT_LEVEL=arb_port_fast TILE_LEVEL=arb_tile_fast \
 	SIGNOFF_OUT=$(FAST_BUILD)/signoff SIGNOFF_VARS="-D fast=$(FAST_BUILD)" OWN_BUILD=$(FAST_BUILD)/own \
