@@ -10,9 +10,11 @@ budgets after the first full pass, rows WR-1 to WR-3 from a reading of
 the window rotation that release 1.1 adds at ``LOOKAHEAD`` 2, rows CR-1
 to CR-7 from a reading of the plan for release 1.2's credit-return ECO, and
 rows SB-1 to SB-6 from a review of the plan for release 2.0 (section Second
-base), and rows SG-1 to SG-4 from a review of the plan for the 1.125 GHz
-grade of release 2.1 (section Speed grade at 1.125 GHz). Each row gives the failing case, the fix that the specification now
-contains, and the run that must show the fix at work.
+base), rows SG-1 to SG-4 from a review of the plan for the 1.125 GHz grade
+of release 2.1 (section Speed grade at 1.125 GHz), and rows ME-1 to ME-5
+from a review of the plan for release 2.2's metal-only ECO (section
+Read-only write ECO). Each row gives the failing case, the fix that the
+specification now contains, and the run that must show the fix at work.
 
 The state is "passes" when the run that covers the row has been made on the
 current design and passed, "specified" when the fix is written in the
@@ -673,4 +675,88 @@ first full pass of the grade, at commit 52f0091 with the RTL of release 2.0
      - the clock-tree stage's report and the flat timing of the grade
      - passes: the gates lead by 112.7 to 117.5 ps at SS, the gating check
        meets with +70.5 ps and flat setup with +15.8 ps
+
+Read-only write ECO
+-------------------
+
+Release 2.2 refuses writes to ID and STATUS by a metal-only ECO on the
+routed tile of each configuration, made with the tile's spare gates (the
+interface specification, section Registers). Its plan was reviewed against
+the requirements, the tile's RTL, scripts and configuration, and rows ME-1
+to ME-5 record what the review found. The results below are those of the
+ECO stage on all three tiles and of their sign-off runs with the release
+bars (runs/signoff_release_2_2.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - ME-1
+     - The plan lifted dont_touch on the spares alone and then disconnected
+       their inputs from ``spare_NN_low``. The tie nets are kept too, by
+       the spare script and again by the tile's setup in every session, so
+       the database refuses the disconnect. The integration notes gave the
+       same incomplete steps.
+     - serious
+     - The stage lifts dont_touch on the used groups' tie nets as well,
+       makes the edits and sets it again. The integration notes (section
+       Spare cells) give these steps.
+     - the ECO stage on ``arb_tile``, ``arb_tile_la2`` and
+       ``arb_tile_fast``, whose change lists name the tie nets released and
+       kept again
+     - passes: ``spare_05_low`` and ``spare_07_low`` in each
+   * - ME-2
+     - The plan changed the slave's RTL, the specification and the bench
+       on the trunk and built the ECO's start from an older commit. The
+       rule for ECOs keeps the frozen design's RTL and scripts, and the
+       bench is locked, so the lock check would fail at every level.
+     - serious
+     - As in release 1.2, the RTL and bench changes are patches in
+       eco/ro_write/ that make applies to a copy. Three ECO configurations
+       take their design and synthesis from the copy, and their start is
+       the trunk's own ``7_eco``.
+     - ``signoff lock``, and the release run of the six trunk levels on
+       layouts byte-identical to release 2.1's
+     - passes
+   * - ME-3
+     - The incremental route also moves neighbouring nets and clock trunks
+       (row CR-7). The groups nearest the slave lie where the ``core_clk``
+       trunk runs to the partitions' clock pins, and [frozen]
+       ``clock_tree`` compares only cells, places and sinks, so moved
+       trunk wires would pass while insertion shifts, against thin margins.
+     - serious
+     - The changed nets are routed with every other net held as special
+       wiring and spliced in, as in release 1.2. A goal bounds
+       nets_rerouted by the change list's nets and the used tie nets. The
+       stage compares the clock arrival at the four partitions' clock pins
+       and the macro's before and after.
+     - the goal on nets_rerouted, and the stage's clock report
+     - passes: 23 nets rerouted against a bound of 23 in each
+       configuration
+   * - ME-4
+     - The plan kept every supply layer, which in this tile includes M1 and
+       M2 (the followpin rails) and M5 to M9. A kept layer compares every
+       net's wires, vias and fill on it, and every spare pin is on M1 and is
+       reached over V1 and M2, so every ECO connection changes a kept layer.
+     - serious
+     - The kept layers are every layer above the ECO's highest (M5): V5 and
+       M6 to M9. The grid and drop checks cover the supply.
+     - the [frozen] check of the three ECO levels
+     - passes
+   * - ME-5
+     - The plan gave each partition a [frozen] table against release 2.1's
+       routed partition. The partition's configuration names that same
+       file as its final layout, and sign-off stops when the start is the
+       final layout itself (row CR-1), so all three partitions would fail.
+     - serious
+     - The partitions' configurations stay as in release 2.1. Their DEFs
+       are compared with release 2.1's SHA-256 in the release record.
+     - the release record's DEF table
+     - passes
 

@@ -438,6 +438,14 @@ nearest strip group. With the legalization's displacement the bound is
 the nearest spare of each function. A fix at a far port buffer therefore
 needs a long wire along the strip on M6 or M7.
 
+Release 2.2's ECO takes ten gates of the groups ``spare_07`` and
+``spare_05``, the two nearest the slave, in every configuration. Measured
+over the unused spares alone, the farthest standard cell then lies
+276.5 um from the nearest spare of its function in ``arb_tile``, 277.0 um in
+``arb_tile_la2`` and 276.9 um in ``arb_tile_fast``, each for a NAND2, against
+274.3 to 275.0 um before the ECO. The bound of 290 um therefore stands, and the
+floorplan check of each ECO level applies it to the unused spares.
+
 The order of creation is the partition's: after the chains and the
 ``scan_en`` tree, before the clock tree, with supplies and ties connected
 before the gates are kept, and the flops kept only once both trees hold them.

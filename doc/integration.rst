@@ -467,11 +467,32 @@ the tile places one layout four times.
 
 To use a spare:
 
-1. Lift dont_touch on each spare that you use.
-2. Disconnect the inputs that you use from the group's tie net
-   ``spare_NN_low``. Inputs that you leave unused stay on it.
+1. Lift dont_touch on each spare that you use and on the tie net
+   ``spare_NN_low`` of its group. Every session of the tile's flow keeps the
+   tie nets as it keeps the spares, and the database refuses to disconnect a
+   pin from a kept net.
+2. Disconnect the inputs that you use from the tie net. Inputs that you
+   leave unused stay on it.
 3. Connect the spare to the nets of the fix.
-4. Route the changed nets only. The base layers stay as they are.
+4. Set dont_touch again on the tie nets and the spares.
+5. Route the changed nets, the tie nets among them, with every other net
+   held as special wiring, and splice their wiring into the database. The
+   router otherwise moves the wires of neighbouring nets and clock trunks to
+   make room, whatever their type. The base layers stay as they are.
+
+Release 2.2 does exactly this in a scripted stage after ``7_eco``
+(``make eco-ro-write-tile``, and ``la2-`` and ``fast-`` for the other
+configurations). The stage reads one change file (eco/ro_write/change.txt),
+which names each gate by its new net, its function and its input nets. An
+input is a port's buffered net (``port:ahb_haddr[3]``) or a net that the
+change itself makes (``net:NAME``), so the file holds in every
+configuration's netlist. The stage picks the nearest unused spare of each
+function, from the groups nearest the AHB-Lite slave first, and stops before
+it writes a database if a cell would be added, removed, resized or moved. It
+writes the ECO's netlist, DEF, database and GDS (``8_ro_write``), a change
+list (the spares used, the nets made and broken, and the layers whose shapes
+changed) and the clock arrival at the partitions' and the macro's clock pins
+before and after the edit.
 
 A spare flop that you use must join a chain of its own clock. Take its SI
 from the QN output of the chain's previous flop, and drive the SI of the
@@ -482,10 +503,11 @@ the ``scan_en`` tree. The scan shift simulation and the chains part of the
 partition's floorplan check then trace it, because they leave out
 ``spare_*`` only among the flops that must be on a chain.
 
-The spare check holds every spare to the rules of an unused one, so lower
-its counts by the spares used in the ECO's own configuration. Note that the
-check has no way yet to name a spare as used, so the ECO must add one or
-the check reports the used spare's inputs and outputs.
+The spare part of the floorplan check takes the spares that an ECO used
+from its change list (``--spare-used``). It checks each of them as
+connected, with every input driven and its output loaded, holds the rest to
+the rules of an unused spare, and measures the distance bound over the
+unused ones.
 
 Power
 -----
