@@ -189,3 +189,13 @@ ECO_RO_HANDOFF_SETTINGS = HANDOFF=$(ECO_RO_HANDOFF) HANDOFF_WORK=$(ECO_RO_TILE)/
 eco-ro-write-handoff: $(ECO_RO_CHANGES).txt
 	@$(MAKE) --no-print-directory $(ECO_RO_HANDOFF_SETTINGS) handoff
 	@grep -q "^Change list" $(ECO_RO_HANDOFF)/NOTES.rst || { echo "$(ECO_RO_LEVEL): the notes lack the change list"; exit 1; }
+
+# Picture of the changed wiring, the other nets hidden
+ECO_RO_PICTURE ?= doc/images/$(ECO_RO_LEVEL)_wiring.png
+.PHONY: eco-ro-write-picture
+eco-ro-write-picture: $(ECO_RO_TILE)/8_ro_write.def $(ECO_RO_FLOW)/picture.tcl
+	@mkdir -p $(dir $(ECO_RO_PICTURE))
+	@$(call eco_ro_run,picture,PLATFORM_DIR=$(PLATFORM_DIR) TILE_LPHY_VIEWS=$(TILE_LPHY) TILE_PORT_VIEWS=$(TILE_PORT_VIEWS) \
+		TILE_STAGE_IN=$(ECO_RO_TILE)/8_ro_write.def ECO_NETS=$(ECO_RO_TILE)/eco_nets.txt ECO_PICTURE=$(ECO_RO_PICTURE) \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads 2 -exit $(ECO_RO_FLOW)/picture.tcl,)
+	@grep -h "^picture:" $(ECO_RO_LOGS)/picture.log
