@@ -58,6 +58,9 @@ help:
 	@echo "make fast-handoff the hand-off views of the 1.125 GHz grade, read back"
 	@echo "make python-packages  the Python packages that the own checks and tests import"
 	@echo "make signoff SIGNOFF_RELEASE=1  the sign-off runs with the release bars"
+	@echo "make eco-ro-write-tile   the read-only write ECO on the routed tile (la2- and fast- for the others)"
+	@echo "make eco-ro-write-bench  the ECO's register test on the patched copy"
+	@echo "make eco-ro-write-handoff the hand-off views of the ECO's tile, read back"
 
 # Reference model and directed cases
 .PHONY: model-test cases cases-check
