@@ -1099,14 +1099,17 @@ the table passed, and the figures were these.
 run                 lines   branches all           control
 =================== ======= ======== ============= ===============
 ECO, tile at 5      99.8%   99.4%    30 of 30      18 of 20
+ECO, tile at 2      100%    99.7%    30 of 30      17 of 20
+ECO, grade          99.8%   99.4%    30 of 30      18 of 20
 =================== ======= ======== ============= ===============
 
 The two survivors are the reset of ``beat_loaded`` in port 3 and
 ``beat_sop`` stuck at 1 in the ingress of port 1, both described above.
-The bench checks of signoff/arb_tile_la2_ro_write.toml and
-signoff/arb_tile_fast_ro_write.toml passed every run on the same copy, at
-``LOOKAHEAD`` 2 and at 0.888889 ns. Their coverage and mutants checks were
-not run.
+The rows at 2 and of the grade come from the whole sign-off runs of
+signoff/arb_tile_la2_ro_write.toml and signoff/arb_tile_fast_ro_write.toml
+with ``--record`` (commit cada1b5), whose bench passed every run on the same
+copy. At 2 the third survivor is the queue's tail update on a removal, the
+trunk's own survivor at 2 (section Coverage and mutants at LOOKAHEAD 2).
 The draw took no mutant in the new term, so the faults of the table stand
 in for it. Four more faults that each change one part of the term
 (``ahb_hwrite`` stuck at 1, the word address compared with 1, bits 11:4

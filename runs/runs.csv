@@ -134,3 +134,9 @@ fast_tile_signoff_2,arb_tile,signoff,23.4,0,10.6,,0,70944,dd64440,1.125 GHz grad
 release_21_la5,arb_tile,signoff,16.3,0,9.9,,0,70944,2184c49,release 2.1 run at 5 from a clean clone with the release bars: arb_port SIGNOFF PASS (29 checks; +34.2/+16.4 ps) and arb_tile SIGNOFF PASS (30 checks); DEFs byte-identical to release 2.0; every own check passed with release-eq against release 2.0 at 5 and 2
 release_21_la2,arb_tile,signoff,26.1,0,11.8,,0,70944,2184c49,release 2.1 run at 2 in the same clone: arb_port_la2 SIGNOFF PASS (29 checks; +44.7/+17.6 ps) and arb_tile_la2 SIGNOFF PASS (30 checks); DEFs byte-identical to release 2.0; every own check passed
 release_21_fast,arb_tile,signoff,23.4,0,10.6,,0,70944,2184c49,release 2.1 run of the 1.125 GHz grade in the same clone: arb_port_fast SIGNOFF PASS (29 checks; +28.2/+16.6 ps) and arb_tile_fast SIGNOFF PASS (30 checks); flat +17.3/+10.7 ps; every own check passed; three hand-offs read back
+eco_ro_write_stage,arb_tile,eco,15.2,0,11.9,,0,70944,cada1b5,read-only write ECO stage on the routed base tile: 10 spares of spare_07 and spare_05; 23 nets routed with every other net held; 0 router violations; clock at the partitions' and macro's pins +1.9 ps at SS and +0.9 ps at FF (coupling of the buffered ahb_hsize[1] to the core_clk port net); the router's own timing
+eco_ro_write_la2_stage,arb_tile,eco,28.3,0,11.9,,0,70944,cada1b5,the same stage on the derivative's tile: the same 10 spares; 23 nets; clock arrival unchanged within 0.02 ps
+eco_ro_write_fast_stage,arb_tile,eco,29.4,0,10.5,,0,70944,cada1b5,the same stage on the grade's tile: the same 10 spares; 23 nets; clock arrival unchanged within 0.02 ps
+eco_ro_write_signoff,arb_tile,signoff,16.3,0,11.7,,0,70944,cada1b5,base ECO level whole run with --record: SIGNOFF PASS (30 checks); frozen 15 of 15 items; 0 cells added removed resized or moved; 23 nets rerouted; flat +16.0/+3.6 ps; summed drop 1.21% VDD; every own check passed
+eco_ro_write_la2_signoff,arb_tile,signoff,26.1,0,11.8,,0,70944,cada1b5,derivative's ECO level whole run with --record: SIGNOFF PASS (30 checks); 0 cells changed; 23 nets rerouted; flat +28.6/+11.9 ps; every own check passed
+eco_ro_write_fast_signoff,arb_tile,signoff,25.1,0,10.6,,0,70944,cada1b5,grade's ECO level whole run with --record: SIGNOFF PASS (30 checks); 0 cells changed; 23 nets rerouted; tile setup +25.1 against +23.4 ps because the input budget of xb1_valid now counts from another register's clock; flat +17.3/+10.7 ps; every own check passed

@@ -114,6 +114,23 @@ arb_tile_fast,setup_slack_ns,0.02341
 arb_tile_fast,synth_cells,5620
 arb_tile_fast,timed_endpoints,14444
 arb_tile_fast,wire_length_um,205421
+arb_tile_fast_ro_write,bench_busy_latency_cycles,14
+arb_tile_fast_ro_write,bench_idle_latency_cycles,7
+arb_tile_fast_ro_write,bench_port_bytes_per_kcycle,32000
+arb_tile_fast_ro_write,bench_slot_fill_pct,75
+arb_tile_fast_ro_write,cell_area_um2,1475.61
+arb_tile_fast_ro_write,core_area_um2,52371.2
+arb_tile_fast_ro_write,die_area_um2,70943.7
+arb_tile_fast_ro_write,excepted_endpoints,410
+arb_tile_fast_ro_write,exceptions,34
+arb_tile_fast_ro_write,hold_slack_ns,0.01063
+arb_tile_fast_ro_write,max_delays_ns,11.8889
+arb_tile_fast_ro_write,period_ns,0.888889
+arb_tile_fast_ro_write,power_mw,269.016
+arb_tile_fast_ro_write,setup_slack_ns,0.025081
+arb_tile_fast_ro_write,synth_cells,5619
+arb_tile_fast_ro_write,timed_endpoints,14444
+arb_tile_fast_ro_write,wire_length_um,205782
 arb_tile_la2,bench_busy_latency_cycles,14
 arb_tile_la2,bench_idle_latency_cycles,7
 arb_tile_la2,bench_port_bytes_per_kcycle,32000
@@ -131,3 +148,37 @@ arb_tile_la2,setup_slack_ns,0.026051
 arb_tile_la2,synth_cells,5610
 arb_tile_la2,timed_endpoints,14444
 arb_tile_la2,wire_length_um,202659
+arb_tile_la2_ro_write,bench_busy_latency_cycles,14
+arb_tile_la2_ro_write,bench_idle_latency_cycles,7
+arb_tile_la2_ro_write,bench_port_bytes_per_kcycle,32000
+arb_tile_la2_ro_write,bench_slot_fill_pct,73
+arb_tile_la2_ro_write,cell_area_um2,1499.1
+arb_tile_la2_ro_write,core_area_um2,52371.2
+arb_tile_la2_ro_write,die_area_um2,70943.7
+arb_tile_la2_ro_write,excepted_endpoints,410
+arb_tile_la2_ro_write,exceptions,34
+arb_tile_la2_ro_write,hold_slack_ns,0.011827
+arb_tile_la2_ro_write,max_delays_ns,11.9412
+arb_tile_la2_ro_write,period_ns,0.941176
+arb_tile_la2_ro_write,power_mw,258.443
+arb_tile_la2_ro_write,setup_slack_ns,0.026051
+arb_tile_la2_ro_write,synth_cells,5651
+arb_tile_la2_ro_write,timed_endpoints,14444
+arb_tile_la2_ro_write,wire_length_um,202991
+arb_tile_ro_write,bench_busy_latency_cycles,14
+arb_tile_ro_write,bench_idle_latency_cycles,7
+arb_tile_ro_write,bench_port_bytes_per_kcycle,32000
+arb_tile_ro_write,bench_slot_fill_pct,75
+arb_tile_ro_write,cell_area_um2,1454.65
+arb_tile_ro_write,core_area_um2,52371.2
+arb_tile_ro_write,die_area_um2,70943.7
+arb_tile_ro_write,excepted_endpoints,410
+arb_tile_ro_write,exceptions,34
+arb_tile_ro_write,hold_slack_ns,0.011732
+arb_tile_ro_write,max_delays_ns,11.9412
+arb_tile_ro_write,period_ns,0.941176
+arb_tile_ro_write,power_mw,260.086
+arb_tile_ro_write,setup_slack_ns,0.016343
+arb_tile_ro_write,synth_cells,5616
+arb_tile_ro_write,timed_endpoints,14444
+arb_tile_ro_write,wire_length_um,199968
