@@ -14,6 +14,8 @@ release commit   content                                          release run
 2.0     ff415f4  the second base: the rule in the RTL, spares     runs/signoff_release_2_0.rst
 2.1     2184c49  the 1.125 GHz grade beside the base and the      runs/signoff_release_2_1.rst
                  derivative
+2.2     (below)  writes to ID and STATUS refused, as a metal-only runs/signoff_release_2_2.rst
+                 ECO of the tile in all three configurations
 ======= ======== ================================================ ================================
 
 Release 1.0
@@ -405,3 +407,63 @@ Release 2.1 leaves nothing in signoff/pending. It lists as known limits the
 grade's partition paths that move between layouts, the crossbar inputs that
 now set the grade's tile, and the reset path behind the least SS setup at
 the macro's pins (runs/fast_grade_closure.rst).
+
+Release 2.2
+-----------
+
+Release 2.2 refuses a write to ID (0x000) or STATUS (0x004). Such a write
+now ends with the two-cycle ERROR response of a refused access and changes
+nothing, where release 2.1 accepted it with OKAY (the interface
+specification, section Registers). It is refused in the address phase, so
+it never reaches the register bridge. Reads of ID and STATUS and every other
+access are unchanged. The change is a metal-only ECO on the routed tile of
+each configuration, ``arb_tile``, ``arb_tile_la2`` and ``arb_tile_fast``,
+made with the tile's spare gates. The partitions do not change.
+
+The rule for ECOs holds. rtl/, tb/ and the flow scripts are release 2.1's,
+and make rebuilds release 2.1's databases from them. The change to
+``ahb_slave`` (one term of ``refused``, ``ahb_hwrite & (ahb_haddr[11:3] ==
+0)``) and to the bench's register test are patches in eco/ro_write/, which
+make applies to a copy in build/ro_write/src. The ECO's bench checks both
+writes, their wait states and the transfers that must behave as before
+(IDLE and BUSY, ``ahb_hready`` low, the second cycle of an ERROR, a core in
+reset), and release 2.1's ``ahb_slave`` fails it on each write (the
+verification plan, section Read-only write ECO).
+
+The ECO stage runs after ``7_eco`` (``make eco-ro-write-tile``, with
+``la2-`` and ``fast-``). It reads one change file, eco/ro_write/change.txt,
+which names ten gates by function in terms of the ports' buffered nets, so
+that one file serves all three netlists. The term gates the buffered
+``ahb_hsize[1]``, which only the refused decode reads:
+
+- four NOR2 find ``haddr[11:4]`` low in pairs, two NAND2 and an AOI22 with
+  its pairs joined make their AND;
+- a NAND2 joins ``ahb_hwrite``, an OAI22 and an INV gate ``hsize[1]`` with
+  that term and ``haddr[3]``, and the inverter's output takes the old net's
+  load.
+
+The stage took the ten gates from the groups ``spare_07`` and ``spare_05``,
+17.5 and 20.9 um from the slave's registers in the base, and the same
+spares in every configuration. It lifted dont_touch on them and on their
+tie nets, made the edits, kept the tie nets again, and routed the 23
+changed nets (10 made, 11 buffered port nets, 2 tie nets) with every other
+net held as special wiring, up to M5. No cell was added, removed, resized
+or moved. The changed shapes lie on M1 to M5 and their vias, so the ECO
+levels keep V5 and M6 to M9, with the base layers, the placement, the pins
+and the clock tree. The clock arrival at the four partitions' clock pins and
+the macro's changed by less than 0.02 ps in the derivative and the grade.
+In the base it rose by 1.9 ps at SS and 0.9 ps at FF at all five pins
+alike, because the new route of the buffered ``ahb_hsize[1]`` runs beside
+the ``core_clk`` port's net and couples 0.5 fF to it, ahead of the whole
+tree.
+
+Each configuration has an ECO level of its own (signoff/arb_tile_ro_write.toml,
+arb_tile_la2_ro_write.toml and arb_tile_fast_ro_write.toml). It takes its
+level's locked limits, the patched copy's design and resynthesized netlist,
+the trunk's partition of its configuration, a [frozen] table from the
+configuration's ``7_eco`` and goals of no added, removed, resized or moved
+cell and at most 23 rerouted nets. ``make signoff``, ``signoff-la2`` and
+``signoff-fast`` sign off the ECO level after the trunk's two, with its own
+checks, and ``make eco-ro-write-handoff`` builds its hand-off with the
+change list in the notes.
+

@@ -15,17 +15,19 @@ that holds the stations, the macro interface and an AHB-Lite register slave
 The routed partition, with its 20 spare groups as olive boxes, is in
 doc/images/arb_port_layout.png. Both pictures were drawn (commit 530004d)
 from the layouts at `LOOKAHEAD` = 5 that the release run rebuilt with the
-same figures.
+same figures. The ECO's changed wiring in each tile, with every other net
+hidden, is in doc/images/arb_tile_ro_write_wiring.png and its `la2` and
+`fast` copies (commit cada1b5).
 
-The current release is 2.1, commit 2184c49. It adds the 1.125 GHz grade to
-release 2.0's base at `LOOKAHEAD` 5 and derivative at 2, with the same RTL,
-which holds release 1.2's credit-return rule at both values, and spare cells
-at both levels for later fixes in metal alone. Its release run, from a
-clean clone of that commit with an empty build folder and the release bars,
-ended SIGNOFF PASS at all six levels, and every own check passed
-(runs/signoff_release_2_1.rst). The three hand-offs were built from that run
-and read back. Each release, its commit and its release run are given in
-the [release history](doc/releases.rst).
+Release 2.2 refuses writes to ID and STATUS, which now end with the ERROR
+response of a refused access, by a metal-only ECO of the routed tile in all
+three configurations, made with the tile's spare gates. The layouts of 2.2
+are the ECO's: release 2.1's partitions, and its tiles with ten spares
+connected and 23 nets routed again (section Read-only write ECO). The
+trunk's RTL, testbench and scripts are release 2.1's, commit 2184c49, which
+its release run signed off at all six levels (runs/signoff_release_2_1.rst).
+Each release, its commit and its release run are given in the [release
+history](doc/releases.rst).
 
 ## Configurations
 
@@ -73,7 +75,7 @@ byte-identical to release 2.0's, and so are the figures.
 | static IR drop, partition share | 0.8% | VDD 0.47%, VSS 0.62% (*estimate*: register files at the limits' power) | sign-off ir |
 | static IR drop, top share | 1.7% | 1.06% VDD and 0.99% VSS at the worst top cell (*estimate*: the partitions' current from their abstract's pins and their own run's power) | sign-off ir |
 | summed drop of both levels | 2.5% | 1.21% VDD and 1.38% VSS at the worst partition cell; 0.31% and 0.60% at the macro's pins (*estimate*, as above) | `make own-ir-sum` |
-| netlist against the previous release's RTL | equal | proved equal to release 1.2's patched RTL; release 1.1's RTL refused | `make release-eq`, `make release-eq-fails` |
+| netlist against the previous release's RTL | equal | the partition proved equal to release 2.0's RTL at 5 and at 2; release 1.1's RTL refused at both | `make release-eq`, `make release-eq-fails` |
 | sign-off | SIGNOFF PASS at both levels with the release bars | partition SIGNOFF PASS (29 checks); tile SIGNOFF PASS (30 checks) | build/signoff/NAME/report.json, runs/signoff.csv |
 
 ### Derivative at `LOOKAHEAD` 2
@@ -147,6 +149,31 @@ bars (runs/signoff_release_2_1.rst).
 | netlist against the previous release's RTL | equal | rtl/ is release 2.0's (no change since commit 8f536bc), which `make release-eq` proves the base's netlist equal to; the grade's own netlist passes sign-off's rtl check against it (281 of 281 outputs, 2,976 of 3,168 next states proved, 0 differences in 64 random runs) | sign-off rtl, `make release-eq` |
 | sign-off | SIGNOFF PASS at both levels with the release bars | partition SIGNOFF PASS (29 checks); tile SIGNOFF PASS (30 checks) | build/fast/signoff/NAME/report.json, runs/signoff.csv |
 
+### Read-only write ECO (release 2.2)
+
+A write to ID (0x000) or STATUS (0x004) ends with the two-cycle ERROR
+response of a refused access and changes nothing (the interface
+specification, section Registers). The change is one term of the slave's
+`refused`, made on the routed tile of each configuration with ten spare
+gates and no other cell, from one change file (eco/ro_write/change.txt).
+The RTL and bench changes are patches in eco/ro_write/ on a copy, and the
+trunk stays release 2.1's. The figures come from the whole sign-off runs of
+the three ECO levels with `--record`, at commit cada1b5 in the main build,
+beside release 2.1's figures of the same tile.
+
+| figure | `arb_tile_ro_write` | `arb_tile_la2_ro_write` | `arb_tile_fast_ro_write` | from |
+|---|---|---|---|---|
+| writes to ID and STATUS | ERROR after the wait states of any refused access | as in the base | as in the base | the ECO's register test; release 2.1's slave fails it on both writes |
+| spares used | 10, of `spare_07` and `spare_05` | the same 10 | the same 10 | change list |
+| cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off frozen and goals |
+| nets rerouted | 23, bound 23 | 23 | 23 | sign-off goals |
+| layers changed | M1 to M5 with V1 to V4; V5 and M6 to M9 kept | as in the base | as in the base | change list, sign-off frozen |
+| clock arrival at the partitions' and the macro's pins | +1.9 ps at SS, +0.9 ps at FF (coupling to the `core_clk` port's net) | within 0.02 ps | within 0.02 ps | the stage's clock report |
+| tile setup SS / hold FF | +16.3 / +11.7 ps (2.1: +16.3 / +9.9) | +26.1 / +11.8 ps (2.1: +26.1 / +11.8) | +25.1 / +10.6 ps (2.1: +23.4 / +10.6; the input budget of `xb1_valid` now counts from another register's clock, 1.7 ps earlier) | sign-off slack |
+| flat setup SS / hold FF | +16.0 / +3.6 ps (2.1: +16.0 / +3.5) | +28.6 / +11.9 ps (2.1: +28.6 / +11.9) | +17.3 / +10.7 ps (2.1: +17.3 / +10.7) | `make eco-ro-write-own` |
+| spare distance over the unused spares | 276.5 um (bound 290 um) | 277.0 um | 276.9 um | floorplan check with the change list |
+| sign-off | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | runs/signoff.csv |
+
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the reference model and
@@ -156,20 +183,21 @@ credit-return rule with due classes first, the self-checking testbench (tb/,
 twelve runs at 5 and at 2), the queue's unit test (tests/unit/), constraints
 by mode (constraints/), the flow of both levels to GDS with the tile's ECO
 stage and the spare cells (flow/, tools/), the derivative and the 1.125 GHz
-grade built and signed off by the same flow, the own checks (scripts/), the
-hand-off views of all three configurations, the integration notes and CI.
+grade built and signed off by the same flow, the read-only write ECO of the
+tile in all three configurations (eco/ro_write/, signoff/*_ro_write.toml),
+the own checks (scripts/), the hand-off views of all three configurations,
+the integration notes and CI.
 The testbench is locked from commit d1b8675. CI runs the bench at both
 values and at the grade's period, the throttle run at both periods and with
 the port slowed, coverage and mutants of both levels at 5, the rule's
-failing inputs and the partition's spare check. On a fresh clone of commit
-2184c49 with `HOME` unset it passed 20 of 20 steps in 22 minutes, beside the
-release run. The RTL is frozen at commit 8f536bc, with the bench passing at
+failing inputs, the partition's spare check, and the ECO's register test
+with its failing inputs. On a fresh clone of commit e15613d with `HOME`
+unset it passed 23 of 23 steps in 21 minutes, beside a sign-off run. The RTL is frozen at commit 8f536bc, with the bench passing at
 both values and at both periods. The tile's drop analysis assumes a regular bump
 array and the macro's own pads (doc/floorplan_tile.rst, sections Feed points
 and Sizing).
 
-Open: nothing in signoff/pending, at any of the six levels. Release 2.1
-closed every item of its plan (the release history, section Release 2.1).
+Open: nothing in signoff/pending, at any of the nine levels.
 
 Known limits of the grade's margin work, in its run record
 (runs/fast_grade_closure.rst):
@@ -235,7 +263,7 @@ import, then run the test command. `.ci/run` calls these two:
 | `make python-packages` | installs NumPy, SciPy, pytest and docutils |
 | `make ci` | the steps of scripts/ci.sh, naming every step that failed |
 | `make views` | every level from RTL to GDS |
-| `make signoff` | `make views`, the whole sign-off of the partition and then of the tile, then the own checks (below); a level passes only on its `SIGNOFF PASS` line, and the last lines name each level's verdict and every step that failed |
+| `make signoff` | `make views`, the whole sign-off of the partition, then of the tile and of the ECO's tile, then the own checks (below); a level passes only on its `SIGNOFF PASS` line, and the last lines name each level's verdict and every step that failed |
 | `SIGNOFF_RELEASE=1`, `SIGNOFF_RECORD=1` | on any sign-off target: each level's sign-off with `--release` instead, in the same folders; each level's figures written into runs/signoff.csv |
 | `make views-la2`, `make signoff-la2` | the same for the derivative, the tile on the partition's views from build/la2, with the own checks that take a build |
 | `make views-fast`, `make signoff-fast` | the same for the grade |
@@ -246,6 +274,9 @@ import, then run the test command. `.ci/run` calls these two:
 | `make rule-released-fails`, `make rule-request-fails` | the rule's failing inputs: each patch of tests/ on a copy of rtl/, with which the bench must fail |
 | `make port-check-spares-fails`, `make tile-check-spares-fails` | the spare check's failing inputs |
 | `make release-eq` | the netlist at 5 and at 2 against release 2.0's RTL |
+| `make eco-ro-write-tile`, `make la2-eco-ro-write-tile`, `make fast-eco-ro-write-tile` | the read-only write ECO on the routed tile of each configuration, into build/arb_tile_ro_write, build/la2/arb_tile_ro_write or build/fast/arb_tile_ro_write (`make views` and its kin run it) |
+| `make eco-ro-write-bench`, `make eco-ro-write-released-fails` | the ECO's register test on the patched copy; release 2.1's slave failing it |
+| `make eco-ro-write-handoff` (and `la2-`, `fast-`) | the hand-off views of the ECO's tile, with the change list in the notes, read back |
 | `make model`, `make model-fails` | the Murphi models (outside CI) and their planted faults |
 | `make elaborate` | the partition at every `LOOKAHEAD` from 2 to 6 (in CI) |
 | `make cases`, `make unit-test` | expected flits from the reference model; the queue's unit test |
@@ -259,7 +290,10 @@ The own checks of `make signoff` are the verdict reader, the queue's unit
 test, scan shift, X after reset, SLVT share, macro pins, flat timing, the
 summed drop, the tile's floorplan with its spares, the routed partition's
 spares and chains, the proof against release 2.0's RTL at 5 and 2, and each
-check's failing input. `make signoff-la2` runs those that take a build, with
+check's failing input, and then on the ECO's tile scan shift, X after
+reset, SLVT share, macro pins, flat timing, the summed drop and the
+floorplan with its used spares, with the failing inputs of the stage and of
+the used-spare check. `make signoff-la2` runs those that take a build, with
 the tile spare check's failing inputs alone among the failing inputs.
 
 ## Tools
