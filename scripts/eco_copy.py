@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import shutil
 import subprocess
 import sys
@@ -92,7 +93,7 @@ def main():
     # Make the copy beside the old one, which stays in place while it equals the new one
     # Sign-off runs and benches of other configurations may be reading the old copy, so it is
     # replaced only when a patch or a source changed.
-    staging = out.parent / f".{out.name}.new"
+    staging = out.parent / f".{out.name}.new.{os.getpid()}"
     if staging.exists():
         shutil.rmtree(staging)
     staging.mkdir(parents=True)
@@ -119,7 +120,13 @@ def main():
         return
     if out.exists():
         shutil.rmtree(out)
-    staging.rename(out)
+    try:
+        staging.rename(out)
+    except OSError:
+        # Another make of the same copy placed it first
+        if not (out.exists() and same_tree(staging, out)):
+            raise
+        shutil.rmtree(staging)
     print(f"eco: {len(patches)} patches applied to {out}")
 
 
