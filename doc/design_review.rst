@@ -738,7 +738,10 @@ bars (runs/signoff_release_2_2.rst).
        and the macro's before and after.
      - the goal on nets_rerouted, and the stage's clock report
      - passes: 23 nets rerouted against a bound of 23 in each
-       configuration
+       configuration. The clock pins moved by 0.02 ps at most in the
+       derivative and the grade. In the base all five came 1.9 ps later at
+       SS and 0.9 ps at FF, alike, through the coupling of a new route to
+       the ``core_clk`` port's net, and flat hold stayed at +3.6 ps
    * - ME-4
      - The plan kept every supply layer, which in this tile includes M1 and
        M2 (the followpin rails) and M5 to M9. A kept layer compares every

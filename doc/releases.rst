@@ -14,7 +14,7 @@ release commit   content                                          release run
 2.0     ff415f4  the second base: the rule in the RTL, spares     runs/signoff_release_2_0.rst
 2.1     2184c49  the 1.125 GHz grade beside the base and the      runs/signoff_release_2_1.rst
                  derivative
-2.2     (below)  writes to ID and STATUS refused, as a metal-only runs/signoff_release_2_2.rst
+2.2     0dcc8a1  writes to ID and STATUS refused, as a metal-only runs/signoff_release_2_2.rst
                  ECO of the tile in all three configurations
 ======= ======== ================================================ ================================
 
@@ -466,4 +466,31 @@ cell and at most 23 rerouted nets. ``make signoff``, ``signoff-la2`` and
 ``signoff-fast`` sign off the ECO level after the trunk's two, with its own
 checks, and ``make eco-ro-write-handoff`` builds its hand-off with the
 change list in the notes.
+
+Release 2.2 is commit 0dcc8a1. Its release run (runs/signoff_release_2_2.rst),
+from a clean clone of that commit with an empty build folder, ran ``make
+signoff``, ``make signoff-la2`` and ``make signoff-fast``, each with
+``SIGNOFF_RELEASE=1``, and built the three hand-offs of the ECO's tiles,
+each with the change list in its notes and read back. All nine levels ended
+SIGNOFF PASS with the release bars, and every own check passed. The six
+trunk levels' DEFs are byte-identical to release 2.1's, with the same
+figures, and each ECO level kept its cell goals at 0 with 23 nets rerouted.
+
+======================== ============================ ============================ ============================
+figure                   base, 2.1 / 2.2              derivative, 2.1 / 2.2        grade, 2.1 / 2.2
+======================== ============================ ============================ ============================
+tile setup SS / hold FF  +16.3 / +9.9, +16.3 / +11.7  +26.1 / +11.8, +26.1 / +11.8 +23.4 / +10.6, +25.1 / +10.6
+flat setup SS / hold FF  +16.0 / +3.5, +16.0 / +3.6   +28.6 / +11.9, +28.6 / +11.9 +17.3 / +10.7, +17.3 / +10.7
+summed drop VDD / VSS    1.21 / 1.38%, the same       1.20 / 1.35%, the same       1.17 / 1.35%, the same
+clock at the partitions  +1.9 ps SS, +0.9 ps FF       within 0.02 ps               within 0.02 ps
+sign-off checks, tile    30, 31 with the frozen check 30, 31                       30, 31
+======================== ============================ ============================ ============================
+
+The base tile's hold rises because its release 2.1 worst path, from
+``ahb_hwrite``, runs through the buffered net that now also drives one of
+the ECO's gates. The grade's tile setup rises because sign-off now takes the
+input budget of ``xb1_valid`` from another register's clock, 1.7 ps
+earlier, on the same path. CI passed 23 of 23 steps on a fresh clone of
+commit 0dcc8a1 with ``HOME`` unset, in 30 minutes beside the release run.
+Release 2.2 leaves nothing in signoff/pending.
 

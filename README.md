@@ -19,13 +19,18 @@ same figures. The ECO's changed wiring in each tile, with every other net
 hidden, is in doc/images/arb_tile_ro_write_wiring.png and its `la2` and
 `fast` copies (commit cada1b5).
 
-Release 2.2 refuses writes to ID and STATUS, which now end with the ERROR
-response of a refused access, by a metal-only ECO of the routed tile in all
-three configurations, made with the tile's spare gates. The layouts of 2.2
-are the ECO's: release 2.1's partitions, and its tiles with ten spares
-connected and 23 nets routed again (section Read-only write ECO). The
-trunk's RTL, testbench and scripts are release 2.1's, commit 2184c49, which
-its release run signed off at all six levels (runs/signoff_release_2_1.rst).
+The current release is 2.2, commit 0dcc8a1. It refuses writes to ID and
+STATUS, which now end with the ERROR response of a refused access, by a
+metal-only ECO of the routed tile in all three configurations, made with
+the tile's spare gates. The layouts of 2.2 are the ECO's: release 2.1's
+partitions, and its tiles with ten spares connected and 23 nets routed
+again (section Read-only write ECO). The trunk's RTL, testbench and scripts
+are release 2.1's (commit 2184c49). Release 2.2's release run, from a clean
+clone of commit 0dcc8a1 with an empty build folder and the release bars,
+ended SIGNOFF PASS at all nine levels, the six trunk levels on layouts
+byte-identical to release 2.1's, and every own check passed
+(runs/signoff_release_2_2.rst). The three hand-offs of the ECO's tiles were
+built from that run and read back.
 Each release, its commit and its release run are given in the [release
 history](doc/releases.rst).
 
@@ -45,9 +50,10 @@ row says.
 
 ### Base at `LOOKAHEAD` 5
 
-The figures come from release 2.1's release run, from commit 2184c49 with
-the release bars (runs/signoff_release_2_1.rst). The layouts are
-byte-identical to release 2.0's, and so are the figures.
+These are the trunk's levels, on which the ECO is made. The figures come
+from release 2.2's release run, from commit 0dcc8a1 with the release bars
+(runs/signoff_release_2_2.rst). The layouts are byte-identical to release
+2.1's and 2.0's, and so are the figures.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -81,9 +87,9 @@ byte-identical to release 2.0's, and so are the figures.
 ### Derivative at `LOOKAHEAD` 2
 
 The design descriptions set the define `ARB_LOOKAHEAD` to 2. The figures
-come from the same release run of release 2.1, from commit 2184c49 with the
-release bars (runs/signoff_release_2_1.rst), on layouts byte-identical to
-release 2.0's.
+come from the same release run of release 2.2, from commit 0dcc8a1 with the
+release bars (runs/signoff_release_2_2.rst), on layouts byte-identical to
+release 2.1's and 2.0's.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -117,8 +123,9 @@ against the link's 32 GB/s. Every other figure of the requirements holds.
 The partition is laid out with the base's scripts and settings, and the
 tile's ECO stage gives SLVT cells to the counters' paths
 (flow/arb_tile/fast.tcl, runs/fast_grade_closure.rst). The figures come from
-the same release run of release 2.1, from commit 2184c49 with the release
-bars (runs/signoff_release_2_1.rst).
+the same release run of release 2.2, from commit 0dcc8a1 with the release
+bars (runs/signoff_release_2_2.rst), on layouts byte-identical to release
+2.1's.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -157,9 +164,10 @@ specification, section Registers). The change is one term of the slave's
 `refused`, made on the routed tile of each configuration with ten spare
 gates and no other cell, from one change file (eco/ro_write/change.txt).
 The RTL and bench changes are patches in eco/ro_write/ on a copy, and the
-trunk stays release 2.1's. The figures come from the whole sign-off runs of
-the three ECO levels with `--record`, at commit cada1b5 in the main build,
-beside release 2.1's figures of the same tile.
+trunk stays release 2.1's. The figures come from release 2.2's release
+run, from a clean clone of commit 0dcc8a1 with the release bars
+(runs/signoff_release_2_2.rst), beside release 2.1's figures of the same
+tile.
 
 | figure | `arb_tile_ro_write` | `arb_tile_la2_ro_write` | `arb_tile_fast_ro_write` | from |
 |---|---|---|---|---|
@@ -172,7 +180,7 @@ beside release 2.1's figures of the same tile.
 | tile setup SS / hold FF | +16.3 / +11.7 ps (2.1: +16.3 / +9.9) | +26.1 / +11.8 ps (2.1: +26.1 / +11.8) | +25.1 / +10.6 ps (2.1: +23.4 / +10.6; the input budget of `xb1_valid` now counts from another register's clock, 1.7 ps earlier) | sign-off slack |
 | flat setup SS / hold FF | +16.0 / +3.6 ps (2.1: +16.0 / +3.5) | +28.6 / +11.9 ps (2.1: +28.6 / +11.9) | +17.3 / +10.7 ps (2.1: +17.3 / +10.7) | `make eco-ro-write-own` |
 | spare distance over the unused spares | 276.5 um (bound 290 um) | 277.0 um | 276.9 um | floorplan check with the change list |
-| sign-off | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | runs/signoff.csv |
+| sign-off | SIGNOFF PASS with the release bars (31 checks: the trunk tile's 30 and frozen) | the same, 31 checks | the same, 31 checks | report.json of each level's sign-off, runs/signoff.csv |
 
 ## What is closed and what is open
 
@@ -191,8 +199,8 @@ The testbench is locked from commit d1b8675. CI runs the bench at both
 values and at the grade's period, the throttle run at both periods and with
 the port slowed, coverage and mutants of both levels at 5, the rule's
 failing inputs, the partition's spare check, and the ECO's register test
-with its failing inputs. On a fresh clone of commit e15613d with `HOME`
-unset it passed 23 of 23 steps in 21 minutes, beside a sign-off run. The RTL is frozen at commit 8f536bc, with the bench passing at
+with its failing inputs. On a fresh clone of commit 0dcc8a1 with `HOME`
+unset it passed 23 of 23 steps in 30 minutes, beside the release run. The RTL is frozen at commit 8f536bc, with the bench passing at
 both values and at both periods. The tile's drop analysis assumes a regular bump
 array and the macro's own pads (doc/floorplan_tile.rst, sections Feed points
 and Sizing).
