@@ -23,7 +23,8 @@ python-packages``, and ran with the pinned thread counts (partition layout
 The base's sign-off started at once, the derivative's and the grade's layouts
 were built beside it, and the three hand-offs were built while it ran. It
 began at 13:32 UTC on 25 December 2026. The base's ``make signoff`` ended
-at 14:54 and the derivative's at 16:14, when the grade's began.
+at 14:54, the derivative's at 16:14 and the grade's at 17:36, each with
+every level SIGNOFF PASS and every own check passed.
 
 Two earlier starts of the same commit did not finish. The first was cut off
 in the grade's sign-off when its machine was shut down. The second ran in a

@@ -200,7 +200,10 @@ values and at the grade's period, the throttle run at both periods and with
 the port slowed, coverage and mutants of both levels at 5, the rule's
 failing inputs, the partition's spare check, and the ECO's register test
 with its failing inputs. On a fresh clone of commit 0dcc8a1 with `HOME`
-unset it passed 23 of 23 steps in 30 minutes, beside the release run. The RTL is frozen at commit 8f536bc, with the bench passing at
+unset it passed 23 of 23 steps in 30 minutes, beside the release run, and
+on a fresh clone of commit da22547, which adds the release record, in 31
+minutes. Later commits change only the README and the record, and `make
+doc-check` passes on them. The RTL is frozen at commit 8f536bc, with the bench passing at
 both values and at both periods. The tile's drop analysis assumes a regular bump
 array and the macro's own pads (doc/floorplan_tile.rst, sections Feed points
 and Sizing).
