@@ -549,9 +549,9 @@ Crossbar obligations
 The crossbar must keep these rules, which are given in full in the interface
 specification:
 
-- Send the beats of a message consecutively on one channel, never interleaved
-  with another message, with the descriptor on the first beat (section Message
-  format).
+- Send the beats of a message on one channel, with the descriptor on the
+  first beat. ``xb_valid`` may be low between the beats of a message, but no
+  beat of another message comes between them (section Message format).
 - Make byte 0 of every header image equal to the fields of the descriptor, and
   send only image counts, classes and channel tags that the interface lists.
   The tile checks none of them.
@@ -563,7 +563,10 @@ specification:
   and drop every outstanding credit while ``xb_ready`` is low. After a core
   reset the tile grants the full allotment again.
 - Report receive credits on ``xb_rxcrd_*`` and never hold more for return
-  than the accumulators take (section Receive credits).
+  than the accumulators take. Keep one receive-credit account with the link
+  partner over link sessions: report every credit that is freed, across a
+  link-down too, and count the credits of a flit that the macro drops as
+  lost (section Receive credits).
 - Keep any ordering rule between classes before the tile. The tile keeps the
   order of messages within a class only.
 - Meet the input and output budgets of the crossbar ports in the budget
@@ -589,9 +592,10 @@ section Macro lphy_quad, says, and as its views state:
 - Take every flit that starts with ``txp_ready`` high as eight consecutive
   beats, fill its FEC bytes, and drop a partial flit and every flit that
   arrives while the link is down.
-- Hold ``link_up`` low for the stated minimum after ``port_en`` falls or the
-  lane reset is asserted, and raise it no sooner than stated after
-  ``port_en`` rises.
+- Raise ``link_up`` no sooner than stated after ``port_en`` rises. Once it
+  is raised, keep it high for the stated minimum, even if ``port_en`` falls
+  or the lane reset is asserted sooner, and then hold it low for the stated
+  minimum.
 - Grant link-partner credits on ``lpp_crd_*`` with counts from 1 to 15, never
   more than the partner's outstanding limit, and only while the link is up.
   A grant made while the link is down is counted for the next link session.

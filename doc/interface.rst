@@ -36,11 +36,12 @@ Message format
 --------------
 
 A message is one header image followed by zero to four data images. An image
-is 16 bytes. The crossbar sends a message as ``ceil(N/2)`` consecutive beats
-of one channel, where ``N`` is the image count. Image ``2k`` is in
-``xb_data[127:0]`` and image ``2k+1`` in ``xb_data[255:128]`` of beat ``k``.
-The upper half of the last beat of a message with an odd image count is
-ignored. Beats of two messages never interleave.
+is 16 bytes. The crossbar sends a message as ``ceil(N/2)`` beats of one
+channel, where ``N`` is the image count. ``xb_valid`` may be low between the
+beats of a message, but no beat of another message comes between them.
+Image ``2k`` is in ``xb_data[127:0]`` and image ``2k+1`` in
+``xb_data[255:128]`` of beat ``k``. The upper half of the last beat of a
+message with an odd image count is ignored.
 
 The first beat carries the descriptor ``xb_desc`` and has ``xb_sop`` set.
 An image count of 0, 6 or 7, class 3 and channel tag 3 are never sent. The
@@ -98,10 +99,12 @@ Credit-return field: bits 3:0 are the class index (15 when the field carries
 no credits) and bits 15:4 the number of credits returned for that class.
 
 The CRC is CRC-64 with the polynomial 0x42F0E1EBA9EA3693 (ECMA-182), an
-initial value of all ones, no reflection and no final inversion. It covers
-flit bytes 0 to 241 as one bit stream, byte 0 first and bit 0 of each byte
-first. For each bit ``b``: ``f = crc[63] ^ b``, ``crc = crc << 1``, and if
-``f`` then ``crc ^= poly``.
+initial value of all ones, the input reflected (bit 0 of each byte first) and
+the output not reflected, and no final inversion. It covers flit bytes 0 to
+241 as one bit stream, byte 0 first and bit 0 of each byte first. For each
+bit ``b``: ``f = crc[63] ^ b``, ``crc = crc << 1``, and if ``f`` then ``crc
+^= poly``. The check value, the CRC of the ASCII string "123456789", is
+0xA0636704226C4566.
 
 Pack rules
 ----------
@@ -133,7 +136,8 @@ model's output.
    class holds a credit. Slot 0 takes only a short header. A new message
    consumes one credit of its class. Each flit kind has one round-robin
    pointer over its class indices in ascending order (0, 1, 2 for .io and 4,
-   5, 6, 8, 9, 10 for cache/mem). After each new message the pointer moves
+   5, 6, 8, 9, 10 for cache/mem). After reset each pointer is at the
+   kind's first class (0 and 4). After each new message the pointer moves
    to the class after it, so the second slot of a beat searches from the
    class after the first slot's message, and that class comes last. A class
    that is passed over (no credit, a full header for slot 0, or rule 6) does
@@ -154,17 +158,19 @@ model's output.
    that class is chosen round robin among the due classes. While none is
    due, it is chosen round robin among all classes that hold credits. The
    round robin runs over the class indices in ascending order, and the
-   pointer moves to the class after the one returned.
+   pointer moves to the class after the one returned. The pointer is at
+   class 0 after reset.
 
    The field is taken at the decision of beat 7 from the accumulators as
    they stand before that edge, and the class returned is cleared at that
    edge. A receive credit is registered at the edge that samples it and adds
    to its accumulator at the next edge, and the age of a class counts edges
    from the credit that found its accumulator empty. The age is 0 after the
-   edge at which that credit adds and grows by one at each later edge. The
-   decision at edge ``t`` sees a class's return due when, after edge
-   ``t-1``, its age has reached ``cfg_crd_timeout`` or its count has reached
-   ``cfg_crd_threshold``. ``crd_return`` registers this test for each class
+   edge at which that credit adds and grows by one at each later edge. A
+   credit that adds at the edge that clears its class starts the age again
+   at 0. The decision at edge ``t`` sees a class's return due when, after
+   edge ``t-1``, its age has reached ``cfg_crd_timeout`` or its count has
+   reached ``cfg_crd_threshold``. ``crd_return`` registers this test for each class
    as ``due_class``, beside ``due``, which is their OR, so the choice among
    the due classes and the start of the flit use the same test at the same
    decision.
@@ -219,7 +225,23 @@ Receive credits
 ``xb_rxcrd_valid`` adds ``xb_rxcrd_count`` credits to the accumulator of
 class ``xb_rxcrd_class``. Accumulators are 12 bits wide, and the receive side
 never holds more than 4095 credits of one class for return. A count of 0
-is never sent.
+is never sent. A class without credits is never due. A threshold of 0 makes
+every class that holds a credit due, and a timeout of 0 makes a class due at
+the decision after the edge at which its first credit adds.
+
+A link-down leaves the accumulators as they are, and their credits are
+returned in the flits of the next link session. Only a core reset clears
+them. The credits in the field of a flit that the macro drops are lost,
+because their class was cleared at the decision of beat 7. The receive
+credits therefore run as one account over link sessions, while the
+link-partner counters of the other direction start again at every
+link-down. For the two ends to agree, the crossbar must report every credit
+that it frees, before and after a link-down alike, and must not start its
+receive-credit account again at a link-up. The link partner must keep its
+own count over a link-down, take the returns that follow the link-up as
+part of it, and count the credits of a flit lost at a link-down as lost.
+Both ends can start their accounts again only together with a core reset of
+the tile.
 
 The bounds below hold with ``cfg_crd_timeout`` and ``cfg_crd_threshold`` not
 0, ``tx_ready`` high, the link up and the port enabled. They count edges
@@ -290,6 +312,10 @@ sts_empty           out 2     slots 0 to 14 empty in this beat
 sts_stall           out 1     no flit is in progress, none starts, and a
                               queue holds a message
 =================== === ===== ==============================================
+
+``cfg_enable`` acts at the edge that samples it. ``cfg_io_weight``,
+``cfg_crd_timeout`` and ``cfg_crd_threshold`` act from the decision at the
+next edge.
 
 Tile arb_tile
 -------------
@@ -371,13 +397,13 @@ station (the specification, section Clocking). ``link_up`` and
 has no insertion of its own to count, and keep 230 ps in every view, because
 ``link_up`` enters a synchronizer, which has no hold check, and ``lane_data``
 meets no cell in the tile.
-``lane_rst_n`` is asynchronous and has no timing figure. The macro holds
-``link_up`` low for at least 64 ``lane_clk`` cycles after ``port_en`` falls or
-``lane_rst_n`` is asserted, and raises it no sooner than 32 ``lane_clk``
-cycles after ``port_en`` rises. It drops any partial flit when the link goes
-down, and flits that it receives while the link is down. Once raised,
-``link_up`` stays high for at least 64 ``lane_clk`` cycles, so that every
-port sees each link-up. The macro makes no credit grant after the lane edge
+``lane_rst_n`` is asynchronous and has no timing figure. The macro raises
+``link_up`` no sooner than 32 ``lane_clk`` cycles after ``port_en`` rises.
+Once raised, ``link_up`` stays high for at least 64 ``lane_clk`` cycles, even
+if ``port_en`` falls or ``lane_rst_n`` is asserted sooner, and then stays low
+for at least 64, so that every port sees each link-up and each link-down. The
+macro drops any partial flit when the link goes down, and flits that it
+receives while the link is down. It makes no credit grant after the lane edge
 at which a link goes down, so every grant of a link reaches ``lp_crd_*``
 (one station) before the port sees the link go down (a synchronizer and a
 station).
@@ -389,8 +415,13 @@ Registers are 32 bits wide at word addresses on ``ahb_haddr``. Only word
 transfers are served. An access to an address not listed, a transfer of
 another size, and any access while the core domain is in reset end with an
 ERROR response, and such a write changes nothing. Every register is in the
-``core_clk`` domain and is reached through the register bridge, so every
-access inserts wait states.
+``core_clk`` domain and is reached through the register bridge. Every access
+that reaches a register inserts wait states. An access refused for its
+address or size, or as a write to a read-only register, ends with the
+two-cycle ERROR response and no wait state. An access whose address phase
+comes within four ``fab_clk`` cycles after ``core_rst_n`` is asserted, or
+within four ``core_clk`` and five ``fab_clk`` cycles after it is released,
+can end either way.
 
 ============ ======= ===== ===============================================
 address      name    kind  content
@@ -538,7 +569,8 @@ edge in the rules below, so the design must be too.
 7. ``sts_stall`` is set at edge ``t`` when no flit is in progress, none
    starts at ``t``, and a message is held after edge ``t-1``. A message is
    held from edge ``A+1``, when it joins its class list, until the decision
-   that places its last image.
+   that places its last image. A message discarded at a link-down is held
+   until the second edge after the link-down edge.
 
 The idle latency of a message is the number of edges from edge ``A+2`` (the
 read of its descriptor, edge 0) to the edge at which the macro captures the

@@ -328,9 +328,9 @@ their own.
     link-state path a synchronizer and a station.
 11. ``link_up`` must stay high long enough for the port to see it. A shorter
     pulse never clears the counters, so grants of the old link count on the
-    new one (case M5). The macro data sheet gives a minimum down time but no
-    minimum up time, so either ``lphy_if`` must stretch a short pulse or the
-    data sheet must add the figure.
+    new one (case M5). The macro data sheet therefore keeps ``link_up`` high
+    for at least 64 ``lane_clk`` cycles once it rises, even if ``port_en``
+    falls or ``lane_rst_n`` is asserted sooner.
 12. At ``LOOKAHEAD`` 2 the window has two places. A read of the first kind
     goes to the first free place, and a rotation read takes the place of
     the entry it removes. Which place an entry holds changes no decision.
@@ -386,9 +386,9 @@ Counterexamples
 ---------------
 
 Every counterexample below is a directed test case at full size. Case M5
-came from the rules as the Interface page states them, because it gives no
-minimum link-up time, and case R11 was derived by hand (decision 20). The
-others come from a rule broken on purpose, to show that the check sees it.
+came from the rules without a minimum link-up time, and case R11 was
+derived by hand (decision 20). The others come from a rule broken on
+purpose, to show that the check sees it.
 The constant ``FAULT`` in each model selects the broken rule, and
 ``make model`` leaves it at 0. ``make model-fails`` runs every value, and
 you replay one case with its own target, for example::
@@ -455,8 +455,9 @@ holds no credit.
      - The macro model raises ``link_up`` for two ``lane_clk`` cycles and
        grants four .cache response credits inside them, holds it low for 64
        cycles, then raises it and grants one credit.
-     - The port holds exactly one response credit on the new link. The
-       specification must first add the rule of decision 11.
+     - With a link-up of the data sheet's minimum length (decision 11), the
+       port holds exactly one response credit on the new link. The two-cycle
+       link-up of the stimulus breaks that minimum.
    * - P1
      - pipeline, ``FAULT`` 1 (no class limit) and ``FAULT`` 2 (flat limit
        of ``LOOKAHEAD-2``), deadlock

@@ -600,11 +600,12 @@ clear while it is held:
   acknowledge still high and complete an abandoned write. Returning the
   handshake to idle takes one crossing each way, 2.8 + 7.5 = 10.3 ns, after
   the reset has been seen. Together that is 17.8 ns.
-- The lane side needs no more. The macro holds ``link_up`` low for at least 64
-  ``lane_clk`` cycles (64 ns) after ``lane_rst_n`` is asserted or ``port_en``
-  falls, whatever the length of the reset. That is far longer than the
-  synchronizer and the station (about four core_clk cycles), so every lane
-  reset and every core reset gives the partitions one clean link-down edge.
+- The lane side needs no more. Once raised, ``link_up`` stays high for at
+  least 64 ``lane_clk`` cycles (64 ns), even if ``lane_rst_n`` is asserted or
+  ``port_en`` falls sooner, and then stays low for at least 64, whatever the
+  length of the reset. That is far longer than the synchronizer and the
+  station (about four core_clk cycles), so every lane reset and every core
+  reset gives the partitions one clean link-down edge.
 
 40 ns is more than twice the 17.8 ns of the bridge, and the shorter core
 period of the 1.125 GHz grade only shortens that figure.

@@ -141,6 +141,10 @@ link-up                ``link_up`` rises 40 ``lane_clk`` cycles after
                        ``port_en`` rises (32 at least), and no sooner than 64
                        cycles after it fell or after ``lane_rst_n`` was
                        asserted. A link that goes down flushes the buffer.
+                       Unlike the data sheet, the model lets a reset win: the
+                       link falls at the first ``lane_clk`` edge after
+                       ``port_en`` falls, and at once when ``lane_rst_n`` is
+                       asserted, however soon after it rose.
 credit grants          one grant a cycle on ``lpp_crd_*`` while the link is
                        up, first the credits set for link-up, from the first
                        cycle after ``link_up`` rises, then any the bench

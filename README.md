@@ -171,7 +171,7 @@ tile.
 
 | figure | `arb_tile_ro_write` | `arb_tile_la2_ro_write` | `arb_tile_fast_ro_write` | from |
 |---|---|---|---|---|
-| writes to ID and STATUS | ERROR after the wait states of any refused access | as in the base | as in the base | the ECO's register test; release 2.1's slave fails it on both writes |
+| writes to ID and STATUS | the two-cycle ERROR response, with no wait state, of any refused access | as in the base | as in the base | the ECO's register test; release 2.1's slave fails it on both writes |
 | spares used | 10, of `spare_07` and `spare_05` | the same 10 | the same 10 | change list |
 | cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off frozen and goals |
 | nets rerouted | 23, bound 23 | 23 | 23 | sign-off goals |
