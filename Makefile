@@ -35,6 +35,7 @@ include tools/eco_ro_write.mk
 include scripts/rule_fails.mk
 include scripts/throttle.mk
 include scripts/eco.mk
+include scripts/rate.mk
 
 # The constraints read the core period of the configuration, and both levels must agree on it.
 export CORE_PERIOD_NS := $(call design_period,$(PORT_DESIGN))
@@ -61,6 +62,7 @@ help:
 	@echo "make eco-ro-write-tile   the read-only write ECO on the routed tile (la2- and fast- for the others)"
 	@echo "make eco-ro-write-bench  the ECO's register test on the patched copy"
 	@echo "make eco-ro-write-handoff the hand-off views of the ECO's tile, read back"
+	@echo "make rate-runs   the partition's peak rate with one channel of small messages, 100 seeds at LOOKAHEAD 2 to 6"
 
 # Reference model and directed cases
 .PHONY: model-test cases cases-check

@@ -19,6 +19,8 @@ steps=(
   "signoff-quick-tile-la2"
   "signoff-quick-tile-fast"
   "throttle-checks"
+  "rate-check"
+  "rate-input-fails"
   "rule-released-fails"
   "rule-request-fails"
   "eco-ro-write-src-fails"
