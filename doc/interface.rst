@@ -601,8 +601,16 @@ descriptor read per cycle. A class alone holds ``max(1, LOOKAHEAD-2)``
 entries, and a taken entry is replaced three edges later at the earliest, so
 one header per beat needs ``LOOKAHEAD`` of 5 or more. At 2 and 3 a class
 alone places at most one header every three beats, so its slot fill is
-lower. At 2 a channel that carries only messages of one or two images can
-also leave its window empty at a flit boundary, and the next flit then
-starts one edge late. The bench measured 31,914 bytes per 1,000 cycles in
-such a run (``+test=weights +seed=23``, not among the sign-off runs), against
-32,000 at 5, which is still above the link's rate of 30,118.
+lower.
+
+At every ``LOOKAHEAD`` a flit can also start late. Rule 2 wants a kind only
+for a landed entry, so when the last beats of a flit take the landed entries
+of a channel that carries only messages of one or two images, the boundary
+finds only entries in flight, although messages with credits wait, and the
+next flit starts one edge later. The port then misses the requirement of one
+flit in 8 cycles. With one channel kept full of such messages and credits
+granted at 90% of edges, the least rates in 1,000 runs at each value were
+31,021 bytes per 1,000 cycles at 2, 31,866 at 3, 31,987 at 4 and 31,994 at 5
+and at 6 (run record Peak rate with one channel of small messages). Every
+run at 2 and 3 fell short of 32,000, and 389, 26 and 22 runs at 4, 5 and 6.
+Each figure is still above the link's 30,118.

@@ -37,8 +37,11 @@ A port moves one flit of 256 bytes every 8 cycles, which is 256 / 8 x 1.0625
 GHz = 34 GB/s. An x4 link at 64 GT/s carries 32 GB/s. A flit takes 8 x 0.941
 ns = 7.53 ns at the port and 8 ns on the link, so the macro takes 16 flits in
 17 port flit times and holds ``tx_ready`` low about one flit time in seventeen
-(DR-12). With ``tx_ready`` always high, a port delivers 256 x 1000 / 8 = 32,000
-bytes per 1,000 cycles.
+(DR-12). With ``tx_ready`` always high and a flit started at every boundary,
+a port delivers 256 x 1000 / 8 = 32,000 bytes per 1,000 cycles. With one
+channel of messages of one or two images a flit can start late, and the port
+falls short of that at every ``LOOKAHEAD`` (the interface specification,
+section Pipeline timing).
 
 ================================ ================ ================
 figure                           1.0625 GHz       1.125 GHz grade

@@ -584,18 +584,19 @@ classes and a lone class, which holds one entry at 2, is rare. The
 bench built by hand in Verilator, without sign-off's random initial values,
 gives 74 at 2 and 75 at 5.
 
-At 2 one channel of short messages cannot always keep a flit starting every
-8 cycles. Each class holds one entry, and when the last beats of a flit take
-both entries of the only busy channel, their places are read again from the
-next edge, so the next flit starts one edge late although messages wait. The
-model shows it (``test_one_channel_of_headers_at_2_starts_late`` in
+One channel of short messages cannot always keep a flit starting every 8
+cycles, at any ``LOOKAHEAD``. When the last beats of a flit take the landed
+entries of the only busy channel, the next boundary finds only entries in
+flight, so the next flit starts one edge late although messages wait. The
+workload run offers every channel and meets 32,000, so it does not show this.
+The model shows it at 2 (``test_one_channel_of_headers_at_2_starts_late`` in
 tests/test_model.py: 133 late starts in some 2,700 cycles of .io messages of
-1 and 2 images at 2, none at 5). The workload run offers every channel and
-meets 32,000 at 2. The weights test with ``+seed=23`` does not: port 0, at
-an .io weight of 0, drains its .cache and .mem queues while every message
-within the crossbar driver's reach is an .io message waiting for crossbar
-credits, and then sends .io alone, at 31,914 bytes per 1,000 cycles. That run
-is not among the twelve, and it passes at 5.
+1 and 2 images), and the peak-rate bench below measures it at every value.
+In the bench the weights test with ``+seed=23`` at 2 does not meet 32,000
+either: port 0, at an .io weight of 0, drains its .cache and .mem queues
+while every message within the crossbar driver's reach is an .io message
+waiting for crossbar credits, and then sends .io alone, at 31,914 bytes per
+1,000 cycles. That run is not among the twelve.
 
 The idle latency is counted as the interface specification, section
 Pipeline, defines it. The scoreboard takes, for each message, the edge at
@@ -1119,6 +1120,58 @@ in for it. Four more faults that each change one part of the term
 (``ahb_hwrite`` stuck at 1, the word address compared with 1, bits 11:4
 compared instead of 11:3, and the AND made an OR) failed at once, on a read
 of ID or a write to SCRATCH that ended with ERROR.
+
+Peak rate with one channel
+--------------------------
+
+tests/rate/port_rate_tb.sv drives one ``arb_port`` without the tile, to
+measure the rate that the workload run cannot show. The link is up,
+``tx_ready`` high and CTRL at its reset values throughout. The crossbar sends
+messages of one channel (``+chan``, else the seed modulo 3), each of one or
+two images in one beat, with a random class among those that the reserve
+rule allows and a short header on half of them, at every edge that its
+credits allow. The link partner grants nothing until 28 messages are held,
+then 1 to 15 credits of a random class of the channel at 90% of edges, never
+more than 255 outstanding. The bench's crossbar spends a credit return at the
+edge after the one that registers it, one edge sooner than the tile bench's
+crossbar driver, which keeps the queue as full as the credits allow.
+
+The window is the 10,000 edges from the first flit. The rate is 32 bytes for
+each beat on ``tx_data`` in the window, per 1,000 edges. For each edge
+without a beat, the bench looks at the state after the edge before that
+beat's decision, and counts a missed boundary when it finds an open message
+or a waiting header of a class that holds a credit. The run is valid only
+when at least 24 messages are held at every edge of the window. The least
+seen is 25, at 6, because the crossbar sends one message a cycle and a beat
+can place two. Every flit is decoded, and each message must come out once,
+in order within its class, with its images, and with the CRC, the credit
+field, the crossbar returns and ``sts_stall`` as the interface specification
+gives them. A run ends with ``RATE PASS`` at 32,000, ``RATE MISS`` below it,
+or ``RATE ERROR`` with the reason.
+
+``make rate-runs`` builds the bench at 2 to 6 and runs ``RATE_SEEDS`` (1 to
+100 by default) at each value, four at a time. ``make rate-check``, in CI,
+runs seeds 1 to 6 and passes only while every run at 2 falls short, since
+that miss is listed. ``make rate-input-fails`` grants from the first edge,
+and the run must fail the input condition. The figures of seeds 1 to 1,000,
+about 90 seconds in all, are in the run record Peak rate with one channel of
+small messages:
+
+=========== ================== ============================ ===========
+LOOKAHEAD   bytes per kcycle   runs below 32,000 of 1,000   least held
+=========== ================== ============================ ===========
+2           31,021 to 31,411   1,000                        29
+3           31,866 to 31,987   1,000                        28
+4           31,987 to 32,000   389                          27
+5           31,994 to 32,000   26                           26
+6           31,994 to 32,000   22                           25
+=========== ================== ============================ ===========
+
+Every late start in these runs was a missed boundary. The bench runs in
+Verilator, which has no unknown values, so the runs start from random values
+for each seed instead. The 255 limit is kept against headers decoded from
+``tx_data``, which lag the decision by three edges, so the partner grants a
+little less than it could near the limit.
 
 Not tested
 ----------

@@ -70,7 +70,7 @@ from release 2.2's release run, from commit 0dcc8a1 with the release bars
 | SLVT share | at most 28% | partition 7.1%, top 5.4%, tile 7.0% | `make own-vt` |
 | router violations, DRC, LVS | 0, stock-block classes only | 0 at both levels; DRC and LVS pass at both levels | sign-off routing, drc, lvs |
 | macro pins at SS and FF | data sheet, earliest output 0 ps at FF | setup and hold met, worst 49.0 ps | `make own-macro-pins` |
-| throughput | 32,000 bytes per 1,000 cycles | 32,000 | bench run workload, sign-off goal |
+| throughput | 32,000 bytes per 1,000 cycles (one flit in 8 cycles) | **not met** with one channel of one- and two-image messages: least 31,994, and 26 of 1,000 runs below 32,000; at the other accepted values 31,021 at 2, 31,866 at 3, 31,987 at 4 and 31,994 at 6. The workload run, which offers every channel, meets 32,000 (the sign-off goal) | `make rate-runs` with seeds 1 to 1,000 (commit e7fda67); bench run workload |
 | idle latency | at most 8 cycles | 7 (from the descriptor read to the macro's capture of the header beat) | bench run idle_latency, sign-off goal |
 | busy latency | stated | 14 | bench run busy_latency |
 | slot fill | reported | 75% | bench run workload |
@@ -105,7 +105,7 @@ release 2.1's and 2.0's.
 | floorplan of the tile | as at 5 | every part passes | `make la2-own-tile-floorplan` |
 | SLVT share | at most 28% | partition 4.9%, top 5.0%, tile 4.9% | `make la2-own-vt` |
 | macro pins at SS and FF | data sheet | met, worst 40.9 ps | `make la2-own-macro-pins` |
-| throughput | 32,000 bytes per 1,000 cycles | 32,000 | bench run workload |
+| throughput | 32,000 bytes per 1,000 cycles, "peak rate holds" at 2 to 6 | **not met** with one channel of one- and two-image messages: least 31,021, every one of 1,000 runs below 32,000; 31,866 at 3, 31,987 at 4, 31,994 at 5 and at 6. The workload run meets 32,000 | `make rate-runs` with seeds 1 to 1,000 (commit e7fda67); bench run workload |
 | idle latency | at most 8 cycles | 7 | bench run idle_latency |
 | slot fill | drops at 2 | 73%, against 75% at 5 | bench run workload at each value |
 | coverage | 90% lines and branches | partition 100% and 99.6%, tile 100% and 99.7% | sign-off coverage |
@@ -142,7 +142,7 @@ bars (runs/signoff_release_2_2.rst), on layouts byte-identical to release
 | SLVT share | at most 28% | partition 10.4%, top 4.4%, tile 9.9% | `make fast-own-vt` |
 | router violations, DRC, LVS | 0, stock-block classes only | 0 at both levels; DRC and LVS pass at both levels | sign-off routing, drc, lvs |
 | macro pins at SS and FF | data sheet, earliest output 0 ps at FF | setup and hold met, worst 38.9 ps (least setup 213.9 ps) | `make fast-own-macro-pins` |
-| throughput | 32,000 bytes per 1,000 cycles | 32,000 | bench run workload, sign-off goal |
+| throughput | 32,000 bytes per 1,000 cycles | **not met** with one channel of one- and two-image messages, as in the base (the rate is counted in cycles); the workload run meets 32,000 (the sign-off goal) | `make rate-runs`; bench run workload |
 | idle latency | at most 8 cycles | 7 | bench run idle_latency, sign-off goal |
 | busy latency | stated | 14 | bench run busy_latency |
 | slot fill | reported | 75% | bench run workload |
@@ -208,7 +208,9 @@ both values and at both periods. The tile's drop analysis assumes a regular bump
 array and the macro's own pads (doc/floorplan_tile.rst, sections Feed points
 and Sizing).
 
-Open: nothing in signoff/pending, at any of the nine levels.
+Open: the peak rate of one flit in 8 cycles with one channel of small
+messages, at every `LOOKAHEAD` (listed under known limits). Nothing is in
+signoff/pending, at any of the nine levels.
 
 Known limits of the grade's margin work, in its run record
 (runs/fast_grade_closure.rst):
@@ -241,11 +243,17 @@ Known limits, each written down where it belongs:
   2 the queue's tail update on a removal, which writes the value already
   there whenever it acts and which sign-off's proof did not finish in its
   time (doc/verification.rst, Coverage and mutants at LOOKAHEAD 2).
-- At 2 a channel that carries only messages of one or two images can leave
-  its window empty at a flit boundary, so the next flit starts one edge late:
-  31,914 bytes per 1,000 cycles in `+test=weights +seed=23` (not a sign-off
-  run), against the link's 30,118. The workload run meets 32,000 (the
-  interface specification, section Pipeline timing).
+- The requirement of one flit in 8 cycles is not met at any `LOOKAHEAD`
+  when one channel carries only messages of one or two images. A flit kind
+  is wanted only for a landed window entry, so when the last beats of a flit
+  take the landed entries, the boundary finds only entries in flight and the
+  next flit starts one edge late. The least rates in 1,000 runs at each value
+  are 31,021 bytes per 1,000 cycles at 2 and 31,994 at 5, against the link's
+  30,118 (the interface specification, section Pipeline timing;
+  runs/arb_port_peak_rate.rst). Mending it changes the pack rules, the RTL
+  and every layout. The sign-off goal `bench_port_bytes_per_kcycle` is taken
+  from the workload run, which meets 32,000, so signoff/pending has no row
+  for it.
 - Idle latency of 8 cycles or less holds for a message that reaches an idle
   port and an idle queue, as the requirements state it. At 2 a message that
   joins a queue holding other messages can wait longer for its read (9 edges
@@ -282,6 +290,7 @@ import, then run the test command. `.ci/run` calls these two:
 | `make handoff`, `make la2-handoff`, `make fast-handoff` | the hand-off views into build/handoff, build/la2/handoff or build/fast/handoff, each read back once (`make handoff-fails`: the read-back refusing damaged views) |
 | `make signoff-quick-port-la2`, `make signoff-quick-tile-la2`, `make signoff-quick-tile-fast` | the bench at 2 and at the grade's period, as CI runs it |
 | `make throttle-checks` | the throttle run at both periods and with the port slowed |
+| `make rate-runs`, `make rate-check`, `make rate-input-fails` | the partition's peak rate with one channel of small messages at `LOOKAHEAD` 2 to 6 (`RATE_SEEDS`, 1 to 100 by default); six seeds, passing while the listed miss at 2 holds (in CI); the input condition failing on early grants |
 | `make rule-released-fails`, `make rule-request-fails` | the rule's failing inputs: each patch of tests/ on a copy of rtl/, with which the bench must fail |
 | `make port-check-spares-fails`, `make tile-check-spares-fails` | the spare check's failing inputs |
 | `make release-eq` | the netlist at 5 and at 2 against release 2.0's RTL |
