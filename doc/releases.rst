@@ -16,6 +16,8 @@ release commit   content                                          release run
                  derivative
 2.2     0dcc8a1  writes to ID and STATUS refused, as a metal-only runs/signoff_release_2_2.rst
                  ECO of the tile in all three configurations
+2.3     see      documents corrected, the peak-rate bench, and    runs/signoff_release_2_3.rst
+        below    the rate miss with one channel listed
 ======= ======== ================================================ ================================
 
 Release 1.0
@@ -494,3 +496,41 @@ earlier, on the same path. CI passed 23 of 23 steps on a fresh clone of
 commit 0dcc8a1 with ``HOME`` unset, in 30 minutes beside the release run.
 Release 2.2 leaves nothing in signoff/pending.
 
+Release 2.3
+-----------
+
+Release 2.3 changes no RTL, constraint, flow script or locked limit, and its
+nine levels are release 2.2's. It corrects the documents that chip
+integration takes and lists a requirement that the design misses.
+
+The interface specification, the integration notes and the specification
+now say what the design does at eleven points:
+
+- the CRC's bit order (input reflected, output not) and its check value
+  0xA0636704226C4566;
+- that a refused access ends with the two-cycle ERROR response and no wait
+  state, and which accesses around a core reset can end either way;
+- the age of a class whose credit adds at the clearing edge, the reset
+  values of the round-robin pointers, the meaning of a threshold or a
+  timeout of 0, and the edge at which each ``cfg_*`` setting acts;
+- idle cycles between the beats of a message, and when ``sts_stall`` counts
+  a message discarded at a link-down;
+- what a link-down does to the receive credits, and what the crossbar and
+  the link partner must do for their accounts to agree;
+- one rule for ``link_up``: high for at least 64 ``lane_clk`` cycles once
+  raised, even if a reset comes sooner, then low for at least 64. The
+  bench's macro model lets a reset win, and the verification plan says so.
+
+The bench in tests/rate/ keeps one channel of one partition full of one-
+and two-image messages (``make rate-runs``). With that traffic the port
+misses one flit in 8 cycles at every ``LOOKAHEAD``, because a flit kind is
+wanted only for a landed window entry (the interface specification, section
+Pipeline timing). The least rates in 1,000 runs at each value are 31,021
+bytes per 1,000 cycles at 2, 31,866 at 3, 31,987 at 4 and 31,994 at 5 and 6,
+all above the link's 30,118 (runs/arb_port_peak_rate.rst). The miss is
+listed and not mended, since mending it changes the pack rules, the RTL and
+every layout. The sign-off goal is taken from the workload run, which meets
+32,000, so signoff/pending stays empty. ``make rate-check`` runs in CI and
+fails if a run at 2 reaches 32,000.
+
+Release 2.3's release run is recorded in runs/signoff_release_2_3.rst.

@@ -19,18 +19,14 @@ same figures. The ECO's changed wiring in each tile, with every other net
 hidden, is in doc/images/arb_tile_ro_write_wiring.png and its `la2` and
 `fast` copies (commit cada1b5).
 
-The current release is 2.2, commit 0dcc8a1. It refuses writes to ID and
-STATUS, which now end with the ERROR response of a refused access, by a
-metal-only ECO of the routed tile in all three configurations, made with
-the tile's spare gates. The layouts of 2.2 are the ECO's: release 2.1's
-partitions, and its tiles with ten spares connected and 23 nets routed
-again (section Read-only write ECO). The trunk's RTL, testbench and scripts
-are release 2.1's (commit 2184c49). Release 2.2's release run, from a clean
-clone of commit 0dcc8a1 with an empty build folder and the release bars,
-ended SIGNOFF PASS at all nine levels, the six trunk levels on layouts
-byte-identical to release 2.1's, and every own check passed
-(runs/signoff_release_2_2.rst). The three hand-offs of the ECO's tiles were
-built from that run and read back.
+The current release is 2.3. It changes no RTL, script or layout of release
+2.2 (commit 0dcc8a1), whose tiles refuse writes to ID and STATUS by a
+metal-only ECO made with the tile's spare gates (section Read-only write
+ECO). Release 2.3 corrects the interface specification and the integration
+notes at eleven points, and adds a bench that keeps one channel full of
+small messages, with which the port misses one flit in 8 cycles at every
+`LOOKAHEAD` (the throughput rows below). Its release run is recorded in
+runs/signoff_release_2_3.rst.
 Each release, its commit and its release run are given in the [release
 history](doc/releases.rst).
 
@@ -193,13 +189,15 @@ by mode (constraints/), the flow of both levels to GDS with the tile's ECO
 stage and the spare cells (flow/, tools/), the derivative and the 1.125 GHz
 grade built and signed off by the same flow, the read-only write ECO of the
 tile in all three configurations (eco/ro_write/, signoff/*_ro_write.toml),
-the own checks (scripts/), the hand-off views of all three configurations,
-the integration notes and CI.
+the own checks (scripts/), the peak-rate bench of the partition
+(tests/rate/), the hand-off views of all three configurations, the
+integration notes and CI.
 The testbench is locked from commit d1b8675. CI runs the bench at both
 values and at the grade's period, the throttle run at both periods and with
 the port slowed, coverage and mutants of both levels at 5, the rule's
-failing inputs, the partition's spare check, and the ECO's register test
-with its failing inputs. On a fresh clone of commit 0dcc8a1 with `HOME`
+failing inputs, the partition's spare check, the ECO's register test
+with its failing inputs, and the peak-rate runs at 2 to 6 with their
+failing input. On a fresh clone of commit 0dcc8a1 with `HOME`
 unset it passed 23 of 23 steps in 30 minutes, beside the release run, and
 on a fresh clone of commit da22547, which adds the release record, in 31
 minutes. Later commits change only the README and the record, and `make
