@@ -16,8 +16,8 @@ release commit   content                                          release run
                  derivative
 2.2     0dcc8a1  writes to ID and STATUS refused, as a metal-only runs/signoff_release_2_2.rst
                  ECO of the tile in all three configurations
-2.3     see      documents corrected, the peak-rate bench, and    runs/signoff_release_2_3.rst
-        below    the rate miss with one channel listed
+2.3     2a1ca88  documents corrected, the peak-rate bench, and    runs/signoff_release_2_3.rst
+                 the rate miss with one channel listed
 ======= ======== ================================================ ================================
 
 Release 1.0
@@ -533,4 +533,12 @@ every layout. The sign-off goal is taken from the workload run, which meets
 32,000, so signoff/pending stays empty. ``make rate-check`` runs in CI and
 fails if a run at 2 reaches 32,000.
 
-Release 2.3's release run is recorded in runs/signoff_release_2_3.rst.
+Release 2.3 is commit 2a1ca88. Its release run (runs/signoff_release_2_3.rst),
+from a clean clone of that commit with an empty build folder, ran ``make
+signoff``, ``make signoff-la2`` and ``make signoff-fast``, each with
+``SIGNOFF_RELEASE=1``, and built the three hand-offs of the ECO's tiles. All
+nine levels ended SIGNOFF PASS with the release bars on DEFs byte-identical
+to release 2.2's, with the same figures, and every own check passed. CI
+passed 25 of 25 steps on a fresh clone of commit a4ff8a4, which differs from
+2a1ca88 only in the README and the release history. Release 2.3 leaves
+nothing in signoff/pending.

@@ -144,3 +144,6 @@ release_22_la5,arb_tile,signoff,16.3,0,11.7,,0,70944,0dcc8a1,release 2.2 run at 
 release_22_la2,arb_tile,signoff,26.1,0,11.8,,0,70944,0dcc8a1,release 2.2 run at 2 in the same clone: arb_port_la2 SIGNOFF PASS (29 checks; +44.7/+17.6 ps) and arb_tile_la2 SIGNOFF PASS (30 checks) on DEFs byte-identical to release 2.1; arb_tile_la2_ro_write SIGNOFF PASS (31 checks; 0 cells changed; 23 nets rerouted); ECO flat +28.6/+11.9 ps; every own check passed
 release_22_fast,arb_tile,signoff,25.1,0,10.6,,0,70944,0dcc8a1,release 2.2 run of the 1.125 GHz grade in the same clone: arb_port_fast SIGNOFF PASS (29 checks; +28.2/+16.6 ps) and arb_tile_fast SIGNOFF PASS (30 checks; +23.4/+10.6 ps) on DEFs byte-identical to release 2.1; arb_tile_fast_ro_write SIGNOFF PASS (31 checks; 0 cells changed; 23 nets rerouted); ECO flat +17.3/+10.7 ps; every own check passed; three ECO hand-offs read back
 peak_rate_one_channel,arb_port,bench,,,,,,,e7fda67,seeds 1 to 1000 at each LOOKAHEAD 2 to 6 with one channel of one- and two-image messages (make rate-runs): least 31021; 31866; 31987; 31994; 31994 bytes per kcycle; runs below 32000: 1000; 1000; 389; 26; 22; every late start a missed boundary; requirement not met and listed
+release_23_la5,arb_tile,signoff,16.3,0,11.7,,0,70944,2a1ca88,release 2.3 run at 5 from a clean clone with the release bars: arb_port SIGNOFF PASS (29 checks; +34.2/+16.4 ps); arb_tile SIGNOFF PASS (30 checks; +16.3/+9.9 ps); arb_tile_ro_write SIGNOFF PASS (31 checks); all DEFs byte-identical to release 2.2; flat +16.0/+3.5 ps; ECO flat +16.0/+3.6 ps; every own check passed
+release_23_la2,arb_tile,signoff,26.1,0,11.8,,0,70944,2a1ca88,release 2.3 run at 2 in the same clone: arb_port_la2 SIGNOFF PASS (29 checks; +44.7/+17.6 ps); arb_tile_la2 SIGNOFF PASS (30 checks); arb_tile_la2_ro_write SIGNOFF PASS (31 checks); DEFs byte-identical to release 2.2; flat +28.6/+11.9 ps; every own check passed
+release_23_fast,arb_tile,signoff,25.1,0,10.6,,0,70944,2a1ca88,release 2.3 run of the 1.125 GHz grade in the same clone: arb_port_fast SIGNOFF PASS (29 checks; +28.2/+16.6 ps); arb_tile_fast SIGNOFF PASS (30 checks; +23.4/+10.6 ps); arb_tile_fast_ro_write SIGNOFF PASS (31 checks); DEFs byte-identical to release 2.2; flat +17.3/+10.7 ps; every own check passed; three ECO hand-offs read back

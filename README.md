@@ -19,14 +19,17 @@ same figures. The ECO's changed wiring in each tile, with every other net
 hidden, is in doc/images/arb_tile_ro_write_wiring.png and its `la2` and
 `fast` copies (commit cada1b5).
 
-The current release is 2.3. It changes no RTL, script or layout of release
-2.2 (commit 0dcc8a1), whose tiles refuse writes to ID and STATUS by a
-metal-only ECO made with the tile's spare gates (section Read-only write
-ECO). Release 2.3 corrects the interface specification and the integration
+The current release is 2.3, commit 2a1ca88. It changes no RTL, script or
+layout of release 2.2 (commit 0dcc8a1), whose tiles refuse writes to ID and
+STATUS by a metal-only ECO made with the tile's spare gates (section
+Read-only write ECO). Release 2.3 corrects the interface specification and the integration
 notes at eleven points, and adds a bench that keeps one channel full of
 small messages, with which the port misses one flit in 8 cycles at every
-`LOOKAHEAD` (the throughput rows below). Its release run is recorded in
-runs/signoff_release_2_3.rst.
+`LOOKAHEAD` (the throughput rows below). Its release run, from a clean
+clone of commit 2a1ca88 with an empty build folder and the release bars,
+ended SIGNOFF PASS at all nine levels on layouts byte-identical to release
+2.2's, and every own check passed (runs/signoff_release_2_3.rst). The three
+hand-offs of the ECO's tiles were built from that run and read back.
 Each release, its commit and its release run are given in the [release
 history](doc/releases.rst).
 
@@ -47,9 +50,9 @@ row says.
 ### Base at `LOOKAHEAD` 5
 
 These are the trunk's levels, on which the ECO is made. The figures come
-from release 2.2's release run, from commit 0dcc8a1 with the release bars
-(runs/signoff_release_2_2.rst). The layouts are byte-identical to release
-2.1's and 2.0's, and so are the figures.
+from release 2.3's release run, from commit 2a1ca88 with the release bars
+(runs/signoff_release_2_3.rst). The layouts are byte-identical to release
+2.2's, 2.1's and 2.0's, and so are the figures.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -83,9 +86,9 @@ from release 2.2's release run, from commit 0dcc8a1 with the release bars
 ### Derivative at `LOOKAHEAD` 2
 
 The design descriptions set the define `ARB_LOOKAHEAD` to 2. The figures
-come from the same release run of release 2.2, from commit 0dcc8a1 with the
-release bars (runs/signoff_release_2_2.rst), on layouts byte-identical to
-release 2.1's and 2.0's.
+come from the same release run of release 2.3, from commit 2a1ca88 with the
+release bars (runs/signoff_release_2_3.rst), on layouts byte-identical to
+release 2.2's, 2.1's and 2.0's.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -115,13 +118,14 @@ release 2.1's and 2.0's.
 
 The grade is release 2.0's function at `LOOKAHEAD` 5 with `core_clk` at
 888.889 ps. Eight cycles to the macro take 7.1 ns, and a port moves 36 GB/s
-against the link's 32 GB/s. Every other figure of the requirements holds.
+against the link's 32 GB/s. Every other figure of the requirements is as in
+the base.
 The partition is laid out with the base's scripts and settings, and the
 tile's ECO stage gives SLVT cells to the counters' paths
 (flow/arb_tile/fast.tcl, runs/fast_grade_closure.rst). The figures come from
-the same release run of release 2.2, from commit 0dcc8a1 with the release
-bars (runs/signoff_release_2_2.rst), on layouts byte-identical to release
-2.1's.
+the same release run of release 2.3, from commit 2a1ca88 with the release
+bars (runs/signoff_release_2_3.rst), on layouts byte-identical to release
+2.2's and 2.1's.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -160,10 +164,10 @@ specification, section Registers). The change is one term of the slave's
 `refused`, made on the routed tile of each configuration with ten spare
 gates and no other cell, from one change file (eco/ro_write/change.txt).
 The RTL and bench changes are patches in eco/ro_write/ on a copy, and the
-trunk stays release 2.1's. The figures come from release 2.2's release
-run, from a clean clone of commit 0dcc8a1 with the release bars
-(runs/signoff_release_2_2.rst), beside release 2.1's figures of the same
-tile.
+trunk stays release 2.1's. The figures come from release 2.3's release
+run, from a clean clone of commit 2a1ca88 with the release bars
+(runs/signoff_release_2_3.rst), on the ECO layouts of release 2.2, beside
+release 2.1's figures of the same tile.
 
 | figure | `arb_tile_ro_write` | `arb_tile_la2_ro_write` | `arb_tile_fast_ro_write` | from |
 |---|---|---|---|---|
@@ -197,11 +201,10 @@ values and at the grade's period, the throttle run at both periods and with
 the port slowed, coverage and mutants of both levels at 5, the rule's
 failing inputs, the partition's spare check, the ECO's register test
 with its failing inputs, and the peak-rate runs at 2 to 6 with their
-failing input. On a fresh clone of commit 0dcc8a1 with `HOME`
-unset it passed 23 of 23 steps in 30 minutes, beside the release run, and
-on a fresh clone of commit da22547, which adds the release record, in 31
-minutes. Later commits change only the README and the record, and `make
-doc-check` passes on them. The RTL is frozen at commit 8f536bc, with the bench passing at
+failing input. On a fresh clone of commit a4ff8a4 with `HOME` unset it
+passed 25 of 25 steps in 22 minutes. The later commits change only the
+README, the release history and the release record, and `make doc-check`
+passes on them. The RTL is frozen at commit 8f536bc, with the bench passing at
 both values and at both periods. The tile's drop analysis assumes a regular bump
 array and the macro's own pads (doc/floorplan_tile.rst, sections Feed points
 and Sizing).
