@@ -52,6 +52,7 @@ var
   -- slot arbiter
   credit: array [Class] of 0..CREDITS;
   in_flit: boolean;
+  chain: boolean;
   beat: Beat;
   open_class: Class;
   open_left: 0..MAX_IMAGES-1;
@@ -196,12 +197,19 @@ end;
 
 -- Slot decision
 
+-- A flit that starts a chain needs a landed entry; on a chain a class with a
+-- credit and a message not yet placed, landed, in flight or listed, will do.
+function held_with_credit(): boolean;
+begin
+  return exists c: Class do waiting(c) > 0 & credit[c] > 0 end;
+end;
+
 function wanted(): boolean;
 begin
   if !isundefined(open_class) then
     return true;
   end;
-  return exists c: Class do held[c] > 0 & credit[c] > 0 end;
+  return (exists c: Class do held[c] > 0 & credit[c] > 0 end) | (chain & held_with_credit());
 end;
 
 procedure decide(b: Beat);
@@ -336,6 +344,7 @@ begin
   undefine read_entry;
   read_next := 0;
   in_flit := false;
+  chain := false;
   undefine beat;
   undefine open_class;
   undefine open_left;
@@ -406,6 +415,7 @@ ruleset ready: boolean do
       decide(beat);
       if beat = FLIT_BEATS - 1 then
         in_flit := false;
+        chain := true;
         undefine beat;
       else
         beat := beat + 1;
@@ -415,6 +425,8 @@ ruleset ready: boolean do
       decide(0);
       in_flit := true;
       beat := 1;
+    else
+      chain := chain & held_with_credit();
     end;
 
     -- land the read of the last edge

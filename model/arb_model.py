@@ -375,6 +375,7 @@ class Port:
 
         self.flit = None
         self.beat = 0
+        self.chain = False
         self.open = {KIND_IO: None, KIND_CACHE_MEM: None}
         self.slot_pointer = {KIND_IO: 0, KIND_CACHE_MEM: 0}
         self.io_count = 0
@@ -417,6 +418,9 @@ class Port:
         if self.flit is None:
             kind = self.choose_kind(edge) if self.enable and link_up and tx_ready else None
             if kind is None:
+                # The chain lasts over a boundary without a start while a
+                # class is waiting
+                self.chain = self.chain and any(self.waiting(index) for index in CLASS_INDICES)
                 if any(queue.holds_message() for queue in self.queues):
                     self.stats["stall"] += 1
             else:
@@ -509,13 +513,22 @@ class Port:
             self.joins.append((edge + 1, message))
             self.receiving = None
 
-    # Flit kind at a boundary
+    # A class is waiting while it holds a credit and a message whose header
+    # is not placed, whether its entry has landed, is in flight or is still
+    # to be read.
+    def waiting(self, index):
+        return self.lp_credits[index] > 0 and bool(self.queues[index >> 2].lists[index & 3])
+
+    # Flit kind at a boundary: an open message, a landed entry whose class
+    # holds a credit, or on a chain of flits a waiting class
     def wants(self, kind, edge):
         if self.open[kind] is not None:
             return True
         for index in KIND_CLASSES[kind]:
             queue = self.queues[index >> 2]
             if self.lp_credits[index] > 0 and queue.oldest(index & 3, edge) is not None:
+                return True
+            if self.chain and self.waiting(index):
                 return True
         return False
 
@@ -601,6 +614,7 @@ class Port:
             flit.credit_field = self.take_credit_field()
             flit.assemble()
             self.flit = None
+            self.chain = True
 
     def choose_new(self, kind, slot, credits, used, edge):
         classes = KIND_CLASSES[kind]

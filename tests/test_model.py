@@ -106,7 +106,7 @@ def test_idle_latency(channel, lookahead):
 
 
 @pytest.mark.parametrize("lookahead", [5, 2])
-@pytest.mark.parametrize("weight, expected", [(0, 14), (1, 15), (2, 23), (4, 39)])
+@pytest.mark.parametrize("weight, expected", [(0, 12), (1, 15), (2, 23), (4, 39)])
 def test_busy_latency(weight, expected, lookahead):
     latency = arb_model.busy_latency(weight, lookahead=lookahead)
     print(f"busy latency at .io weight {weight}, LOOKAHEAD {lookahead}: {latency} edges")
@@ -886,11 +886,11 @@ def test_refill_of_a_full_queue(lookahead):
     assert all(message.header is not None for message in model.messages)
 
 
-# At LOOKAHEAD 2 one channel of short messages cannot always refill its
-# window before a flit boundary: each class holds one entry, two entries taken
-# in the last beats of a flit are replaced from the edge after at the
-# earliest, and the next flit starts an edge late although messages wait
-def flit_gaps(lookahead, seed, cycles=3000):
+# One channel kept full of one- and two-image messages of random classes, or
+# of one-image messages of one class with a full header on every third: the
+# last beats of a flit can take every landed entry of the channel, and the
+# next flit of the chain still starts at the boundary while a class waits
+def flit_gaps(lookahead, seed, one_class=False, cycles=3000):
     rng = random.Random(seed)
     model = arb_model.Port(0, io_weight=2, lookahead=lookahead)
     crossbar = arb_model.CrossbarCredits()
@@ -899,14 +899,19 @@ def flit_gaps(lookahead, seed, cycles=3000):
             model.clock(lp_grant=(index, 15))
     beats = []
     returned = 0
+    sent = 0
     for _ in range(cycles):
         if not beats:
-            cls, images = rng.randrange(3), rng.choice([1, 1, 2])
+            if one_class:
+                cls, images, short = 2, 1, 0 if sent % 3 == 2 else 1
+            else:
+                cls, images, short = rng.randrange(3), rng.choice([1, 1, 2]), 1
             if crossbar.may_send(0, cls, images):
                 crossbar.send(0, cls, images)
                 number = len(model.messages) + (1 if model.receiving else 0)
-                data = arb_model.test_message_images(0, number, cls, images, 1)
-                beats = arb_model.message_beats(0, cls, 1, data)
+                data = arb_model.test_message_images(0, number, cls, images, short)
+                beats = arb_model.message_beats(0, cls, short, data)
+                sent += 1
         low = min((0, 1, 2), key=lambda index: model.lp_credits[index])
         model.clock(beat=beats.pop(0) if beats else None,
                     lp_grant=(low, 15) if model.lp_credits[low] < 200 else None)
@@ -915,16 +920,16 @@ def flit_gaps(lookahead, seed, cycles=3000):
         returned = len(model.returns)
     starts = [flit.start for flit in model.flits if flit.start > 300]
     waiting = sum(len(messages) for queue in model.queues for messages in queue.lists)
-    return [later - earlier for earlier, later in zip(starts, starts[1:]) if later - earlier > 8], waiting
+    return [later - earlier for earlier, later in zip(starts, starts[1:]) if later - earlier > 8], waiting, len(starts)
 
 
-def test_one_channel_of_headers_at_2_starts_late():
-    gaps_5, waiting_5 = flit_gaps(5, 1)
-    gaps_2, waiting_2 = flit_gaps(2, 1)
-    print(f"late flit starts: {len(gaps_5)} at 5 with {waiting_5} messages left, "
-          f"{len(gaps_2)} at 2 with {waiting_2} left")
-    assert gaps_5 == []
-    assert len(gaps_2) > 50 and set(gaps_2) == {9} and waiting_2 > 20
+@pytest.mark.parametrize("lookahead", [2, 3, 4, 5, 6])
+@pytest.mark.parametrize("one_class", [False, True])
+def test_one_channel_of_small_messages_keeps_a_flit_in_8_edges(lookahead, one_class):
+    gaps, waiting, flits = flit_gaps(lookahead, 1, one_class)
+    print(f"LOOKAHEAD {lookahead}, {'one class' if one_class else 'random classes'}: "
+          f"{flits} flits, {len(gaps)} late starts, {waiting} messages left")
+    assert gaps == [] and waiting >= 3 and flits > 300
 
 
 # The class that reaches the threshold goes out in the flit that its due

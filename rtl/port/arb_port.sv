@@ -64,6 +64,7 @@ module arb_port #(
 
   // Window to arbiter
   logic                             window_holds;
+  logic [2:0][2:0]                  window_present;
   logic [2:0][2:0]                  head0_valid;
   logic [2:0][2:0]                  head0_short;
   logic [2:0][2:0]                  head0_half;
@@ -228,6 +229,7 @@ module arb_port #(
     .release_valid     (release_valid),
     .release_index     (release_index),
     .holds             (window_holds),
+    .present           (window_present),
     .head0_valid       (head0_valid),
     .head0_short       (head0_short),
     .head0_half        (head0_half),
@@ -254,6 +256,7 @@ module arb_port #(
     .cfg_io_weight (cfg_io_weight),
     .crd_due       (crd_due),
     .window_holds  (window_holds),
+    .window_present (window_present),
     .queued        (queued),
     .head0_valid   (head0_valid),
     .head0_short   (head0_short),

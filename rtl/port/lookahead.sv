@@ -22,6 +22,7 @@ module lookahead #(
   output logic [2:0][1:0][4:0]                   release_index,
 
   output logic                                   holds,
+  output logic [2:0][2:0]                        present,
   output logic [2:0][2:0]                        head0_valid,
   output logic [2:0][2:0]                        head0_short,
   output logic [2:0][2:0]                        head0_half,
@@ -56,6 +57,7 @@ module lookahead #(
       .release_valid     (release_valid[ch]),
       .release_index     (release_index[ch]),
       .holds             (channel_holds[ch]),
+      .present           (present[ch]),
       .head0_valid       (head0_valid[ch]),
       .head0_short       (head0_short[ch]),
       .head0_half        (head0_half[ch]),

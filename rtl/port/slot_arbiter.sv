@@ -16,6 +16,7 @@ module slot_arbiter #(
   input  logic                                   crd_due,
 
   input  logic                                   window_holds,
+  input  logic [2:0][2:0]                        window_present,
   input  logic [2:0][2:0]                        queued,
   input  logic [2:0][2:0]                        head0_valid,
   input  logic [2:0][2:0]                        head0_short,
@@ -88,6 +89,8 @@ module slot_arbiter #(
 
   // Boundary choice
   logic                      boundary;
+  logic [2:0][2:0]           waiting;
+  logic                      chain;
   logic                      io_wanted;
   logic                      cm_wanted;
   logic                      start;
@@ -249,10 +252,14 @@ module slot_arbiter #(
     .pointer_next (cm_pointer_next)
   );
 
-  // Choose the kind at a flit boundary
+  // Choose the kind at a flit boundary. A class is waiting while it holds a link-partner credit and a message whose
+  // header is not placed, queued or in the window (landed or in flight). On a chain of flits a waiting class wants its
+  // kind; a flit that starts a chain needs a landed entry.
   assign boundary = beat == 3'd0;
-  assign io_wanted = open_live[0] || |(head0_valid[0] & credit_one[0]);
-  assign cm_wanted = open_live[1] || |(head0_valid[1] & credit_one[1]) || |(head0_valid[2] & credit_one[2]) || crd_due;
+  assign waiting = (queued | window_present) & credit_one;
+  assign io_wanted = open_live[0] || |(head0_valid[0] & credit_one[0]) || (chain && |waiting[0]);
+  assign cm_wanted = open_live[1] || |(head0_valid[1] & credit_one[1]) || |(head0_valid[2] & credit_one[2])
+                     || (chain && (|waiting[1] || |waiting[2])) || crd_due;
   assign start = boundary && tx_ready && lp_link_up && cfg_enable && (io_wanted || cm_wanted);
   assign start_cm = cm_wanted && (!io_wanted || !io_first);
   assign kind_now = boundary ? start_cm : kind;
@@ -366,13 +373,16 @@ module slot_arbiter #(
 
   assign open_load = (a_new || b_new) && left != 3'd0;
 
-  // Advance the flit
+  // Advance the flit. The chain starts at the decision of beat 7 and lasts over boundaries without a start while a
+  // class is waiting.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat <= '0;
       kind <= 1'b0;
+      chain <= 1'b0;
     end
     else begin
+      chain <= (beat == 3'd7) || (boundary && !start && chain && |waiting);
       if (decide) begin
         beat <= beat + 3'd1;
       end

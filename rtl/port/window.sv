@@ -22,6 +22,7 @@ module window #(
   output logic [1:0][4:0]                  release_index,
 
   output logic                             holds,
+  output logic [2:0]                       present,
   output logic [2:0]                       head0_valid,
   output logic [2:0]                       head0_short,
   output logic [2:0]                       head0_half,
@@ -330,6 +331,16 @@ module window #(
   end
 
   assign holds = |valid;
+
+  // A class holds an entry, landed or in flight
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      present[c] = 1'b0;
+      for (int j = 0; j < LOOKAHEAD; j++) begin
+        present[c] = present[c] | (valid[j] && entry_class[j] == 2'(c));
+      end
+    end
+  end
 
   // Check the class limit
   assert property (@(posedge clk) disable iff (!rst_n) count[0] <= COUNT_WIDTH'(CLASS_LIMIT) && count[1] <= COUNT_WIDTH'(CLASS_LIMIT) && count[2] <= COUNT_WIDTH'(CLASS_LIMIT));
