@@ -62,7 +62,9 @@ help:
 	@echo "make eco-ro-write-tile   the read-only write ECO on the routed tile (la2- and fast- for the others)"
 	@echo "make eco-ro-write-bench  the ECO's register test on the patched copy"
 	@echo "make eco-ro-write-handoff the hand-off views of the ECO's tile, read back"
-	@echo "make rate-runs   the partition's peak rate with one channel of small messages, 100 seeds at LOOKAHEAD 2 to 6"
+	@echo "make rate-runs   the partition's peak rate with one channel of small messages, 100 seeds of each traffic at LOOKAHEAD 2 to 6"
+	@echo "make rate-check  six seeds of each traffic at LOOKAHEAD 2 to 6, each of which must carry one flit in 8 cycles"
+	@echo "make rate-landed-fails  release 2.3's flit start on the same runs, which must miss"
 
 # Reference model and directed cases
 .PHONY: model-test cases cases-check

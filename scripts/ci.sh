@@ -21,6 +21,7 @@ steps=(
   "throttle-checks"
   "rate-check"
   "rate-input-fails"
+  "rate-landed-fails"
   "rule-released-fails"
   "rule-request-fails"
   "eco-ro-write-src-fails"

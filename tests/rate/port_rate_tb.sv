@@ -25,6 +25,7 @@ module port_rate_tb;
   // longer than the window.
   localparam int HELD_MINIMUM = 24;
   localparam int FULL_RATE = 32000;
+  localparam int ONE_CLASS = 2;
   localparam int LATE_LISTED = 5;
   localparam int HEADER_CREDITS = 32;
   localparam int IMAGE_CREDITS = 128;
@@ -98,6 +99,7 @@ module port_rate_tb;
   int          seed = 1;
   int          chan;
   bit          grant_early = 1'b0;
+  bit          one_class = 1'b0;
   longint unsigned random_state;
 
   // Edges and phases
@@ -252,15 +254,16 @@ module port_rate_tb;
   endfunction
 
   // Present a new message if the credits allow one
+  // With +one_class every message is of class 2 and has one image, and about half have a short header.
   task automatic crossbar_send();
     int images, cost, serial, class_code;
     int allowed [$];
     message_t record;
 
-    images = 1 + random_below(2);
+    images = one_class ? 1 : 1 + random_below(2);
     cost = image_cost(images);
     for (int c = 0; c < 3; c++)
-      if (class_allowed(c, cost))
+      if (class_allowed(c, cost) && (!one_class || c == ONE_CLASS))
         allowed.push_back(c);
     if (allowed.size() == 0) begin
       crossbar_idle();
@@ -329,7 +332,7 @@ module port_rate_tb;
       lp_crd_valid <= 1'b0;
       return;
     end
-    class_code = random_below(3);
+    class_code = one_class ? ONE_CLASS : random_below(3);
     count = 1 + random_below(15);
     room = PARTNER_LIMIT - (granted[class_code] - headers_seen[class_code]);
     if (count > room)
@@ -687,13 +690,14 @@ module port_rate_tb;
     chan = seed % 3;
     void'($value$plusargs("chan=%d", chan));
     grant_early = $test$plusargs("grant_early");
+    one_class = $test$plusargs("one_class");
     if (chan < 0 || chan > 2)
       fail("settings", $sformatf("+chan=%0d names no channel", chan));
     random_state = mix(longint'(seed)) | 64'h1;
-    if (grant_early)
-      $display("rate: %s, grants from the first edge", run_fields());
-    else
-      $display("rate: %s", run_fields());
+    $display("rate: %s, %s%s", run_fields(),
+             one_class ? $sformatf("one-image messages of class %0d", 4 * chan + ONE_CLASS)
+                       : "one- and two-image messages of every class",
+             grant_early ? ", grants from the first edge" : "");
   end
 
   always @(posedge core_clk) begin

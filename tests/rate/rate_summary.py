@@ -76,7 +76,9 @@ def main():
     parser.add_argument("--seeds", required=True, nargs="+", type=int)
     parser.add_argument("--csv", required=True, help="summary to write")
     parser.add_argument("--all-miss", type=int, action="append", default=[],
-                        help="a LOOKAHEAD at which every run must miss")
+                        help="a LOOKAHEAD at which every run must miss, for a failing input")
+    parser.add_argument("--all-pass", action="store_true",
+                        help="every run must carry the full rate")
     arguments = parser.parse_args()
 
     rows = []
@@ -114,18 +116,30 @@ def main():
         print(f"rate: {len(problems)} of {len(rows)} runs did not give a valid verdict")
         failed = True
 
-    # Check that the listed rate miss still holds
+    # Check that every run misses at the LOOKAHEADs named, for a failing input
     for lookahead in arguments.all_miss:
         reached = [row for row in rows if row["lookahead"] == lookahead and row["verdict"] == "PASS"]
         if reached:
-            print(f"rate: seed {reached[0]['seed']} reaches {FULL_RATE} at LOOKAHEAD {lookahead}, so the rate miss "
-                  f"listed for LOOKAHEAD {lookahead} is stale")
+            print(f"rate: seed {reached[0]['seed']} reaches {FULL_RATE} at LOOKAHEAD {lookahead}, where every run "
+                  f"must miss")
             failed = True
         elif all(row["verdict"] == "MISS" for row in rows if row["lookahead"] == lookahead):
-            print(f"rate: every run at LOOKAHEAD {lookahead} misses {FULL_RATE}, as listed")
+            print(f"rate: every run at LOOKAHEAD {lookahead} misses {FULL_RATE}")
         else:
-            print(f"rate: the runs at LOOKAHEAD {lookahead} cannot show the listed rate miss")
+            print(f"rate: the runs at LOOKAHEAD {lookahead} cannot show a miss")
             failed = True
+
+    # Check that every run carries the full rate
+    if arguments.all_pass:
+        short = [row for row in rows if row["verdict"] != "PASS"]
+        if short:
+            first = short[0]
+            print(f"rate: {len(short)} of {len(rows)} runs do not carry {FULL_RATE}, the first at LOOKAHEAD "
+                  f"{first['lookahead']} seed {first['seed']} ({first['verdict']}"
+                  + (f", {first['bytes_per_kcycle']} bytes per kcycle)" if first["bytes_per_kcycle"] != "" else ")"))
+            failed = True
+        else:
+            print(f"rate: every one of {len(rows)} runs carries {FULL_RATE}")
 
     return 1 if failed else 0
 
