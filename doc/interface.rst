@@ -418,10 +418,10 @@ ERROR response, and such a write changes nothing. Every register is in the
 ``core_clk`` domain and is reached through the register bridge. Every access
 that reaches a register inserts wait states. An access refused for its
 address or size, or as a write to a read-only register, ends with the
-two-cycle ERROR response and no wait state. An access whose address phase
-comes within four ``fab_clk`` cycles after ``core_rst_n`` is asserted, or
-within four ``core_clk`` and five ``fab_clk`` cycles after it is released,
-can end either way.
+two-cycle ERROR response and no wait state. An access that is still in
+progress when ``core_rst_n`` is asserted, or whose address phase comes
+within four ``fab_clk`` cycles after it, or within four ``core_clk`` and five
+``fab_clk`` cycles after it is released, can end either way.
 
 ============ ======= ===== ===============================================
 address      name    kind  content
