@@ -158,13 +158,70 @@ foreach inst [$block getInsts] {
 }
 puts "place: $edge_buffers buffers at the spine's edges, [keep_spine_edges] wires over the inner partitions kept"
 
+# Give the partitions' core_rst_n pins a driver of their own
+# Synthesis may put these four pins on one net with the top's own synchronous resets, about 100
+# pins over the spine, from which the partitions' branch comes late: through it the core reset
+# reached the stations' clock gates and the partitions' reset pins up to 83 ps late at global
+# route, the more so as the net touches the inner partitions and is therefore kept from repair
+# (keep_spine_edges). The driver of the pins' net, an inverter or buffer, is cloned at the
+# synchronizer, and the clone drives the four pins (through the outer partitions' edge buffers)
+# alone. The clone's net is kept from repair in every stage (setup.tcl).
+proc clone_port_reset_driver {block} {
+  set loads {}
+  set driver_iterm ""
+  foreach name {u_port0 u_port1 u_port2 u_port3} {
+    set pin [[$block findInst $name] findITerm core_rst_n]
+    set load $pin
+    set net [$pin getNet]
+    # Past an edge buffer, the load is the buffer's input
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match spine_edge* [[$other getInst] getName]]} {
+        set buffer [$other getInst]
+        foreach input [$buffer getITerms] {
+          if {[$input isInputSignal]} { set load $input }
+        }
+      }
+    }
+    set drivers [lmap iterm [[$load getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    if {[llength $drivers] != 1} { error "place: the core reset of $name has [llength $drivers] drivers" }
+    if {$driver_iterm eq ""} {
+      set driver_iterm [lindex $drivers 0]
+    } elseif {[[lindex $drivers 0] getNet] ne [$driver_iterm getNet]} {
+      error "place: the partitions' core resets are on different nets"
+    }
+    lappend loads $load
+  }
+  set driver [$driver_iterm getInst]
+  set master [$driver getMaster]
+  set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $inputs] != 1 || ![string match {INV*} [$master getName]] && ![string match {BUF*} [$master getName]]} {
+    error "place: the partitions' core reset is driven by [$driver getName] ([$master getName]), not an inverter or buffer"
+  }
+  # The old net touches the inner partitions, so keep_spine_edges kept it from repair; once the
+  # pins have moved it no longer does, and repair may buffer its remaining pins
+  unset_dont_touch [get_nets [[$driver_iterm getNet] getName]]
+  set clone [odb::dbInst_create $block $master core_reset_ports]
+  [$clone findITerm [[[lindex $inputs 0] getMTerm] getName]] connect [[lindex $inputs 0] getNet]
+  set net [odb::dbNet_create $block core_reset_ports_net]
+  [$clone findITerm [[$driver_iterm getMTerm] getName]] connect $net
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  puts "place: [$driver getName] ([$master getName]) cloned as core_reset_ports for the partitions' core_rst_n,\
+    [llength [[$driver_iterm getNet] getITerms]] pins left on its net"
+  return $clone
+}
+set reset_clone [clone_port_reset_driver $block]
+keep_port_reset
+
 # Hold the core reset synchronizer to the spine's centre
 # Its output reaches every partition's spine side and the crossbar ready outputs along the
 # whole north edge. Left free, the placer put it in a corner of the spine, from where the
 # far partition's reset pin missed its budget.
 set spine_centre [expr {($spine_rows_x0 + $spine_rows_x1) / 2.0 / $dbu}]
 set spine_middle [expr {($spine_rows_y0 + $spine_rows_y1) / 2.0 / $dbu}]
-set reset_cells {}
+set reset_cells [list $reset_clone]
 foreach inst [$block getInsts] {
   if {[string match u_core_reset.* [$inst getName]]} { lappend reset_cells $inst }
 }

@@ -126,6 +126,16 @@ proc keep_spine_edges {} {
 }
 keep_spine_edges
 
+# Keep the net from the partitions' own core reset driver, made at placement, from repair
+# Repair may still size the driver.
+proc keep_port_reset {} {
+  set net [[ord::get_db_block] findNet core_reset_ports_net]
+  if {$net eq "NULL"} { return 0 }
+  set_dont_touch [get_nets core_reset_ports_net]
+  return 1
+}
+keep_port_reset
+
 # Keep the spare cells, which the DEF read above does not mark
 source [file join $root flow lib spares.tcl]
 puts "setup: [keep_spares [info exists ::clock_tree_built]] spare cells kept"
