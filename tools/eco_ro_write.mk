@@ -14,7 +14,9 @@ ECO_RO_STAMPS = $(ECO_RO_TILE)/stamps
 ECO_RO_THREADS ?= 4
 
 # The highest layer that the ECO may route on
-# The changed nets' wiring in the routed tiles reaches M5, and every layer above it is kept.
+# The new nets and the new branches need no more than M5. The nets that the ECO taps are routed anew,
+# so their old wiring above M5 goes too; each level's [frozen] table keeps the layers above the
+# highest that they reach in its tile.
 ECO_RO_TOP_LAYER = M5
 
 ECO_RO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_BUILD=$(ECO_RO_TILE) TILE_THREADS=$(ECO_RO_THREADS) \
