@@ -18,14 +18,15 @@ def = "$eco_build/8_ro_write.def"
 gds = "$eco_build/views/arb_tile.gds"
 
 # The ECO's start is the configuration's routed tile, and only the metal of the changed nets may differ
-# The ECO routes up to M5, so every layer above it is kept with the cells, their places, the clock
-# tree and the pins. M1 and M2 cannot be kept, because every spare pin is on M1 and is reached
-# over V1 and M2.
+# The ECO routes up to M5. The nets that it taps are routed anew, and their old wiring goes with
+# them: in this tile net3, net7 and net8 reached M6 and net8 M7, so every layer above M7 is kept with
+# the cells, their places, the clock tree and the pins. M1 and M2 cannot be kept, because every spare
+# pin is on M1 and is reached over V1 and M2.
 [frozen]
 start = "$tile_build/7_eco.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "A metal-only ECO connects unused spare gates of the routed tile and routes the changed nets with every other net held, so no cell is added, removed, resized or moved, the clock tree and the pins stay, and the layers above the ECO's highest keep every shape."
+layers = ["V7", "M8", "V8", "M9"]
+reason = "A metal-only ECO connects unused spare gates of the routed tile and routes the changed nets with every other net held, so no cell is added, removed, resized or moved, the clock tree and the pins stay, and the layers above the highest that the changed nets' wiring reaches keep every shape."
 
 # No cell may change
 [[goal]]
