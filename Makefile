@@ -237,7 +237,7 @@ LA2_SETTINGS = PORT_BUILD=$(LA2_BUILD)/arb_port TILE_BUILD=$(LA2_BUILD)/arb_tile
 	PORT_DESIGN=designs/arb_port_la2.json TILE_DESIGN=design_la2.json PORT_LEVEL=arb_port_la2 TILE_LEVEL=arb_tile_la2 \
 	SIGNOFF_OUT=$(LA2_BUILD)/signoff SIGNOFF_VARS="-D la2=$(LA2_BUILD)" OWN_BUILD=$(LA2_BUILD)/own \
 	OWN_FLAT=$(LA2_BUILD)/flat TILE_FLOORPLAN_OUT=$(LA2_BUILD)/tile_floorplan HANDOFF=$(LA2_BUILD)/handoff \
-	HANDOFF_WORK=$(LA2_BUILD)/handoff_work OWN_SIGNOFF_CHECKS="$(LA2_OWN_CHECKS)"
+	HANDOFF_WORK=$(LA2_BUILD)/handoff_work OWN_SIGNOFF_CHECKS="$(LA2_OWN_CHECKS)" PORT_STAGE_SETTINGS=flow/arb_port/la2.tcl
 
 .PHONY: views-la2 signoff-la2
 views-la2 signoff-la2: %-la2:
