@@ -117,12 +117,20 @@ model's output.
    ``lp_link_up`` high and ``cfg_enable`` set. A started flit always goes out
    as eight consecutive beats.
 2. The flit kind is chosen at the boundary. A kind is wanted when it has an
-   open message (one whose data images continue from an earlier flit) or a
-   window entry whose class holds a link-partner credit. A cache/mem flit is
-   also wanted when a credit return is due (rule 9). When both kinds are
-   wanted, .io has priority while fewer than ``cfg_io_weight`` .io flits have
-   been sent since the last cache/mem flit, else cache/mem has priority. The
-   count is 0 after reset and stops at 15.
+   open message (one whose data images continue from an earlier flit), a
+   landed window entry whose class holds a link-partner credit, or, on a
+   chain of flits, a waiting class. A class is waiting when it holds a
+   link-partner credit and a message whose header is not yet placed, whether
+   that message's window entry has landed, is in flight or is still to be
+   read. A chain begins at the decision of beat 7 of every flit and lasts
+   over each boundary without a start at which a class of either kind is
+   waiting; a boundary without a start at which none is waiting ends it. The
+   decision at edge ``t`` sees the chain and the waiting classes as they
+   stand after edge ``t-1``. A cache/mem flit is also wanted when a credit
+   return is due (rule 9). When both kinds are wanted, .io has priority
+   while fewer than ``cfg_io_weight`` .io flits have been sent since the last
+   cache/mem flit, else cache/mem has priority. The count is 0 after reset
+   and stops at 15.
 3. Both slots of a beat are decided in one cycle against the link-partner
    credits held at that cycle's start. Two new messages of one class in one
    beat need two credits.
@@ -592,7 +600,7 @@ by rotation. Counted from its own
 read, a message reaches the macro 7 edges later when no other message takes
 its slot. The busy latency is the same count for a message that
 arrives while a flit of the other kind is in progress. With ``tx_ready``
-high, a cache/mem message among .io traffic waits at most 14 edges at an
+high, a cache/mem message among .io traffic waits at most 12 edges at an
 .io weight of 0 and ``15 + 8*(w-1)`` at a weight ``w`` of 1 or more,
 because the first boundary it can use may follow a cache/mem flit, where .io
 has priority for ``w`` flits. A queue that holds only header-only messages
@@ -603,14 +611,11 @@ one header per beat needs ``LOOKAHEAD`` of 5 or more. At 2 and 3 a class
 alone places at most one header every three beats, so its slot fill is
 lower.
 
-At every ``LOOKAHEAD`` a flit can also start late. Rule 2 wants a kind only
-for a landed entry, so when the last beats of a flit take the landed entries
-of a channel that carries only messages of one or two images, the boundary
-finds only entries in flight, although messages with credits wait, and the
-next flit starts one edge later. The port then misses the requirement of one
-flit in 8 cycles. With one channel kept full of such messages and credits
-granted at 90% of edges, the least rates in 1,000 runs at each value were
-31,021 bytes per 1,000 cycles at 2, 31,866 at 3, 31,987 at 4 and 31,994 at 5
-and at 6 (run record Peak rate with one channel of small messages). Every
-run at 2 and 3 fell short of 32,000, and 389, 26 and 22 runs at 4, 5 and 6.
-Each figure is still above the link's 30,118.
+Once a flit has started, a flit starts at every later boundary at which
+``tx_ready``, ``lp_link_up`` and ``cfg_enable`` are high, for as long as a
+message with a credit is held (Pack rules 1 and 2). With ``tx_ready`` high
+the port therefore carries one flit in 8 edges, 32,000 bytes per 1,000
+cycles, at every ``LOOKAHEAD`` and with any class mix and message size. A
+flit of a chain can start before an entry of its kind has landed, and its
+first beats are then empty. Only the first flit at an idle port waits for a
+landed entry, which the idle latency counts.

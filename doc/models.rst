@@ -31,21 +31,26 @@ error that the variant must cause, and the target fails when a variant finds
 nothing, stops on another error or times out. The logs are in
 ``build/model/fails/``, one folder for each variant.
 
-These are the figures of the passing runs, with two threads. The drain
-check runs after the search and takes the rest of the time.
+These are the figures of the passing runs, with two threads, from commit
+b3e5621, which gave the pipeline model the flit chain. The drain check runs
+after the search and takes the rest of the time.
 
 ============ =========== =========== ========== ============= ==========
 model        states      rules fired state size search        total
 ============ =========== =========== ========== ============= ==========
-messages     399,492     1,495,826   207 bits   25 s          38 s
-pipeline     1,358,967   6,420,639   195 bits   30 s          74 s
-rotation     29,470      174,733     130 bits   3 s           5 s
+messages     399,492     1,495,826   207 bits   21 s          31 s
+pipeline     2,640,719   12,367,823  197 bits   47 s          114 s
+rotation     29,470      174,733     130 bits   1 s           4 s
 ============ =========== =========== ========== ============= ==========
 
-The whole of ``make model`` took 2 min 9 s, and ``make model-fails``, with
-its 20 variants, 1 min 32 s, most of it in compiling the checkers.
+The whole of ``make model`` took about 3 minutes, and ``make model-fails``,
+with its 20 variants, about 1 minute 10 seconds, most of it in compiling
+the checkers. Release 2.3's pipeline model, without the chain, had
+1,358,967 states.
 
-Other sizes were run by hand and are not part of ``make model``.
+Other sizes were run by hand and are not part of ``make model``. The
+pipeline rows below are from release 2.3's model, without the chain, and
+were not run again.
 
 ======================================== =========== ======= ==========
 run                                      states      time    result
@@ -149,7 +154,12 @@ credits before the edge (rule 4), the landing of the read of the last edge
 (rule 3), and the sampling of the new read. Between edges the environment
 adds messages to the class lists, which the read of the next edge sees, as
 at edge ``A+1``, and grants credits. ``tx_ready`` is chosen at every edge
-and sampled only for beat 0. The model has no other stall and no bypass. A
+and sampled only for beat 0. A flit starts on an open message, on a landed
+entry whose class holds a credit, or, on a chain, on any class that holds a
+credit and a message not yet placed (Interface, section Pack rules, rule 2).
+The chain is set at the decision of the last beat and kept over an edge
+without a start only while such a class is left. The model has no other
+stall and no bypass. A
 message that arrives is read no earlier than the next edge, and an entry
 is first used two edges after its read.
 

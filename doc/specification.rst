@@ -38,10 +38,11 @@ GHz = 34 GB/s. An x4 link at 64 GT/s carries 32 GB/s. A flit takes 8 x 0.941
 ns = 7.53 ns at the port and 8 ns on the link, so the macro takes 16 flits in
 17 port flit times and holds ``tx_ready`` low about one flit time in seventeen
 (DR-12). With ``tx_ready`` always high and a flit started at every boundary,
-a port delivers 256 x 1000 / 8 = 32,000 bytes per 1,000 cycles. With one
-channel of messages of one or two images a flit can start late, and the port
-falls short of that at every ``LOOKAHEAD`` (the interface specification,
-section Pipeline timing).
+a port delivers 256 x 1000 / 8 = 32,000 bytes per 1,000 cycles. It does so
+at every ``LOOKAHEAD`` and with any traffic, because once a flit has started
+the next one starts at the next boundary while a message with a credit is
+held, whether or not an entry of its kind has landed (the interface
+specification, sections Pack rules and Pipeline timing).
 
 ================================ ================ ================
 figure                           1.0625 GHz       1.125 GHz grade
@@ -408,6 +409,19 @@ interface specification, section Pack rules, rules 1 and 2). When no flit is in
 progress, every cycle is a boundary, so a port that sees ``tx_ready`` low tries
 again in the next cycle. The flit then takes eight consecutive decisions, one
 for each beat.
+
+A flit at an idle port starts on a landed entry, so that its first beat can
+carry the message. A flit that follows another cannot wait for that: when
+the last beats of a flit take every landed entry of a channel, the places
+they free are read again one edge later at the earliest and land two edges
+after that, so the next boundary finds the channel's next messages still in
+flight. The arbiter therefore keeps a chain, a register set at the decision
+of beat 7 and kept over boundaries without a start while a class is waiting
+(a credit and a message whose header is not placed, queued or in the
+window). On a chain a waiting class makes its kind wanted, and the flit's
+first beats stay empty until an entry lands. The waiting test is an OR of
+the class's ``queued`` bit and its window places, ANDed with the credit
+counter's non-zero bit, so the start still depends on registers alone.
 
 Each decision fills both slots of a beat in one cycle against the credits held
 at the cycle's start (rules 3 to 8 of the same section). The first slot takes

@@ -568,7 +568,7 @@ Figures
 figure                           run                   target       at 5   at 2
 ================================ ===================== ============ ====== ======
 ``port_bytes_per_kcycle``        workload              32,000       32,000 32,000
-``slot_fill_pct``                workload              reported     75     73
+``slot_fill_pct``                workload              reported     72     70
 ``idle_latency_cycles``          idle_latency          at most 8    7      7
 ``busy_latency_cycles``          busy_latency          at most 15   14     14
 throttled bytes per kcycle       throttle              29,800       30,080 30,080
@@ -580,23 +580,27 @@ with the window rotation. The throttled figure is printed by the throttle run
 of the bench built by hand, since sign-off reads no figure from it. The slot
 fill is the workload run's (``+test=workload``) at both values. It drops by
 only 2 points at 2, because the workload spreads its messages over all nine
-classes and a lone class, which holds one entry at 2, is rare. The
-bench built by hand in Verilator, without sign-off's random initial values,
-gives 74 at 2 and 75 at 5.
+classes and a lone class, which holds one entry at 2, is rare. The flit
+chain of release 2.4 starts some flits before an entry has landed, with
+empty first beats, so both figures are 3 points below release 2.3's 75 and
+73. The bench built by hand in Verilator, without sign-off's random initial
+values, was not run again for this release (release 2.3: 74 at 2 and 75 at
+5).
 
-One channel of short messages cannot always keep a flit starting every 8
-cycles, at any ``LOOKAHEAD``. When the last beats of a flit take the landed
-entries of the only busy channel, the next boundary finds only entries in
-flight, so the next flit starts one edge late although messages wait. The
-workload run offers every channel and meets 32,000, so it does not show this.
-The model shows it at 2 (``test_one_channel_of_headers_at_2_starts_late`` in
-tests/test_model.py: 133 late starts in some 2,700 cycles of .io messages of
-1 and 2 images), and the peak-rate bench below measures it at every value.
-In the bench the weights test with ``+seed=23`` at 2 does not meet 32,000
-either: port 0, at an .io weight of 0, drains its .cache and .mem queues
-while every message within the crossbar driver's reach is an .io message
-waiting for crossbar credits, and then sends .io alone, at 31,914 bytes per
-1,000 cycles. That run is not among the twelve.
+One channel of short messages can take every landed entry of its channel in
+the last beats of a flit, so the next boundary finds only entries in flight.
+A chain of flits (the interface specification, section Pack rules, rule 2)
+starts the next flit there all the same, so the port keeps one flit in 8
+cycles at every ``LOOKAHEAD``. The workload run offers every channel and
+does not show the case. The model test
+``test_one_channel_of_small_messages_keeps_a_flit_in_8_edges`` in
+tests/test_model.py runs one .io channel of 1- and 2-image messages of
+random classes, and one class of 1-image messages, at 2 to 6 for some 3,000
+cycles each, and requires no late start (release 2.3's rule had 133 and 9
+late starts at 2 and 3 with random classes, and 301 at 2, 3 and 4 with one
+class). The peak-rate bench below measures the rate at every value. The
+weights test with ``+seed=23`` at 2, with port 0 at an .io weight of 0,
+gives 32,000 on every port.
 
 The idle latency is counted as the interface specification, section
 Pipeline, defines it. The scoreboard takes, for each message, the edge at
@@ -1127,12 +1131,19 @@ Peak rate with one channel
 tests/rate/port_rate_tb.sv drives one ``arb_port`` without the tile, to
 measure the rate that the workload run cannot show. The link is up,
 ``tx_ready`` high and CTRL at its reset values throughout. The crossbar sends
-messages of one channel (``+chan``, else the seed modulo 3), each of one or
-two images in one beat, with a random class among those that the reserve
-rule allows and a short header on half of them, at every edge that its
-credits allow. The link partner grants nothing until 28 messages are held,
-then 1 to 15 credits of a random class of the channel at 90% of edges, never
-more than 255 outstanding. The bench's crossbar spends a credit return at the
+messages of one channel (``+chan``, else the seed modulo 3) at every edge
+that its credits allow, with one of two traffics:
+
+- mixed: each message of one or two images in one beat, of a random class
+  among those that the reserve rule allows, with a short header on half of
+  them, and the link partner grants 1 to 15 credits of a random class of
+  the channel at 90% of edges;
+- one class (``+one_class``): each message of class 2 of the channel with one
+  image and a short header on about half, and the link partner grants 1 to
+  15 credits of that class at 90% of edges.
+
+The link partner grants nothing until 28 messages are held, and never more
+than 255 outstanding. The bench's crossbar spends a credit return at the
 edge after the one that registers it, one edge sooner than the tile bench's
 crossbar driver, which keeps the queue as full as the credits allow.
 
@@ -1142,36 +1153,45 @@ without a beat, the bench looks at the state after the edge before that
 beat's decision, and counts a missed boundary when it finds an open message
 or a waiting header of a class that holds a credit. The run is valid only
 when at least 24 messages are held at every edge of the window. The least
-seen is 25, at 6, because the crossbar sends one message a cycle and a beat
-can place two. Every flit is decoded, and each message must come out once,
-in order within its class, with its images, and with the CRC, the credit
-field, the crossbar returns and ``sts_stall`` as the interface specification
-gives them. A run ends with ``RATE PASS`` at 32,000, ``RATE MISS`` below it,
-or ``RATE ERROR`` with the reason.
+seen is 25, at 6 with the mixed traffic, because the crossbar sends one
+message a cycle and a beat can place two. Every flit is decoded, and each
+message must come out once, in order within its class, with its images, and
+with the CRC, the credit field, the crossbar returns and ``sts_stall`` as the
+interface specification gives them. A run ends with ``RATE PASS`` at 32,000,
+``RATE MISS`` below it, or ``RATE ERROR`` with the reason.
 
 ``make rate-runs`` builds the bench at 2 to 6 and runs ``RATE_SEEDS`` (1 to
-100 by default) at each value, four at a time. ``make rate-check``, in CI,
-runs seeds 1 to 6 and passes only while every run at 2 falls short, since
-that miss is listed. ``make rate-input-fails`` grants from the first edge,
-and the run must fail the input condition. The figures of seeds 1 to 1,000,
-about 90 seconds in all, are in the run record Peak rate with one channel of
-small messages:
+100 by default) of each traffic at each value, four at a time. ``make
+rate-check``, in CI, runs seeds 1 to 6 of both traffics at every value and
+passes only when every run carries 32,000. ``make rate-landed-fails``, in CI,
+builds the bench on a copy of rtl/ patched with tests/kind_landed_only.patch,
+release 2.3's flit start, and passes only when every run misses: seeds 1 and
+2 of the mixed traffic at 2 and 3 and of one class at 2, 3 and 4 (31,251 to
+31,942 and 28,445 bytes per kcycle). ``make rate-input-fails`` grants from
+the first edge, and the run must fail the input condition. The figures of
+seeds 1 to 1,000 of each traffic, from commit 78f1a5e, are in the run record
+Peak rate with one channel of small messages:
 
-=========== ================== ============================ ===========
-LOOKAHEAD   bytes per kcycle   runs below 32,000 of 1,000   least held
-=========== ================== ============================ ===========
-2           31,021 to 31,411   1,000                        29
-3           31,866 to 31,987   1,000                        28
-4           31,987 to 32,000   389                          27
-5           31,994 to 32,000   26                           26
-6           31,994 to 32,000   22                           25
-=========== ================== ============================ ===========
+=========== =========== ================== ============================ ===========
+traffic     LOOKAHEAD   bytes per kcycle   runs below 32,000 of 1,000   least held
+=========== =========== ================== ============================ ===========
+mixed       2           32,000             0                            29
+mixed       3           32,000             0                            28
+mixed       4           32,000             0                            27
+mixed       5           32,000             0                            26
+mixed       6           32,000             0                            25
+one class   2           32,000             0                            29
+one class   3           32,000             0                            29
+one class   4           32,000             0                            28
+one class   5           32,000             0                            27
+one class   6           32,000             0                            26
+=========== =========== ================== ============================ ===========
 
-Every late start in these runs was a missed boundary. The bench runs in
-Verilator, which has no unknown values, so the runs start from random values
-for each seed instead. The 255 limit is kept against headers decoded from
-``tx_data``, which lag the decision by three edges, so the partner grants a
-little less than it could near the limit.
+No run had a late start. The bench runs in Verilator, which has no unknown
+values, so the runs start from random values for each seed instead. The 255
+limit is kept against headers decoded from ``tx_data``, which lag the
+decision by three edges, so the partner grants a little less than it could
+near the limit.
 
 Not tested
 ----------
