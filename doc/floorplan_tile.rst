@@ -173,7 +173,13 @@ constraints) are chosen for this wire of about 130 um.
 
 The core reset synchronizer is held to the spine's centre during global
 placement, because its output reaches every partition's spine side and the
-crossbar ready outputs along the whole north edge.
+crossbar ready outputs along the whole north edge. The four partitions'
+``core_rst_n`` pins have a driver of their own, held there with it:
+placement clones the cell that drives them (an inverter or a buffer) and
+gives the clone those four pins alone, past the outer partitions' edge
+buffers. The net from the clone is kept from repair, like the other nets at
+the spine's edge, while the top's own synchronous resets stay on the old net,
+which repair may buffer.
 
 The macro
 ---------

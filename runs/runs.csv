@@ -147,3 +147,6 @@ peak_rate_one_channel,arb_port,bench,,,,,,,e7fda67,seeds 1 to 1000 at each LOOKA
 release_23_la5,arb_tile,signoff,16.3,0,11.7,,0,70944,2a1ca88,release 2.3 run at 5 from a clean clone with the release bars: arb_port SIGNOFF PASS (29 checks; +34.2/+16.4 ps); arb_tile SIGNOFF PASS (30 checks; +16.3/+9.9 ps); arb_tile_ro_write SIGNOFF PASS (31 checks); all DEFs byte-identical to release 2.2; flat +16.0/+3.5 ps; ECO flat +16.0/+3.6 ps; every own check passed
 release_23_la2,arb_tile,signoff,26.1,0,11.8,,0,70944,2a1ca88,release 2.3 run at 2 in the same clone: arb_port_la2 SIGNOFF PASS (29 checks; +44.7/+17.6 ps); arb_tile_la2 SIGNOFF PASS (30 checks); arb_tile_la2_ro_write SIGNOFF PASS (31 checks); DEFs byte-identical to release 2.2; flat +28.6/+11.9 ps; every own check passed
 release_23_fast,arb_tile,signoff,25.1,0,10.6,,0,70944,2a1ca88,release 2.3 run of the 1.125 GHz grade in the same clone: arb_port_fast SIGNOFF PASS (29 checks; +28.2/+16.6 ps); arb_tile_fast SIGNOFF PASS (30 checks; +23.4/+10.6 ps); arb_tile_fast_ro_write SIGNOFF PASS (31 checks); DEFs byte-identical to release 2.2; flat +17.3/+10.7 ps; every own check passed; three ECO hand-offs read back
+peak_rate_chain,arb_port,bench,,,,,,,78f1a5e,seeds 1 to 1000 at each LOOKAHEAD 2 to 6 of both traffics (make rate-runs): one- and two-image messages of random classes and one-image messages of one class; every run 32000 bytes per kcycle with no late start; release 2.3's rule (make rate-landed-fails) misses in every run: 31251 to 31942 mixed at 2 and 3 and 28445 with one class at 2 to 4
+tile_reset_shared,arb_tile,groute,-83.2,-353.7,29.8,0,,,b3e5621,partition with the flit-chain rule: synthesis put the partitions' core_rst_n on one inverter with 98 top reset gates (15 in release 2.3) and keep_spine_edges kept that net from repair; rst_sync_n to the stations' data gates through tx_valid -83 ps and to the partitions' reset pins -69 ps; route refused (-84.4 beyond the 20 ps that routing may close); release 2.3's tile rebuilt on the same machine: -7.6 ps at global route
+tile_reset_clone,arb_tile,groute,29.3,0.0,27.4,0,,,43dee7c,placement clones the partitions' core_rst_n driver at the synchronizer and frees the old net for repair; placement -23.4 ps; clock tree -51.6 ps; global route +29.3 ps at SS; FF hold +10.5 ps
