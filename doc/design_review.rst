@@ -643,13 +643,15 @@ first full pass of the grade, at commit 52f0091 with the RTL of release 2.0
        at 5 but changes the rotation's read passes the proof at 5 and
        sign-off's own equivalence at 2, which compares with the changed RTL.
      - serious
-     - The partition's netlist is proved equal to release 2.0's RTL, rebuilt
-       from commit ff415f4, at 5 and at 2, with release 1.1's RTL refused at
-       each value.
+     - The partition's netlist is proved equal to the release's RTL,
+       rebuilt from the commit that made it, at 5 and at 2, with a changed
+       rule refused at each value. Since release 2.4 the reference is commit
+       b3e5621 and the refused input that RTL with release 1.1's
+       credit-return rule.
      - ``make release-eq`` and ``make release-eq-fails``, in the whole
        sign-off of the base
-     - passes on release 2.0's RTL at both values; release 1.1 refused at
-       both. No RTL change has been made at the grade yet.
+     - passes on release 2.4's RTL at both values, the changed rule refused
+       at both (release 2.4's sign-off run of the base).
    * - SG-3
      - The plan took the macro pins' worst group, an FF hold, as a setup
        slack and named the macro interface a setup lever. A setup push on

@@ -926,16 +926,18 @@ runs both targets.
 
 Release 1.2 made the same rule as an ECO at ``LOOKAHEAD`` 5, and release
 2.0 brought it into the RTL at both values. ``make release-eq`` now proves
-the trunk equal to release 2.0. It checks out commit ff415f4, synthesizes
-the partition at 5 and at 2 with that commit's own script and settings, does
-the same with the trunk's RTL, and the equivalence checker proves each pair
-of netlists equal register by register. Both values are proved, because the
-window's count, pointer and read pick are shared between the plain window at
-5 and the rotation at 2, so a change that is exact at 5 alone could still
-alter the derivative. ``make release-eq-fails`` runs the same two proofs on
-release 1.1's RTL (commit 87e2559), with the old rule, which must be found
-not equivalent at each value. Both run in ``make signoff``. Until release
-2.1 the proof was against release 1.2's patched RTL, at 5 alone.
+the trunk equal to release 2.4's RTL. It checks out commit b3e5621,
+synthesizes the partition at 5 and at 2 with that commit's own script and
+settings, does the same with the trunk's RTL, and the equivalence checker
+proves each pair of netlists equal register by register. Both values are
+proved, because the window's count, pointer and read pick are shared between
+the plain window at 5 and the rotation at 2, so a change that is exact at 5
+alone could still alter the derivative. ``make release-eq-fails`` runs the
+same two proofs on that RTL with tests/crd_return_released.patch, release
+1.1's rule, which must be found not equivalent at each value. Both run in
+``make signoff``. Until release 2.1 the proof was against release 1.2's
+patched RTL, at 5 alone, and until release 2.3 against release 2.0's RTL,
+with release 1.1's RTL refused.
 
 The trunk's bench, built by hand in Verilator at 5 and at 2, passes the case
 and the credits run at both values, and both failing targets fail as they
