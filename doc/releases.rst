@@ -18,6 +18,8 @@ release commit   content                                          release run
                  ECO of the tile in all three configurations
 2.3     2a1ca88  documents corrected, the peak-rate bench, and    runs/signoff_release_2_3.rst
                  the rate miss with one channel listed
+2.4     below    the flit chain: one flit in 8 cycles at every    runs/signoff_2_4.rst
+                 ``LOOKAHEAD``; all nine levels laid out again
 ======= ======== ================================================ ================================
 
 Release 1.0
@@ -526,12 +528,15 @@ and two-image messages (``make rate-runs``). With that traffic the port
 misses one flit in 8 cycles at every ``LOOKAHEAD``, because a flit kind is
 wanted only for a landed window entry (the interface specification, section
 Pipeline timing). The least rates in 1,000 runs at each value are 31,021
-bytes per 1,000 cycles at 2, 31,866 at 3, 31,987 at 4 and 31,994 at 5 and 6,
-all above the link's 30,118 (runs/arb_port_peak_rate.rst). The miss is
-listed and not mended, since mending it changes the pack rules, the RTL and
-every layout. The sign-off goal is taken from the workload run, which meets
-32,000, so signoff/pending stays empty. ``make rate-check`` runs in CI and
-fails if a run at 2 reaches 32,000.
+bytes per 1,000 cycles at 2, 31,866 at 3, 31,987 at 4 and 31,994 at 5 and 6
+(runs/arb_port_peak_rate.rst). These were the least of random runs, not the
+worst that the rules allow: with one class of one-image messages every flit
+of release 2.3 takes 9 edges at 2, 3 and 4, which is 28,444 bytes per 1,000
+cycles, below the link's 30,118 (release 2.4's failing input, ``make
+rate-landed-fails``). The miss was listed and not mended in 2.3. The
+sign-off goal is taken from the workload run, which meets
+32,000, so signoff/pending stayed empty. In 2.3 ``make rate-check`` ran in
+CI and failed if a run at 2 reached 32,000.
 
 Release 2.3 is commit 2a1ca88. Its release run (runs/signoff_release_2_3.rst),
 from a clean clone of that commit with an empty build folder, ran ``make
@@ -542,3 +547,73 @@ to release 2.2's, with the same figures, and every own check passed. CI
 passed 25 of 25 steps on a fresh clone of commit a4ff8a4, which differs from
 2a1ca88 only in the README and the release history. Release 2.3 leaves
 nothing in signoff/pending.
+
+Release 2.4
+-----------
+
+Release 2.4 changes frozen RTL for the requirement that each port move one
+flit in 8 cycles at every ``LOOKAHEAD`` from 2 to 6 ("peak rate holds"),
+which release 2.3 missed with one channel of small messages. It lays out
+all nine levels again.
+
+The RTL change (commit b3e5621) is in the partition's slot arbiter and
+window. Rule 2 of the pack rules now wants a flit kind, on a chain of
+flits, for any class that holds a link-partner credit and a message whose
+header is not yet placed, whether that message's window entry has landed,
+is in flight or is still to be read. The chain begins at the decision of
+beat 7 and lasts over boundaries without a start while such a class is
+left. A flit at an idle port still starts on a landed entry, so the idle
+latency (7 edges) and the idle port's use of slots 0 and 1 are unchanged.
+The reference model, eight expected-flit files of the directed cases, the
+Murphi pipeline model and the model tests take the same rule. The
+busy latency at an .io weight of 0 falls from 14 to 12 edges in the model;
+the workload's slot fill falls by 3 points, to 72% at 5 and 70% at 2.
+
+The peak-rate bench gained a traffic of one-image messages of one class
+(``+one_class``). With the chain, 1,000 seeds of each traffic at each value
+carry 32,000 bytes per 1,000 cycles with no late start
+(runs/arb_port_peak_rate.rst). ``make rate-check`` in CI now requires every
+run to carry 32,000, and ``make rate-landed-fails`` requires release 2.3's
+rule (tests/kind_landed_only.patch on a copy of rtl/) to miss in every run:
+28,445 with one class at 2, 3 and 4, and 31,251 to 31,942 with the mixed
+traffic at 2 and 3.
+
+The layout needed two changes of its own:
+
+- The tile, synthesized on the new partition's views, put the partitions'
+  ``core_rst_n`` pins on one inverter with 98 of the top's own reset gates,
+  a net that the flow keeps from repair, and missed setup by 83 ps at global
+  route. Placement now clones that driver for the four pins (commit 43dee7c,
+  runs/arb_tile_reset_clone.rst).
+- The derivative's partition left the detailed route at 150 to 200
+  violations near the record SRAMs' pins, at the CRC region's north edge.
+  The derivative's settings (flow/arb_port/la2.tcl) stop that region 4.8 um
+  short of the SRAMs (commit 5129aa5).
+
+``make release-eq`` now proves the partition equal to release 2.4's RTL at
+5 and at 2, and refuses that RTL with release 1.1's credit-return rule.
+
+The read-only write ECO was made again on each new tile by the same stage.
+In the base tile the nets that it taps reach M7, so that level keeps V7 to
+M9 (commit ccdf1e4); the derivative's and the grade's keep V5 to M9 as
+before.
+
+The interface specification's section Registers now also names an access
+still in progress when ``core_rst_n`` is asserted among those that can end
+either way.
+
+Release 2.4 is the commit that first carries this section. Its sign-off
+runs are in
+runs/signoff_2_4.rst. All nine levels ended SIGNOFF PASS in whole sign-off
+runs with ``--record``: the base and the grade in a fresh clone of commit
+5129aa5, the derivative in the main build on the design files of that
+commit, with DEFs
+byte-identical to the ones that the clone built later. Every own check of
+the three targets passed, release-eq among them. All nine levels then ended
+SIGNOFF PASS again with the release bars (``--release``, 29, 30 and 31
+checks), on commit e0c6bb3, whose files differ from the release's only in
+documents. The three hand-offs of the ECO's tiles were built and read back.
+CI passed 26 of 26 steps on a fresh clone of commit e413795 with ``HOME``
+unset, in 26 minutes; the later commits change only the README, the
+release history and the sign-off record. Release 2.4 leaves nothing in
+signoff/pending.

@@ -150,3 +150,6 @@ release_23_fast,arb_tile,signoff,25.1,0,10.6,,0,70944,2a1ca88,release 2.3 run of
 peak_rate_chain,arb_port,bench,,,,,,,78f1a5e,seeds 1 to 1000 at each LOOKAHEAD 2 to 6 of both traffics (make rate-runs): one- and two-image messages of random classes and one-image messages of one class; every run 32000 bytes per kcycle with no late start; release 2.3's rule (make rate-landed-fails) misses in every run: 31251 to 31942 mixed at 2 and 3 and 28445 with one class at 2 to 4
 tile_reset_shared,arb_tile,groute,-83.2,-353.7,29.8,0,,,b3e5621,partition with the flit-chain rule: synthesis put the partitions' core_rst_n on one inverter with 98 top reset gates (15 in release 2.3) and keep_spine_edges kept that net from repair; rst_sync_n to the stations' data gates through tx_valid -83 ps and to the partitions' reset pins -69 ps; route refused (-84.4 beyond the 20 ps that routing may close); release 2.3's tile rebuilt on the same machine: -7.6 ps at global route
 tile_reset_clone,arb_tile,groute,29.3,0.0,27.4,0,,,43dee7c,placement clones the partitions' core_rst_n driver at the synchronizer and frees the old net for repair; placement -23.4 ps; clock tree -51.6 ps; global route +29.3 ps at SS; FF hold +10.5 ps
+signoff_24_la5,arb_tile,signoff,39.6,0,12.1,,0,70944,5129aa5,release 2.4 record run at 5 in a fresh clone (make signoff SIGNOFF_RECORD=1): arb_port SIGNOFF PASS (28 checks; +42.5/+17.6 ps); arb_tile SIGNOFF PASS (29 checks; +39.6/+12.1 ps); arb_tile_ro_write SIGNOFF PASS (30 checks); flat +36.2/+10.9 ps; ECO flat +36.2/+9.3 ps; every own check passed; release-bar runs on e0c6bb3 SIGNOFF PASS with 29/30/31 checks
+signoff_24_la2,arb_tile,signoff,27.4,0,10.3,,0,70944,5129aa5,release 2.4 record run at 2 in the main build on the design files of 5129aa5 (make signoff-la2 SIGNOFF_RECORD=1): arb_port_la2 SIGNOFF PASS (28 checks; +36.0/+13.1 ps); arb_tile_la2 SIGNOFF PASS (29 checks); arb_tile_la2_ro_write SIGNOFF PASS (30 checks); flat +25.9/+10.5 ps; every own check passed; release-bar runs on e0c6bb3 SIGNOFF PASS with 29/30/31 checks
+signoff_24_fast,arb_tile,signoff,32.9,0,9.1,,0,70944,5129aa5,release 2.4 record run of the 1.125 GHz grade in the fresh clone (make signoff-fast SIGNOFF_RECORD=1): arb_port_fast SIGNOFF PASS (28 checks; +27.4/+16.2 ps); arb_tile_fast SIGNOFF PASS (29 checks; +32.9/+9.1 ps); arb_tile_fast_ro_write SIGNOFF PASS (30 checks); flat +18.7/+10.4 ps; every own check passed; release-bar runs on e0c6bb3 SIGNOFF PASS with 29/30/31 checks
