@@ -18,7 +18,7 @@ release commit   content                                          release run
                  ECO of the tile in all three configurations
 2.3     2a1ca88  documents corrected, the peak-rate bench, and    runs/signoff_release_2_3.rst
                  the rate miss with one channel listed
-2.4     below    the flit chain: one flit in 8 cycles at every    runs/signoff_2_4.rst
+2.4     1e5eb5e  the flit chain: one flit in 8 cycles at every    runs/signoff_2_4.rst
                  ``LOOKAHEAD``; all nine levels laid out again
 ======= ======== ================================================ ================================
 
@@ -602,8 +602,7 @@ The interface specification's section Registers now also names an access
 still in progress when ``core_rst_n`` is asserted among those that can end
 either way.
 
-Release 2.4 is the commit that first carries this section. Its sign-off
-runs are in
+Release 2.4 is commit 1e5eb5e. Its sign-off runs are in
 runs/signoff_2_4.rst. All nine levels ended SIGNOFF PASS in whole sign-off
 runs with ``--record``: the base and the grade in a fresh clone of commit
 5129aa5, the derivative in the main build on the design files of that

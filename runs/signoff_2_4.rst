@@ -1,7 +1,8 @@
 Sign-off runs of release 2.4
 ============================
 
-Release 2.4 changes the partition's RTL (the flit chain, commit b3e5621),
+Release 2.4 is commit 1e5eb5e. It changes the partition's RTL (the flit
+chain, commit b3e5621),
 so every level was laid out and signed off again. The layouts and the
 record of their figures come from whole sign-off runs with ``--record``;
 the nine levels were then signed off again with the release bars.

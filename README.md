@@ -20,7 +20,7 @@ tile, with every other net hidden, is in
 doc/images/arb_tile_ro_write_wiring.png and its `la2` and `fast` copies,
 drawn from the same runs.
 
-The current release is 2.4. It changes the
+The current release is 2.4, commit 1e5eb5e. It changes the
 partition's RTL so that a port keeps one flit in 8 cycles at every
 `LOOKAHEAD` from 2 to 6, with any traffic: once a flit has started, the
 next starts at the boundary while a message with a credit is held, whether
