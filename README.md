@@ -210,7 +210,7 @@ values and at the grade's period, the throttle run at both periods and with
 the port slowed, coverage and mutants of both levels at 5, the rule's
 failing inputs, the partition's spare check, the ECO's register test
 with its failing inputs, and the peak-rate runs at 2 to 6 of both traffics
-with their two failing inputs. On a fresh clone of commit e413795 with `HOME` unset it passed 26 of 26 steps in 26 minutes, beside the release-bar runs. The later commits change only the README, the release history and the sign-off record, and `make doc-check` passes on them. The RTL is frozen at commit
+with their two failing inputs. On a fresh clone of commit e413795 with `HOME` unset it passed 26 of 26 steps in 26 minutes, beside the release-bar runs. The later commits change only the README, the release history and the run records, and `make doc-check` passes on them. The RTL is frozen at commit
 b3e5621, which changed the partition's flit start so that the port keeps
 one flit in 8 cycles at every `LOOKAHEAD`, as the requirements ask; the
 bench passes at both values and at both periods. The tile's drop analysis
